@@ -80,12 +80,13 @@ package mmc_pkg;
     logic [SECTOR_ADDRESS_BITS-1:0] sector;
   } miss_t;
 
-  // Slot shadow write to the banks, 108 bits
+  // Slot shadow write to the banks, 107 bits in the low bits of the 108-bit bus.
+  // DESC_BASE bits [2:0] are taken as 0, so they are not carried.
   typedef struct packed {
     logic [1:0] slot;
     logic enable;
     logic index_size;
-    logic [ADDRESS_BITS-1:0] desc_base;
+    logic [ADDRESS_BITS-1:3] desc_base;
     logic [ADDRESS_BITS-1:0] data_base;
   } slot_config_t;
 
