@@ -1,0 +1,40 @@
+# Bank partition, functional mode (ps, fF)
+
+# Core clock
+# The flow repairs against 1000 ps and sets CLOCK_PERIOD_PS. The default of 1041.665 ps (960 MHz) keeps the
+# half-rate clock of the top at exactly twice the period and within the specification's 2.08333 ns.
+set core_period 1041.665
+if {[info exists ::env(CLOCK_PERIOD_PS)]} {
+  set core_period $::env(CLOCK_PERIOD_PS)
+}
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have one timing view for every corner, so they are derated twice as much as the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
+
+# Scan shift is off in the functional mode. The flow sets SCAN_ENABLE_FREE so that its hold repair also covers shift paths.
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets
+# Every bank port is registered at its pin, and the crossbar cycle outside is wire, arbiter and mux, so the top
+# takes 70% of the period on both sides.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max [expr {0.7 * $core_period}] $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max [expr {0.7 * $core_period}] [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
