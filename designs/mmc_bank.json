@@ -1,0 +1,54 @@
+{
+  "top": "mmc_bank",
+  "files": [
+    "rtl/mmc_pkg.sv",
+    "rtl/lib/*.sv",
+    "rtl/bank/*.sv",
+    "rtl/mmc_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.04167, "target_ns": 1.04167}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "mmc_tb",
+    "instance": "dut.u_bank0",
+    "files": [
+      "rtl/top/*.sv",
+      "rtl/mmc.sv",
+      "tb/mmc_model_pkg.sv",
+      "tb/mmc_tb_pkg.sv",
+      "tb/mmc_tb_axi.sv",
+      "tb/mmc_tb_fabric.sv",
+      "tb/mmc_tb_requester.sv",
+      "tb/mmc_tb.sv",
+      "tb/models/*.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random",
+      "+test=misses",
+      "+test=special",
+      "+test=commit",
+      "+test=chain",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=reset_min"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/mmc_model_pkg.sv",
+  "macros": ["fakeram_256x128", "fakeram_32x46"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mmc_bank/setup.tcl",
+    "sdc": ["constraints/mmc_bank.func.sdc"]
+  },
+  "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,56 @@
+include = "signoff/mmc_bank.limits.toml"
+design = "designs/mmc_bank.json"
+
+[vars]
+layout = "build/layout/mmc_bank"
+
+[files]
+synth = "build/synth/mmc_bank/mmc_bank.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mmc_bank.func.sdc"]
+vars = { CLOCK_PERIOD_PS = "1041.665" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mmc_bank.shift.sdc"]
+
+# Port budgets
+# Every bank port is registered at its pin, and the top spends most of the crossbar cycle on wire, arbiter and mux,
+# so 70% of the period lies outside the bank on both sides.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# SRAM macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.sv"]
+
+# Scan
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the four chains after global placement"
