@@ -1,0 +1,81 @@
+// Small first-in first-out queue, one clock gate per entry; DEPTH is a power of two
+module mmc_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 2
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+  input  logic push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic pop,
+  output logic head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic full
+);
+
+  function automatic int bits_for(input int values);
+    int bits;
+    bits = 1;
+    while ((1 << bits) < values) begin
+      bits = bits + 1;
+    end
+    return bits;
+  endfunction
+
+  localparam int INDEX_BITS = bits_for(DEPTH);
+  localparam int COUNT_BITS = bits_for(DEPTH + 1);
+
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [INDEX_BITS-1:0] head;
+  logic [INDEX_BITS-1:0] tail;
+  logic [COUNT_BITS-1:0] count;
+
+  // Storage
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic entry_write;
+    logic [WIDTH-1:0] value;
+
+    assign entry_write = push && (tail == INDEX_BITS'(i));
+
+    mmc_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
+    end
+
+    assign entry[i] = value;
+  end
+
+  // Pointers and occupancy
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        tail <= tail + 1'b1;
+      end
+      if (pop) begin
+        head <= head + 1'b1;
+      end
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    end
+  end
+
+  assign head_valid = (count != '0);
+  assign head_data = entry[head];
+  assign full = (count == COUNT_BITS'(DEPTH));
+
+  // Queue checks
+  assert property (@(posedge clk) disable iff (reset) !(push && full && !pop));
+  assert property (@(posedge clk) disable iff (reset) !(pop && !head_valid));
+
+endmodule

@@ -1,0 +1,115 @@
+// Holding queues of one bank source, placed beside the bank's output pins.
+// Each level has its own queue, so that a waiting level-1 access never blocks a level-2 one. An access arriving
+// from the bank is offered in the same cycle when its queue is empty, and is written only if it is not granted.
+// The level-2 candidate goes first when the registered hint says its destination has room, else the level-1 one.
+module mmc_hold_queue
+  import mmc_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+
+  // Bank outputs
+  input  logic acc_out_valid,
+  input  logic [2:0] acc_out_bank,
+  input  logic [95:0] acc_out_data,
+  output logic acc_out_credit_level1,
+  output logic acc_out_credit_level2,
+
+  // Crossbar source
+  input  logic [BANKS-1:0] room_hint,
+  output logic [BANKS-1:0] offer_request,
+  output logic [95:0] offer_data,
+  input  logic offer_grant
+);
+
+  logic arriving_level2;
+  logic level1_valid;
+  logic level2_valid;
+  logic [98:0] level1_head;
+  logic [98:0] level2_head;
+  logic level1_full;
+  logic level2_full;
+  logic candidate1_valid;
+  logic candidate2_valid;
+  logic candidate1_arriving;
+  logic candidate2_arriving;
+  logic [98:0] candidate1;
+  logic [98:0] candidate2;
+  logic choose_level2;
+  logic offer_valid;
+  logic [98:0] offer;
+  logic grant_level1;
+  logic grant_level2;
+  logic push_level1;
+  logic push_level2;
+
+  assign arriving_level2 = (acc_out_data[95:94] == LEVEL_STATE);
+
+  // Candidates, queue head first
+  assign candidate1_arriving = !level1_valid && acc_out_valid && !arriving_level2;
+  assign candidate2_arriving = !level2_valid && acc_out_valid && arriving_level2;
+  assign candidate1_valid = level1_valid || candidate1_arriving;
+  assign candidate2_valid = level2_valid || candidate2_arriving;
+  assign candidate1 = level1_valid ? level1_head : {acc_out_bank, acc_out_data};
+  assign candidate2 = level2_valid ? level2_head : {acc_out_bank, acc_out_data};
+
+  // Offer
+  assign choose_level2 = candidate2_valid && (room_hint[candidate2[98:96]] || !candidate1_valid);
+  assign offer_valid = candidate1_valid || candidate2_valid;
+  assign offer = choose_level2 ? candidate2 : candidate1;
+  assign offer_request = offer_valid ? (BANKS'(1) << offer[98:96]) : '0;
+  assign offer_data = offer[95:0];
+
+  // Grant
+  assign grant_level1 = offer_grant && !choose_level2;
+  assign grant_level2 = offer_grant && choose_level2;
+  assign push_level1 = acc_out_valid && !arriving_level2 && !(grant_level1 && candidate1_arriving);
+  assign push_level2 = acc_out_valid && arriving_level2 && !(grant_level2 && candidate2_arriving);
+
+  mmc_fifo #(
+    .WIDTH(99),
+    .DEPTH(HOLD_DEPTH)
+  ) u_level1 (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .push(push_level1),
+    .push_data({acc_out_bank, acc_out_data}),
+    .pop(grant_level1 && level1_valid),
+    .head_valid(level1_valid),
+    .head_data(level1_head),
+    .full(level1_full)
+  );
+
+  mmc_fifo #(
+    .WIDTH(99),
+    .DEPTH(HOLD_DEPTH)
+  ) u_level2 (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .push(push_level2),
+    .push_data({acc_out_bank, acc_out_data}),
+    .pop(grant_level2 && level2_valid),
+    .head_valid(level2_valid),
+    .head_data(level2_head),
+    .full(level2_full)
+  );
+
+  // Credits back to the bank
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      acc_out_credit_level1 <= 1'b0;
+      acc_out_credit_level2 <= 1'b0;
+    end else begin
+      acc_out_credit_level1 <= grant_level1;
+      acc_out_credit_level2 <= grant_level2;
+    end
+  end
+
+  // A bank with credit never sends into a full queue
+  assert property (@(posedge clk) disable iff (reset) !(acc_out_valid && !arriving_level2 && level1_full));
+  assert property (@(posedge clk) disable iff (reset) !(acc_out_valid && arriving_level2 && level2_full));
+
+endmodule

@@ -1,0 +1,143 @@
+// Admission and translation of one request port, placed at the centre of the spine.
+// A request at the head of the west-edge buffer is admitted when its slot is open and the admitted register can
+// move on. The admitted request of an enabled slot forms its level-0 access (index address and bank) into a
+// two-entry queue that is this port's crossbar source; a request to a disabled slot goes to the answer queue instead,
+// which the response merge drains with state 3.
+module mmc_translate
+  import mmc_pkg::*;
+#(
+  parameter logic PORT = 1'b0
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+
+  // West-edge buffer
+  input  logic head_valid,
+  input  logic [71:0] head_data,
+  output logic head_take,
+
+  // Slot state
+  input  logic [SLOTS-1:0] slot_open,
+  input  logic [SLOTS-1:0] slot_enable,
+  input  logic [SLOTS-1:0] slot_index_size,
+  input  logic [SLOTS-1:0][ADDRESS_BITS-1:2] slot_index_base,
+  input  logic [SLOTS-1:0][TRIANGLE_BITS-1:0] slot_triangle_offset,
+  output logic admit_valid,
+  output logic [1:0] admit_slot,
+
+  // Crossbar source
+  output logic [BANKS-1:0] offer_request,
+  output logic [95:0] offer_data,
+  input  logic offer_grant,
+
+  // Disabled-slot answers
+  output logic answer_valid,
+  output logic [REQUEST_TAG_BITS+1:0] answer_data,
+  input  logic answer_take
+);
+
+  typedef struct packed {
+    logic [REQUEST_TAG_BITS-1:0] tag;
+    logic [1:0] slot;
+    logic [TRIANGLE_BITS-1:0] triangle;
+    logic [MICRO_BITS-1:0] micro;
+  } request_t;
+
+  request_t head;
+  request_t admitted;
+  logic admitted_valid;
+  logic admitted_clk;
+  logic admitted_enabled;
+  logic admitted_move;
+  logic admitted_free;
+  logic source_full;
+  logic answer_full;
+  logic [TRIANGLE_BITS-1:0] triangle_index;
+  logic [ADDRESS_BITS-1:0] index_scaled;
+  logic [ADDRESS_BITS-1:0] index_address;
+  access_t access;
+  logic [2:0] access_bank;
+  logic source_valid;
+  logic [98:0] source_head;
+
+  assign head = request_t'(head_data);
+
+  // Admission
+  assign admitted_enabled = slot_enable[admitted.slot];
+  assign admitted_move = admitted_valid && (admitted_enabled ? !source_full : !answer_full);
+  assign admitted_free = !admitted_valid || admitted_move;
+  assign head_take = head_valid && admitted_free && slot_open[head.slot];
+  assign admit_valid = head_take;
+  assign admit_slot = head.slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      admitted_valid <= 1'b0;
+    end else if (admitted_free) begin
+      admitted_valid <= head_take;
+    end
+  end
+
+  mmc_clock_gate u_admitted_gate (
+    .clk(clk),
+    .enable(head_take),
+    .scan_en(scan_en),
+    .gated_clk(admitted_clk)
+  );
+
+  always_ff @(posedge admitted_clk) begin
+    admitted <= head;
+  end
+
+  // Level-0 access
+  assign triangle_index = admitted.triangle + slot_triangle_offset[admitted.slot];
+  assign index_scaled = slot_index_size[admitted.slot] ? {19'd0, triangle_index, 2'b00} : {20'd0, triangle_index, 1'b0};
+  assign index_address = {slot_index_base[admitted.slot], 2'b00} + index_scaled;
+  assign access_bank = bank_of(index_address);
+
+  always_comb begin
+    access.level = LEVEL_INDEX;
+    access.port = PORT;
+    access.tag = admitted.tag;
+    access.slot = admitted.slot;
+    access.address = index_address;
+    access.aux = admitted.micro;
+  end
+
+  // Crossbar source queue
+  mmc_fifo #(
+    .WIDTH(99),
+    .DEPTH(2)
+  ) u_source (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .push(admitted_move && admitted_enabled),
+    .push_data({access_bank, access}),
+    .pop(offer_grant),
+    .head_valid(source_valid),
+    .head_data(source_head),
+    .full(source_full)
+  );
+
+  assign offer_request = source_valid ? (BANKS'(1) << source_head[98:96]) : '0;
+  assign offer_data = source_head[95:0];
+
+  // Disabled-slot answer queue
+  mmc_fifo #(
+    .WIDTH(REQUEST_TAG_BITS + 2),
+    .DEPTH(2)
+  ) u_answer (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .push(admitted_move && !admitted_enabled),
+    .push_data({admitted.slot, admitted.tag}),
+    .pop(answer_take),
+    .head_valid(answer_valid),
+    .head_data(answer_data),
+    .full(answer_full)
+  );
+
+endmodule

@@ -1,0 +1,126 @@
+// Crossbar output for one bank, placed beside the bank's input pins.
+// It keeps a credit counter for every resource of its bank and lets a source compete only when the live counters
+// cover everything that the offered access may need. The round-robin winner takes all of those credits at once,
+// its access goes through the mux to the bank's input register, and the grant returns to the source in the same cycle.
+module mmc_xbar_port
+  import mmc_pkg::*;
+#(
+  parameter int SOURCES = 10
+) (
+  input  logic clk,
+  input  logic reset,
+
+  // Sources
+  input  logic [SOURCES-1:0] request,
+  input  logic [SOURCES-1:0][95:0] data,
+  output logic [SOURCES-1:0] grant,
+  output logic room_hint,
+
+  // Bank input and its credits
+  output logic acc_in_valid,
+  output logic [95:0] acc_in_data,
+  input  logic acc_in_free_input,
+  input  logic [1:0] acc_in_free_level1,
+  input  logic [1:0] acc_in_free_level2,
+  input  logic [1:0] acc_in_free_response,
+  input  logic [1:0] acc_in_free_pool,
+  input  logic [1:0] acc_in_free_entry
+);
+
+  logic [CREDIT_BITS-1:0] input_credit;
+  logic [CREDIT_BITS-1:0] level1_credit;
+  logic [CREDIT_BITS-1:0] level2_credit;
+  logic [CREDIT_BITS-1:0] response_credit;
+  logic [CREDIT_BITS-1:0] pool_credit;
+  logic [CREDIT_BITS-1:0] entry_credit;
+  logic [CREDIT_BITS-1:0] input_next;
+  logic [CREDIT_BITS-1:0] level1_next;
+  logic [CREDIT_BITS-1:0] level2_next;
+  logic [CREDIT_BITS-1:0] response_next;
+  logic [CREDIT_BITS-1:0] pool_next;
+  logic [CREDIT_BITS-1:0] entry_next;
+  logic common_room;
+  logic level0_room;
+  logic level1_room;
+  logic [SOURCES-1:0] eligible;
+  logic granted;
+  logic [1:0] granted_level;
+  logic take_level1;
+  logic take_level2;
+
+  // Credit check by level
+  assign common_room = (input_credit != '0) && (response_credit != '0) && (pool_credit != '0) && (entry_credit != '0);
+  assign level0_room = common_room && (level1_credit != '0);
+  assign level1_room = common_room && (level2_credit != '0);
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      case (data[s][95:94])
+        LEVEL_INDEX: eligible[s] = request[s] && level0_room;
+        LEVEL_DESCRIPTOR: eligible[s] = request[s] && level1_room;
+        default: eligible[s] = request[s] && common_room;
+      endcase
+    end
+  end
+
+  // Arbiter
+  mmc_round_robin #(
+    .WIDTH(SOURCES)
+  ) u_arbiter (
+    .clk(clk),
+    .reset(reset),
+    .request(eligible),
+    .grant(grant)
+  );
+
+  // Access mux
+  always_comb begin
+    acc_in_data = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      acc_in_data = acc_in_data | ({96{grant[s]}} & data[s]);
+    end
+  end
+
+  assign granted = (grant != '0);
+  assign acc_in_valid = granted;
+  assign granted_level = acc_in_data[95:94];
+  assign take_level1 = granted && (granted_level == LEVEL_INDEX);
+  assign take_level2 = granted && (granted_level == LEVEL_DESCRIPTOR);
+
+  // Credit counters
+  assign input_next = input_credit - CREDIT_BITS'(granted) + CREDIT_BITS'(acc_in_free_input);
+  assign level1_next = level1_credit - CREDIT_BITS'(take_level1) + CREDIT_BITS'(acc_in_free_level1);
+  assign level2_next = level2_credit - CREDIT_BITS'(take_level2) + CREDIT_BITS'(acc_in_free_level2);
+  assign response_next = response_credit - CREDIT_BITS'(granted) + CREDIT_BITS'(acc_in_free_response);
+  assign pool_next = pool_credit - CREDIT_BITS'(granted) + CREDIT_BITS'(acc_in_free_pool);
+  assign entry_next = entry_credit - CREDIT_BITS'(granted) + CREDIT_BITS'(acc_in_free_entry);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_credit <= CREDIT_BITS'(INPUT_DEPTH);
+      level1_credit <= CREDIT_BITS'(LEVEL1_DEPTH);
+      level2_credit <= CREDIT_BITS'(LEVEL2_DEPTH);
+      response_credit <= CREDIT_BITS'(RESPONSE_DEPTH);
+      pool_credit <= CREDIT_BITS'(POOL_DEPTH);
+      entry_credit <= CREDIT_BITS'(MISS_ENTRIES);
+      room_hint <= 1'b0;
+    end else begin
+      input_credit <= input_next;
+      level1_credit <= level1_next;
+      level2_credit <= level2_next;
+      response_credit <= response_next;
+      pool_credit <= pool_next;
+      entry_credit <= entry_next;
+      room_hint <= (input_next != '0) && (response_next != '0) && (pool_next != '0) && (entry_next != '0);
+    end
+  end
+
+  // Counter bounds
+  assert property (@(posedge clk) disable iff (reset) input_next <= CREDIT_BITS'(INPUT_DEPTH));
+  assert property (@(posedge clk) disable iff (reset) level1_next <= CREDIT_BITS'(LEVEL1_DEPTH));
+  assert property (@(posedge clk) disable iff (reset) level2_next <= CREDIT_BITS'(LEVEL2_DEPTH));
+  assert property (@(posedge clk) disable iff (reset) response_next <= CREDIT_BITS'(RESPONSE_DEPTH));
+  assert property (@(posedge clk) disable iff (reset) pool_next <= CREDIT_BITS'(POOL_DEPTH));
+  assert property (@(posedge clk) disable iff (reset) entry_next <= CREDIT_BITS'(MISS_ENTRIES));
+
+endmodule
