@@ -1,0 +1,156 @@
+=============
+Design review
+=============
+
+The plan was reviewed by reviewers who had no part in it and had only the requirements and
+the plan. They worked concrete cases through it step by step, recomputed its budgets and
+reported only faults that they could show. Findings R1 to R12 come from the review before any
+design work, and S1 to S5 from a second review of the plan as fixed. The table keeps the
+result, and every fix is part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Bank 5 offers its level-1 head A, which hashes to bank 5 itself. Two level-1 grants
+       from other banks take both of bank 5's level-2 entries, so A is refused, and their
+       level-2 results wait behind A forever.
+     - high
+     - Two holding queues per bank source in the top, one per level, and the level-2 head
+       is offered first when its destination has credit.
+     - bench run chain (lookups that chain back into one bank with its queues full),
+       message model
+   * - R2
+     - Bank 3 shows one free level-1 entry on a registered flag. The arbiter grants A at
+       cycle t and B at t+1, and a fill in t+1 makes B land on A in the single input
+       register, so A is lost.
+     - high
+     - The arbiter holds credits for every bank resource, takes them at the grant and gets
+       them back through registered pins. The input queue holds four accesses.
+     - bench run chain (back-to-back grants into one bank while fills arrive), pipeline
+       model
+   * - R3
+     - Way 2 of set 9 holds line Y. A line miss to X takes way 2 but leaves tag Y until the
+       fill, so an access to Y's sector 3 makes a sector miss into way 2, and X's sector 3
+       later returns Y's bytes.
+     - high
+     - A line miss claims the way and rewrites its tag at once with the valid bits cleared.
+       Every tag read is compared with the claims, other sectors of a line in flight join
+       its way, and a claimed way is kept until its waiters replay.
+     - bench run misses (line miss, then an access to the old line), bench run random (out-
+       of-order fills), pipeline model
+   * - R4
+     - A level-0 access reads index -2 while its bank's response queue is full and only a
+       level-1 entry was reserved for it. The response is dropped, or extract stalls and
+       blocks fills for every bank.
+     - medium to high
+     - Every grant also takes a response credit, and the one not used is returned at
+       extract.
+     - bench run special (special indices and bad formats with both ports on one bank and a
+       full response queue), message model
+   * - R5
+     - The kit's models of both SRAMs OR each write into the old word and give X when idle.
+       A refilled way holds the OR of two lines, and the benches show false hits.
+     - high, for verification
+     - The testbench uses models of its own that overwrite. The sector-valid bits are flops
+       cleared by reset, and no hit is taken from an idle or unwritten macro.
+     - bench run misses (a line replaced, old and new addresses read), four-state
+       simulation after reset
+   * - R6
+     - Bank 2 sends a miss with entry 0, and a core reset clears the tracker. A new miss
+       takes entry 0 again, and the stale fill for the old sector is written as the new
+       one.
+     - high
+     - The fabric port is in the core reset domain. The fabric drops its requests on reset
+       and returns no fill for them, and a fill for an entry that is not live is dropped.
+     - bench run core_reset (misses outstanding), bench run misses (a fill to an entry that
+       is not live)
+   * - R7
+     - Slot 2's DESC_BASE moves from 0x1_0000_0000 to 0x2_4000_0000 with the low word
+       written first, and lookups taken between the two writes use 0x1_4000_0000.
+     - medium
+     - Base and offset writes go to staging registers, and the CONTROL write commits the
+       slot once it has no lookup in flight.
+     - bench run commit (commits in mid-traffic)
+   * - R8
+     - The grant must return from bank 7's arbiter to bank 0's source in the same cycle,
+       about 554 um each way, and the budget counted only the forward path. Registering the
+       grant halves a source's rate.
+     - high
+     - The holding queues sit in the top beside each source's pins, so the loop stays in
+       the top. Both paths are budgeted at SS with 600 um of wire.
+     - placed timing at SS of both paths, flat timing across the hierarchy after routing
+   * - R9
+     - With hashed addresses each translation source meets a competitor at its bank in
+       about 43% of cycles and loses half of those, so the block reaches about 1.57 lookups
+       per cycle.
+     - high
+     - None in the crossbar, because the requirements fix ten inputs, eight outputs and a
+       round-robin arbiter per bank. The target is stated for streams spread across banks.
+     - bench run workload (target figure), bench run random (reported figure)
+   * - R10
+     - Two ECO rounds of 4% each would change 8% of a level. At the top 4% is about 760
+       instances, fewer than the crossbar's 768 destination bits.
+     - medium
+     - The cap counts all rounds together against the frozen netlist, and the base flow
+       repairs against 1.0 ns while it is signed off at 960 MHz.
+     - changed-instance count of each ECO round against the frozen netlist, recorded in
+       runs/
+   * - R11
+     - In a 74 um spine, M4 and M6 give about 2,530 usable tracks for some 1,700 signals,
+       and M2 was counted although it is the cells' pin layer.
+     - medium
+     - A 100 um spine, 157 x 112 um partitions, a 668 x 334 um die, and the crossbar budget
+       at 600 um.
+     - global route of the top, congestion map in runs/
+   * - R12
+     - 8 x (4 x 6 + 4 x 2) mW is 256 mW for the SRAMs alone, while the clock of some 40,000
+       scan flops adds about 50 mW.
+     - medium
+     - The grid is sized for about 450 mW until the workload gives the activity.
+     - sign-off power and static IR drop at both levels, from the activity of bench run
+       workload
+   * - S1
+     - A micromap is rebuilt in memory while its old sectors are valid in the cache.
+       Nothing can invalidate them, so lookups keep returning the old states.
+     - high
+     - CONTROL bit 2 flushes. It holds both ports, waits until no lookup is in flight,
+       clears every sector-valid bit and commits the slot.
+     - bench run commit (flush after a rebuild)
+   * - S2
+     - An access finds all four ways of its set claimed and waits for the next fill to its
+       set. Four fills land back to back and its replay comes first, so the last way is
+       released with no fill left to wake it, and it hangs.
+     - high
+     - A waiting access is also woken when a claimed way of its set is released, and the
+       check covers the cycle in which the access enters the pool.
+     - bench run misses (victim wait and wake), pipeline model
+   * - S3
+     - The grant loop left out the credit wire to the source: 66 + 234 + 60 + 234 + 120 +
+       234 + 60 + 20 + 30 + 40 = 1,098 ps, against 1,000.
+     - high
+     - Each source chooses the level from a registered copy of its destinations' credit
+       state, used only as a hint. The arbiter grants against its live counters. The loop
+       is 864 ps.
+     - placed timing at SS, flat timing across the hierarchy after routing and after the
+       ECO
+   * - S4
+     - The AXI reset alone, or the core reset alone, arrives while a slot commit waits, and
+       the plan said neither what becomes of the commit nor of its B response.
+     - medium
+     - The AXI reset cancels the commit, so the slot keeps its old values and no B follows.
+       The core reset clears the slot, and the slave ends accepted transactions with
+       SLVERR.
+     - bench runs core_reset and axi_reset (a commit waiting), bench run reset_min
+   * - S5
+     - The fill port took transfers during a core reset. A fill for bank 2 entry 0 still
+       offered as the reset ends can be taken for the new request that reuses entry 0.
+     - high
+     - mem_fill_ready is 0 during the core reset, and the fabric withdraws a pending fill.
+     - bench run core_reset (a fill offered during and in the first cycle after the reset)

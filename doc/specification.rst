@@ -1,0 +1,533 @@
+=============================================
+Micromap array block cache: specification
+=============================================
+
+The micromap array block cache (``mmc``) answers opacity-micromap lookups for the two
+ray-triangle intersection units of one streaming multiprocessor. A lookup is three dependent
+reads through a 128 KB read-only cache split into eight banks. The top level holds the
+request ports, the slot registers, the crossbar and the memory-fabric interface. The bank
+partition (``mmc_bank``) is hardened once and placed eight times as ``u_bank0`` to
+``u_bank7``. The kit is ASAP7. The block is signed off at 960 MHz and then taken to 1.0 GHz
+by a timing ECO on the routed databases.
+
+What is seen at the ports and registers, with every ordering rule, is given in the interface
+specification.
+
+Function
+========
+
+A request names a triangle, a micro-triangle, one of four array slots and a tag. The slot
+supplies three base addresses and an offset, and the block makes three dependent reads:
+
+==========  ===============================================  ====================================
+level       address                                          what is read
+==========  ===============================================  ====================================
+0, index    A0 = INDEX_BASE + i x 2 or i x 4,                the micromap index v, 16 or 32 bits,
+            i = (triangle + TRIANGLE_OFFSET) mod 2^32        signed
+1, desc.    A1 = DESC_BASE + v x 8                           data offset (32 bits), subdivision
+                                                             level (16), format (16)
+2, state    A2 = DATA_BASE + data offset + (b >> 3),         the 1-bit or 2-bit state at bit
+            b = u x bits, u = micro mod 4^level              p = b & 7
+==========  ===============================================  ====================================
+
+Addresses are 53-bit byte addresses and all sums wrap modulo 2^53. INDEX_BASE bits [1:0] and
+DESC_BASE bits [2:0] are taken as 0, so an index or a descriptor never crosses a 16-byte word
+and every access reads exactly one word of the cache. Format 1 stores one bit per
+micro-triangle (transparent or opaque) and format 2 stores two bits (the four states). The
+index values -1 to -4 are the special indices of the Vulkan opacity-micromap extension
+(VK_EXT_opacity_micromap, chapter "Opacity micromap") and answer states 0 to 3 without
+levels 1 and 2. A disabled slot, any other negative index, an unknown format or a level above
+12 answers state 3 (unknown opaque). The full rules are in the interface specification,
+section Lookup function.
+
+Example
+-------
+
+Slot 2 holds INDEX_BASE = 0x0_4010_0C00, TRIANGLE_OFFSET = 0x40, DESC_BASE = 0x0_4200_0000,
+DATA_BASE = 0x0_4300_1000 and CONTROL = 0x1 (enabled, 16-bit indices). Port 0 receives
+tag 0x1A5, slot 2, triangle 0x1D5 and micro 0x2C7.
+
+#. i = 0x1D5 + 0x40 = 0x215, so A0 = 0x0_4010_0C00 + 0x42A = 0x0_4010_102A. Its line address
+   is 0x80_2020, which hashes to bank 0, set 4, word 2. The two bytes there are 0x23 and 0x01,
+   so v = 0x0123.
+#. A1 = 0x0_4200_0000 + 0x123 x 8 = 0x0_4200_0918 (bank 6, set 2, word 1). The eight bytes
+   are 40 2A 00 00 03 00 02 00, so the data offset is 0x2A40, the level 3 and the format 2.
+#. u = 0x2C7 mod 64 = 7 and b = 14, so A2 = 0x0_4300_1000 + 0x2A40 + 1 = 0x0_4300_3A41
+   (bank 2, set 14, word 4) and p = 6. The byte there is 0x4E, whose bits 7 and 6 are 01.
+
+Port 0 answers tag 0x1A5 with state 1 (opaque), that is rsp0_data = 0x695. Note that the
+three accesses land on three different banks, which is the usual case and the reason for the
+crossbar.
+
+Cache organisation
+==================
+
+A line is 128 bytes in four 32-byte sectors, the unit of a memory request. For a byte address
+the line address is la = address[52:7], and
+
+* bank = la[2:0] ^ la[10:8] ^ la[18:16],
+* set = la[7:3],
+* tag = la[45:8] (38 bits),
+* word = address[6:4] (16 bytes), sector = address[6:5].
+
+The hash spreads arrays with power-of-two strides over the banks. Each bank has four ways of
+32 sets, so the cache holds 8 x 4 x 32 x 128 bytes = 128 KB.
+
+============================  ==============  ==========================================
+array                         per bank        use
+============================  ==============  ==========================================
+data, fakeram_256x128         4, one per way  address {set, word}, one 16-byte word
+tag, fakeram_32x46            4, one per way  address set, data {8 zero bits, tag}
+sector-valid flops            512             32 sets x 4 ways x 4 sectors
+============================  ==============  ==========================================
+
+Every access reads all eight macros of its bank in parallel at its set and word, compares the
+four tags, checks the sector-valid bit and selects the way in the same cycle. The valid bits
+are flops cleared by the core reset and by a flush, so no tag clear follows a reset, a fill
+sets one bit without a read-modify-write, and the X that an idle or unwritten macro gives can
+never make a hit. A fill writes its sector as two words in two cycles and sets the valid bit
+after the second. The cache never writes memory and is not coherent. Memory is taken as
+constant between flushes.
+
+Units
+=====
+
+Top (``mmc``, estimate 19,000 cells):
+
+=====================  =============================================================================
+unit                   function
+=====================  =============================================================================
+request ports          west-edge input register and skid buffer per port, admission check against
+                       slot commits and flushes
+translation            at the spine centre, forms A0 and its bank (53-bit add), answers a disabled
+                       slot at once
+slot registers         four slots and their staging registers in the ``clk`` domain, commit and
+                       flush control, lookups in flight counted per slot
+AXI4-Lite slave        in the ``axi_clk`` domain, carries transactions to the slot registers
+crossbar               ten sources (two translation outputs, eight banks) to eight banks, a
+                       round-robin arbiter, a 96-bit mux and the credit counters per bank
+holding queues         two per bank source (level 1 and level 2), beside the source's pins
+response merge         per port at the spine centre, one merge queue per bank, then the west edge
+miss merge             bank miss streams merged towards the east edge into one request stream
+fill distribution      fills from the east edge along the spine to the bank that the id names, one
+                       register stage per column
+=====================  =============================================================================
+
+Bank (``mmc_bank``, estimate 26,000 cells at 16 miss entries):
+
+=====================  =============================================================================
+unit                   function
+=====================  =============================================================================
+pin registers          every port but ``scan_en`` is registered at the pin
+input stage            queue of INPUT_DEPTH accesses, chooses for the SRAM port in the order fill
+                       writes, line allocations, replays, queued accesses
+tag and data arrays    four ways, tag compare and way select in the read cycle
+miss tracker           MISS_ENTRIES entries, one sector in flight each, with its line, set and way
+pool                   POOL_DEPTH waiting accesses, replayed after their fill
+extract                selects the field from the word, adds the base from the shadow copy and
+                       writes the next access or the response into the output queues
+output queues          level-1 accesses, level-2 accesses and responses, kept apart
+shadow copies          DESC_BASE, DATA_BASE, enable and index size of every slot
+=====================  =============================================================================
+
+MISS_ENTRIES sets the size of the partition and its sectors in flight. It is 16 in the
+package and may be set once, after the first synthesis, to the value from 8 to 24 whose cell
+count lies nearest 26,000.
+
+Miss handling
+-------------
+
+The tracker keeps one sector in flight per entry, and every tag read is compared with the
+claims of the live entries, the allocation of the previous cycle included. The outcomes are:
+
+=================  =============================================================================
+case               action
+=================  =============================================================================
+hit                valid tag and sector, the word goes to extract
+sector miss        the line is present or claimed, a new entry requests the sector into that way
+merge              the sector is in flight, the access joins its entry in the pool
+line miss          a victim way is claimed at once, its tag is rewritten on the next free tag
+                   cycle with its four valid bits cleared, and a new entry requests the sector
+victim wait        every way of the set is claimed, the access waits in the pool
+=================  =============================================================================
+
+Because the claim is compared on every tag read, an access to the old line of a claimed way
+counts as a line miss and never reads the new line's data under the old tag. A claimed way is
+never chosen as a victim until its last waiting access has replayed. A waiting access is
+replayed through the input stage after its fill has written both words of the sector and set
+the valid bit. An access in victim wait is woken by a fill to its set and by the release of a
+claimed way of its set. The check for a release also covers the cycle in which the access
+enters the pool, so no wake-up is lost. Without the release wake-up, four fills landing
+back to back could all pass before the waiting access replays, and it would hang (see the
+design review, finding S2). A fill whose entry is not live is dropped.
+
+Flow control
+============
+
+Every handshake is valid/ready at the ports and credit-based inside. The top's arbiter for
+bank k holds a credit for each resource of bank k that an access can need, and a grant takes
+all of them at once. The bank returns each credit through its registered pins when the
+resource frees, or when it turns out not to be needed. A bank therefore never receives an
+access that it cannot finish, and no flag arrives a cycle late.
+
+Credits after reset, for each bank:
+
+==========================  =====================  ========  =================================
+credit                      held by                count     taken by
+==========================  =====================  ========  =================================
+input queue entry           top arbiter            4         every grant
+level-1 output entry        top arbiter            8         level 0
+level-2 output entry        top arbiter            8         level 1
+response entry              top arbiter            16        every grant
+pool slot                   top arbiter            16        every grant
+tracker entry               top arbiter            16        every grant
+fill queue entry            top fill distribution  2         every fill sent to the bank
+holding queue, each level   bank                   2         every access sent out
+merge queue entry           bank                   4         every response sent out
+miss queue entry            bank                   2         every miss sent out
+==========================  =====================  ========  =================================
+
+A grant takes, by the level of the access:
+
+* level 0: an input entry, a level-1 output entry, a response entry, a pool slot and a
+  tracker entry,
+* level 1: an input entry, a level-2 output entry, a response entry, a pool slot and a
+  tracker entry,
+* level 2: an input entry, a response entry, a pool slot and a tracker entry.
+
+The counts are the package's INPUT_DEPTH, LEVEL1_DEPTH, LEVEL2_DEPTH, RESPONSE_DEPTH,
+POOL_DEPTH, MISS_ENTRIES, FILL_DEPTH, HOLD_DEPTH, MERGE_DEPTH and MISS_DEPTH. A hit returns
+the pool slot and the tracker entry. A merge returns the tracker entry. An early end (a
+special index, a bad format or level) returns the next-level entry, and a next access returns
+the response entry. The input entry returns when the access leaves the input queue. An
+access that waits in the pool keeps its output and response credits, so a replay never
+stalls. With 16 response credits and 16 pool slots every pool slot can be waiting at once,
+and each output queue lets half of them wait at one level.
+
+Deadlock freedom
+----------------
+
+Levels only ever increase, so we break every cycle of waiting by level and argue from
+level 2 down.
+
+* Responses always drain. The response ports have no ready, each merge queue frees one entry
+  per cycle at its port, and every bank is served in turn.
+* Fills always land. The fabric returns one fill per request, fill writes have first claim on
+  the SRAMs, and the fill queue frees within two cycles.
+* A level-2 access holds its response entry, pool slot and tracker entry from its grant. A
+  hit finishes, a miss waits for a fill, and a victim wait ends when a claimed way of its set
+  is released, because that way's accesses need only fills to replay.
+* A level-1 access holds its level-2 output entry. Its next access goes to the level-2
+  holding queue in the top, which is separate from the level-1 queue, so it is offered to
+  its destination whatever the level-1 head is doing. Level-2 grants need only resources that
+  the point above frees.
+* A level-0 access depends on level-1 grants in the same way, and a port's translation
+  stage depends on level-0 grants.
+
+The separate holding queue per level is the fix for a level-1 offer that would otherwise
+block its bank's level-2 traffic (see the design review, finding R1).
+
+Choosing the level at a source
+------------------------------
+
+Each bank source offers one access per cycle. It offers the level-2 head when its destination
+has credit for a level-2 access, and otherwise the level-1 head. The choice is made from a
+registered copy of every destination's credit state (two flags a bank, one per level), used
+only as a hint. The arbiter grants only against its live counters, so an offer that the hint
+got wrong is simply refused and offered again in the next cycle. No resource is taken by a
+refused offer, so the argument above still holds. The hint takes the credit wire out of the
+grant loop, as the timing budget below shows.
+
+Commits and flushes
+-------------------
+
+A write to a slot's CONTROL word commits the slot. The admission check holds that slot's new
+requests, the commit waits until the slot has no lookup in flight, and then the slot
+registers and the eight shadow copies change in the same cycle (``cfg_valid``). A flush holds
+new requests on both ports and waits until no slot has a lookup in flight. It then clears
+every sector-valid bit in every bank (``cfg_flush``) and commits the slot. Because every live
+tracker entry has a waiting lookup, no fill can land after the clear. The flush is how
+software makes the cache forget a rebuilt micromap (finding S1). A commit waits as long
+as the fabric withholds ``mem_req_ready`` from a miss that a lookup in flight needs.
+
+Pipeline and latency
+====================
+
+A lookup that hits all three levels without contention takes 17 cycles, against a bound of 20:
+
+===========  ========================================================================
+cycle        stage
+===========  ========================================================================
+0            request accepted into the west-edge register
+1            carried to the spine centre
+2            translation, level-0 access registered
+3, 7, 11     crossbar, registered at the destination bank's input pins
+4, 8, 12     input stage to the SRAM pins
+5, 9, 13     SRAM read, tag compare and way select
+6, 10, 14    extract, next access or response registered at the bank's output pins
+15           response to the merge at the spine centre
+16           response to the west edge
+17           response valid at the port
+===========  ========================================================================
+
+A holding queue and a merge queue are passed straight through when they are empty, so a
+granted access goes from the source bank's output register to the destination's input
+register in one cycle. An offer that is not granted is written into the holding queue beside
+the source's pins, which keeps the grant inside the top. A second crossbar cycle would cost
+three cycles and leave no margin under the bound, so the crossbar stays a single cycle.
+
+Crossbar timing
+---------------
+
+The longest crossbar path runs from a holding queue beside a west-column bank to the arbiter
+of an east-column bank. The column pitch is 167 um (see Floorplan), so the wire is
+3 x 167 um along the spine plus about 100 um across it, about 600 um. With BUFx12f repeaters
+every 150 um on M6 at about 0.39 ps/um at SS, that wire takes 234 ps. The budget at 1.0 GHz
+and SS, in ps:
+
+=============================================  =======  =============  ===========
+item                                           forward  grant loop     credit hint
+=============================================  =======  =============  ===========
+clock to output (SDFHx4)                       66       66             66
+credit flags from the counters                                         40
+credit wire to the hint register, 600 um                               234
+level choice and 96-bit select at the source   60       60
+request wire, 600 um                           234      234
+arbiter                                        120      120
+select fan-out and 96-bit mux                  120
+into the destination register                  40
+grant wire back, 600 um                                 234
+holding-queue update                                    60
+setup                                          20       20             20
+uncertainty, 3%                                30       30             30
+OCV on data, and skew between partitions       65       40             40
+total                                          755      864            430
+=============================================  =======  =============  ===========
+
+The level choice at the source was missing from the first budget and adds 60 ps to both
+paths. Without the hint the credit wire to the source sits inside the grant loop, which then
+totals 66 + 234 + 60 + 234 + 120 + 234 + 60 + 20 + 30 + 40 = 1,098 ps and fails (see the
+design review, finding S3). With the registered hint the loop keeps 136 ps of slack and the
+forward path 245 ps. At 960 MHz each path gains about 40 ps. Flat timing across the
+hierarchy after routing is what proves these figures.
+
+SRAM read cycle
+---------------
+
+The macros have a single timing view (clock to ``rd_out`` 218 ps, input setup and hold
+50 ps), which sign-off derates by 10%. The read cycle is therefore an estimate: 240 ps for the
+macro, about 40 ps of wire to the compare logic, 120 ps for the 38-bit compare, 100 ps for the
+way select, and 90 ps of setup, uncertainty and OCV, about 590 ps of 1,000. The 50 ps hold at
+every SRAM input needs two to five buffers on each of the 764 macro inputs of a bank.
+
+Throughput
+----------
+
+A lookup makes three crossbar accesses, so 1.8 lookups per cycle is 5.4 accesses per cycle
+over eight banks, 0.68 of each bank's one access per cycle. The two response ports cap the
+block at 2.0. The target holds for streams spread across banks, in which at every level each
+port's consecutive lookups take the banks in turn. With hashed random addresses each
+translation source meets a competitor at its bank in about 43% of cycles, and head-of-line
+blocking at the crossbar inputs brings the figure to between 1.4 and 1.6 (see the design
+review, finding R9). That figure is reported, not a target.
+
+Clocks, resets and modes
+========================
+
+==========  ===========  ==============================================  ===========
+clock       port         functional                                      scan shift
+==========  ===========  ==============================================  ===========
+core        ``clk``      1.04167 ns (960 MHz), 1.0 ns after the ECO       10 ns
+AXI4-Lite   ``axi_clk``  twice the core period, rising edges aligned      10 ns
+                         with every other ``clk`` rising edge
+==========  ===========  ==============================================  ===========
+
+The two clocks are synchronous and timed together, with no synchronizer between them. Both
+trees are built from one entry point so that the crossing needs no hold repair. The modes
+are ``func`` and ``shift``.
+
+Each domain has its own reset, ``rst_n`` for the core and ``axi_rst_n`` for the AXI slave.
+Both are asynchronous at the pin and active low, and each passes a two-flop synchronizer
+(``mmc_sync``). The logic then resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset.
+
+Core reset
+----------
+
+The synchronizer output resets the top's logic and feeds a distribution register at the
+spine centre, which drives the banks' ``rst_n`` pins. Each bank registers it at its pin.
+Counted in ``clk`` edges from the first edge that samples ``rst_n`` low (edge 1):
+
+=======  ==========================================================================
+edge     event
+=======  ==========================================================================
+2        synchronizer output low, every port quiet just after this edge
+3        the top's logic reset, distribution register low
+3 or 4   the AXI slave's registers see the core reset at their next ``axi_clk`` edge
+4        bank pin register low
+5        the banks' logic and output pin registers reset
+6        the top, still in reset, discards what the banks sent before edge 5
+=======  ==========================================================================
+
+Every port is quiet from edge 2 (``req*_ready``, ``rsp*_valid``, ``mem_req_valid``,
+``mem_fill_ready`` and the AXI readies low), because these outputs are gated by the
+synchronizer output. In particular the block takes no fill during a core reset. The fabric
+withdraws a fill that it offers and drops the requests that it holds, and a fill taken at
+edge 2 or before is dropped with its entry (see the design review, findings R6 and S5).
+
+On release the same chain applies, and the top's grant logic leaves reset two cycles after
+the banks, so that no access reaches a bank still in reset. Counted from the first edge that
+samples ``rst_n`` high, the banks run from edge 5 and the grant logic from edge 7, and
+``req*_ready`` rises at edge 7 at the latest, within 8 cycles of ``rst_n`` rising.
+
+The minimum length is 16 ``clk`` cycles. Because every stage of the chain is delayed by the
+same amount on assertion and release, the block alone needs little. Four cycles keep the
+top in reset until the banks' last outputs have been discarded, and two put the core reset
+under an ``axi_clk`` edge, so that the AXI slave ends an accepted transaction with SLVERR.
+The block is not alone, though. The memory fabric shares ``rst_n`` and must drop the requests
+that it holds and withdraw a fill that it offers before the block raises ``mem_fill_ready``
+again. The longest chain inside the block is six edges (sampling, two synchronizer flops,
+distribution, bank pin, output clear). We allow the fabric a chain as long as ours, which
+gives 12 cycles, and round up to 16 so that one reset pulse is also the 8 ``axi_clk`` cycles
+that the AXI reset needs. A waiting commit is simply cleared with the slot registers, and the
+AXI side answers SLVERR (finding S4).
+
+AXI reset
+---------
+
+The AXI reset clears only the AXI slave. It takes effect at the second ``axi_clk`` edge that
+samples ``axi_rst_n`` low, when every AXI ready and valid output falls. The core side reads
+the slave's reset one ``clk`` edge later and cancels a waiting commit, whose held requests
+then go on with the old slot values and get no B response (finding S4). The minimum length
+is 8 ``axi_clk`` cycles. The chain inside the block is four ``axi_clk`` edges (sampling, two
+synchronizer flops, the cancel reaching the core side), and as for the core reset we allow
+the AXI master a chain as long again.
+
+Resets together
+---------------
+
+Both resets together clear everything, and the AXI reset wins at the AXI ports, so an AXI
+transaction accepted before them ends with no response at all. The AXI slave accepts
+nothing until both resets are over. Either may be released first. With only the AXI reset
+released, the slave stays quiet until the core is out of reset, and with only the core
+released, lookups run with every slot disabled.
+
+Scan
+====
+
+Every flop is a scan flop, and the clock gates are ICG cells whose test enable is
+``scan_en``. A chain never mixes clock domains and never ends on a synchronizer's first
+flop. ``scan_en`` is not registered at the partition's pins.
+
+================  ========  =========================================================
+level             chains    contents
+================  ========  =========================================================
+``mmc_bank``      4         the bank's flops, all on ``clk``
+``mmc`` 0 to 15   16        chain j runs through bank j/4, chain j%4, then bank
+                            j/4 + 4, chain j%4
+``mmc`` 16 to 18  3         the top's own ``clk`` flops
+``mmc`` 19        1         the top's ``axi_clk`` flops
+================  ========  =========================================================
+
+Banks k and k + 4 share a column and face each other across the spine, so the join between
+them is short. The join is made in the top's RTL. The bank's ``scan_out`` and the top's
+``scan_out[19:16]`` are tied to 0 in the RTL until the flow stitches the chains. If the
+banks hold about 36,000 of the some 40,000 flops, a joined chain holds about 2,250 flops and
+a full load at 100 MHz takes about 23 us.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The macros of one bank take 4 x 16.72 x 84 um2 plus 4 x 6.08 x 11.2 um2, that is 5,890 um2,
+and 26,000 cells at about 0.15 um2 take 3,900 um2. At the starting utilization of 56% the
+bank needs 9,790 / 0.56 = 17,480 um2. We choose 157 x 112 um (17,584 um2, 55.7%), wide along
+the spine so that the ports have the long edge. The hold buffers of the SRAM inputs come at
+placement and count in the placed figure, not the starting one. With five buffers an input
+they add about 570 um2, which would take the placed utilization to 59%.
+
+Inside a bottom-row bank the four data SRAMs stand flush with the south edge, 84 um tall, in
+two face-to-face pairs (MY and R0). Every fakeram pin is on one vertical edge, so each pair's
+pins face a channel between its two macros, and the channel carries the 534 signal pins of
+the pair up to the logic. The pairs sit against the west and east edges, and the
+miss tracker and the pool fill the space between them. The band of 28 um along the spine
+edge holds the port registers, the queues and the input stage, and the tag SRAMs sit in it
+beside the compare logic. Halos around the macros leave room for the hold buffers.
+
+All 670 pins are on the spine-facing edge, on M5. The partition routes up to M6 and
+leaves M7 to the top.
+
+Top
+---
+
+The banks stand in two rows of four around a central spine that runs the full width of the
+die. The die width is four partitions, three channels of 10 um and two edge margins of 5 um,
+4 x 157 + 30 + 10 = 668 um. The height is two rows, the spine and the margins,
+2 x 112 + 100 + 10 = 334 um, which gives the required 2:1. If the bank needs a margin
+between its outline and its rows, the channels and the spine give up that width and height.
+
+The spine height is set by wires, not cells. About 1,700 horizontal signals cross its centre:
+ten crossbar sources of about 105 wires, the 262-bit fill bus, the miss streams of the four
+western banks and the responses. M2 is the cells' pin layer and too resistive for long runs,
+so only M4 (pitch 48 nm) and M6 (pitch 64 nm) count. In 100 um they give 2,083 + 1,563 =
+3,646 tracks, about 3,400 after the straps, so the signals take half of them. The 74 um spine
+of the first plan gave about 2,530 usable tracks, two thirds full (see the design review,
+finding R11).
+
+=====================  ==============================================================
+item                   placement
+=====================  ==============================================================
+bottom row             ``u_bank0`` to ``u_bank3`` west to east, R0, pins on the north edge
+top row                ``u_bank4`` to ``u_bank7`` west to east, MX, pins on the south edge
+column pitch           167 um (157 um partition and 10 um channel)
+request and response   west edge, centred on the spine
+memory fabric          east edge, centred on the spine
+AXI4-Lite, clocks,     south edge, around the middle channel
+resets and scan
+AXI slave              at the spine end of the middle channel
+slot registers and     spine centre
+translation
+=====================  ==============================================================
+
+The ``clk`` and ``axi_clk`` pins enter at the south end of the middle channel. The top builds
+a balanced trunk along the spine with one tap at each partition's clock pin, which sits at
+the middle of the partition's spine edge.
+
+Power
+=====
+
+The partition's grid runs M1 and M2 rails with M5 and M6 straps, and its supply pins are its
+M6 straps. The top adds M7, M8 and M9 and is fed from a regular array of points on M9 that
+stands for the chip's grid. The static IR-drop limit of 3% per rail is shared as 1% inside a
+bank and 2% at the top, 6.3 mV and 12.6 mV at 0.63 V, since the drops of the two levels add.
+
+The macros take 6 mW per data SRAM and 2 mW per tag SRAM, 32 mW a bank and 256 mW in all. The
+clock on some 40,000 scan flops adds about 50 mW at 1.0 GHz, and the logic adds the rest. We
+size the grid for about 450 mW (714 mA at 0.63 V, about 2 W/mm2 over the die) until the
+sustained workload gives the activity. At that figure a bank draws about 55 mW, most of it
+in its macros.
+
+Vt use and the ECO
+==================
+
+LVT is the main flavour for flops, clock buffers and logic. RVT is used off the critical
+paths. SLVT is kept to 15% of the cells of each level in the base, so that the ECO has room
+under the limit of 25%.
+
+The ECO may change at most 4% of a level's instances over all its rounds together, counted
+against the frozen netlist: about 760 instances at the top and 1,040 in a bank. At the top
+that is fewer than the crossbar's 768 destination bits, so the ECO cannot rebuild a whole path
+group, and the base must already be close to 1.0 GHz. The base is therefore signed off at
+960 MHz, but synthesis, placement, the clock tree and routing repair against 1.0 ns. Every
+round re-times the routed, extracted databases at 1.0 GHz, repairs by resizing, Vt swaps,
+buffers and moves, and is proved equivalent to the frozen netlist. From the first placement
+we track the endpoints with less than 42 ps of slack at 960 MHz (1,041.7 - 1,000 ps), which
+are the ones that the ECO must mend.
+
+Protocol model results
+======================
+
+The message and pipeline models of the credits, the miss tracker and the pool are described
+in the protocol document.
