@@ -16,3 +16,27 @@ SIM = poppy
 
 # Equivalence checking: runs a job file
 EQUIV = eqcheck
+
+# Synthesis of one level: $(call synthesize,LEVEL,FOLDER,SDC,BLACK_BOXES,BOX_VIEWS,SOURCES)
+define synthesize
+	@mkdir -p $(2)
+	THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) '$(4)' '$(5)' $(6) > $(2)/synthesis.log 2>&1 || { tail -20 $(2)/synthesis.log; exit 1; }
+	@grep -h -E '^(cells|registers|area|worst slack|total negative slack)' $(2)/results.txt
+	@grep -h -o 'FLOW-040.*' $(2)/synthesis.log || true
+endef
+
+# Equivalence of a placed level with its RTL, scan held off: $(call prove_equal,LEVEL,DEF,STAGES,FOLDER,SOURCES)
+define prove_equal
+	@mkdir -p $(4)
+	THREADS=$(THREADS) SYNTH='$(SYNTH)' PNR='$(PNR)' EQUIV='$(EQUIV)' tools/equiv.sh $(1) $(2) $(3) $(4) $(5) > $(4)/equivalence.log 2>&1 || { tail -20 $(4)/equivalence.log; exit 1; }
+	@tail -3 $(4)/equivalence.log
+endef
+
+# The commands above must be on PATH
+.PHONY: tools-present
+tools-present:
+	@missing=""; \
+	for command in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(STA)) $(firstword $(SIM)) $(firstword $(EQUIV)); do \
+	  command -v $$command > /dev/null || missing="$$missing $$command"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "not on PATH:$$missing"; exit 1; fi
