@@ -1,0 +1,107 @@
+include tools/tools.mk
+-include flow/layout.mk
+-include protocol/model.mk
+
+.DEFAULT_GOAL := ci
+.PHONY: ci model synth-bank synth-top bench mutants early early-bank early-top equiv-bank check-floorplan layout-bank signoff signoff-bank signoff-top FORCE
+
+# Sources, in the order that the design descriptions give
+# A pattern that matches nothing is passed on as it stands, so that the tool reading it fails.
+files_of = $(shell python3 -c 'import glob, json, sys; print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in (sorted(glob.glob(p)) or [p])))' $(1))
+BANK_SOURCES := $(call files_of,designs/mmc_bank.json)
+TOP_SOURCES := $(call files_of,designs/mmc.json)
+
+# Layout of the bank, from the flow's stages
+BANK_DIR ?= build/layout/mmc_bank
+BANK_PLACED_DEF ?= $(BANK_DIR)/placed.def
+BANK_VIEW_SLOW ?= $(BANK_DIR)/views/mmc_bank_SS.lib
+
+# Content stamps
+# A stage reruns when the hash of its inputs changes, whatever their dates.
+%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMPED) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# Synthesis
+synth-bank: build/synth/mmc_bank/mmc_bank.v
+synth-top: build/synth/mmc/mmc.v
+
+build/synth/mmc_bank/inputs.sha256: STAMPED = $(BANK_SOURCES) constraints/mmc_bank.func.sdc tools/synth.tcl
+build/synth/mmc_bank/mmc_bank.v: build/synth/mmc_bank/inputs.sha256
+	$(call synthesize,mmc_bank,$(@D),constraints/mmc_bank.func.sdc,,,$(BANK_SOURCES))
+
+# The top takes the bank as a black box, with the bank's slow view once the flow has written one.
+build/synth/mmc/inputs.sha256: STAMPED = $(TOP_SOURCES) $(wildcard $(BANK_VIEW_SLOW)) constraints/mmc.func.sdc tools/synth.tcl
+build/synth/mmc/mmc.v: build/synth/mmc/inputs.sha256
+	$(call synthesize,mmc,$(@D),constraints/mmc.func.sdc,mmc_bank,$(wildcard $(BANK_VIEW_SLOW)),$(TOP_SOURCES))
+
+# Testbench on the RTL
+# Set CI_MUTANTS to 1 once every bench run passes, so that CI also draws mutants.
+CI_MUTANTS ?= 0
+comma := ,
+BENCH_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+bench:
+	signoff run signoff/mmc.toml --only $(BENCH_CHECKS) --out build/signoff/ci-top -j $(THREADS)
+
+mutants:
+	signoff run signoff/mmc.toml --only mutants --out build/signoff/mutants-top -j $(THREADS)
+
+# Bank layout through placement and repair
+layout-bank: $(BANK_PLACED_DEF)
+
+$(BANK_PLACED_DEF): $(BANK_DIR)/placed.odb ;
+
+# Constraints against the limits, before routing
+early: early-bank early-top
+
+early-bank: $(BANK_PLACED_DEF)
+	signoff run signoff/mmc_bank.toml --early $(BANK_PLACED_DEF) --out build/signoff/early-bank -j $(THREADS)
+
+early-top: build/synth/mmc/mmc.v
+	signoff run signoff/mmc.toml --early build/synth/mmc/mmc.v --out build/signoff/early-top -j $(THREADS)
+
+# Equivalence of the placed bank with its RTL
+equiv-bank: $(BANK_PLACED_DEF) build/synth/mmc_bank/mmc_bank.v
+	$(call prove_equal,mmc_bank,$(BANK_PLACED_DEF),build/synth/mmc_bank/stages,build/equiv/mmc_bank,$(BANK_SOURCES))
+
+# Floorplan and scan targets of the placed bank
+check-floorplan: $(BANK_PLACED_DEF)
+	$(if $(FLOORPLAN_CHECK),$(FLOORPLAN_CHECK),@echo "no floorplan check: flow/layout.mk sets no FLOORPLAN_CHECK"; exit 1)
+
+# Sign-off of every level, the bank first
+signoff: signoff-bank signoff-top
+
+signoff-bank:
+	signoff run signoff/mmc_bank.toml -j $(THREADS)
+
+signoff-top: signoff-bank
+	signoff run signoff/mmc.toml -j $(THREADS)
+
+# Protocol models
+ifeq ($(wildcard protocol/model.mk),)
+model:
+	@echo "protocol/model.mk is missing, so no model can run"; exit 1
+endif
+
+# Continuous integration
+# Every step runs, whatever failed before it, and the last line counts them.
+CI_STEPS := bench layout-bank equiv-bank early check-floorplan
+
+ci:
+	@passed=0; failed=0; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: all steps in $$(( $$(date +%s) - begin )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
