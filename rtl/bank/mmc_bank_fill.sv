@@ -1,0 +1,72 @@
+// Fill queue of the bank.
+// Fills wait in a queue of FILL_DEPTH entries. The head is written to the data SRAM of its
+// entry's way as two 128-bit words in two cycles, and the second write sets the sector's valid
+// bit. A fill whose entry does not expect one is dropped. Each freed queue entry returns a fill
+// credit to the top.
+module mmc_bank_fill
+  import mmc_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+
+  // Fill from the pin registers
+  input  logic fill_valid,
+  input  logic [ENTRY_BITS-1:0] fill_entry,
+  input  logic [255:0] fill_data,
+
+  // Tracker view of the head's entry
+  output logic [ENTRY_BITS-1:0] head_entry,
+  input  logic expected,
+  input  logic [1:0] entry_way,
+  input  logic [4:0] entry_set,
+  input  logic [1:0] entry_sector,
+  input  logic tag_write_busy,
+
+  // Data SRAM write
+  output logic write,
+  output logic [1:0] write_way,
+  output logic [7:0] write_address,
+  output logic [127:0] write_data,
+
+  // Second word written, and a queue entry freed
+  output logic done,
+  output logic freed
+);
+
+  logic head_valid;
+  logic [ENTRY_BITS+255:0] head;
+  logic second;
+
+  mmc_bank_queue #(
+    .WIDTH(ENTRY_BITS + 256),
+    .DEPTH(FILL_DEPTH)
+  ) u_queue (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .push(fill_valid),
+    .push_data({fill_entry, fill_data}),
+    .pop(freed),
+    .head_valid(head_valid),
+    .head_data(head)
+  );
+
+  assign head_entry = head[ENTRY_BITS+255:256];
+
+  // The tag write of a claim goes first, so that a fill never lands under the old tag
+  assign write = head_valid && expected && !tag_write_busy;
+  assign write_way = entry_way;
+  assign write_address = {entry_set, entry_sector, second};
+  assign write_data = second ? head[255:128] : head[127:0];
+  assign done = write && second;
+  assign freed = done || (head_valid && !expected);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      second <= 1'b0;
+    else if (write)
+      second <= !second;
+  end
+
+endmodule
