@@ -1,0 +1,421 @@
+// Smoke testbench of the bank partition: the bench plays the top and the memory fabric
+module mmc_bank_tb
+  import mmc_pkg::*;
+#(
+  parameter int ENTRIES = MISS_ENTRIES
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LOOKUPS = 3000;
+  localparam int TRIANGLES = 2048;
+  localparam int DESCRIPTORS = 600;
+  localparam int TIMEOUT = 40000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [3:0] scan_out;
+  logic acc_in_valid = 1'b0;
+  logic [95:0] acc_in_data = '0;
+  logic acc_in_free_input;
+  logic [1:0] acc_in_free_level1;
+  logic [1:0] acc_in_free_level2;
+  logic [1:0] acc_in_free_response;
+  logic [1:0] acc_in_free_pool;
+  logic [1:0] acc_in_free_entry;
+  logic acc_out_valid;
+  logic [2:0] acc_out_bank;
+  logic [95:0] acc_out_data;
+  logic acc_out_credit_level1 = 1'b0;
+  logic acc_out_credit_level2 = 1'b0;
+  logic rsp_valid;
+  logic [18:0] rsp_data;
+  logic rsp_credit = 1'b0;
+  logic miss_valid;
+  logic [52:0] miss_data;
+  logic miss_credit = 1'b0;
+  logic fill_valid = 1'b0;
+  logic [4:0] fill_entry = '0;
+  logic [255:0] fill_data = '0;
+  logic fill_credit;
+  logic cfg_valid = 1'b0;
+  logic [107:0] cfg_data = '0;
+  logic cfg_flush = 1'b0;
+
+  always #0.5 clk = ~clk;
+
+  mmc_bank #(
+    .ENTRIES(ENTRIES)
+  ) dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .scan_in(4'h0),
+    .scan_out(scan_out),
+    .acc_in_valid(acc_in_valid),
+    .acc_in_data(acc_in_data),
+    .acc_in_free_input(acc_in_free_input),
+    .acc_in_free_level1(acc_in_free_level1),
+    .acc_in_free_level2(acc_in_free_level2),
+    .acc_in_free_response(acc_in_free_response),
+    .acc_in_free_pool(acc_in_free_pool),
+    .acc_in_free_entry(acc_in_free_entry),
+    .acc_out_valid(acc_out_valid),
+    .acc_out_bank(acc_out_bank),
+    .acc_out_data(acc_out_data),
+    .acc_out_credit_level1(acc_out_credit_level1),
+    .acc_out_credit_level2(acc_out_credit_level2),
+    .rsp_valid(rsp_valid),
+    .rsp_data(rsp_data),
+    .rsp_credit(rsp_credit),
+    .miss_valid(miss_valid),
+    .miss_data(miss_data),
+    .miss_credit(miss_credit),
+    .fill_valid(fill_valid),
+    .fill_entry(fill_entry),
+    .fill_data(fill_data),
+    .fill_credit(fill_credit),
+    .cfg_valid(cfg_valid),
+    .cfg_data(cfg_data),
+    .cfg_flush(cfg_flush)
+  );
+
+  // Memory: written bytes, else a hash of the address
+  logic [7:0] memory [longint unsigned];
+
+  function automatic logic [7:0] read_byte(longint unsigned address);
+    if (memory.exists(address))
+      return memory[address];
+    return 8'((address * 37) ^ (address >> 7) ^ (address >> 13));
+  endfunction
+
+  function automatic void write_bytes(longint unsigned address, longint unsigned value, int count);
+    for (int i = 0; i < count; i++)
+      memory[address + longint'(i)] = 8'(value >> (8 * i));
+  endfunction
+
+  function automatic longint unsigned read_bytes(longint unsigned address, int count);
+    longint unsigned value = 0;
+    for (int i = 0; i < count; i++)
+      value = value | (longint'(read_byte(address + longint'(i))) << (8 * i));
+    return value;
+  endfunction
+
+  // Slots
+  logic [52:0] index_base [4];
+  logic [52:0] desc_base [4];
+  logic [52:0] data_base [4];
+  logic index_size [4];
+
+  // Expected result of one access: the next access, or the response state
+  function automatic bit model(input access_t access, output access_t next, output logic [1:0] state);
+    longint unsigned v;
+    longint signed index;
+    longint unsigned descriptor;
+    int level;
+    int format;
+    longint unsigned offset;
+    longint unsigned micro;
+    longint unsigned bit_offset;
+    logic [7:0] data;
+    next = access;
+    state = 2'd3;
+    if (access.level == LEVEL_INDEX) begin
+      if (index_size[access.slot]) begin
+        v = read_bytes(longint'(access.address), 4);
+        index = longint'(signed'(32'(v)));
+      end else begin
+        v = read_bytes(longint'(access.address), 2);
+        index = longint'(signed'(16'(v)));
+      end
+      if (index < 0) begin
+        state = (index >= -4) ? 2'(-index - 1) : 2'd3;
+        return 1'b0;
+      end
+      next.level = LEVEL_DESCRIPTOR;
+      next.address = 53'({desc_base[access.slot][52:3], 3'b000} + 53'(index * 8));
+      return 1'b1;
+    end
+    if (access.level == LEVEL_DESCRIPTOR) begin
+      descriptor = read_bytes(longint'(access.address), 8);
+      offset = descriptor & 64'hFFFF_FFFF;
+      level = int'((descriptor >> 32) & 16'hFFFF);
+      format = int'((descriptor >> 48) & 16'hFFFF);
+      if ((format != 1 && format != 2) || level > 12)
+        return 1'b0;
+      micro = longint'(access.aux) & ((64'd1 << (2 * level)) - 1);
+      bit_offset = micro * longint'(format);
+      next.level = LEVEL_STATE;
+      next.address = 53'(longint'(data_base[access.slot]) + offset + (bit_offset >> 3));
+      next.aux = 24'({format == 2, 3'(bit_offset & 7)});
+      return 1'b1;
+    end
+    data = read_byte(longint'(access.address));
+    if (access.aux[3])
+      state = 2'(data >> access.aux[2:0]);
+    else
+      state = {1'b0, data[access.aux[2:0]]};
+    return 1'b0;
+  endfunction
+
+  // Bench state
+  access_t to_send [$];
+  int model_responses = 0;
+  access_t expected_next [int];
+  logic [1:0] expected_state [int];
+  bit expects_next [int];
+  int input_credits = INPUT_DEPTH;
+  int level1_credits = LEVEL1_DEPTH;
+  int level2_credits = LEVEL2_DEPTH;
+  int response_credits = RESPONSE_DEPTH;
+  int pool_credits = POOL_DEPTH;
+  int entry_credits = ENTRIES;
+  int fill_credits = FILL_DEPTH;
+  int responses = 0;
+  int errors = 0;
+  int misses = 0;
+  int accesses = 0;
+  int cycle = 0;
+  int miss_entries [$];
+  longint unsigned miss_sectors [$];
+  int miss_due [$];
+  int stray_fills = 0;
+
+  task automatic fail(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+  endtask
+
+  // The bank under test is bank 0; the model answers the accesses of the other banks
+  function automatic void route(input access_t access);
+    access_t next;
+    logic [1:0] state;
+    while (bank_of(access.address) != 3'd0) begin
+      if (!model(access, next, state)) begin
+        model_responses++;
+        return;
+      end
+      access = next;
+    end
+    to_send.push_back(access);
+  endfunction
+
+  // Grants, credits, checks and the fabric, all on the rising edge
+  always @(posedge clk) begin
+    access_t head;
+    access_t got;
+    access_t next;
+    logic [1:0] state;
+    bit has_next;
+    bit grant;
+    int pick;
+    cycle++;
+
+    acc_in_valid <= 1'b0;
+    acc_out_credit_level1 <= 1'b0;
+    acc_out_credit_level2 <= 1'b0;
+    rsp_credit <= 1'b0;
+    miss_credit <= 1'b0;
+    fill_valid <= 1'b0;
+
+    if (rst_n) begin
+      // Credits returned by the bank
+      input_credits += int'(acc_in_free_input);
+      level1_credits += int'(acc_in_free_level1);
+      level2_credits += int'(acc_in_free_level2);
+      response_credits += int'(acc_in_free_response);
+      pool_credits += int'(acc_in_free_pool);
+      entry_credits += int'(acc_in_free_entry);
+      fill_credits += int'(fill_credit);
+
+      // Next accesses, checked and sent back into the bank
+      if (acc_out_valid) begin
+        got = access_t'(acc_out_data);
+        if (!expects_next.exists(int'(got.tag)) || !expects_next[int'(got.tag)])
+          fail($sformatf("unexpected next access for tag %0d", got.tag));
+        else if (got !== expected_next[int'(got.tag)])
+          fail($sformatf("tag %0d next access %h, expected %h", got.tag, got, expected_next[int'(got.tag)]));
+        if (acc_out_bank !== bank_of(got.address))
+          fail("wrong destination bank");
+        route(got);
+        if (got.level == LEVEL_DESCRIPTOR)
+          acc_out_credit_level1 <= 1'b1;
+        else
+          acc_out_credit_level2 <= 1'b1;
+      end
+
+      // Responses
+      if (rsp_valid) begin
+        bank_response_t response;
+        response = bank_response_t'(rsp_data);
+        if (!expects_next.exists(int'(response.tag)) || expects_next[int'(response.tag)])
+          fail($sformatf("unexpected response for tag %0d", response.tag));
+        else if (response.state !== expected_state[int'(response.tag)])
+          fail($sformatf("tag %0d state %0d, expected %0d", response.tag, response.state, expected_state[int'(response.tag)]));
+        expects_next.delete(int'(response.tag));
+        responses++;
+        rsp_credit <= 1'b1;
+      end
+
+      // Miss requests, answered after a random delay
+      if (miss_valid) begin
+        miss_entries.push_back(int'(miss_data[52:48]));
+        miss_sectors.push_back(longint'(miss_data[47:0]));
+        miss_due.push_back(cycle + 4 + int'($urandom_range(0, 60)));
+        misses++;
+        miss_credit <= 1'b1;
+      end
+
+      // Fills, in any order
+      pick = -1;
+      foreach (miss_due[i]) begin
+        if (pick < 0 && miss_due[i] <= cycle && $urandom_range(0, 3) != 0)
+          pick = i;
+      end
+      if (fill_credits > 0 && cycle % 997 == 500) begin
+        // A fill for an entry that has no request out must be dropped
+        fill_valid <= 1'b1;
+        fill_entry <= 5'd31;
+        fill_data <= {8{32'hDEAD_BEEF}};
+        fill_credits--;
+        stray_fills++;
+      end else if (fill_credits > 0 && pick >= 0) begin
+        logic [255:0] sector_data;
+        for (int k = 0; k < 32; k++)
+          sector_data[8*k +: 8] = read_byte((miss_sectors[pick] << 5) + longint'(k));
+        fill_valid <= 1'b1;
+        fill_entry <= 5'(miss_entries[pick]);
+        fill_data <= sector_data;
+        fill_credits--;
+        miss_entries.delete(pick);
+        miss_sectors.delete(pick);
+        miss_due.delete(pick);
+      end
+
+      // Grant of the next access, against every credit that it may need
+      grant = 1'b0;
+      if (to_send.size() > 0) begin
+        head = to_send[0];
+        grant = input_credits > 0 && response_credits > 0 && pool_credits > 0 && entry_credits > 0;
+        if (head.level == LEVEL_INDEX)
+          grant = grant && level1_credits > 0;
+        if (head.level == LEVEL_DESCRIPTOR)
+          grant = grant && level2_credits > 0;
+        grant = grant && $urandom_range(0, 4) != 0;
+      end
+      if (grant) begin
+        void'(to_send.pop_front());
+        input_credits--;
+        response_credits--;
+        pool_credits--;
+        entry_credits--;
+        if (head.level == LEVEL_INDEX)
+          level1_credits--;
+        if (head.level == LEVEL_DESCRIPTOR)
+          level2_credits--;
+        has_next = model(head, next, state);
+        expects_next[int'(head.tag)] = has_next;
+        expected_next[int'(head.tag)] = next;
+        expected_state[int'(head.tag)] = state;
+        acc_in_valid <= 1'b1;
+        acc_in_data <= head;
+        accesses++;
+      end
+    end
+  end
+
+  // Memory image and lookups
+  initial begin
+    slot_config_t config_word;
+    access_t access;
+    longint unsigned triangle;
+    int slot;
+
+    // Four slots whose tables share sets, so that lines compete for ways
+    for (int s = 0; s < 4; s++) begin
+      index_base[s] = 53'h0_1000_0000 + 53'(s) * 53'h4_0000;
+      desc_base[s] = 53'h0_2000_0000 + 53'(s) * 53'h4_0000;
+      data_base[s] = 53'h0_3000_0000 + 53'(s) * 53'h4_0000;
+      index_size[s] = s[0];
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < TRIANGLES; t++) begin
+        longint signed v;
+        case (t % 16)
+          0: v = -1;
+          1: v = -2;
+          2: v = -3;
+          3: v = -4;
+          4: v = -100;
+          default: v = longint'((t * 7) % DESCRIPTORS);
+        endcase
+        write_bytes(longint'(index_base[s]) + longint'(t) * (index_size[s] ? 4 : 2), longint'(v), index_size[s] ? 4 : 2);
+      end
+      for (int v = 0; v < DESCRIPTORS; v++) begin
+        longint unsigned descriptor;
+        int level;
+        int format;
+        longint unsigned offset;
+        level = v % 14;
+        format = (v % 11 == 10) ? 3 : 1 + (v % 2);
+        offset = longint'(v) * 1000 + 64'h0800_0000 * longint'(v % 3);
+        descriptor = offset | (longint'(level) << 32) | (longint'(format) << 48);
+        write_bytes(longint'(desc_base[s]) + longint'(v) * 8, descriptor, 8);
+      end
+    end
+
+    // Lookups as level-0 accesses
+    for (int n = 0; n < LOOKUPS; n++) begin
+      slot = int'($urandom_range(0, 3));
+      triangle = longint'($urandom_range(0, TRIANGLES - 1));
+      access.level = LEVEL_INDEX;
+      access.port = 1'($urandom_range(0, 1));
+      access.tag = 14'(n);
+      access.slot = 2'(slot);
+      access.address = 53'(longint'(index_base[slot]) + triangle * (index_size[slot] ? 4 : 2));
+      access.aux = 24'($urandom);
+      route(access);
+    end
+
+    // Reset, then the shadow copies
+    repeat (20) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (4) @(posedge clk);
+    for (int s = 0; s < 4; s++) begin
+      config_word.slot = 2'(s);
+      config_word.enable = 1'b1;
+      config_word.index_size = index_size[s];
+      config_word.desc_base = desc_base[s][52:3];
+      config_word.data_base = data_base[s];
+      cfg_valid <= 1'b1;
+      cfg_data <= 108'(config_word);
+      @(posedge clk);
+    end
+    cfg_valid <= 1'b0;
+  end
+
+  // End of run
+  initial begin
+    wait (rst_n);
+    while (responses + model_responses < LOOKUPS && cycle < TIMEOUT)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+    if (responses + model_responses != LOOKUPS)
+      fail($sformatf("%0d and %0d of %0d responses", responses, model_responses, LOOKUPS));
+    if (input_credits != INPUT_DEPTH || level1_credits != LEVEL1_DEPTH || level2_credits != LEVEL2_DEPTH)
+      fail($sformatf("credits input %0d level1 %0d level2 %0d", input_credits, level1_credits, level2_credits));
+    if (response_credits != RESPONSE_DEPTH || pool_credits != POOL_DEPTH || entry_credits != ENTRIES)
+      fail($sformatf("credits response %0d pool %0d entry %0d", response_credits, pool_credits, entry_credits));
+    if (fill_credits != FILL_DEPTH || miss_entries.size() != 0)
+      fail($sformatf("fill credits %0d, %0d fills left", fill_credits, miss_entries.size()));
+    $display("responses %0d from the bank and %0d from the model, accesses %0d, misses %0d, stray fills %0d, cycles %0d", responses, model_responses, accesses, misses, stray_fills, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
