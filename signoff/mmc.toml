@@ -24,9 +24,9 @@ sdc = ["constraints/mmc.shift.sdc"]
 # Hardened bank, placed eight times
 [[macro]]
 name = "mmc_bank"
-lef = "$bank/mmc_bank.lef"
+lef = "$bank/views/mmc_bank.lef"
 gds = "$bank/final.gds"
-lib = { slow = "$bank/mmc_bank_SS.lib", typical = "$bank/mmc_bank_TT.lib", fast = "$bank/mmc_bank_FF.lib" }
+lib = { slow = "$bank/views/mmc_bank_SS.lib", typical = "$bank/views/mmc_bank_TT.lib", fast = "$bank/views/mmc_bank_FF.lib" }
 
 # SRAM macros inside the banks
 [[macro]]
