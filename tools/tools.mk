@@ -22,7 +22,7 @@ define synthesize
 	@mkdir -p $(2)
 	THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) '$(4)' '$(5)' $(6) > $(2)/synthesis.log 2>&1 || { tail -20 $(2)/synthesis.log; exit 1; }
 	@grep -h -E '^(cells|registers|area|worst slack|total negative slack)' $(2)/results.txt
-	@grep -h -o 'FLOW-040.*' $(2)/synthesis.log || true
+	@grep -h -o '\[FLOW-040\].*' $(2)/synthesis.log || true
 endef
 
 # Equivalence of a placed level with its RTL, scan held off: $(call prove_equal,LEVEL,DEF,STAGES,FOLDER,SOURCES)
