@@ -9,6 +9,8 @@ module mmc_bank_tb
   timeprecision 1ps;
 
   localparam int LOOKUPS = 3000;
+  localparam int HOT_LOOKUPS = 1500;
+  localparam int HOT_LINES = 12;
   localparam int TRIANGLES = 2048;
   localparam int DESCRIPTORS = 600;
   localparam int TIMEOUT = 40000;
@@ -181,6 +183,7 @@ module mmc_bank_tb
   longint unsigned miss_sectors [$];
   int miss_due [$];
   int stray_fills = 0;
+  bit hold_fills = 1'b0;
 
   task automatic fail(string text);
     errors++;
@@ -270,7 +273,7 @@ module mmc_bank_tb
       // Fills, in any order
       pick = -1;
       foreach (miss_due[i]) begin
-        if (pick < 0 && miss_due[i] <= cycle && $urandom_range(0, 3) != 0)
+        if (pick < 0 && !(hold_fills && miss_sectors[i][9:5] == 5'd9) && miss_due[i] <= cycle && $urandom_range(0, 3) != 0)
           pick = i;
       end
       if (fill_credits > 0 && cycle % 997 == 500) begin
@@ -379,6 +382,24 @@ module mmc_bank_tb
       route(access);
     end
 
+    // State reads that crowd one set with more lines than it has ways, so that lookups wait for victims
+    for (int n = 0; n < HOT_LOOKUPS; n++) begin
+      logic [45:0] line;
+      logic [1:0] hot_sector;
+      line = '0;
+      line[45:8] = 38'(64'h2_5000 + 64'h100 * longint'($urandom_range(0, HOT_LINES - 1)));
+      line[7:3] = 5'd5;
+      line[2:0] = line[10:8] ^ line[18:16];
+      hot_sector = 2'($urandom_range(0, 3));
+      access.level = LEVEL_STATE;
+      access.port = 1'($urandom_range(0, 1));
+      access.tag = 14'(LOOKUPS + n);
+      access.slot = 2'($urandom_range(0, 3));
+      access.address = {line, hot_sector, 5'($urandom)};
+      access.aux = 24'($urandom_range(0, 15));
+      route(access);
+    end
+
     // Reset, then the shadow copies
     repeat (20) @(posedge clk);
     rst_n <= 1'b1;
@@ -396,14 +417,53 @@ module mmc_bank_tb
     cfg_valid <= 1'b0;
   end
 
+  // State read of one line of bank 0, in set 9 but for line 5
+  function automatic access_t set9_access(int line_number, int tag);
+    access_t access;
+    logic [45:0] line;
+    line = '0;
+    line[45:8] = 38'(64'h3_7000 + 64'h100 * longint'(line_number));
+    line[7:3] = (line_number == 5) ? 5'd10 : 5'd9;
+    line[2:0] = line[10:8] ^ line[18:16];
+    access.level = LEVEL_STATE;
+    access.port = 1'b0;
+    access.tag = 14'(tag);
+    access.slot = 2'd0;
+    access.address = {line, 2'd1, 5'(tag)};
+    access.aux = 24'd0;
+    return access;
+  endfunction
+
   // End of run
   initial begin
+    int total;
+    total = LOOKUPS + HOT_LOOKUPS;
     wait (rst_n);
-    while (responses + model_responses < LOOKUPS && cycle < TIMEOUT)
+    while (responses + model_responses < total && cycle < TIMEOUT)
       @(posedge clk);
+
+    // Victim wait woken only by a release: four lines claim every way of set 9, with three
+    // waiting reads each, and a fifth line waits. The fills then land back to back, so the fifth
+    // line's last chance to wake is the release of a way once its reads have replayed.
+    // The fifth line takes the lowest pool slot, freed by a miss in another set, so that it
+    // replays ahead of the others after the fills.
+    hold_fills = 1'b1;
+    route(set9_access(5, total));
+    for (int n = 1; n < 13; n++)
+      route(set9_access((n - 1) % 4, total + n));
+    while (to_send.size() > 0 && cycle < TIMEOUT)
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+    route(set9_access(4, total + 13));
+    total += 14;
+    repeat (40) @(posedge clk);
+    hold_fills = 1'b0;
+    while (responses + model_responses < total && cycle < TIMEOUT)
+      @(posedge clk);
+
     repeat (20) @(posedge clk);
-    if (responses + model_responses != LOOKUPS)
-      fail($sformatf("%0d and %0d of %0d responses", responses, model_responses, LOOKUPS));
+    if (responses + model_responses != total)
+      fail($sformatf("%0d and %0d of %0d responses", responses, model_responses, total));
     if (input_credits != INPUT_DEPTH || level1_credits != LEVEL1_DEPTH || level2_credits != LEVEL2_DEPTH)
       fail($sformatf("credits input %0d level1 %0d level2 %0d", input_credits, level1_credits, level2_credits));
     if (response_credits != RESPONSE_DEPTH || pool_credits != POOL_DEPTH || entry_credits != ENTRIES)
