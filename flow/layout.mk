@@ -23,7 +23,7 @@ define layout_stage
 	@grep -h -E '^(floorplan|place|placed|scan|views): ' $(2) || true
 endef
 
-.PHONY: bank-floorplan bank-place bank-placed bank-views top-floorplan top-place layout-pictures
+.PHONY: bank-floorplan bank-place bank-placed bank-views top-floorplan top-place top-placed layout-pictures
 
 bank-floorplan: $(BANK_DIR)/floorplan.odb
 bank-place: $(BANK_DIR)/place.odb
@@ -33,6 +33,7 @@ BANK_VIEWS := $(BANK_DIR)/views/mmc_bank.lef $(foreach corner,$(VIEW_CORNERS),$(
 bank-views: $(BANK_VIEWS)
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place: $(TOP_DIR)/place.odb
+top-placed: $(TOP_DIR)/placed.odb
 
 $(BANK_DIR)/floorplan.odb: $(BANK_NETLIST) $(BANK_SDC) $(BANK_SCRIPTS)
 	$(call layout_stage,flow/mmc_bank/floorplan.tcl,$(BANK_DIR)/floorplan.log)
@@ -55,6 +56,9 @@ $(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_SCRIPTS) $(BANK_VIEWS)
 $(TOP_DIR)/place.odb: $(TOP_DIR)/floorplan.odb
 	$(call layout_stage,flow/mmc/place.tcl,$(TOP_DIR)/place.log)
 
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/place.odb
+	$(call layout_stage,flow/mmc/repair.tcl,$(TOP_DIR)/placed.log)
+
 # Pictures are drawn by OpenROAD itself from the DEF of each level's last stage
 PICTURE_WIDTH ?= 1200
 MEMORY_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef
@@ -63,6 +67,6 @@ layout-pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(MEMORY_LEFS)" PICTURE_DEF=$(BANK_DIR)/placed.def \
 	  PICTURE_FILE=$(BANK_DIR)/placed.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  openroad -no_init -no_splash -exit flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(MEMORY_LEFS) $(BANK_DIR)/views/mmc_bank.lef" PICTURE_DEF=$(TOP_DIR)/place.def \
-	  PICTURE_FILE=$(TOP_DIR)/place.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(MEMORY_LEFS) $(BANK_DIR)/views/mmc_bank.lef" PICTURE_DEF=$(TOP_DIR)/placed.def \
+	  PICTURE_FILE=$(TOP_DIR)/placed.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  openroad -no_init -no_splash -exit flow/lib/picture.tcl

@@ -113,10 +113,10 @@ proc drive_port {port_name from_net} {
   [$buffer findITerm Y] connect $port_net
 }
 
-# Flops are taken in a serpentine over bands of the core, cut into chains of equal
-# length, and a chain never ends on the first stage of a synchronizer, so that shift
-# data never leaves through a crossing.
-proc stitch_scan_chains {clock_port scan_in scan_out {band 10.0} {first_stage_pattern {*sync*first*}}} {
+# Flops are taken in a serpentine over bands of the core and cut into chains of equal
+# length. A chain never ends on the first stage of a synchronizer (a flop fed straight
+# from an asynchronous port), so that shift data never leaves through a crossing.
+proc stitch_scan_chains {clock_port scan_in scan_out {asynchronous_ports {}} {band 10.0}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set flops {}
@@ -144,8 +144,11 @@ proc stitch_scan_chains {clock_port scan_in scan_out {band 10.0} {first_stage_pa
     foreach flop [lrange $flops $first $last] {
       lappend members [lindex $flop 2]
     }
-    if {[string match $first_stage_pattern [[lindex $members end] getName]]} {
-      set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    set last_input [[[lindex $members end] findITerm D] getNet]
+    foreach bterm [$last_input getBTerms] {
+      if {[lsearch -exact $asynchronous_ports [$bterm getName]] >= 0} {
+        set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+      }
     }
 
     set net [[$block findBTerm [lindex $scan_in $chain]] getNet]
