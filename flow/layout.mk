@@ -23,7 +23,7 @@ define layout_stage
 	@grep -h -E '^(floorplan|place|placed|scan|views): ' $(2) || true
 endef
 
-.PHONY: bank-floorplan bank-place bank-placed bank-views top-floorplan top-place top-placed layout-pictures
+.PHONY: bank-floorplan bank-place bank-placed bank-views top-floorplan top-place top-placed layout-pictures bank-check top-check bank-check-case
 
 bank-floorplan: $(BANK_DIR)/floorplan.odb
 bank-place: $(BANK_DIR)/place.odb
@@ -70,3 +70,16 @@ layout-pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(MEMORY_LEFS) $(BANK_DIR)/views/mmc_bank.lef" PICTURE_DEF=$(TOP_DIR)/placed.def \
 	  PICTURE_FILE=$(TOP_DIR)/placed.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  openroad -no_init -no_splash -exit flow/lib/picture.tcl
+
+# Floorplan and scan targets, held on the placed databases' DEF
+bank-check: $(BANK_DIR)/place.odb
+	python3 scripts/check_floorplan.py mmc_bank $(BANK_DIR)/place.def
+
+top-check: $(TOP_DIR)/place.odb
+	python3 scripts/check_floorplan.py mmc $(TOP_DIR)/place.def --lef $(BANK_DIR)/views/mmc_bank.lef
+
+# The check must refuse a bank whose input was moved to the west edge
+bank-check-case: $(BANK_DIR)/place.odb
+	sed -f tests/cases/mmc_bank_pin_on_west_edge.sed $(BANK_DIR)/place.def > $(BANK_DIR)/pin_on_west_edge.def
+	! python3 scripts/check_floorplan.py mmc_bank $(BANK_DIR)/pin_on_west_edge.def > $(BANK_DIR)/pin_on_west_edge.txt
+	grep 'acc_in_valid is on the west edge' $(BANK_DIR)/pin_on_west_edge.txt
