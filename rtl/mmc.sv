@@ -189,6 +189,7 @@ module mmc
   logic [PORTS-1:0][71:0] head_data;
   logic [PORTS-1:0] head_take;
   logic [SOURCES-1:0][BANKS-1:0] offer_request;
+  logic [SOURCES-1:0][1:0] offer_level;
   logic [SOURCES-1:0][95:0] offer_data;
   logic [SOURCES-1:0] offer_grant;
   logic [PORTS-1:0] answer_valid;
@@ -238,6 +239,7 @@ module mmc
     .admit_valid(admit_valid[0]),
     .admit_slot(admit_slot[0]),
     .offer_request(offer_request[0]),
+    .offer_level(offer_level[0]),
     .offer_data(offer_data[0]),
     .offer_grant(offer_grant[0]),
     .answer_valid(answer_valid[0]),
@@ -262,6 +264,7 @@ module mmc
     .admit_valid(admit_valid[1]),
     .admit_slot(admit_slot[1]),
     .offer_request(offer_request[1]),
+    .offer_level(offer_level[1]),
     .offer_data(offer_data[1]),
     .offer_grant(offer_grant[1]),
     .answer_valid(answer_valid[1]),
@@ -285,6 +288,7 @@ module mmc
       .acc_out_credit_level2(bank_credit_level2[b]),
       .room_hint(room_hint),
       .offer_request(offer_request[PORTS + b]),
+      .offer_level(offer_level[PORTS + b]),
       .offer_data(offer_data[PORTS + b]),
       .offer_grant(offer_grant[PORTS + b])
     );
@@ -303,6 +307,7 @@ module mmc
       .clk(clk),
       .reset(core_reset),
       .request(request),
+      .level(offer_level),
       .data(offer_data),
       .grant(grant[k]),
       .room_hint(room_hint[k]),

@@ -19,6 +19,7 @@ module mmc_hold_queue
   // Crossbar source
   input  logic [BANKS-1:0] room_hint,
   output logic [BANKS-1:0] offer_request,
+  output logic [1:0] offer_level,
   output logic [95:0] offer_data,
   input  logic offer_grant
 );
@@ -34,11 +35,13 @@ module mmc_hold_queue
   logic candidate2_valid;
   logic candidate1_arriving;
   logic candidate2_arriving;
-  logic [98:0] candidate1;
-  logic [98:0] candidate2;
+  logic [BANKS-1:0] arriving_request;
+  logic [BANKS-1:0] candidate1_request;
+  logic [BANKS-1:0] candidate2_request;
+  logic candidate2_room;
+  logic [95:0] candidate1;
+  logic [95:0] candidate2;
   logic choose_level2;
-  logic offer_valid;
-  logic [98:0] offer;
   logic grant_level1;
   logic grant_level2;
   logic push_level1;
@@ -51,15 +54,19 @@ module mmc_hold_queue
   assign candidate2_arriving = !level2_valid && acc_out_valid && arriving_level2;
   assign candidate1_valid = level1_valid || candidate1_arriving;
   assign candidate2_valid = level2_valid || candidate2_arriving;
-  assign candidate1 = level1_valid ? level1_head : {acc_out_bank, acc_out_data};
-  assign candidate2 = level2_valid ? level2_head : {acc_out_bank, acc_out_data};
+  assign arriving_request = BANKS'(1) << acc_out_bank;
+  assign candidate1_request = level1_valid ? (BANKS'(1) << level1_head[98:96]) : (candidate1_arriving ? arriving_request : '0);
+  assign candidate2_request = level2_valid ? (BANKS'(1) << level2_head[98:96]) : (candidate2_arriving ? arriving_request : '0);
+  assign candidate2_room = ((candidate2_request & room_hint) != '0);
+  assign candidate1 = level1_valid ? level1_head[95:0] : acc_out_data;
+  assign candidate2 = level2_valid ? level2_head[95:0] : acc_out_data;
 
-  // Offer
-  assign choose_level2 = candidate2_valid && (room_hint[candidate2[98:96]] || !candidate1_valid);
-  assign offer_valid = candidate1_valid || candidate2_valid;
-  assign offer = choose_level2 ? candidate2 : candidate1;
-  assign offer_request = offer_valid ? (BANKS'(1) << offer[98:96]) : '0;
-  assign offer_data = offer[95:0];
+  // Offer; the request and level are formed apart from the wide data select to keep the grant loop short
+  assign choose_level2 = candidate2_valid && (candidate2_room || !candidate1_valid);
+
+  assign offer_request = choose_level2 ? candidate2_request : candidate1_request;
+  assign offer_level = choose_level2 ? LEVEL_STATE : LEVEL_DESCRIPTOR;
+  assign offer_data = choose_level2 ? candidate2 : candidate1;
 
   // Grant
   assign grant_level1 = offer_grant && !choose_level2;

@@ -10,14 +10,26 @@ module mmc_round_robin #(
 
   logic [WIDTH-1:0] priority_mask;
   logic [WIDTH-1:0] masked_request;
-  logic [WIDTH-1:0] masked_grant;
-  logic [WIDTH-1:0] plain_grant;
+  logic [WIDTH-1:0] masked_below;
+  logic [WIDTH-1:0] plain_below;
 
   // Lowest request at or above the pointer, else the lowest request
   assign masked_request = request & priority_mask;
-  assign masked_grant = masked_request & (~masked_request + 1'b1);
-  assign plain_grant = request & (~request + 1'b1);
-  assign grant = (masked_request != '0) ? masked_grant : plain_grant;
+
+  always_comb begin
+    logic masked_seen;
+    logic plain_seen;
+    masked_seen = 1'b0;
+    plain_seen = 1'b0;
+    for (int i = 0; i < WIDTH; i++) begin
+      masked_below[i] = masked_seen;
+      plain_below[i] = plain_seen;
+      masked_seen = masked_seen || masked_request[i];
+      plain_seen = plain_seen || request[i];
+    end
+  end
+
+  assign grant = (masked_request != '0) ? (masked_request & ~masked_below) : (request & ~plain_below);
 
   // Pointer moves past the winner in the cycle of the grant
   always_ff @(posedge clk) begin

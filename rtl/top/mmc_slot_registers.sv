@@ -1,8 +1,9 @@
 // Slot registers in the core clock domain, with the commit of a slot and the lookup counts that it waits for.
-// The AXI slave hands over one transaction at a time as a held command and waits for the done level. A base or
-// offset write goes to the staging registers at once; a control write becomes a waiting commit, which holds the
-// slot's admissions (every slot's for a flush) until the lookups in flight have drained, then loads the committed
-// registers, broadcasts the slot to the banks and raises done. A command withdrawn before done cancels its commit.
+// The AXI slave hands over one transaction at a time as a held command, which is registered here before use, and
+// waits for the done level. A base or offset write goes to the staging registers at once. A control write becomes a
+// waiting commit, which holds the slot's admissions (every slot's for a flush) until the lookups in flight have
+// drained, then loads the committed registers, broadcasts the slot to the banks and raises done. A command that is
+// withdrawn before done cancels its commit.
 module mmc_slot_registers
   import mmc_pkg::*;
 (
@@ -38,22 +39,22 @@ module mmc_slot_registers
   output logic cfg_flush
 );
 
-  localparam logic [2:0] WORD_INDEX_LOW = 3'd0;
-  localparam logic [2:0] WORD_INDEX_HIGH = 3'd1;
-  localparam logic [2:0] WORD_TRIANGLE_OFFSET = 3'd2;
   localparam logic [2:0] WORD_CONTROL = 3'd3;
-  localparam logic [2:0] WORD_DESC_LOW = 3'd4;
-  localparam logic [2:0] WORD_DESC_HIGH = 3'd5;
-  localparam logic [2:0] WORD_DATA_LOW = 3'd6;
-  localparam logic [2:0] WORD_DATA_HIGH = 3'd7;
   localparam int HIGH_BITS = ADDRESS_BITS - 32;
   localparam logic [7:0] IN_FLIGHT_LIMIT = 8'd254;
 
+  logic command_held;
+  logic held_write;
+  logic [7:2] held_address;
+  logic [31:0] held_data;
+  logic [3:0] held_strobe;
   logic start;
   logic mapped;
   logic [1:0] command_slot;
   logic [2:0] command_word;
+  logic [31:0] read_value;
   logic [31:0] write_word;
+  logic [31:0] stage_input;
   logic staging_write;
   logic control_write;
   logic pending;
@@ -64,54 +65,84 @@ module mmc_slot_registers
   logic drained;
   logic commit;
   logic [1:0] broadcast_slot;
-  logic [31:0] read_value;
-  logic [SLOTS-1:0][ADDRESS_BITS-1:0] staged_index_base;
-  logic [SLOTS-1:0][TRIANGLE_BITS-1:0] staged_triangle_offset;
-  logic [SLOTS-1:0][ADDRESS_BITS-1:0] staged_desc_base;
-  logic [SLOTS-1:0][ADDRESS_BITS-1:0] staged_data_base;
+  logic [SLOTS-1:0][7:0][31:0] staged;
   logic [SLOTS-1:0][7:0] in_flight;
   logic [SLOTS-1:0] slot_idle;
   slot_config_t broadcast;
 
+  // Command register; the AXI side holds the command until done, so one copy made as it rises is enough
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      command_held <= 1'b0;
+    end else begin
+      command_held <= command_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_valid && !command_held) begin
+      held_write <= command_write;
+      held_address <= command_address;
+      held_data <= command_data;
+      held_strobe <= command_strobe;
+    end
+  end
+
   // Command decode
-  assign start = command_valid && !pending && !command_done;
-  assign mapped = !command_address[7];
-  assign command_slot = command_address[6:5];
-  assign command_word = command_address[4:2];
-  assign staging_write = start && command_write && mapped && (command_word != WORD_CONTROL);
-  assign control_write = start && command_write && mapped && (command_word == WORD_CONTROL);
+  assign start = command_valid && command_held && !pending && !command_done;
+  assign mapped = !held_address[7];
+  assign command_slot = held_address[6:5];
+  assign command_word = held_address[4:2];
+  assign staging_write = start && held_write && mapped && (command_word != WORD_CONTROL);
+  assign control_write = start && held_write && mapped && (command_word == WORD_CONTROL);
+  assign read_value = staged[command_slot][command_word];
 
   // Bytes of the addressed word, old where the strobe is low
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      write_word[8*i +: 8] = command_strobe[i] ? command_data[8*i +: 8] : read_value[8*i +: 8];
+      write_word[8*i +: 8] = held_strobe[i] ? held_data[8*i +: 8] : read_value[8*i +: 8];
     end
   end
 
-  // Staging and committed registers of each slot
+  assign stage_input = reset ? '0 : write_word;
+
+  // Staging words and committed registers of each slot
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic staging_clk;
     logic committed_clk;
-    logic staging_load;
     logic committed_load;
-    logic [ADDRESS_BITS-1:0] index_base;
-    logic [TRIANGLE_BITS-1:0] triangle_offset;
-    logic [ADDRESS_BITS-1:0] desc_base;
-    logic [ADDRESS_BITS-1:0] data_base;
     logic enable;
     logic index_size;
     logic [ADDRESS_BITS-1:2] committed_index_base;
     logic [TRIANGLE_BITS-1:0] committed_triangle_offset;
 
-    assign staging_load = reset || (staging_write && (command_slot == 2'(s)));
-    assign committed_load = reset || (commit && (pending_slot == 2'(s)));
+    for (genvar w = 0; w < 8; w++) begin : g_word
+      if (w == 3) begin : g_control
+        assign staged[s][w] = {30'd0, index_size, enable};
+      end else begin : g_stored
+        localparam int WIDTH = (w % 2 == 1) ? HIGH_BITS : 32;
 
-    mmc_clock_gate u_staging_gate (
-      .clk(clk),
-      .enable(staging_load),
-      .scan_en(scan_en),
-      .gated_clk(staging_clk)
-    );
+        logic word_clk;
+        logic word_load;
+        logic [WIDTH-1:0] value;
+
+        assign word_load = reset || (staging_write && (command_slot == 2'(s)) && (command_word == 3'(w)));
+
+        mmc_clock_gate u_gate (
+          .clk(clk),
+          .enable(word_load),
+          .scan_en(scan_en),
+          .gated_clk(word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+          value <= stage_input[WIDTH-1:0];
+        end
+
+        assign staged[s][w] = 32'(value);
+      end
+    end
+
+    assign committed_load = reset || (commit && (pending_slot == 2'(s)));
 
     mmc_clock_gate u_committed_gate (
       .clk(clk),
@@ -119,27 +150,6 @@ module mmc_slot_registers
       .scan_en(scan_en),
       .gated_clk(committed_clk)
     );
-
-    always_ff @(posedge staging_clk) begin
-      if (reset) begin
-        index_base <= '0;
-        triangle_offset <= '0;
-        desc_base <= '0;
-        data_base <= '0;
-      end else begin
-        case (command_word)
-          WORD_INDEX_LOW: index_base[31:0] <= write_word;
-          WORD_INDEX_HIGH: index_base[ADDRESS_BITS-1:32] <= write_word[HIGH_BITS-1:0];
-          WORD_TRIANGLE_OFFSET: triangle_offset <= write_word;
-          WORD_DESC_LOW: desc_base[31:0] <= write_word;
-          WORD_DESC_HIGH: desc_base[ADDRESS_BITS-1:32] <= write_word[HIGH_BITS-1:0];
-          WORD_DATA_LOW: data_base[31:0] <= write_word;
-          WORD_DATA_HIGH: data_base[ADDRESS_BITS-1:32] <= write_word[HIGH_BITS-1:0];
-          default: begin
-          end
-        endcase
-      end
-    end
 
     always_ff @(posedge committed_clk) begin
       if (reset) begin
@@ -150,15 +160,11 @@ module mmc_slot_registers
       end else begin
         enable <= pending_enable;
         index_size <= pending_index_size;
-        committed_index_base <= index_base[ADDRESS_BITS-1:2];
-        committed_triangle_offset <= triangle_offset;
+        committed_index_base <= {staged[s][1][HIGH_BITS-1:0], staged[s][0][31:2]};
+        committed_triangle_offset <= staged[s][2];
       end
     end
 
-    assign staged_index_base[s] = index_base;
-    assign staged_triangle_offset[s] = triangle_offset;
-    assign staged_desc_base[s] = desc_base;
-    assign staged_data_base[s] = data_base;
     assign slot_enable[s] = enable;
     assign slot_index_size[s] = index_size;
     assign slot_index_base[s] = committed_index_base;
@@ -218,9 +224,9 @@ module mmc_slot_registers
   always_ff @(posedge clk) begin
     if (control_write) begin
       pending_slot <= command_slot;
-      pending_enable <= command_strobe[0] ? command_data[0] : slot_enable[command_slot];
-      pending_index_size <= command_strobe[0] ? command_data[1] : slot_index_size[command_slot];
-      pending_flush <= command_strobe[0] && command_data[2];
+      pending_enable <= held_strobe[0] ? held_data[0] : slot_enable[command_slot];
+      pending_index_size <= held_strobe[0] ? held_data[1] : slot_index_size[command_slot];
+      pending_flush <= held_strobe[0] && held_data[2];
     end
     if (commit) begin
       broadcast_slot <= pending_slot;
@@ -228,21 +234,8 @@ module mmc_slot_registers
   end
 
   // Read data
-  always_comb begin
-    case (command_word)
-      WORD_INDEX_LOW: read_value = staged_index_base[command_slot][31:0];
-      WORD_INDEX_HIGH: read_value = 32'(staged_index_base[command_slot][ADDRESS_BITS-1:32]);
-      WORD_TRIANGLE_OFFSET: read_value = staged_triangle_offset[command_slot];
-      WORD_CONTROL: read_value = {30'd0, slot_index_size[command_slot], slot_enable[command_slot]};
-      WORD_DESC_LOW: read_value = staged_desc_base[command_slot][31:0];
-      WORD_DESC_HIGH: read_value = 32'(staged_desc_base[command_slot][ADDRESS_BITS-1:32]);
-      WORD_DATA_LOW: read_value = staged_data_base[command_slot][31:0];
-      default: read_value = 32'(staged_data_base[command_slot][ADDRESS_BITS-1:32]);
-    endcase
-  end
-
   always_ff @(posedge clk) begin
-    if (start && !command_write) begin
+    if (start && !held_write) begin
       command_read_data <= mapped ? read_value : '0;
     end
   end
@@ -252,8 +245,8 @@ module mmc_slot_registers
     broadcast.slot = broadcast_slot;
     broadcast.enable = slot_enable[broadcast_slot];
     broadcast.index_size = slot_index_size[broadcast_slot];
-    broadcast.desc_base = staged_desc_base[broadcast_slot][ADDRESS_BITS-1:3];
-    broadcast.data_base = staged_data_base[broadcast_slot];
+    broadcast.desc_base = {staged[broadcast_slot][5][HIGH_BITS-1:0], staged[broadcast_slot][4][31:3]};
+    broadcast.data_base = {staged[broadcast_slot][7][HIGH_BITS-1:0], staged[broadcast_slot][6]};
   end
 
   assign cfg_data = {1'b0, broadcast};

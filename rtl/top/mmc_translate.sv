@@ -1,8 +1,8 @@
 // Admission and translation of one request port, placed at the centre of the spine.
 // A request at the head of the west-edge buffer is admitted when its slot is open and the admitted register can
-// move on. The admitted request of an enabled slot forms its level-0 access (index address and bank) into a
-// two-entry queue that is this port's crossbar source; a request to a disabled slot goes to the answer queue instead,
-// which the response merge drains with state 3.
+// move on, and its triangle index is offset on the way. The admitted request of an enabled slot forms its level-0
+// access (index address and bank) into a two-entry queue, which is this port's crossbar source. A request to a
+// disabled slot goes to the answer queue instead, which the response merge drains with state 3.
 module mmc_translate
   import mmc_pkg::*;
 #(
@@ -28,6 +28,7 @@ module mmc_translate
 
   // Crossbar source
   output logic [BANKS-1:0] offer_request,
+  output logic [1:0] offer_level,
   output logic [95:0] offer_data,
   input  logic offer_grant,
 
@@ -45,6 +46,7 @@ module mmc_translate
   } request_t;
 
   request_t head;
+  request_t offset_head;
   request_t admitted;
   logic admitted_valid;
   logic admitted_clk;
@@ -53,7 +55,6 @@ module mmc_translate
   logic admitted_free;
   logic source_full;
   logic answer_full;
-  logic [TRIANGLE_BITS-1:0] triangle_index;
   logic [ADDRESS_BITS-1:0] index_scaled;
   logic [ADDRESS_BITS-1:0] index_address;
   access_t access;
@@ -86,13 +87,18 @@ module mmc_translate
     .gated_clk(admitted_clk)
   );
 
+  // The offset is added during admission, so that the translation cycle holds only the 53-bit add
+  always_comb begin
+    offset_head = head;
+    offset_head.triangle = head.triangle + slot_triangle_offset[head.slot];
+  end
+
   always_ff @(posedge admitted_clk) begin
-    admitted <= head;
+    admitted <= offset_head;
   end
 
   // Level-0 access
-  assign triangle_index = admitted.triangle + slot_triangle_offset[admitted.slot];
-  assign index_scaled = slot_index_size[admitted.slot] ? {19'd0, triangle_index, 2'b00} : {20'd0, triangle_index, 1'b0};
+  assign index_scaled = slot_index_size[admitted.slot] ? {19'd0, admitted.triangle, 2'b00} : {20'd0, admitted.triangle, 1'b0};
   assign index_address = {slot_index_base[admitted.slot], 2'b00} + index_scaled;
   assign access_bank = bank_of(index_address);
 
@@ -122,6 +128,7 @@ module mmc_translate
   );
 
   assign offer_request = source_valid ? (BANKS'(1) << source_head[98:96]) : '0;
+  assign offer_level = LEVEL_INDEX;
   assign offer_data = source_head[95:0];
 
   // Disabled-slot answer queue

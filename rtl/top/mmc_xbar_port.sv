@@ -12,6 +12,7 @@ module mmc_xbar_port
 
   // Sources
   input  logic [SOURCES-1:0] request,
+  input  logic [SOURCES-1:0][1:0] level,
   input  logic [SOURCES-1:0][95:0] data,
   output logic [SOURCES-1:0] grant,
   output logic room_hint,
@@ -44,7 +45,6 @@ module mmc_xbar_port
   logic level1_room;
   logic [SOURCES-1:0] eligible;
   logic granted;
-  logic [1:0] granted_level;
   logic take_level1;
   logic take_level2;
 
@@ -55,7 +55,7 @@ module mmc_xbar_port
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      case (data[s][95:94])
+      case (level[s])
         LEVEL_INDEX: eligible[s] = request[s] && level0_room;
         LEVEL_DESCRIPTOR: eligible[s] = request[s] && level1_room;
         default: eligible[s] = request[s] && common_room;
@@ -83,17 +83,23 @@ module mmc_xbar_port
 
   assign granted = (grant != '0);
   assign acc_in_valid = granted;
-  assign granted_level = acc_in_data[95:94];
-  assign take_level1 = granted && (granted_level == LEVEL_INDEX);
-  assign take_level2 = granted && (granted_level == LEVEL_DESCRIPTOR);
 
-  // Credit counters
-  assign input_next = input_credit - CREDIT_BITS'(granted) + CREDIT_BITS'(acc_in_free_input);
-  assign level1_next = level1_credit - CREDIT_BITS'(take_level1) + CREDIT_BITS'(acc_in_free_level1);
-  assign level2_next = level2_credit - CREDIT_BITS'(take_level2) + CREDIT_BITS'(acc_in_free_level2);
-  assign response_next = response_credit - CREDIT_BITS'(granted) + CREDIT_BITS'(acc_in_free_response);
-  assign pool_next = pool_credit - CREDIT_BITS'(granted) + CREDIT_BITS'(acc_in_free_pool);
-  assign entry_next = entry_credit - CREDIT_BITS'(granted) + CREDIT_BITS'(acc_in_free_entry);
+  always_comb begin
+    take_level1 = 1'b0;
+    take_level2 = 1'b0;
+    for (int s = 0; s < SOURCES; s++) begin
+      take_level1 = take_level1 || (grant[s] && (level[s] == LEVEL_INDEX));
+      take_level2 = take_level2 || (grant[s] && (level[s] == LEVEL_DESCRIPTOR));
+    end
+  end
+
+  // Credit counters; both outcomes of the grant are formed beside the arbiter, which then only selects
+  assign input_next = granted ? (input_credit - 1'b1 + CREDIT_BITS'(acc_in_free_input)) : (input_credit + CREDIT_BITS'(acc_in_free_input));
+  assign level1_next = take_level1 ? (level1_credit - 1'b1 + CREDIT_BITS'(acc_in_free_level1)) : (level1_credit + CREDIT_BITS'(acc_in_free_level1));
+  assign level2_next = take_level2 ? (level2_credit - 1'b1 + CREDIT_BITS'(acc_in_free_level2)) : (level2_credit + CREDIT_BITS'(acc_in_free_level2));
+  assign response_next = granted ? (response_credit - 1'b1 + CREDIT_BITS'(acc_in_free_response)) : (response_credit + CREDIT_BITS'(acc_in_free_response));
+  assign pool_next = granted ? (pool_credit - 1'b1 + CREDIT_BITS'(acc_in_free_pool)) : (pool_credit + CREDIT_BITS'(acc_in_free_pool));
+  assign entry_next = granted ? (entry_credit - 1'b1 + CREDIT_BITS'(acc_in_free_entry)) : (entry_credit + CREDIT_BITS'(acc_in_free_entry));
 
   always_ff @(posedge clk) begin
     if (reset) begin
