@@ -101,7 +101,7 @@ module mmc_bank
   logic extract_replay;
   logic [POOL_BITS-1:0] extract_slot;
   logic extract_hit;
-  logic [127:0] extract_word;
+  logic [63:0] extract_word;
   logic [WAYS-1:0] extract_line_equal;
   logic [WAYS-1:0] extract_occupied;
 
@@ -140,6 +140,10 @@ module mmc_bank
   logic [7:0] fill_write_address;
   logic [127:0] fill_write_data;
   logic fill_done;
+  logic [ENTRY_BITS-1:0] fill_done_entry;
+  logic [1:0] fill_done_way;
+  logic [4:0] fill_done_set;
+  logic [1:0] fill_done_sector;
   logic fill_freed;
   logic clear_valid;
   logic [4:0] clear_set;
@@ -262,9 +266,9 @@ module mmc_bank
     .clear_set(clear_set),
     .clear_way(clear_way),
     .fill(fill_done),
-    .fill_set(fill_set),
-    .fill_way(fill_way),
-    .fill_sector(fill_sector)
+    .fill_set(fill_done_set),
+    .fill_way(fill_done_way),
+    .fill_sector(fill_done_sector)
   );
 
   // Read cycle
@@ -301,7 +305,7 @@ module mmc_bank
     .write_index_size(config_index_size),
     .write_desc_base(config_desc_base),
     .write_data_base(config_data_base),
-    .read_slot(extract_access.slot),
+    .read_slot(lookup_access.slot),
     .index_size(index_size),
     .desc_base(desc_base),
     .data_base(data_base)
@@ -352,6 +356,8 @@ module mmc_bank
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
+    .lookup_line(lookup_access.address[ADDRESS_BITS-1:10]),
+    .lookup_sector(lookup_access.address[6:5]),
     .miss_active(extract_valid && !extract_hit),
     .address(extract_access.address[ADDRESS_BITS-1:5]),
     .line_equal(extract_line_equal),
@@ -368,6 +374,7 @@ module mmc_bank
     .fill_set(fill_set),
     .fill_sector(fill_sector),
     .fill_done(fill_done),
+    .fill_done_entry(fill_done_entry),
     .clear_valid(clear_valid),
     .clear_set(clear_set),
     .clear_way(clear_way),
@@ -397,8 +404,8 @@ module mmc_bank
     .entry_index(entry_index),
     .entry_ready(entry_ready),
     .fill_done(fill_done),
-    .fill_entry(fill_head_entry),
-    .fill_set(fill_set),
+    .fill_entry(fill_done_entry),
+    .fill_set(fill_done_set),
     .release_valid(release_valid),
     .release_entry(release_entry),
     .holds_entry_credit(holds_entry_credit),
@@ -427,6 +434,10 @@ module mmc_bank
     .write_address(fill_write_address),
     .write_data(fill_write_data),
     .done(fill_done),
+    .done_entry(fill_done_entry),
+    .done_way(fill_done_way),
+    .done_set(fill_done_set),
+    .done_sector(fill_done_sector),
     .freed(fill_freed)
   );
 

@@ -1,5 +1,5 @@
 // Extract stage.
-// It takes the field of the lookup from the hit word and forms the next access or the response.
+// It takes the field of the lookup from the hit half word and forms the next access or the response.
 // An index gives the descriptor address, a descriptor gives the state byte address, and a state
 // byte gives the response. Special and negative indices, bad formats and levels above 12 end the
 // lookup with a response, and the next-level output entry that it held is then returned.
@@ -9,7 +9,7 @@ module mmc_bank_extract
   // Hit from the extract register
   input  logic active,
   input  access_t access,
-  input  logic [127:0] word,
+  input  logic [63:0] word,
 
   // Shadow copy of the access's slot
   input  logic index_size,
@@ -55,15 +55,15 @@ module mmc_bank_extract
   assign is_descriptor = (access.level == LEVEL_DESCRIPTOR);
 
   // Level 0, index
-  assign index16 = word[16*access.address[3:1] +: 16];
-  assign index32 = word[32*access.address[3:2] +: 32];
+  assign index16 = word[16*access.address[2:1] +: 16];
+  assign index32 = word[32*access.address[2] +: 32];
   assign index = index_size ? index32 : {{16{index16[15]}}, index16};
   assign index_negative = index[31];
   assign index_special = &index[31:2];
   assign descriptor_address = desc_base + (ADDRESS_BITS - 3)'(index[30:0]);
 
   // Level 1, descriptor
-  assign descriptor = word[64*access.address[3] +: 64];
+  assign descriptor = word;
   assign data_offset = descriptor[31:0];
   assign subdivision = descriptor[47:32];
   assign format = descriptor[63:48];
@@ -78,7 +78,7 @@ module mmc_bank_extract
   assign state_address = data_base + ADDRESS_BITS'(data_offset) + ADDRESS_BITS'(bit_offset[MICRO_BITS:3]);
 
   // Level 2, state byte
-  assign state_byte = word[8*access.address[3:0] +: 8];
+  assign state_byte = word[8*access.address[2:0] +: 8];
   assign state_pair = 2'(state_byte >> access.aux[2:0]);
   assign state = access.aux[3] ? state_pair : {1'b0, state_pair[0]};
 

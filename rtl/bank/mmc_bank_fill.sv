@@ -29,14 +29,19 @@ module mmc_bank_fill
   output logic [7:0] write_address,
   output logic [127:0] write_data,
 
-  // Second word written, and a queue entry freed
+  // Second word written, with the sector that it completes, and a queue entry freed
   output logic done,
+  output logic [ENTRY_BITS-1:0] done_entry,
+  output logic [1:0] done_way,
+  output logic [4:0] done_set,
+  output logic [1:0] done_sector,
   output logic freed
 );
 
   logic head_valid;
   logic [ENTRY_BITS+255:0] head;
   logic second;
+  logic first_write;
 
   mmc_bank_queue #(
     .WIDTH(ENTRY_BITS + 256),
@@ -54,19 +59,32 @@ module mmc_bank_fill
 
   assign head_entry = head[ENTRY_BITS+255:256];
 
-  // The tag write of a claim goes first, so that a fill never lands under the old tag
-  assign write = head_valid && expected && !tag_write_busy;
-  assign write_way = entry_way;
-  assign write_address = {entry_set, entry_sector, second};
+  // The tag write of a claim goes first, so that a fill never lands under the old tag.
+  // The second word goes to the sector that the first one registered.
+  assign first_write = head_valid && !second && expected && !tag_write_busy;
+  assign done = second && !tag_write_busy;
+  assign write = first_write || done;
+  assign write_way = second ? done_way : entry_way;
+  assign write_address = second ? {done_set, done_sector, 1'b1} : {entry_set, entry_sector, 1'b0};
   assign write_data = second ? head[255:128] : head[127:0];
-  assign done = write && second;
-  assign freed = done || (head_valid && !expected);
+  assign freed = done || (head_valid && !second && !expected);
 
   always_ff @(posedge clk) begin
     if (reset)
       second <= 1'b0;
-    else if (write)
-      second <= !second;
+    else if (first_write)
+      second <= 1'b1;
+    else if (done)
+      second <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_write) begin
+      done_entry <= head_entry;
+      done_way <= entry_way;
+      done_set <= entry_set;
+      done_sector <= entry_sector;
+    end
   end
 
 endmodule

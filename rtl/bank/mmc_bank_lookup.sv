@@ -1,4 +1,5 @@
 // SRAM read cycle: tag compare, sector-valid check and way select, registered for extract.
+// Every field of a lookup lies in one 8-byte half of its word, so only that half is kept.
 // The valid flops gate every compare, so the X of an idle or unwritten macro never makes a hit.
 module mmc_bank_lookup
   import mmc_pkg::*;
@@ -26,7 +27,7 @@ module mmc_bank_lookup
   output logic extract_replay,
   output logic [POOL_BITS-1:0] extract_slot,
   output logic extract_hit,
-  output logic [127:0] extract_word,
+  output logic [63:0] extract_word,
   output logic [WAYS-1:0] extract_line_equal,
   output logic [WAYS-1:0] extract_occupied
 );
@@ -35,7 +36,7 @@ module mmc_bank_lookup
   logic [WAYS-1:0] tag_equal;
   logic [WAYS-1:0] way_hit;
   logic [WAYS-1:0] line_equal;
-  logic [127:0] word;
+  logic [63:0] word;
 
   assign tag = lookup_access.address[52:15];
 
@@ -48,11 +49,11 @@ module mmc_bank_lookup
     end
   end
 
-  // Way select
+  // Way select of the addressed half
   always_comb begin
     word = '0;
     for (int w = 0; w < WAYS; w++)
-      word = word | ({128{way_hit[w]}} & word_data[w]);
+      word = word | ({64{way_hit[w]}} & word_data[w][64*lookup_access.address[3] +: 64]);
   end
 
   // Extract register

@@ -1,4 +1,4 @@
-// Shadow copies of the slot registers that the extract stage reads
+// Shadow copies of the slot registers, read in the SRAM cycle and registered for the extract stage
 module mmc_bank_shadow
   import mmc_pkg::*;
 (
@@ -13,7 +13,7 @@ module mmc_bank_shadow
   input  logic [ADDRESS_BITS-1:3] write_desc_base,
   input  logic [ADDRESS_BITS-1:0] write_data_base,
 
-  // Read by the extract stage
+  // Read at the lookup's slot
   input  logic [1:0] read_slot,
   output logic index_size,
   output logic [ADDRESS_BITS-1:3] desc_base,
@@ -55,8 +55,11 @@ module mmc_bank_shadow
     assign slot_data_base[s] = data;
   end
 
-  assign index_size = slot_index_size[read_slot];
-  assign desc_base = slot_desc_base[read_slot];
-  assign data_base = slot_data_base[read_slot];
+  // The copies change only while no lookup is in flight, so the read can run a cycle early
+  always_ff @(posedge clk) begin
+    index_size <= slot_index_size[read_slot];
+    desc_base <= slot_desc_base[read_slot];
+    data_base <= slot_data_base[read_slot];
+  end
 
 endmodule

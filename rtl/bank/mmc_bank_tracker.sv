@@ -3,6 +3,7 @@
 // compared with every live entry: the same sector merges into its entry, another sector of a
 // line that is present or claimed gets a new entry in that way, and a line miss claims a victim
 // way that no live entry holds, clears its valid bits and writes its tag in the next cycle.
+// The fields are compared in the SRAM cycle, with a bypass for the entry allocated in that cycle.
 // Entries send their sector requests against the top's miss credits, take their fill, and are
 // released by the pool when their last waiting access has replayed.
 module mmc_bank_tracker
@@ -13,6 +14,10 @@ module mmc_bank_tracker
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
+
+  // Lookup in the SRAM cycle, compared with the entries a cycle ahead
+  input  logic [ADDRESS_BITS-1:10] lookup_line,
+  input  logic [1:0] lookup_sector,
 
   // Lookup that missed, from the extract register
   input  logic miss_active,
@@ -37,6 +42,7 @@ module mmc_bank_tracker
   output logic [4:0] fill_set,
   output logic [1:0] fill_sector,
   input  logic fill_done,
+  input  logic [ENTRY_BITS-1:0] fill_done_entry,
 
   // Claim of a victim way
   output logic clear_valid,
@@ -74,7 +80,15 @@ module mmc_bank_tracker
   logic [2:0] low;
   logic [1:0] sector;
 
-  // Compare with the live entries
+  // Compare with the entries
+  logic [TAG_BITS-1:0] lookup_tag;
+  logic [4:0] lookup_set;
+  logic new_same_set;
+  logic new_same_line;
+  logic new_same_sector;
+  logic [ENTRIES-1:0] compare_set;
+  logic [ENTRIES-1:0] compare_line;
+  logic [ENTRIES-1:0] compare_sector;
   logic [ENTRIES-1:0] same_set;
   logic [ENTRIES-1:0] same_line;
   logic [ENTRIES-1:0] same_sector;
@@ -107,14 +121,37 @@ module mmc_bank_tracker
   assign low = address[9:7];
   assign sector = address[6:5];
 
-  // Compare
+  assign lookup_tag = lookup_line[52:15];
+  assign lookup_set = lookup_line[14:10];
+
+  // Compare in the SRAM cycle. The entry allocated in that cycle still holds its old fields, so it
+  // is compared with the allocating lookup instead.
+  assign new_same_set = (set == lookup_set);
+  assign new_same_line = new_same_set && (tag == lookup_tag);
+  assign new_same_sector = new_same_line && (sector == lookup_sector);
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (allocate && free_index == ENTRY_BITS'(e)) begin
+        compare_set[e] <= new_same_set;
+        compare_line[e] <= new_same_line;
+        compare_sector[e] <= new_same_sector;
+      end else begin
+        compare_set[e] <= (entry_set[e] == lookup_set);
+        compare_line[e] <= (entry_set[e] == lookup_set) && (entry_tag[e] == lookup_tag);
+        compare_sector[e] <= (entry_set[e] == lookup_set) && (entry_tag[e] == lookup_tag) && (entry_sector[e] == lookup_sector);
+      end
+    end
+  end
+
+  // Live entries of the lookup's set, line and sector
   always_comb begin
     claimed = '0;
     claim_equal = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      same_set[e] = live[e] && (entry_set[e] == set);
-      same_line[e] = same_set[e] && (entry_tag[e] == tag);
-      same_sector[e] = same_line[e] && (entry_sector[e] == sector);
+      same_set[e] = live[e] && compare_set[e];
+      same_line[e] = live[e] && compare_line[e];
+      same_sector[e] = live[e] && compare_sector[e];
       for (int w = 0; w < WAYS; w++) begin
         claimed[w] = claimed[w] | (same_set[e] && entry_way[e] == 2'(w));
         claim_equal[w] = claim_equal[w] | (same_line[e] && entry_way[e] == 2'(w));
@@ -174,7 +211,7 @@ module mmc_bank_tracker
   assign claim = allocate && !line_present;
   assign new_way = line_present ? line_way : victim_way;
   assign entry_index = merge ? merge_index : free_index;
-  assign entry_ready = filled[merge_index] || (fill_done && fill_entry == merge_index);
+  assign entry_ready = filled[merge_index] || (fill_done && fill_done_entry == merge_index);
 
   // Victim claim
   assign clear_valid = claim;
@@ -270,7 +307,7 @@ module mmc_bank_tracker
           live[e] <= 1'b0;
         if (send && send_index == ENTRY_BITS'(e))
           pending[e] <= 1'b0;
-        if (fill_done && fill_entry == ENTRY_BITS'(e))
+        if (fill_done && fill_done_entry == ENTRY_BITS'(e))
           filled[e] <= 1'b1;
       end
     end
@@ -296,7 +333,7 @@ module mmc_bank_tracker
   assert property (@(posedge clk) disable iff (reset) !(miss_active && $countones(present) > 1));
   // Releases and fills only name live entries
   assert property (@(posedge clk) disable iff (reset) !(release_valid && !live[release_entry]));
-  assert property (@(posedge clk) disable iff (reset) !(fill_done && !fill_expected));
+  assert property (@(posedge clk) disable iff (reset) !(fill_done && !(live[fill_done_entry] && !filled[fill_done_entry])));
   // Miss credits stay within their depth
   assert property (@(posedge clk) disable iff (reset) !(miss_credit && !send && miss_credits == MISS_BITS'(MISS_DEPTH)));
 
