@@ -9,17 +9,20 @@ link_design $design
 read_sdc_checked $sdc
 
 # Outline
-# The core holds the data SRAMs (84 um) and a band of logic along the spine edge, and
-# its width follows from the netlist at the starting utilization. The die adds a strip
-# above the core for the pins, clear of the M5 and M6 straps, and a thin margin on the
-# other sides, so that no rail or strap ends on the outline.
+# The core holds the netlist's cells and the macros at the starting utilization. Its
+# aspect follows from the top, a 2:1 die of four bank columns with 10 um channels and
+# 5 um edges, whose spine must keep 100 um (101.5 here, for the top's rounding to its
+# grids): the bank is then (spine - 1.5 channel + edge) / 2 wider than it is tall.
+# The die adds a strip above the core for the pins, clear of the M5 and M6 straps, and
+# a thin margin on the other sides, so that no rail or strap ends on the outline.
 set utilization 0.56
+set spine 101.5
+set top_channel 10.0
+set top_edge 5.0
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {410 * $row_height}]
 set pin_strip [expr {4 * $row_height}]
 set margin [expr {2 * $row_height}]
-set height [expr {$margin + $core_height + $pin_strip}]
 
 set data_width 16.72
 set data_height 84.0
@@ -27,13 +30,21 @@ set tag_width 6.08
 set tag_height 11.2
 set halo 1.0
 
-# Row pieces under 14 um get no tap, and the end caps take room too, so every channel
-# holds 20 um at least.
+set core_target [expr {([cell_area cell] + [cell_area macro]) / $utilization}]
+set wider [expr {($spine - 1.5 * $top_channel + $top_edge) / 2.0 - $margin + $pin_strip}]
+set core_height [expr {(-$wider + sqrt($wider * $wider + 4.0 * $core_target)) / 2.0}]
+
+# The band above the data SRAMs needs 15 um at least, and row pieces under 14 um get no
+# tap, so with the end caps every channel holds 20 um at least.
+set least_band 15.0
 set least_channel 20.0
+set core_height [expr {floor(max($core_height, $data_height + $least_band) / $row_height) * $row_height}]
 set least_width [expr {4 * $data_width + 2 * $tag_width + 3 * $least_channel}]
-set netlist_width [expr {([cell_area cell] + [cell_area macro]) / ($utilization * $core_height)}]
-set core_width [expr {ceil(max($netlist_width, $least_width) / $site_width) * $site_width}]
+set core_width [expr {ceil(max($core_height + $wider, $least_width) / $site_width) * $site_width}]
 set width [expr {$core_width + 2 * $margin}]
+set height [expr {$margin + $core_height + $pin_strip}]
+puts [format "outline %.3f x %.3f um, core %.3f x %.3f um, band %.2f um" \
+  $width $height $core_width $core_height [expr {$core_height - $data_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
