@@ -68,9 +68,8 @@ early-top: build/synth/mmc/mmc.v
 equiv-bank: $(BANK_PLACED_DEF) build/synth/mmc_bank/mmc_bank.v
 	$(call prove_equal,mmc_bank,$(BANK_PLACED_DEF),build/synth/mmc_bank/stages,build/equiv/mmc_bank,$(BANK_SOURCES))
 
-# Floorplan and scan targets of the placed bank
-check-floorplan: $(BANK_PLACED_DEF)
-	$(if $(FLOORPLAN_CHECK),$(FLOORPLAN_CHECK),@echo "no floorplan check: flow/layout.mk sets no FLOORPLAN_CHECK"; exit 1)
+# Floorplan and scan targets of the placed bank, and the check's refusal of a misplaced pin
+check-floorplan: bank-check bank-check-case
 
 # Sign-off of every level, the bank first
 signoff: signoff-bank signoff-top
