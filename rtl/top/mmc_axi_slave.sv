@@ -1,6 +1,6 @@
 // AXI4-Lite slave of the slot registers, in the axi_clk domain.
 // It holds at most one write and one read, hands one of them at a time to the core domain as a command level
-// (the write first), and answers when the core's done level rises. Every signal between the domains is a level held
+// (a complete write ahead of the read), and answers when the core's done level rises. Every signal between the domains is a level held
 // until the other side has answered, so no phase of the clocks is needed. While the core is in reset, the slave
 // accepts nothing and ends each transaction that it holds with SLVERR.
 module mmc_axi_slave (
@@ -81,7 +81,7 @@ module mmc_axi_slave (
 
   // Sequencing, the write ahead of the read
   assign start_write = !command_valid && !release_wait && aw_held && w_held && !bvalid_flop && !write_failed && !core_blocked;
-  assign start_read = !command_valid && !release_wait && ar_held && !aw_held && !w_held && !rvalid_flop && !core_blocked;
+  assign start_read = !command_valid && !release_wait && ar_held && !(aw_held && w_held) && !rvalid_flop && !core_blocked;
   assign command_end = command_valid && (command_done || core_blocked);
   assign failed_write_end = write_failed && aw_held && w_held && !bvalid_flop;
   assign failed_read_end = core_blocked && !command_valid && ar_held && !rvalid_flop;

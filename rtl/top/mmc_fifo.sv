@@ -75,7 +75,7 @@ module mmc_fifo #(
   assign full = (count == COUNT_BITS'(DEPTH));
 
   // Queue checks
-  assert property (@(posedge clk) disable iff (reset) !(push && full && !pop));
-  assert property (@(posedge clk) disable iff (reset) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && full && !pop));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && !head_valid));
 
 endmodule

@@ -116,7 +116,7 @@ module mmc_hold_queue
   end
 
   // A bank with credit never sends into a full queue
-  assert property (@(posedge clk) disable iff (reset) !(acc_out_valid && !arriving_level2 && level1_full));
-  assert property (@(posedge clk) disable iff (reset) !(acc_out_valid && arriving_level2 && level2_full));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(acc_out_valid && !arriving_level2 && level1_full));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(acc_out_valid && arriving_level2 && level2_full));
 
 endmodule

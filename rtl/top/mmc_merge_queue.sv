@@ -46,6 +46,6 @@ module mmc_merge_queue
   end
 
   // A bank with credit never sends into a full queue
-  assert property (@(posedge clk) disable iff (reset) !(rsp_valid && full));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(rsp_valid && full));
 
 endmodule

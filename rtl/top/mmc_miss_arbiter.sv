@@ -54,7 +54,7 @@ module mmc_miss_arbiter
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset) !(miss_valid[b] && head_full[b]));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(miss_valid[b] && head_full[b]));
   end
 
   // Pick

@@ -192,7 +192,7 @@ module mmc_slot_registers
     assign slot_idle[s] = (in_flight[s] == '0);
     assign slot_open[s] = !(pending && (pending_flush || (pending_slot == 2'(s)))) && (in_flight[s] < IN_FLIGHT_LIMIT);
 
-    assert property (@(posedge clk) disable iff (reset) !next_count[8]);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !next_count[8]);
   end
 
   // Commit, once the slot or the whole block has drained
@@ -205,6 +205,7 @@ module mmc_slot_registers
       command_done <= 1'b0;
       cfg_valid <= 1'b0;
       cfg_flush <= 1'b0;
+      broadcast_slot <= '0;
     end else begin
       cfg_valid <= commit;
       cfg_flush <= commit && pending_flush;
@@ -212,6 +213,9 @@ module mmc_slot_registers
         pending <= 1'b1;
       end else if (commit || !command_valid) begin
         pending <= 1'b0;
+      end
+      if (commit) begin
+        broadcast_slot <= pending_slot;
       end
       if (commit || (start && !control_write)) begin
         command_done <= 1'b1;
@@ -227,9 +231,6 @@ module mmc_slot_registers
       pending_enable <= held_strobe[0] ? held_data[0] : slot_enable[command_slot];
       pending_index_size <= held_strobe[0] ? held_data[1] : slot_index_size[command_slot];
       pending_flush <= held_strobe[0] && held_data[2];
-    end
-    if (commit) begin
-      broadcast_slot <= pending_slot;
     end
   end
 

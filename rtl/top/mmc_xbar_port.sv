@@ -122,11 +122,11 @@ module mmc_xbar_port
   end
 
   // Counter bounds
-  assert property (@(posedge clk) disable iff (reset) input_next <= CREDIT_BITS'(INPUT_DEPTH));
-  assert property (@(posedge clk) disable iff (reset) level1_next <= CREDIT_BITS'(LEVEL1_DEPTH));
-  assert property (@(posedge clk) disable iff (reset) level2_next <= CREDIT_BITS'(LEVEL2_DEPTH));
-  assert property (@(posedge clk) disable iff (reset) response_next <= CREDIT_BITS'(RESPONSE_DEPTH));
-  assert property (@(posedge clk) disable iff (reset) pool_next <= CREDIT_BITS'(POOL_DEPTH));
-  assert property (@(posedge clk) disable iff (reset) entry_next <= CREDIT_BITS'(MISS_ENTRIES));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) input_next <= CREDIT_BITS'(INPUT_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) level1_next <= CREDIT_BITS'(LEVEL1_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) level2_next <= CREDIT_BITS'(LEVEL2_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) response_next <= CREDIT_BITS'(RESPONSE_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) pool_next <= CREDIT_BITS'(POOL_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) entry_next <= CREDIT_BITS'(MISS_ENTRIES));
 
 endmodule
