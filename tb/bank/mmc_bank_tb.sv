@@ -11,6 +11,7 @@ module mmc_bank_tb
   localparam int LOOKUPS = 3000;
   localparam int HOT_LOOKUPS = 1500;
   localparam int HOT_LINES = 12;
+  localparam int AFTER_RESET = 500;
   localparam int TRIANGLES = 2048;
   localparam int DESCRIPTORS = 600;
   localparam int TIMEOUT = 40000;
@@ -183,7 +184,10 @@ module mmc_bank_tb
   longint unsigned miss_sectors [$];
   int miss_due [$];
   int stray_fills = 0;
+  int quiet_cycles = 0;
   bit hold_fills = 1'b0;
+  bit granting = 1'b0;
+  bit stale_fill = 1'b0;
 
   task automatic fail(string text);
     errors++;
@@ -298,7 +302,7 @@ module mmc_bank_tb
 
       // Grant of the next access, against every credit that it may need
       grant = 1'b0;
-      if (to_send.size() > 0) begin
+      if (granting && to_send.size() > 0) begin
         head = to_send[0];
         grant = input_credits > 0 && response_credits > 0 && pool_credits > 0 && entry_credits > 0;
         if (head.level == LEVEL_INDEX)
@@ -325,15 +329,22 @@ module mmc_bank_tb
         acc_in_data <= head;
         accesses++;
       end
+    end else begin
+      // In reset: a fill that the top would never pass on, and every output quiet
+      if (stale_fill) begin
+        fill_valid <= 1'b1;
+        fill_entry <= 5'd0;
+        fill_data <= {8{32'hBAD0_F111}};
+      end
+      if (quiet_cycles > 2 && (acc_out_valid || rsp_valid || miss_valid || fill_credit || acc_in_free_input || acc_in_free_level1 != 0 || acc_in_free_level2 != 0 || acc_in_free_response != 0 || acc_in_free_pool != 0 || acc_in_free_entry != 0))
+        fail("output active during reset");
+      quiet_cycles++;
     end
   end
 
   // Memory image and lookups
   initial begin
-    slot_config_t config_word;
     access_t access;
-    longint unsigned triangle;
-    int slot;
 
     // Four slots whose tables share sets, so that lines compete for ways
     for (int s = 0; s < 4; s++) begin
@@ -370,17 +381,7 @@ module mmc_bank_tb
     end
 
     // Lookups as level-0 accesses
-    for (int n = 0; n < LOOKUPS; n++) begin
-      slot = int'($urandom_range(0, 3));
-      triangle = longint'($urandom_range(0, TRIANGLES - 1));
-      access.level = LEVEL_INDEX;
-      access.port = 1'($urandom_range(0, 1));
-      access.tag = 14'(n);
-      access.slot = 2'(slot);
-      access.address = 53'(longint'(index_base[slot]) + triangle * (index_size[slot] ? 4 : 2));
-      access.aux = 24'($urandom);
-      route(access);
-    end
+    add_lookups(LOOKUPS, 0);
 
     // State reads that crowd one set with more lines than it has ways, so that lookups wait for victims
     for (int n = 0; n < HOT_LOOKUPS; n++) begin
@@ -403,6 +404,12 @@ module mmc_bank_tb
     // Reset, then the shadow copies
     repeat (20) @(posedge clk);
     rst_n <= 1'b1;
+    configure();
+  end
+
+  // Shadow copies of the four slots, then grants
+  task automatic configure();
+    slot_config_t config_word;
     repeat (4) @(posedge clk);
     for (int s = 0; s < 4; s++) begin
       config_word.slot = 2'(s);
@@ -415,7 +422,55 @@ module mmc_bank_tb
       @(posedge clk);
     end
     cfg_valid <= 1'b0;
-  end
+    granting = 1'b1;
+  endtask
+
+  // Core reset in mid-traffic: the bench drops what it had in flight, as the top and fabric do
+  task automatic reset_bank();
+    granting = 1'b0;
+    quiet_cycles = 0;
+    rst_n <= 1'b0;
+    @(posedge clk);
+    to_send.delete();
+    expects_next.delete();
+    miss_entries.delete();
+    miss_sectors.delete();
+    miss_due.delete();
+    responses = 0;
+    model_responses = 0;
+    repeat (4) @(posedge clk);
+    stale_fill = 1'b1;
+    repeat (4) @(posedge clk);
+    stale_fill = 1'b0;
+    repeat (8) @(posedge clk);
+    input_credits = INPUT_DEPTH;
+    level1_credits = LEVEL1_DEPTH;
+    level2_credits = LEVEL2_DEPTH;
+    response_credits = RESPONSE_DEPTH;
+    pool_credits = POOL_DEPTH;
+    entry_credits = ENTRIES;
+    fill_credits = FILL_DEPTH;
+    rst_n <= 1'b1;
+    configure();
+  endtask
+
+  // Level-0 lookups at random triangles
+  task automatic add_lookups(int count, int first_tag);
+    access_t access;
+    int slot;
+    longint unsigned triangle;
+    for (int n = 0; n < count; n++) begin
+      slot = int'($urandom_range(0, 3));
+      triangle = longint'($urandom_range(0, TRIANGLES - 1));
+      access.level = LEVEL_INDEX;
+      access.port = 1'($urandom_range(0, 1));
+      access.tag = 14'(first_tag + n);
+      access.slot = 2'(slot);
+      access.address = 53'(longint'(index_base[slot]) + triangle * (index_size[slot] ? 4 : 2));
+      access.aux = 24'($urandom);
+      route(access);
+    end
+  endtask
 
   // State read of one line of bank 0, in set 9 but for line 5
   function automatic access_t set9_access(int line_number, int tag);
@@ -458,6 +513,17 @@ module mmc_bank_tb
     total += 14;
     repeat (40) @(posedge clk);
     hold_fills = 1'b0;
+    while (responses + model_responses < total && cycle < TIMEOUT)
+      @(posedge clk);
+
+    // Core reset with misses outstanding and a fill offered during it, then lookups again
+    add_lookups(100, 0);
+    repeat (60) @(posedge clk);
+    if (misses == 0 || miss_entries.size() == 0)
+      fail("no miss outstanding at the reset");
+    reset_bank();
+    total = AFTER_RESET;
+    add_lookups(AFTER_RESET, 0);
     while (responses + model_responses < total && cycle < TIMEOUT)
       @(posedge clk);
 
