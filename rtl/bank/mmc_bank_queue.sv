@@ -30,14 +30,15 @@ module mmc_bank_queue #(
   assign store = push && !(pop && empty);
   assign take = pop && !empty;
 
-  // Entries, each behind its own clock gate
+  // Entries, each behind its own clock gate. A push writes the free entry at the write index even
+  // when it passes straight to the head, which keeps the pop out of the gate enable.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clock;
     logic [WIDTH-1:0] value;
 
     mmc_clock_gate u_gate (
       .clk(clk),
-      .enable(store && (write_index == INDEX_BITS'(i))),
+      .enable(push && (write_index == INDEX_BITS'(i))),
       .scan_en(scan_en),
       .gated_clk(entry_clock)
     );
