@@ -25,6 +25,7 @@ SETTINGS = {
 
 ORIENT_NAMES = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
 BUFFERS = re.compile(r"^(BUF|INV|ICG|HB)")
+REPEATERS = re.compile(r"^(BUF|INV|HB)")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -180,6 +181,18 @@ class Design:
                                 self._outputs.add(other_pin)
         return self._outputs
 
+    def source_port(self, net):
+        for _ in range(64):
+            driver = self.driver(net) if net else None
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return driver[1]
+            if not REPEATERS.match(self.layout["components"][driver[0]]["master"]):
+                return None
+            net = self.connections.get((driver[0], "A"))
+        return None
+
     def clock_root(self, inst):
         net = self.connections.get((inst, "CLK"))
         for _ in range(64):
@@ -247,10 +260,8 @@ def check_scan(design, settings, faults):
             faults.append("scan: chain from %s mixes clocks %s" % (port, sorted(str(c) for c in clocks)))
         clock = sorted(str(c) for c in clocks)[0]
         chains_by_clock.setdefault(clock, []).append(len(chain))
-        last_input = design.connections.get((chain[-1], "D"))
-        for inst, pin in design.layout["nets"].get(last_input, []):
-            if inst == "PIN" and pin in settings["asynchronous"]:
-                faults.append("scan: chain from %s ends on %s, the first stage of a synchronizer" % (port, chain[-1]))
+        if design.source_port(design.connections.get((chain[-1], "D"))) in settings["asynchronous"]:
+            faults.append("scan: chain from %s ends on %s, the first stage of a synchronizer" % (port, chain[-1]))
     for flop in sorted(flops - set(chained))[:5]:
         faults.append("scan: %s is on no chain" % flop)
     for clock, count in settings["chains"].items():

@@ -87,6 +87,24 @@ proc clock_root {inst} {
   }
 }
 
+# The port behind a net, through any buffers that repair put in front of it
+proc driving_port {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 proc drive_port {port_name from_net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
@@ -145,10 +163,8 @@ proc stitch_scan_chains {clock_port scan_in scan_out {asynchronous_ports {}} {ba
       lappend members [lindex $flop 2]
     }
     set last_input [[[lindex $members end] findITerm D] getNet]
-    foreach bterm [$last_input getBTerms] {
-      if {[lsearch -exact $asynchronous_ports [$bterm getName]] >= 0} {
-        set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
-      }
+    if {[lsearch -exact $asynchronous_ports [driving_port $last_input]] >= 0} {
+      set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
     }
 
     set net [[$block findBTerm [lindex $scan_in $chain]] getNet]
