@@ -1,0 +1,288 @@
+// AXI4-Lite master for the slot registers, with its response checks
+module mmc_tb_axi
+  import mmc_pkg::*;
+  import mmc_model_pkg::*;
+  import mmc_tb_pkg::*;
+(
+  input  logic axi_clk,
+  output logic axil_awvalid,
+  input  logic axil_awready,
+  output logic [7:0] axil_awaddr,
+  output logic axil_wvalid,
+  input  logic axil_wready,
+  output logic [31:0] axil_wdata,
+  output logic [3:0] axil_wstrb,
+  input  logic axil_bvalid,
+  output logic axil_bready,
+  input  logic [1:0] axil_bresp,
+  output logic axil_arvalid,
+  input  logic axil_arready,
+  output logic [7:0] axil_araddr,
+  input  logic axil_rvalid,
+  output logic axil_rready,
+  input  logic [31:0] axil_rdata,
+  input  logic [1:0] axil_rresp
+);
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  axi_command_t write_command;
+  bit write_active;
+  bit address_done;
+  bit data_done;
+  int address_wait;
+  int data_wait;
+  int write_reset_count;
+  bit write_pending_b;
+  logic [1:0] held_bresp;
+
+  axi_command_t read_command;
+  bit read_active;
+  bit read_address_done;
+  int read_address_wait;
+  int read_reset_count;
+  logic [31:0] read_snapshot;
+  bit read_pending_r;
+  logic [33:0] held_read;
+  bit read_after_write;
+  logic [31:0] read_after_value;
+
+  initial begin
+    axil_awvalid = 1'b0;
+    axil_awaddr = '0;
+    axil_wvalid = 1'b0;
+    axil_wdata = '0;
+    axil_wstrb = '0;
+    axil_bready = 1'b0;
+    axil_arvalid = 1'b0;
+    axil_araddr = '0;
+    axil_rready = 1'b0;
+    write_active = 1'b0;
+    read_active = 1'b0;
+  end
+
+  // Model state with one write applied, for reads that race a write
+  function automatic logic [31:0] read_with(logic [7:0] read_address, open_write_t write);
+    logic [31:0] saved_words [SLOTS][8];
+    slot_t saved_slots [SLOTS];
+    logic [31:0] value;
+    saved_words = staged_word;
+    saved_slots = committed;
+    register_write(write.address, write.data, write.strobe);
+    value = register_read(read_address);
+    staged_word = saved_words;
+    committed = saved_slots;
+    return value;
+  endfunction
+
+  function automatic bit same_word(logic [7:0] first, logic [7:0] second);
+    if (first[7] || second[7])
+      return 1'b0;
+    return first[6:2] == second[6:2];
+  endfunction
+
+  function automatic void settle_uncertain(logic [7:0] address, logic [31:0] data);
+    logic [31:0] without;
+    logic [31:0] with_write;
+    for (int k = uncertain_write.size() - 1; k >= 0; k--) begin
+      if (!same_word(uncertain_write[k].address, address))
+        continue;
+      without = register_read(address);
+      with_write = read_with(address, uncertain_write[k]);
+      if (without == with_write)
+        continue;
+      if (data == with_write)
+        register_write(uncertain_write[k].address, uncertain_write[k].data, uncertain_write[k].strobe);
+      if (is_control(address))
+        commit_open[address[6:5]] = 1'b0;
+      uncertain_write.delete(k);
+    end
+  endfunction
+
+  function automatic bit read_allowed(logic [7:0] address, logic [31:0] data);
+    open_write_t write;
+    if (data == read_snapshot || data == register_read(address))
+      return 1'b1;
+    if (write_active) begin
+      write = '{write_command.address, write_command.data, write_command.strobe};
+      if (same_word(write.address, address) && data == read_with(address, write))
+        return 1'b1;
+    end
+    foreach (uncertain_write[k])
+      if (same_word(uncertain_write[k].address, address) && data == read_with(address, uncertain_write[k]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void finish_write(logic [1:0] response);
+    bit overlapped;
+    open_write_t write;
+    overlapped = write_reset_count != core_reset_count || core_quiet() || core_low_history[0];
+    write = '{write_command.address, write_command.data, write_command.strobe};
+    if (write_command.expect_error && response != SLVERR)
+      fail($sformatf("write to 0x%02h: response %0d, expected SLVERR after the core reset", write_command.address, response));
+    if (overlapped) begin
+      if (response != OKAY && response != SLVERR)
+        fail($sformatf("write to 0x%02h across a core reset: response %0d", write_command.address, response));
+      if (response == OKAY)
+        uncertain_write.push_back(write);
+    end else begin
+      if (response != OKAY)
+        fail($sformatf("write to 0x%02h: response %0d, expected OKAY", write_command.address, response));
+      register_write(write_command.address, write_command.data, write_command.strobe);
+      if (is_control(write_command.address))
+        commit_open[write_command.address[6:5]] = 1'b0;
+    end
+    writes_done++;
+  endfunction
+
+  function automatic void finish_read(logic [31:0] data, logic [1:0] response);
+    bit overlapped;
+    overlapped = read_reset_count != core_reset_count || core_quiet() || core_low_history[0];
+    last_read_data = data;
+    if (overlapped && response == SLVERR) begin
+      if (data != 32'd0)
+        fail($sformatf("read of 0x%02h ended with SLVERR and data 0x%08h", read_command.address, data));
+    end else begin
+      if (response != OKAY)
+        fail($sformatf("read of 0x%02h: response %0d, expected OKAY", read_command.address, response));
+      if (read_after_write && data != read_after_value)
+        fail($sformatf("read of 0x%02h accepted with a write to it pending returned 0x%08h, expected 0x%08h",
+                       read_command.address, data, read_after_value));
+      if (!read_allowed(read_command.address, data))
+        fail($sformatf("read of 0x%02h returned 0x%08h, expected 0x%08h", read_command.address, data,
+                       register_read(read_command.address)));
+      settle_uncertain(read_command.address, data);
+    end
+    reads_done++;
+  endfunction
+
+  function automatic int short_wait();
+    return ($urandom_range(99) < 32'(axi_delay_percent)) ? int'($urandom_range(3, 1)) : 0;
+  endfunction
+
+  always @(posedge axi_clk) begin
+    // AXI reset drops the transactions in progress
+    if (axi_low_history[0]) begin
+      if (write_active && address_done && data_done)
+        uncertain_write.push_back('{write_command.address, write_command.data, write_command.strobe});
+      else if (write_active && is_control(write_command.address))
+        commit_open[write_command.address[6:5]] = 1'b0;
+      write_active = 1'b0;
+      read_active = 1'b0;
+      write_busy = 1'b0;
+      read_busy = 1'b0;
+      write_pending_b = 1'b0;
+      read_pending_r = 1'b0;
+      axil_awvalid <= 1'b0;
+      axil_wvalid <= 1'b0;
+      axil_bready <= 1'b0;
+      axil_arvalid <= 1'b0;
+      axil_rready <= 1'b0;
+    end else begin
+      // Write response
+      if (checks_on && !axi_quiet()) begin
+        if (write_pending_b && (axil_bvalid !== 1'b1 || axil_bresp !== held_bresp))
+          fail("bvalid or bresp changed before bready");
+        write_pending_b = 1'b0;
+        if (axil_bvalid === 1'b1) begin
+          if (!write_active || !address_done || !data_done)
+            fail("write response with no write accepted");
+          if (axil_bready) begin
+            finish_write(axil_bresp);
+            write_active = 1'b0;
+          end else begin
+            write_pending_b = 1'b1;
+            held_bresp = axil_bresp;
+          end
+        end
+      end
+
+      // Write address and data
+      if (write_active) begin
+        if (axil_awvalid && axil_awready === 1'b1)
+          address_done = 1'b1;
+        if (axil_wvalid && axil_wready === 1'b1)
+          data_done = 1'b1;
+        if (address_wait > 0)
+          address_wait--;
+        if (data_wait > 0)
+          data_wait--;
+      end
+
+      if (!write_active && write_queue.size() > 0) begin
+        write_command = write_queue.pop_front();
+        write_active = 1'b1;
+        address_done = 1'b0;
+        data_done = 1'b0;
+        write_reset_count = core_reset_count;
+        if (is_control(write_command.address)) begin
+          commit_next[write_command.address[6:5]] = commit_preview(write_command.address, write_command.data,
+                                                                   write_command.strobe);
+          commit_open[write_command.address[6:5]] = 1'b1;
+        end
+        case (write_command.order)
+          2'd0: begin address_wait = 0; data_wait = short_wait() + 1; end
+          2'd1: begin address_wait = short_wait() + 1; data_wait = 0; end
+          2'd2: begin address_wait = 0; data_wait = 0; end
+          default: begin address_wait = short_wait(); data_wait = short_wait(); end
+        endcase
+      end
+      write_busy = write_active;
+      axil_awvalid <= write_active && !address_done && address_wait == 0;
+      axil_awaddr <= write_command.address;
+      axil_wvalid <= write_active && !data_done && data_wait == 0;
+      axil_wdata <= write_command.data;
+      axil_wstrb <= write_command.strobe;
+      axil_bready <= $urandom_range(99) >= 32'(axi_delay_percent);
+
+      // Read data
+      if (checks_on && !axi_quiet()) begin
+        if (read_pending_r && (axil_rvalid !== 1'b1 || {axil_rresp, axil_rdata} !== held_read))
+          fail("rvalid, rresp or rdata changed before rready");
+        read_pending_r = 1'b0;
+        if (axil_rvalid === 1'b1) begin
+          if (!read_active || !read_address_done)
+            fail("read data with no read accepted");
+          if (axil_rready) begin
+            finish_read(axil_rdata, axil_rresp);
+            read_active = 1'b0;
+          end else begin
+            read_pending_r = 1'b1;
+            held_read = {axil_rresp, axil_rdata};
+          end
+        end
+      end
+
+      // Read address
+      if (read_active) begin
+        if (axil_arvalid && axil_arready === 1'b1) begin
+          read_address_done = 1'b1;
+          read_snapshot = register_read(read_command.address);
+          read_after_write = write_active && address_done && data_done && !write_command.expect_error
+                             && same_word(write_command.address, read_command.address)
+                             && write_reset_count == core_reset_count && read_reset_count == core_reset_count;
+          if (read_after_write)
+            read_after_value = read_with(read_command.address,
+                                         '{write_command.address, write_command.data, write_command.strobe});
+        end
+        if (read_address_wait > 0)
+          read_address_wait--;
+      end
+
+      if (!read_active && read_queue.size() > 0) begin
+        read_command = read_queue.pop_front();
+        read_active = 1'b1;
+        read_address_done = 1'b0;
+        read_reset_count = core_reset_count;
+        read_address_wait = (read_command.order == 2'd2) ? 0 : short_wait();
+      end
+      read_busy = read_active;
+      axil_arvalid <= read_active && !read_address_done && read_address_wait == 0;
+      axil_araddr <= read_command.address;
+      axil_rready <= $urandom_range(99) >= 32'(axi_delay_percent);
+    end
+  end
+
+endmodule

@@ -1,0 +1,1375 @@
+// Bench state shared by the drivers, the fabric model and the test sequences
+package mmc_tb_pkg;
+
+  import mmc_pkg::*;
+  import mmc_model_pkg::*;
+
+  // Run state
+  string test_name = "";
+  event clock_rise;
+  bit core_reset_request = 1'b1;
+  bit axi_reset_request = 1'b1;
+  longint unsigned cycle = 0;
+  bit axi_edge;
+  bit [3:0] core_low_history;
+  bit [3:0] axi_low_history;
+  bit checks_on;
+  int core_reset_count;
+  int watchdog_cycles = 200000;
+  int lookup_age_limit = 20000;
+
+  // The simulator finishes at the end of the time step, so later failures in the same step stay quiet
+  bit failed;
+
+  function automatic void fail(string reason);
+    if (failed)
+      return;
+    failed = 1'b1;
+    $display("BENCH FAIL: %s (test %s, cycle %0d)", reason, test_name, cycle);
+    $finish;
+  endfunction
+
+  // Reset windows, in clk edges
+  // Values seen at this edge were set by the previous one, so outputs must be quiet
+  // when either of the two edges before this one sampled the reset pin low.
+  function automatic bit core_reset_begins();
+    return core_low_history[0] && !core_low_history[1];
+  endfunction
+
+  function automatic bit core_quiet();
+    return core_low_history[1] || core_low_history[2];
+  endfunction
+
+  function automatic bit axi_quiet();
+    return axi_low_history[1] || axi_low_history[2];
+  endfunction
+
+  // Requests and the scoreboard
+  typedef struct packed {
+    logic [1:0] slot;
+    logic [31:0] triangle;
+    logic [MICRO_BITS-1:0] micro;
+  } request_t;
+
+  typedef struct packed {
+    logic [1:0] slot;
+    logic [31:0] triangle;
+    logic [MICRO_BITS-1:0] micro;
+    logic [3:0] allowed;
+    logic [63:0] accepted_at;
+    logic [2:0] sector_count;
+    logic [5:0][SECTOR_ADDRESS_BITS-1:0] sector;
+  } inflight_t;
+
+  request_t request_queue_0 [$];
+  request_t request_queue_1 [$];
+  int request_stall_percent [PORTS];
+  bit request_held [PORTS];
+  inflight_t inflight [int];
+  int inflight_count [PORTS];
+  int accepted_count [PORTS];
+  int response_count [PORTS];
+  int sector_need [longint unsigned];
+
+  // Measurement
+  bit window_open;
+  int window_responses;
+  bit latency_on;
+  int worst_latency;
+
+  // Commits that the bench has issued but not yet seen answered
+  bit commit_open [SLOTS];
+  slot_t commit_next [SLOTS];
+
+  function automatic void push_request(int port, request_t request);
+    if (port == 0)
+      request_queue_0.push_back(request);
+    else
+      request_queue_1.push_back(request);
+  endfunction
+
+  function automatic int queued_requests(int port);
+    return port == 0 ? request_queue_0.size() : request_queue_1.size();
+  endfunction
+
+  function automatic int lookups_open();
+    return request_queue_0.size() + request_queue_1.size() + inflight_count[0] + inflight_count[1]
+           + int'(request_held[0]) + int'(request_held[1]);
+  endfunction
+
+  function automatic inflight_t expect_lookup(request_t request);
+    inflight_t entry;
+    lookup_t result;
+    entry = '0;
+    entry.slot = request.slot;
+    entry.triangle = request.triangle;
+    entry.micro = request.micro;
+    entry.accepted_at = cycle;
+    result = lookup(committed[request.slot], request.triangle, request.micro);
+    entry.allowed[result.state] = 1'b1;
+    for (int k = 0; k < int'(result.accesses); k++) begin
+      entry.sector[entry.sector_count] = result.sector[k];
+      entry.sector_count++;
+    end
+    if (commit_open[request.slot]) begin
+      result = lookup(commit_next[request.slot], request.triangle, request.micro);
+      entry.allowed[result.state] = 1'b1;
+      for (int k = 0; k < int'(result.accesses); k++) begin
+        entry.sector[entry.sector_count] = result.sector[k];
+        entry.sector_count++;
+      end
+    end
+    for (int k = 0; k < int'(entry.sector_count); k++)
+      sector_need[64'(entry.sector[k])]++;
+    return entry;
+  endfunction
+
+  function automatic void release_sectors(inflight_t entry);
+    for (int k = 0; k < int'(entry.sector_count); k++) begin
+      sector_need[64'(entry.sector[k])]--;
+      if (sector_need[64'(entry.sector[k])] == 0)
+        sector_need.delete(64'(entry.sector[k]));
+    end
+  endfunction
+
+  function automatic bit tag_busy(int port, logic [REQUEST_TAG_BITS-1:0] tag);
+    return inflight.exists(port * 16384 + int'(tag));
+  endfunction
+
+  function automatic void record_acceptance(int port, logic [REQUEST_TAG_BITS-1:0] tag, request_t request);
+    if (tag_busy(port, tag))
+      fail($sformatf("bench reused tag %0d on port %0d", tag, port));
+    inflight[port * 16384 + int'(tag)] = expect_lookup(request);
+    inflight_count[port]++;
+    accepted_count[port]++;
+  endfunction
+
+  function automatic void record_response(int port, logic [RESPONSE_BITS-1:0] data);
+    int key;
+    inflight_t entry;
+    int latency;
+    key = port * 16384 + int'(data[15:2]);
+    if (!inflight.exists(key))
+      fail($sformatf("response on port %0d with tag %0d that no request in flight carries", port, data[15:2]));
+    entry = inflight[key];
+    if (!entry.allowed[data[1:0]])
+      fail($sformatf("port %0d tag %0d slot %0d triangle 0x%08h micro 0x%06h: state %0d, expected one of %04b",
+                     port, data[15:2], entry.slot, entry.triangle, entry.micro, data[1:0], entry.allowed));
+    latency = int'(cycle - entry.accepted_at) - 1;
+    if (latency_on && latency > worst_latency)
+      worst_latency = latency;
+    release_sectors(entry);
+    inflight.delete(key);
+    inflight_count[port]--;
+    response_count[port]++;
+    if (window_open)
+      window_responses++;
+  endfunction
+
+  function automatic void drop_lookups();
+    inflight.delete();
+    sector_need.delete();
+    inflight_count[0] = 0;
+    inflight_count[1] = 0;
+  endfunction
+
+  function automatic void check_lookup_ages();
+    foreach (inflight[key])
+      if (cycle - inflight[key].accepted_at > 64'(lookup_age_limit))
+        fail($sformatf("lookup with tag %0d on port %0d got no response in %0d cycles",
+                       key % 16384, key / 16384, lookup_age_limit));
+  endfunction
+
+  // AXI4-Lite commands
+  typedef struct packed {
+    logic [7:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    logic [1:0] order;
+    logic expect_error;
+  } axi_command_t;
+
+  axi_command_t write_queue [$];
+  axi_command_t read_queue [$];
+  bit write_busy;
+  bit read_busy;
+  int writes_done;
+  int reads_done;
+  logic [31:0] last_read_data;
+  int axi_delay_percent;
+
+  // Writes that a reset cut short, so either outcome stands until a read shows which
+  typedef struct packed {
+    logic [7:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+  } open_write_t;
+  open_write_t uncertain_write [$];
+
+  // Memory-fabric controls
+  int fabric_ready_percent = 100;
+  int fill_delay_min = 2;
+  int fill_delay_max = 30;
+  bit fill_hold;
+  bit fill_in_order;
+  bit stale_fill_in_reset;
+  bit stale_fill_after_reset;
+  logic [7:0] foreign_fill_queue [$];
+  int fabric_requests;
+  int fabric_outstanding;
+  int fabric_fill_offering;
+  int stale_fills_taken;
+
+  // Test sequences
+  // Class methods are compiled as separate functions, where module tasks would all be expanded into one process.
+  class sequences;
+
+    // Waiting
+    static task automatic tick(int count);
+      repeat (count) @(clock_rise);
+    endtask
+
+    static task automatic wait_lookups(string what, int limit);
+      longint unsigned start;
+      start = cycle;
+      while (lookups_open() != 0 || fabric_outstanding != 0) begin
+        @(clock_rise);
+        if (cycle - start > 64'(limit))
+          fail($sformatf("%s: %0d lookups and %0d fills still open after %0d cycles", what, lookups_open(),
+                         fabric_outstanding, limit));
+      end
+    endtask
+
+    // Register access
+    static int writes_posted;
+    static int reads_posted;
+
+    static function automatic void post_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe,
+                                       logic [1:0] order, bit expect_error);
+      write_queue.push_back('{address, data, strobe, order, expect_error});
+      writes_posted++;
+    endfunction
+
+    static function automatic void post_read(logic [7:0] address, logic [1:0] order);
+      read_queue.push_back('{address, 32'd0, 4'd0, order, 1'b0});
+      reads_posted++;
+    endfunction
+
+    static task automatic wait_registers(string what, int limit);
+      longint unsigned start;
+      start = cycle;
+      while (writes_done < writes_posted || reads_done < reads_posted) begin
+        @(clock_rise);
+        if (cycle - start > 64'(limit))
+          fail($sformatf("%s: AXI transaction not answered in %0d cycles", what, limit));
+      end
+    endtask
+
+    static task automatic write_register(logic [7:0] address, logic [31:0] data);
+      post_write(address, data, 4'hf, 2'($urandom_range(3)), 1'b0);
+      wait_registers($sformatf("write to 0x%02h", address), 4000);
+    endtask
+
+    static task automatic read_register(logic [7:0] address, output logic [31:0] data);
+      post_read(address, 2'($urandom_range(3)));
+      wait_registers($sformatf("read of 0x%02h", address), 4000);
+      data = last_read_data;
+    endtask
+
+    // Transactions that an AXI reset cut off never complete
+    static function automatic void forget_cut_transactions();
+      write_queue.delete();
+      read_queue.delete();
+      writes_posted = writes_done;
+      reads_posted = reads_done;
+    endfunction
+
+    static function automatic logic [7:0] slot_address(int s, int word);
+      return 8'(32 * s + 4 * word);
+    endfunction
+
+    static function automatic logic [31:0] control_word(slot_t slot, bit flush);
+      return {29'd0, flush, slot.index_size, slot.enable};
+    endfunction
+
+    static function automatic void post_slot(int s, slot_t slot, bit flush);
+      for (int w = 0; w < 8; w++)
+        if (w != 3)
+          post_write(slot_address(s, w), register_word(slot, w), 4'hf, 2'($urandom_range(3)), 1'b0);
+      post_write(slot_address(s, 3), control_word(slot, flush), 4'hf, 2'($urandom_range(3)), 1'b0);
+    endfunction
+
+    static task automatic configure_slot(int s, slot_t slot, bit flush);
+      post_slot(s, slot, flush);
+      wait_registers($sformatf("configuring slot %0d", s), 20000);
+    endtask
+
+    // Lookups
+    static function automatic void request(int port, int slot, logic [31:0] triangle, logic [MICRO_BITS-1:0] micro);
+      push_request(port, '{2'(slot), triangle, micro});
+    endfunction
+
+    static task automatic lookup_alone(int port, int slot, logic [31:0] triangle, logic [MICRO_BITS-1:0] micro);
+      request(port, slot, triangle, micro);
+      wait_lookups("single lookup", 4000);
+    endtask
+
+    // Address construction
+    static function automatic logic [ADDRESS_BITS-1:0] random_address();
+      return {$urandom(), $urandom()};
+    endfunction
+
+    static function automatic logic [2:0] line_bank(logic [LINE_BITS-1:0] line);
+      return bank_of({line, 7'd0});
+    endfunction
+
+    // Line of the given bank in group g of a region whose low eight line bits hold only the set window
+    static function automatic logic [LINE_BITS-1:0] region_line(logic [LINE_BITS-1:0] region, int group, int bank);
+      logic [2:0] key;
+      key = region[10:8] ^ region[18:16];
+      return region + LINE_BITS'(8 * group) + LINE_BITS'(3'(bank) ^ key);
+    endfunction
+
+    static function automatic slot_t make_slot(bit enable, bit index_size, logic [ADDRESS_BITS-1:0] index_base,
+                                        logic [31:0] triangle_offset, logic [ADDRESS_BITS-1:0] desc_base,
+                                        logic [ADDRESS_BITS-1:0] data_base);
+      slot_t slot;
+      slot.enable = enable;
+      slot.index_size = index_size;
+      slot.index_base = index_base;
+      slot.triangle_offset = triangle_offset;
+      slot.desc_base = desc_base;
+      slot.data_base = data_base;
+      return slot;
+    endfunction
+
+    static function automatic logic [31:0] triangle_at(slot_t slot, logic [ADDRESS_BITS-1:0] address);
+      logic [ADDRESS_BITS-1:0] distance;
+      distance = address - {slot.index_base[ADDRESS_BITS-1:2], 2'b00};
+      if (slot.index_size)
+        return 32'(distance >> 2) - slot.triangle_offset;
+      return 32'(distance >> 1) - slot.triangle_offset;
+    endfunction
+
+    // Descriptor whose state byte lands on the given address for this micro index
+    static function automatic void aim_descriptor(slot_t slot, logic [31:0] index, logic [ADDRESS_BITS-1:0] target,
+                                           logic [15:0] level, logic [15:0] format, logic [MICRO_BITS-1:0] micro);
+      logic [MICRO_BITS-1:0] micro_index;
+      logic [MICRO_BITS:0] bit_offset;
+      logic [ADDRESS_BITS-1:0] offset;
+      micro_index = micro & MICRO_BITS'((64'd1 << (2 * level)) - 64'd1);
+      bit_offset = (format == FORMAT_4_STATE) ? {micro_index, 1'b0} : {1'b0, micro_index};
+      offset = target - slot.data_base - ADDRESS_BITS'(bit_offset >> 3);
+      write_descriptor(slot, index, offset[31:0], level, format);
+    endfunction
+
+    // Index lines that end every lookup at level 0 with a random state, written on first use
+    static bit special_written [longint unsigned];
+
+    static function automatic logic [31:0] special_triangle(slot_t slot, logic [LINE_BITS-1:0] line, int word);
+      if (!special_written.exists(64'(line))) begin
+        for (int w = 0; w < 32; w++)
+          write_bytes({line, 7'd0} + ADDRESS_BITS'(4 * w), 64'(-$urandom_range(4, 1)), 4);
+        special_written[64'(line)] = 1'b1;
+      end
+      return word_triangle(slot, line, word);
+    endfunction
+
+    static function automatic logic [31:0] word_triangle(slot_t slot, logic [LINE_BITS-1:0] line, int word);
+      return triangle_at(slot, {line, 7'd0} + ADDRESS_BITS'(4 * word));
+    endfunction
+
+    // Random tables: indices, descriptors and state data with every kind of ending
+    static function automatic void populate(slot_t slot, int triangles, int descriptors, int data_span);
+      logic [31:0] value;
+      int roll;
+      for (int t = 0; t < triangles; t++) begin
+        roll = $urandom_range(99);
+        if (roll < 78)
+          value = $urandom_range(descriptors - 1);
+        else if (roll < 90)
+          value = -$urandom_range(4, 1);
+        else if (roll < 95)
+          value = slot.index_size ? -$urandom_range(40000, 5) : -$urandom_range(3000, 5);
+        else
+          value = slot.index_size ? $urandom_range(32'h7fff_ffff, descriptors) : $urandom_range(32767, descriptors);
+        write_index(slot, 32'(t) + slot.triangle_offset, value);
+      end
+      for (int d = 0; d < descriptors; d++) begin
+        roll = $urandom_range(99);
+        if (roll < 80)
+          write_descriptor(slot, d, $urandom_range(data_span - 1), 16'($urandom_range(12)),
+                           ($urandom_range(1) == 1) ? FORMAT_4_STATE : FORMAT_2_STATE);
+        else if (roll < 90)
+          write_descriptor(slot, d, $urandom(), 16'($urandom_range(12)), 16'($urandom_range(1) ? 0 : $urandom_range(65535, 3)));
+        else
+          write_descriptor(slot, d, $urandom(), 16'($urandom_range(65535, 13)), FORMAT_2_STATE);
+      end
+    endfunction
+
+    static function automatic slot_t random_slot(bit index_size);
+      return make_slot(1'b1, index_size, random_address(), $urandom(), random_address(), random_address());
+    endfunction
+
+    // Streams spread across banks
+    // Lookup k of port p reads its index, descriptor and state in banks k+3p, k+3p+1 and k+3p+2, so that at
+    // every level each port's consecutive lookups take the banks in turn and the two ports stay apart.
+    localparam int STREAM = 64;
+    static request_t stream [PORTS][STREAM];
+    static slot_t stream_slot [PORTS];
+
+    static function automatic logic [LINE_BITS-1:0] stream_region(logic [37:0] base, int region);
+      return {base + 38'(region), 2'(region % 4), 6'd0};
+    endfunction
+
+    static function automatic void build_stream(int port, logic [37:0] base);
+      logic [LINE_BITS-1:0] index_region;
+      logic [LINE_BITS-1:0] desc_region;
+      logic [LINE_BITS-1:0] data_region;
+      logic [LINE_BITS-1:0] line;
+      slot_t slot;
+      int per_line;
+      logic [31:0] index;
+      logic [31:0] value;
+      logic [15:0] level;
+      logic [15:0] format;
+      logic [MICRO_BITS-1:0] micro;
+      lookup_t result;
+
+      index_region = stream_region(base, 3 * port);
+      desc_region = stream_region(base, 3 * port + 1);
+      data_region = stream_region(base, 3 * port + 2);
+      slot = make_slot(1'b1, port == 0, {index_region, 7'd0} | 53'd3, $urandom(), {desc_region, 7'd0} | 53'd5,
+                       {data_region, 7'd0} - 53'(1 << 23));
+      per_line = slot.index_size ? 32 : 64;
+      for (int k = 0; k < STREAM; k++) begin
+        line = region_line(index_region, k / 8, (k + 3 * port) % 8);
+        index = 32'(line - index_region) * 32'(per_line) + 32'(k % per_line);
+        line = region_line(desc_region, k / 8, (k + 3 * port + 1) % 8);
+        value = 32'(line - desc_region) * 32'd16 + 32'(k % 16);
+        write_index(slot, index, value);
+        line = region_line(data_region, k / 8, (k + 3 * port + 2) % 8);
+        level = 16'($urandom_range(12));
+        format = ($urandom_range(1) == 1) ? FORMAT_4_STATE : FORMAT_2_STATE;
+        micro = MICRO_BITS'($urandom());
+        aim_descriptor(slot, value, {line, 7'd0} + 53'((37 * k) % 128), level, format, micro);
+        stream[port][k] = '{2'(port), index - slot.triangle_offset, micro};
+        result = lookup(slot, index - slot.triangle_offset, micro);
+        if (result.accesses != 2'd3
+            || bank_of({result.sector[0], 5'd0}) != 3'((k + 3 * port) % 8)
+            || bank_of({result.sector[1], 5'd0}) != 3'((k + 3 * port + 1) % 8)
+            || bank_of({result.sector[2], 5'd0}) != 3'((k + 3 * port + 2) % 8))
+          fail($sformatf("stream lookup %0d of port %0d does not take its planned banks", k, port));
+      end
+      stream_slot[port] = slot;
+    endfunction
+
+    static task automatic warm_streams();
+      build_stream(0, 38'($urandom()) << 4);
+      build_stream(1, (38'($urandom()) << 4) + 38'h200);
+      configure_slot(0, stream_slot[0], 1'b0);
+      configure_slot(1, stream_slot[1], 1'b0);
+      for (int k = 0; k < STREAM; k++) begin
+        request(0, 0, stream[0][k].triangle, stream[0][k].micro);
+        request(1, 1, stream[1][k].triangle, stream[1][k].micro);
+      end
+      wait_lookups("stream warm-up", 20000);
+    endtask
+
+    // Model checks
+    static task automatic expect_model(string what, lookup_t result, logic [1:0] state, int accesses);
+      if (result.state != state || int'(result.accesses) != accesses)
+        fail($sformatf("model check %s: state %0d after %0d accesses, expected %0d after %0d", what, result.state,
+                       result.accesses, state, accesses));
+    endtask
+
+    static task automatic check_model();
+      slot_t slot;
+      slot_t wide;
+      logic [31:0] value;
+
+      clear_memory(64'h1234_5678);
+      slot = make_slot(1'b1, 1'b1, 53'h0_1000_0003, 32'hffff_fff0, 53'h0_2000_0007, 53'h0_3000_0000);
+      expect_model("disabled slot", lookup(make_slot(1'b0, 1'b1, 0, 0, 0, 0), 0, 0), STATE_UNKNOWN_OPAQUE, 0);
+
+      // Special indices, 32 and 16 bits
+      for (int k = 1; k <= 4; k++) begin
+        write_bytes(53'h0_1000_0000 + 53'(4 * k), 64'(-k), 4);
+        expect_model($sformatf("index -%0d", k), lookup(slot, 32'(k + 16), 0), 2'(k - 1), 1);
+      end
+      write_bytes(53'h0_1000_0000 + 53'd20, 64'(-5), 4);
+      expect_model("index -5", lookup(slot, 32'd21, 0), STATE_UNKNOWN_OPAQUE, 1);
+      write_bytes(53'h0_1000_0000 + 53'd24, 64'h8000_0000, 4);
+      expect_model("index 0x80000000", lookup(slot, 32'd22, 0), STATE_UNKNOWN_OPAQUE, 1);
+      slot.index_size = 1'b0;
+      write_bytes(53'h0_1000_0000 + 53'd32, 64'hfffe, 2);
+      expect_model("16-bit index -2", lookup(slot, 32'd32, 0), STATE_OPAQUE, 1);
+      write_bytes(53'h0_1000_0000 + 53'd34, 64'h8000, 2);
+      expect_model("16-bit index 0x8000", lookup(slot, 32'd33, 0), STATE_UNKNOWN_OPAQUE, 1);
+
+      // Descriptor fields and the state bit
+      write_bytes(53'h0_1000_0000 + 53'd36, 64'h7fff, 2);
+      write_bytes(53'h0_2000_0000 + 53'h7fff * 8, {16'd1, 16'd2, 32'h10}, 8);
+      write_byte(53'h0_3000_0011, 8'h80);
+      expect_model("2-state level 2 bit 7", lookup(slot, 32'd34, 24'hff_ff1f), STATE_OPAQUE, 3);
+      write_byte(53'h0_3000_0011, 8'h7f);
+      expect_model("2-state level 2 bit 7 clear", lookup(slot, 32'd34, 24'h00_001f), STATE_TRANSPARENT, 3);
+      write_bytes(53'h0_2000_0000 + 53'h7fff * 8, {16'd2, 16'd3, 32'h10}, 8);
+      write_byte(53'h0_3000_001f, 8'h80);
+      expect_model("4-state level 3 bits 7:6", lookup(slot, 32'd34, 24'h00_003f), STATE_UNKNOWN_TRANSPARENT, 3);
+      write_bytes(53'h0_2000_0000 + 53'h7fff * 8, {16'd2, 16'd0, 32'h10}, 8);
+      write_byte(53'h0_3000_0010, 8'h03);
+      expect_model("4-state level 0", lookup(slot, 32'd34, 24'hff_ffff), STATE_UNKNOWN_OPAQUE, 3);
+      write_bytes(53'h0_2000_0000 + 53'h7fff * 8, {16'd1, 16'd12, 32'h10}, 8);
+      write_byte(53'h0_3000_0010 + 53'h1f_ffff, 8'h80);
+      expect_model("2-state level 12", lookup(slot, 32'd34, 24'hff_ffff), STATE_OPAQUE, 3);
+      write_bytes(53'h0_2000_0000 + 53'h7fff * 8, {16'd1, 16'd13, 32'h10}, 8);
+      expect_model("level 13", lookup(slot, 32'd34, 0), STATE_UNKNOWN_OPAQUE, 2);
+      write_bytes(53'h0_2000_0000 + 53'h7fff * 8, {16'd3, 16'd1, 32'h10}, 8);
+      expect_model("format 3", lookup(slot, 32'd34, 0), STATE_UNKNOWN_OPAQUE, 2);
+      write_bytes(53'h0_2000_0000 + 53'h7fff * 8, {16'd0, 16'd1, 32'h10}, 8);
+      expect_model("format 0", lookup(slot, 32'd34, 0), STATE_UNKNOWN_OPAQUE, 2);
+
+      // Arithmetic modulo 2^53 and 2^32
+      wide = make_slot(1'b1, 1'b1, 53'h1f_ffff_ffff_fff8, 32'hffff_fffe, 53'h1f_ffff_ffff_fff8, 53'h1f_ffff_ffff_ff00);
+      write_bytes(53'h0, 64'd2, 4);
+      write_bytes(53'h8, {16'd1, 16'd0, 32'h111}, 8);
+      write_byte(53'h11, 8'h01);
+      expect_model("addresses wrap", lookup(wide, 32'd4, 0), STATE_OPAQUE, 3);
+      if (index_address(wide, 32'd4) != 53'h0)
+        fail("model check: index address does not wrap");
+
+      // Registers
+      reset_registers();
+      register_write(8'h24, 32'hffff_ffff, 4'hf);
+      register_write(8'h20, 32'h1234_5678, 4'b0101);
+      register_write(8'h2c, 32'hffff_ffff, 4'hf);
+      register_write(8'h90, 32'h5555_5555, 4'hf);
+      value = register_read(8'h24);
+      if (value != 32'h001f_ffff)
+        fail("model check: INDEX_BASE_HI keeps bits above 20");
+      value = register_read(8'h20);
+      if (value != 32'h0034_0078)
+        fail("model check: write strobes");
+      value = register_read(8'h2c);
+      if (value != 32'h3)
+        fail("model check: CONTROL reads enable and index_size only");
+      if (register_read(8'h90) != 0 || committed[1].index_base != 53'h1f_ffff_0034_0078)
+        fail("model check: unmapped read or commit");
+      reset_registers();
+      clear_memory(64'($urandom()) << 32 | 64'($urandom()));
+    endtask
+
+    // Resets
+    static task automatic start_resets();
+      core_reset_request = 1'b1;
+      axi_reset_request = 1'b1;
+      repeat (20) @(clock_rise);
+      core_reset_request = 1'b0;
+      axi_reset_request = 1'b0;
+      repeat (12) @(clock_rise);
+    endtask
+
+    // The first accesses are queued inside the reset, so that they stand ready for the first cycle after it
+    static task automatic pulse_resets(bit core, bit axi, int core_cycles, int axi_cycles, int first_slot);
+      int total;
+      total = core_cycles > 2 * axi_cycles ? core_cycles : 2 * axi_cycles;
+      if (core)
+        core_reset_request = 1'b1;
+      if (axi)
+        axi_reset_request = 1'b1;
+      for (int k = 1; k <= total; k++) begin
+        @(clock_rise);
+        if (k == 3) begin
+          if (axi)
+            forget_cut_transactions();
+          if (first_slot >= 0) begin
+            request(0, first_slot, first_triangle, 0);
+            post_read(slot_address(0, 3), 2'd2);
+          end
+        end
+        if (core && k == core_cycles)
+          core_reset_request = 1'b0;
+        if (axi && k == 2 * axi_cycles)
+          axi_reset_request = 1'b0;
+      end
+    endtask
+
+    static logic [31:0] first_triangle;
+
+    static task automatic align_to_axi();
+      @(clock_rise);
+      while (!axi_edge)
+        @(clock_rise);
+    endtask
+
+    // Runs
+    static task automatic run_workload();
+      longint unsigned window_start;
+      int requests_before;
+      real figure;
+
+      warm_streams();
+      requests_before = fabric_requests;
+      for (int round = 0; round < 48; round++)
+        for (int k = 0; k < STREAM; k++) begin
+          request(0, 0, stream[0][k].triangle, stream[0][k].micro);
+          request(1, 1, stream[1][k].triangle, stream[1][k].micro);
+        end
+      while (accepted_count[0] < 256 + STREAM)
+        @(clock_rise);
+      window_responses = 0;
+      window_open = 1'b1;
+      window_start = cycle;
+      while (queued_requests(0) > 0 && queued_requests(1) > 0)
+        @(clock_rise);
+      window_open = 1'b0;
+      figure = real'(window_responses) / real'(cycle - window_start);
+      wait_lookups("workload", 20000);
+      if (fabric_requests != requests_before)
+        fail($sformatf("warm stream requested %0d sectors", fabric_requests - requests_before));
+      $display("FIGURE lookups_per_cycle %0.3f", figure);
+    endtask
+
+    static task automatic run_latency();
+      int requests_before;
+
+      warm_streams();
+      requests_before = fabric_requests;
+      latency_on = 1'b1;
+      worst_latency = 0;
+      for (int k = 0; k < 24; k++)
+        for (int port = 0; port < PORTS; port++) begin
+          tick($urandom_range(6));
+          lookup_alone(port, port, stream[port][k].triangle, stream[port][k].micro);
+        end
+      latency_on = 1'b0;
+      if (fabric_requests != requests_before)
+        fail($sformatf("warm single lookups requested %0d sectors", fabric_requests - requests_before));
+      $display("FIGURE hit_latency_cycles %0d", worst_latency);
+    endtask
+
+    static task automatic random_lookups(int count, int triangles);
+      for (int n = 0; n < count; n++)
+        for (int port = 0; port < PORTS; port++)
+          request(port, $urandom_range(SLOTS - 1), $urandom_range(triangles - 1), MICRO_BITS'($urandom()));
+    endtask
+
+    static task automatic run_random();
+      slot_t slot;
+      request_t warm [PORTS][48];
+      longint unsigned window_start;
+      real figure;
+
+      // Tables larger than the cache, so that lines are replaced
+      for (int s = 0; s < SLOTS; s++) begin
+        slot = random_slot($urandom_range(1));
+        slot.enable = (s != 3);
+        populate(slot, 2048, 512, 65536);
+        configure_slot(s, slot, 1'b0);
+      end
+
+      // Misses of every kind under back-pressure
+      request_stall_percent[0] = 25;
+      request_stall_percent[1] = 25;
+      fabric_ready_percent = 60;
+      fill_delay_min = 4;
+      fill_delay_max = 160;
+      axi_delay_percent = 30;
+      random_lookups(700, 2048);
+      wait_lookups("random lookups under back-pressure", 60000);
+
+      // Warm random stream for the figure
+      request_stall_percent[0] = 0;
+      request_stall_percent[1] = 0;
+      fabric_ready_percent = 100;
+      fill_delay_min = 2;
+      fill_delay_max = 20;
+      for (int port = 0; port < PORTS; port++)
+        for (int k = 0; k < 48; k++) begin
+          warm[port][k] = '{2'($urandom_range(2)), $urandom_range(2047), MICRO_BITS'($urandom())};
+          push_request(port, warm[port][k]);
+        end
+      wait_lookups("random warm-up", 20000);
+      for (int n = 0; n < 1200; n++)
+        for (int port = 0; port < PORTS; port++)
+          push_request(port, warm[port][$urandom_range(47)]);
+      while (accepted_count[0] < 700 + 48 + 200)
+        @(clock_rise);
+      window_responses = 0;
+      window_open = 1'b1;
+      window_start = cycle;
+      while (queued_requests(0) > 0 && queued_requests(1) > 0)
+        @(clock_rise);
+      window_open = 1'b0;
+      figure = real'(window_responses) / real'(cycle - window_start);
+      wait_lookups("random stream", 20000);
+      $display("FIGURE lookups_per_cycle_random %0.3f", figure);
+    endtask
+
+    static task automatic run_misses();
+      slot_t slot;
+      logic [LINE_BITS-1:0] base;
+      logic [LINE_BITS-1:0] line;
+      logic [LINE_BITS-1:0] victim_set;
+      int requests_before;
+      logic [7:0] id;
+
+      base = LINE_BITS'({$urandom(), $urandom()}) & ~LINE_BITS'(32'hff_ffff);
+      slot = make_slot(1'b1, 1'b1, {base, 7'd0}, $urandom(), random_address(), random_address());
+      configure_slot(0, slot, 1'b0);
+      fill_delay_min = 30;
+      fill_delay_max = 60;
+
+      // Line miss, then sector misses of the same line
+      line = base + 46'd3;
+      lookup_alone(0, 0, special_triangle(slot, line, 0), 0);
+      for (int w = 8; w < 32; w += 8)
+        lookup_alone(w % 16 == 0, 0, special_triangle(slot, line, w + 1), 0);
+
+      // Merged misses from both ports, and other sectors of a line in flight
+      line = base + 46'd40;
+      for (int w = 0; w < 6; w++) begin
+        request(0, 0, special_triangle(slot, line, w), 0);
+        request(1, 0, special_triangle(slot, line, w + 6), 0);
+      end
+      for (int w = 8; w < 32; w += 3)
+        request(w % 2, 0, special_triangle(slot, line, w), 0);
+      wait_lookups("merged misses", 4000);
+
+      // A line miss and then the old line of its victim way, fills out of order
+      victim_set = base + 46'd100;
+      for (int j = 0; j < 4; j++)
+        for (int w = 0; w < 16; w += 8)
+          lookup_alone(j % 2, 0, special_triangle(slot, victim_set + LINE_BITS'(j << 12), w), 0);
+      fill_hold = 1'b1;
+      request(0, 0, special_triangle(slot, victim_set + LINE_BITS'(4 << 12), 0), 0);
+      tick(3);
+      for (int j = 0; j < 4; j++) begin
+        request(1, 0, special_triangle(slot, victim_set + LINE_BITS'(j << 12), 24), 0);
+        request(0, 0, special_triangle(slot, victim_set + LINE_BITS'(j << 12), 1), 0);
+      end
+      for (int w = 8; w < 32; w += 8)
+        request(1, 0, special_triangle(slot, victim_set + LINE_BITS'(4 << 12), w), 0);
+      tick(80);
+      fill_hold = 1'b0;
+      wait_lookups("access to the old line of a claimed way", 4000);
+      for (int j = 0; j < 5; j++)
+        for (int w = 0; w < 32; w += 5)
+          request(j % 2, 0, special_triangle(slot, victim_set + LINE_BITS'(j << 12), w), 0);
+      wait_lookups("rereading the claimed set", 4000);
+
+      // A line replaced, then the old and the new line read
+      line = base + 46'd200;
+      for (int j = 0; j < 6; j++) begin
+        for (int w = 0; w < 32; w += 8)
+          lookup_alone(0, 0, special_triangle(slot, line + LINE_BITS'(j << 13), w + j), 0);
+        for (int k = 0; k <= j; k++)
+          for (int w = 0; w < 32; w += 7)
+            request(1, 0, special_triangle(slot, line + LINE_BITS'(k << 13), w), 0);
+        wait_lookups("replaced line reread", 4000);
+      end
+
+      // Four claimed ways, a fifth line waiting for a victim, fills back to back
+      fill_in_order = 1'b1;
+      fill_delay_min = 1;
+      fill_delay_max = 1;
+      for (int offset = -3; offset < 14; offset++) begin
+        line = base + 46'd300 + LINE_BITS'(offset + 3) * 46'h1_0000;
+        fill_hold = 1'b1;
+        for (int j = 0; j < 4; j++)
+          request(j % 2, 0, special_triangle(slot, line + LINE_BITS'(j << 12), 4 * j), 0);
+        tick(20);
+        if (offset < 0) begin
+          request(0, 0, special_triangle(slot, line + LINE_BITS'(4 << 12), 0), 0);
+          tick(-offset);
+          fill_hold = 1'b0;
+        end else begin
+          fill_hold = 1'b0;
+          tick(offset);
+          request(0, 0, special_triangle(slot, line + LINE_BITS'(4 << 12), 0), 0);
+        end
+        request(1, 0, special_triangle(slot, line + LINE_BITS'(4 << 12), 9), 0);
+        wait_lookups($sformatf("victim wait with the fifth line %0d cycles after the fills", offset), 4000);
+      end
+      fill_in_order = 1'b0;
+      fill_delay_min = 5;
+      fill_delay_max = 80;
+
+      // Fills to entries that are not live, then reads of cached and new lines
+      for (int bank = 0; bank < BANKS; bank++) begin
+        id = {3'(bank), 5'($urandom_range(MISS_ENTRIES - 1))};
+        foreign_fill_queue.push_back(id);
+      end
+      while (foreign_fill_queue.size() > 0 || fabric_fill_offering != 0)
+        @(clock_rise);
+      requests_before = fabric_requests;
+      for (int w = 0; w < 32; w += 3)
+        request(w % 2, 0, special_triangle(slot, base + 46'd3, w), 0);
+      wait_lookups("cached line after foreign fills", 4000);
+      if (fabric_requests != requests_before)
+        fail("a cached line was requested again after fills to entries that are not live");
+      for (int n = 0; n < 400; n++)
+        request(n % 2, 0, special_triangle(slot, base + LINE_BITS'($urandom_range(4095)), $urandom_range(31)), 0);
+      wait_lookups("random special lines", 20000);
+    endtask
+
+    static task automatic run_special();
+      slot_t wide;
+      slot_t narrow;
+      slot_t off;
+      logic [LINE_BITS-1:0] base;
+      logic [LINE_BITS-1:0] line;
+      logic [LINE_BITS-1:0] desc_line;
+      int requests_before;
+      logic [31:0] value;
+
+      base = LINE_BITS'({$urandom(), $urandom()});
+      wide = make_slot(1'b1, 1'b1, {base, 7'd0} | 53'd2, $urandom(), {base + 46'h1000, 7'd0}, random_address());
+      narrow = make_slot(1'b1, 1'b0, {base + 46'h2000, 7'd0} | 53'd1, $urandom(), {base + 46'h3000, 7'd0},
+                         random_address());
+      off = wide;
+      off.enable = 1'b0;
+      configure_slot(0, wide, 1'b0);
+      configure_slot(1, narrow, 1'b0);
+      configure_slot(2, off, 1'b0);
+      configure_slot(3, make_slot(1'b1, 1'b1, 53'h1f_ffff_ffff_fff0, 32'hffff_fffc, 53'h1f_ffff_ffff_ff00,
+                                  53'h1f_ffff_ff00_0000), 1'b0);
+
+      // Index values of every kind at triangles 0 to 15
+      for (int k = 0; k < 16; k++) begin
+        case (k)
+          0, 1, 2, 3: value = -(k + 1);
+          4: value = -5;
+          5: value = 32'h8000_0000;
+          6: value = 32'hffff_8000;
+          default: value = k;
+        endcase
+        write_index(wide, 32'(k) + wide.triangle_offset, value);
+        write_index(narrow, 32'(k) + narrow.triangle_offset, value);
+      end
+
+      // Descriptors: formats, levels and their edges
+      for (int k = 7; k < 16; k++) begin
+        case (k)
+          7: begin write_descriptor(wide, k, 32'h40, 16'd0, FORMAT_2_STATE); write_descriptor(narrow, k, 32'h40, 16'd0, FORMAT_2_STATE); end
+          8: begin write_descriptor(wide, k, 32'h40, 16'd12, FORMAT_4_STATE); write_descriptor(narrow, k, 32'h40, 16'd12, FORMAT_4_STATE); end
+          9: begin write_descriptor(wide, k, 32'h40, 16'd13, FORMAT_2_STATE); write_descriptor(narrow, k, 32'h40, 16'd13, FORMAT_2_STATE); end
+          10: begin write_descriptor(wide, k, 32'h40, 16'hffff, FORMAT_4_STATE); write_descriptor(narrow, k, 32'h40, 16'hffff, FORMAT_4_STATE); end
+          11: begin write_descriptor(wide, k, 32'h40, 16'd3, 16'd0); write_descriptor(narrow, k, 32'h40, 16'd3, 16'd0); end
+          12: begin write_descriptor(wide, k, 32'h40, 16'd3, 16'd3); write_descriptor(narrow, k, 32'h40, 16'd3, 16'd3); end
+          13: begin write_descriptor(wide, k, 32'h40, 16'd3, 16'hffff); write_descriptor(narrow, k, 32'h40, 16'd3, 16'hffff); end
+          14: begin write_descriptor(wide, k, 32'hffff_ffff, 16'd6, FORMAT_2_STATE); write_descriptor(narrow, k, 32'hffff_ffff, 16'd6, FORMAT_2_STATE); end
+          default: begin write_descriptor(wide, k, 32'h0, 16'd1, FORMAT_4_STATE); write_descriptor(narrow, k, 32'h0, 16'd1, FORMAT_4_STATE); end
+        endcase
+      end
+      for (int k = 0; k < 16; k++)
+        for (int slot = 0; slot < 4; slot++)
+          for (int port = 0; port < PORTS; port++)
+            request(port, slot, 32'(k), MICRO_BITS'($urandom()));
+      wait_lookups("special indices and descriptors", 8000);
+
+      // A disabled slot reads no memory
+      requests_before = fabric_requests;
+      for (int k = 0; k < 200; k++)
+        request(k % 2, 2, $urandom(), MICRO_BITS'($urandom()));
+      wait_lookups("disabled slot", 4000);
+      if (fabric_requests != requests_before)
+        fail("a disabled slot's lookups requested memory");
+
+      // Both ports on one bank, lookups that end at level 0 and level 1, responses piling up
+      line = base + 46'h5000;
+      while (line_bank(line) != 3'd5)
+        line++;
+      desc_line = base + 46'h1000;
+      while (line_bank(desc_line) != 3'd5)
+        desc_line++;
+      for (int w = 0; w < 32; w++) begin
+        if (w % 4 == 3) begin
+          value = 32'(desc_line - (base + 46'h1000)) * 16 + 32'(w % 16);
+          write_descriptor(wide, value, $urandom(), 16'($urandom_range(3)), 16'($urandom_range(65535, 3)));
+        end else begin
+          value = -$urandom_range(4, 1);
+        end
+        write_bytes({line, 7'd0} + 53'(4 * w), 64'(value), 4);
+      end
+      for (int n = 0; n < 64; n++)
+        request(n % 2, 0, word_triangle(wide, line, n % 32), 0);
+      wait_lookups("one-bank warm-up", 4000);
+      for (int n = 0; n < 800; n++) begin
+        request(0, 0, word_triangle(wide, line, $urandom_range(31)), 0);
+        request(1, 0, word_triangle(wide, line, $urandom_range(31)), 0);
+      end
+      wait_lookups("both ports on one bank", 20000);
+
+      // The same with misses and slow fills in the way
+      fill_delay_min = 40;
+      fill_delay_max = 120;
+      for (int n = 0; n < 300; n++) begin
+        request(0, 0, word_triangle(wide, line, $urandom_range(31)), 0);
+        request(1, $urandom_range(1), $urandom_range(4095), MICRO_BITS'($urandom()));
+      end
+      wait_lookups("one bank with misses", 20000);
+    endtask
+
+    static task automatic run_commit();
+      slot_t old_slot;
+      slot_t new_slot;
+      slot_t other;
+      logic [31:0] value;
+      logic [31:0] data;
+      int requests_before;
+      logic [7:0] address;
+
+      // Two complete sets of tables for slot 0, so that most lookups tell them apart
+      old_slot = make_slot(1'b1, 1'b1, random_address(), $urandom(), 53'h1_0000_0000, random_address());
+      new_slot = make_slot(1'b1, 1'b0, random_address(), $urandom(), 53'h2_4000_0000, random_address());
+      new_slot.triangle_offset = old_slot.triangle_offset;
+      populate(old_slot, 512, 128, 4096);
+      populate(new_slot, 512, 128, 4096);
+      other = random_slot(1'b1);
+      populate(other, 512, 128, 4096);
+      configure_slot(0, old_slot, 1'b0);
+      configure_slot(1, other, 1'b0);
+      fill_delay_min = 10;
+      fill_delay_max = 90;
+
+      // Rewriting a slot in two halves while lookups flow
+      request_stall_percent[0] = 10;
+      request_stall_percent[1] = 10;
+      for (int pass = 0; pass < 4; pass++) begin
+        for (int n = 0; n < 300; n++) begin
+          request(0, 0, $urandom_range(511), MICRO_BITS'($urandom()));
+          request(1, $urandom_range(1), $urandom_range(511), MICRO_BITS'($urandom()));
+        end
+        tick(60);
+        post_write(slot_address(0, 4), new_slot.desc_base[31:0], 4'hf, 2'd3, 1'b0);
+        tick(40);
+        post_write(slot_address(0, 5), 32'(new_slot.desc_base[52:32]), 4'hf, 2'd3, 1'b0);
+        post_write(slot_address(0, 0), new_slot.index_base[31:0], 4'hf, 2'd3, 1'b0);
+        tick(30);
+        post_write(slot_address(0, 1), 32'(new_slot.index_base[52:32]), 4'hf, 2'd3, 1'b0);
+        post_write(slot_address(0, 6), new_slot.data_base[31:0], 4'hf, 2'd3, 1'b0);
+        post_write(slot_address(0, 7), 32'(new_slot.data_base[52:32]), 4'hf, 2'd3, 1'b0);
+        tick(40);
+        if (pass == 2)
+          fabric_ready_percent = 0;
+        post_write(slot_address(0, 3), control_word(new_slot, pass == 3), 4'hf, 2'd3, 1'b0);
+        if (pass == 2) begin
+          tick(150);
+          if (writes_done == writes_posted)
+            fail("a commit finished while a lookup of its slot could not reach memory");
+          fabric_ready_percent = 100;
+        end
+        wait_registers("commit in mid-traffic", 20000);
+        wait_lookups("commit in mid-traffic", 40000);
+        {old_slot, new_slot} = {new_slot, old_slot};
+      end
+      request_stall_percent[0] = 0;
+      request_stall_percent[1] = 0;
+
+      // Flush after a rebuild of the tables, through another slot's CONTROL
+      for (int n = 0; n < 200; n++)
+        request(n % 2, 0, $urandom_range(63), MICRO_BITS'(n));
+      wait_lookups("before the rebuild", 8000);
+      populate(old_slot, 64, 128, 4096);
+      for (int k = 0; k < 4096; k++)
+        write_byte(old_slot.data_base + 53'(k), 8'($urandom()));
+      configure_slot(2, other, 1'b1);
+      requests_before = fabric_requests;
+      for (int n = 0; n < 200; n++)
+        request(n % 2, 0, $urandom_range(63), MICRO_BITS'(n));
+      wait_lookups("after the rebuild and flush", 8000);
+      if (fabric_requests == requests_before)
+        fail("lookups after a flush found their lines still valid");
+
+      // Flush in mid-traffic with the tables unchanged
+      for (int n = 0; n < 400; n++) begin
+        request(0, 0, $urandom_range(511), MICRO_BITS'($urandom()));
+        request(1, 1, $urandom_range(511), MICRO_BITS'($urandom()));
+      end
+      tick(150);
+      post_write(slot_address(1, 3), control_word(other, 1'b1), 4'hf, 2'd3, 1'b0);
+      wait_registers("flush in mid-traffic", 20000);
+      wait_lookups("flush in mid-traffic", 20000);
+
+      // A read and a write to one register together: the write goes first
+      for (int n = 0; n < 20; n++) begin
+        address = slot_address($urandom_range(3), 4 + $urandom_range(3));
+        value = $urandom();
+        post_write(address, value, 4'hf, 2'd2, 1'b0);
+        post_read(address, 2'd2);
+        wait_registers("read and write together", 4000);
+      end
+
+      // Strobes, unused bits, unmapped addresses and address bits 1:0
+      axi_delay_percent = 40;
+      for (int n = 0; n < 200; n++) begin
+        address = 8'($urandom());
+        if (!is_control(address) && $urandom_range(1))
+          post_write(address, $urandom(), 4'($urandom()), 2'($urandom_range(3)), 1'b0);
+        post_read(8'($urandom()), 2'($urandom_range(3)));
+      end
+      wait_registers("register sweep", 20000);
+      for (int n = 0; n < 64; n++) begin
+        read_register(8'(4 * n), data);
+        if (n >= 32 && data != 0)
+          fail($sformatf("unmapped address 0x%02h reads 0x%08h", 4 * n, data));
+      end
+      axi_delay_percent = 0;
+    endtask
+
+    static task automatic run_chain();
+      slot_t slot;
+      logic [LINE_BITS-1:0] base;
+      logic [LINE_BITS-1:0] line;
+      logic [31:0] index;
+      int per_bank [8];
+      logic [LINE_BITS-1:0] lines [3][8][8];
+      request_t chained [2][64];
+
+      // Index, descriptor and state lines sorted by bank
+      base = LINE_BITS'({$urandom(), $urandom()}) & ~LINE_BITS'(32'hffff);
+      slot = make_slot(1'b1, 1'b1, {base, 7'd0}, 0, {base + 46'h4000, 7'd0}, {base + 46'h8000, 7'd0});
+      configure_slot(0, slot, 1'b0);
+      for (int level = 0; level < 3; level++) begin
+        for (int b = 0; b < 8; b++)
+          per_bank[b] = 0;
+        for (int j = 0; j < 256; j++) begin
+          line = base + LINE_BITS'(level) * 46'h4000 + LINE_BITS'(j);
+          if (per_bank[line_bank(line)] < 8) begin
+            lines[level][line_bank(line)][per_bank[line_bank(line)]] = line;
+            per_bank[line_bank(line)]++;
+          end
+        end
+      end
+
+      // Lookups that return into bank 5 at every level, and lookups that bounce between banks 5 and 6
+      for (int n = 0; n < 64; n++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          int first;
+          int second;
+          logic [31:0] value;
+          logic [MICRO_BITS-1:0] micro;
+          first = (kind == 0 || n % 2 == 0) ? 5 : 6;
+          second = (kind == 0) ? 5 : (first == 5 ? 6 : 5);
+          index = 32'(lines[0][first][n % 8] - base) * 32 + 32'(n / 8 + 8 * kind);
+          value = 32'(lines[1][second][n % 8] - (base + 46'h4000)) * 16 + 32'(n / 8 + 8 * kind);
+          write_index(slot, index, value);
+          micro = MICRO_BITS'($urandom());
+          aim_descriptor(slot, value, {lines[2][first][n % 8], 7'd0} + 53'(n), 16'($urandom_range(12)),
+                         $urandom_range(1) ? FORMAT_4_STATE : FORMAT_2_STATE, micro);
+          chained[kind][n] = '{2'd0, index, micro};
+        end
+      end
+
+      // Half of them warm, then all of them at full rate with slow fills
+      for (int n = 0; n < 32; n++)
+        for (int kind = 0; kind < 2; kind++)
+          push_request(kind, chained[kind][n]);
+      wait_lookups("chain warm-up", 8000);
+      fill_delay_min = 20;
+      fill_delay_max = 100;
+      for (int n = 0; n < 900; n++) begin
+        push_request(0, chained[0][$urandom_range(63)]);
+        push_request(1, chained[$urandom_range(1)][$urandom_range(63)]);
+      end
+      wait_lookups("lookups chained back into one bank", 40000);
+
+      // Back-to-back hits into bank 3 while its fills arrive
+      fill_delay_min = 3;
+      fill_delay_max = 30;
+      for (int j = 0; j < 4; j++)
+        for (int w = 0; w < 32; w += 8)
+          request(j % 2, 0, special_triangle(slot, lines[0][3][j], w), 0);
+      wait_lookups("bank 3 warm-up", 4000);
+      for (int n = 0; n < 1200; n++)
+        for (int port = 0; port < PORTS; port++) begin
+          if ($urandom_range(9) == 0)
+            line = lines[0][3][4 + $urandom_range(3)] + LINE_BITS'($urandom_range(7) << 20);
+          else
+            line = lines[0][3][$urandom_range(3)];
+          if (line_bank(line) != 3'd3)
+            fail("chain run built a line outside bank 3");
+          request(port, 0, special_triangle(slot, line, $urandom_range(31)), 0);
+        end
+      wait_lookups("back-to-back grants into bank 3 with fills", 40000);
+    endtask
+
+    static task automatic run_core_reset();
+      slot_t slot;
+      slot_t next;
+      logic [31:0] data;
+      int taken;
+
+      for (int s = 0; s < SLOTS; s++) begin
+        slot = random_slot(s % 2);
+        populate(slot, 1024, 256, 8192);
+        configure_slot(s, slot, 1'b0);
+      end
+
+      // Reset in mid-traffic with misses outstanding, fills offered during and after it
+      fill_delay_min = 100;
+      fill_delay_max = 300;
+      stale_fill_in_reset = 1'b1;
+      stale_fill_after_reset = 1'b1;
+      request_stall_percent[0] = 10;
+      random_lookups(400, 1024);
+      while (fabric_outstanding < 6)
+        @(clock_rise);
+      tick($urandom_range(20));
+      taken = stale_fills_taken;
+      core_reset_request = 1'b1;
+      @(clock_rise);
+      request_queue_0.delete();
+      request_queue_1.delete();
+      first_triangle = $urandom();
+      pulse_resets(1'b1, 1'b0, 20, 0, 0);
+      request(1, 3, $urandom(), 0);
+      post_read(slot_address(2, 4), 2'd3);
+      tick(2);
+      stale_fill_in_reset = 1'b0;
+      stale_fill_after_reset = 1'b0;
+      wait_lookups("first lookups after the core reset", 400);
+      wait_registers("first reads after the core reset", 400);
+      while (stale_fills_taken == taken) begin
+        @(clock_rise);
+        if (cycle > 64'(watchdog_cycles) - 10)
+          fail("a fill offered after the core reset was never taken");
+      end
+
+      // New misses reuse the entries of the dropped ones
+      fill_delay_min = 2;
+      fill_delay_max = 60;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot = random_slot(s % 2);
+        populate(slot, 1024, 256, 8192);
+        configure_slot(s, slot, 1'b0);
+      end
+      random_lookups(400, 1024);
+      wait_lookups("lookups after the core reset", 40000);
+
+      // A commit waiting on a lookup that cannot reach memory, ended by a core reset
+      next = random_slot(1'b0);
+      populate(next, 1024, 256, 8192);
+      fabric_ready_percent = 0;
+      for (int w = 0; w < 8; w++)
+        if (w != 3)
+          post_write(slot_address(0, w), register_word(next, w), 4'hf, 2'd3, 1'b0);
+      wait_registers("staging before the waiting commit", 4000);
+      for (int n = 0; n < 8; n++)
+        request(n % 2, 0, 32'h0010_0000 + 32'(n * 64), MICRO_BITS'($urandom()));
+      tick(30);
+      post_write(slot_address(0, 3), control_word(next, 1'b0), 4'hf, 2'd2, 1'b1);
+      tick(60);
+      if (writes_done == writes_posted)
+        fail("a commit finished while a lookup of its slot could not reach memory");
+      first_triangle = $urandom();
+      pulse_resets(1'b1, 1'b0, 16, 0, 0);
+      fabric_ready_percent = 100;
+      request(1, 1, $urandom(), 0);
+      post_read(slot_address(1, 0), 2'd2);
+      wait_registers("AXI after the core reset", 2000);
+      wait_lookups("first lookups after the second core reset", 400);
+      read_register(slot_address(0, 3), data);
+      if (data != 0)
+        fail($sformatf("CONTROL reads 0x%08h after the core reset", data));
+    endtask
+
+    static task automatic run_axi_reset();
+      slot_t old_slot;
+      slot_t new_slot;
+      logic [31:0] data;
+
+      old_slot = random_slot(1'b1);
+      new_slot = random_slot(1'b0);
+      populate(old_slot, 1024, 256, 8192);
+      populate(new_slot, 1024, 256, 8192);
+      configure_slot(0, old_slot, 1'b0);
+      configure_slot(1, random_slot(1'b1), 1'b0);
+
+      // Reset in mid-traffic with a commit waiting
+      fill_delay_min = 10;
+      fill_delay_max = 80;
+      random_lookups(300, 1024);
+      for (int w = 0; w < 8; w++)
+        if (w != 3)
+          post_write(slot_address(0, w), register_word(new_slot, w), 4'hf, 2'd3, 1'b0);
+      wait_registers("staging before the AXI reset", 4000);
+      fabric_ready_percent = 0;
+      request(0, 0, 32'h0020_0000, MICRO_BITS'($urandom()));
+      tick(20);
+      post_write(slot_address(0, 3), control_word(new_slot, 1'b0), 4'hf, 2'd2, 1'b0);
+      tick(60);
+      if (writes_done == writes_posted)
+        fail("a commit finished while a lookup of its slot could not reach memory");
+      @(clock_rise);
+      pulse_resets(1'b0, 1'b1, 0, 8, -1);
+
+      // The commit is cancelled: the slot keeps its old values and no response follows
+      uncertain_write.delete();
+      commit_open[0] = 1'b0;
+      post_read(slot_address(0, 4), 2'd2);
+      post_read(slot_address(0, 3), 2'd2);
+      fabric_ready_percent = 100;
+      wait_registers("first reads after the AXI reset", 400);
+      if (last_read_data != {30'd0, old_slot.index_size, old_slot.enable})
+        fail($sformatf("CONTROL reads 0x%08h after the AXI reset cancelled its commit", last_read_data));
+      wait_lookups("lookups held by the cancelled commit", 40000);
+
+      // The staged values survive and commit later
+      write_register(slot_address(0, 3), control_word(new_slot, 1'b0));
+      random_lookups(200, 1024);
+      wait_lookups("after the delayed commit", 20000);
+
+      // AXI reset during reads and writes, idle lookups
+      for (int n = 0; n < 6; n++) begin
+        align_to_axi();
+        tick(n);
+        post_write(slot_address(2, 2), $urandom(), 4'hf, 2'($urandom_range(3)), 1'b0);
+        post_read(slot_address(2, 2), 2'($urandom_range(3)));
+        tick(n);
+        pulse_resets(1'b0, 1'b1, 0, 8 + n % 2, -1);
+        read_register(slot_address(2, 2), data);
+        write_register(slot_address(2, 2), 32'h5a5a_0000 + 32'(n));
+        read_register(slot_address(2, 2), data);
+        if (data != 32'h5a5a_0000 + 32'(n))
+          fail("write after the AXI reset did not take");
+      end
+    endtask
+
+    static function automatic logic [31:0] register_word(slot_t slot, int word);
+      case (word)
+        0: return slot.index_base[31:0];
+        1: return 32'(slot.index_base[52:32]);
+        2: return slot.triangle_offset;
+        3: return control_word(slot, 1'b0);
+        4: return slot.desc_base[31:0];
+        5: return 32'(slot.desc_base[52:32]);
+        6: return slot.data_base[31:0];
+        default: return 32'(slot.data_base[52:32]);
+      endcase
+    endfunction
+
+    static task automatic run_reset_min();
+      slot_t old_slot;
+      slot_t new_slot;
+      slot_t side_slot;
+      slot_t probe_slot;
+      logic [31:0] data;
+      int span;
+      longint unsigned start;
+      int requests_before;
+      bit cleared;
+
+      old_slot = random_slot(1'b1);
+      new_slot = random_slot(1'b0);
+      side_slot = random_slot(1'b1);
+      probe_slot = random_slot(1'b0);
+      populate(old_slot, 256, 64, 4096);
+      populate(new_slot, 256, 64, 4096);
+      populate(side_slot, 256, 64, 4096);
+      populate(probe_slot, 64, 16, 256);
+      first_triangle = 0;
+
+      // Length of one commit through both clocks
+      configure_slot(0, old_slot, 1'b0);
+      for (int w = 0; w < 8; w++)
+        if (w != 3)
+          post_write(slot_address(0, w), register_word(new_slot, w), 4'hf, 2'd3, 1'b0);
+      wait_registers("staging", 4000);
+      align_to_axi();
+      start = cycle;
+      post_write(slot_address(0, 3), control_word(new_slot, 1'b0), 4'hf, 2'd2, 1'b0);
+      wait_registers("commit", 4000);
+      span = int'(cycle - start) + 2;
+      if (span > 30)
+        span = 30;
+      $display("commit takes %0d cycles; resets start at offsets 0 to %0d", span - 2, span - 1);
+
+      cleared = 1'b1;
+      for (int kind = 0; kind < 3; kind++)
+        for (int offset = 0; offset < span; offset++) begin
+          bit core;
+          bit axi;
+          core = kind != 1;
+          axi = kind != 0;
+
+          // Known start: slot 0 old with new values staged, slot 1 traffic with misses, slot 2 a cached probe
+          if (cleared) begin
+            configure_slot(1, side_slot, 1'b0);
+            configure_slot(2, probe_slot, 1'b0);
+            lookup_alone(0, 2, first_triangle, 0);
+          end
+          configure_slot(0, old_slot, 1'b0);
+          for (int w = 0; w < 8; w++)
+            if (w != 3)
+              post_write(slot_address(0, w), register_word(new_slot, w), 4'hf, 2'd3, 1'b0);
+          wait_registers("staging", 4000);
+          for (int n = 0; n < 12; n++)
+            request(1, 1, $urandom_range(255), MICRO_BITS'($urandom()));
+
+          // The commit, and the resets at their minimum length from each cycle of it
+          align_to_axi();
+          post_write(slot_address(0, 3), control_word(new_slot, 1'b0), 4'hf, 2'd2, 1'b0);
+          tick(offset);
+          pulse_resets(core, axi, 16, 8, core ? 3 : 2);
+          wait_lookups($sformatf("first lookup after reset kind %0d at offset %0d", kind, offset), 2000);
+          wait_registers($sformatf("first read after reset kind %0d at offset %0d", kind, offset), 2000);
+
+          // Settle what the cut commit did
+          for (int w = 0; w < 8; w++)
+            read_register(slot_address(0, w), data);
+          if (uncertain_write.size() > 0 || commit_open[0])
+            fail($sformatf("reset kind %0d at offset %0d left slot 0 neither committed nor cancelled", kind, offset));
+
+          // A core reset clears every sector
+          cleared = core;
+          if (core) begin
+            configure_slot(2, probe_slot, 1'b0);
+            requests_before = fabric_requests;
+            lookup_alone(0, 2, first_triangle, 0);
+            if (fabric_requests == requests_before)
+              fail("a lookup after the core reset hit a line cached before it");
+          end
+          for (int n = 0; n < 16; n++)
+            request(n % 2, $urandom_range(1), $urandom_range(255), MICRO_BITS'($urandom()));
+          wait_lookups($sformatf("lookups after reset kind %0d at offset %0d", kind, offset), 8000);
+        end
+    endtask
+
+    // Run selection
+    static task automatic run(string name);
+      check_model();
+      reset_registers();
+      start_resets();
+
+      case (name)
+        "workload": begin watchdog_cycles = 60000; run_workload(); end
+        "latency": begin watchdog_cycles = 30000; run_latency(); end
+        "random": begin watchdog_cycles = 150000; run_random(); end
+        "misses": begin watchdog_cycles = 120000; run_misses(); end
+        "special": begin watchdog_cycles = 80000; run_special(); end
+        "commit": begin watchdog_cycles = 150000; run_commit(); end
+        "chain": begin watchdog_cycles = 120000; run_chain(); end
+        "core_reset": begin watchdog_cycles = 80000; run_core_reset(); end
+        "axi_reset": begin watchdog_cycles = 80000; run_axi_reset(); end
+        "reset_min": begin watchdog_cycles = 250000; run_reset_min(); end
+        default: fail($sformatf("unknown run %s", name));
+      endcase
+
+      wait_lookups("end of run", 40000);
+      wait_registers("end of run", 4000);
+      tick(20);
+      if (fabric_outstanding != 0 || lookups_open() != 0)
+        fail("requests still open at the end of the run");
+      $display("responses %0d and %0d, sectors %0d, cycles %0d", response_count[0], response_count[1], fabric_requests,
+               cycle);
+      if (!failed)
+        $display("BENCH PASS");
+      $finish;
+    endtask
+
+  endclass
+
+endpackage
