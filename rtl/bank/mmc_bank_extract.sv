@@ -1,8 +1,7 @@
-// Extract stage.
-// It takes the field of the lookup from the hit half word and forms the next access or the response.
-// An index gives the descriptor address, a descriptor gives the state byte address, and a state
-// byte gives the response. Special and negative indices, bad formats and levels above 12 end the
-// lookup with a response, and the next-level output entry that it held is then returned.
+// Extract stage: takes the lookup's field from the hit half word and forms the next access or the
+// response. An index gives the descriptor address, a descriptor the state byte address, and a state
+// byte the response. Special and negative indices, bad formats and levels above 12 end the lookup
+// early, and the next-level output entry that it held is returned.
 module mmc_bank_extract
   import mmc_pkg::*;
 (

@@ -1,8 +1,6 @@
-// Fill queue of the bank.
-// Fills wait in a queue of FILL_DEPTH entries. The head is written to the data SRAM of its
-// entry's way as two 128-bit words in two cycles, and the second write sets the sector's valid
-// bit. A fill whose entry does not expect one is dropped. Each freed queue entry returns a fill
-// credit to the top.
+// Fill queue: fills wait in FILL_DEPTH entries, and the head is written to the data SRAM of its
+// entry's way as two 128-bit words in two cycles. The second write sets the sector's valid bit.
+// A fill whose entry expects none is dropped, and each freed entry returns a fill credit.
 module mmc_bank_fill
   import mmc_pkg::*;
 (

@@ -1,9 +1,7 @@
-// Input stage of the bank.
-// Crossbar accesses wait in a queue of INPUT_DEPTH entries, and an access that finds the queue
-// empty and the SRAMs free goes to them in the cycle after its pin register. Each cycle the
-// single port of every macro goes to a fill write, a tag write of a line allocation, a replay
-// from the pool or the queue head, in that order. A read takes all eight macros, so it waits
-// while a fill or tag write holds any of them.
+// Input stage: crossbar accesses wait in a queue of INPUT_DEPTH entries, or go straight to the
+// SRAMs in the cycle after their pin register. Each cycle the port of every macro goes to a fill
+// write, a tag write of a line allocation, a replay from the pool or the queue head, in that order.
+// A read takes all eight macros, so it waits while a fill or tag write holds any of them.
 module mmc_bank_input
   import mmc_pkg::*;
 #(

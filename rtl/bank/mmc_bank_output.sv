@@ -1,8 +1,7 @@
-// Output queues of the bank.
-// Level-1 accesses, level-2 accesses and responses wait in queues of their own and leave
-// through registered pins against the top's credits. One access leaves a cycle, level 2 first
-// whenever it has a credit, so a waiting level-1 access never blocks a level-2 one. A queue that
-// is empty passes a new entry straight to its pin register.
+// Output queues: level-1 accesses, level-2 accesses and responses wait apart and leave through
+// registered pins against the top's credits. One access leaves a cycle, level 2 first whenever it
+// has a credit, so a waiting level-1 access never blocks a level-2 one. An empty queue passes a new
+// entry straight to its pin register.
 module mmc_bank_output
   import mmc_pkg::*;
 (

@@ -1,9 +1,8 @@
 // Pool of accesses that wait for a fill or for a victim way.
-// A lookup that missed takes a free slot, or keeps its own slot if it was a replay. It is linked
-// to the tracker entry that it merged into or allocated, and is ready when that entry's fill has
-// set the valid bit. A lookup that found every way of its set claimed waits unlinked, and is
-// woken by a fill to its set or by the release of an entry of its set. Ready slots replay through
-// the input stage, and the replay of the last access linked to an entry releases that entry.
+// A lookup that missed waits linked to the tracker entry that it merged into or allocated, and is
+// ready once that entry's fill has set the valid bit. A lookup that found every way of its set
+// claimed waits unlinked until a fill to its set or the release of an entry of its set. Ready slots
+// replay through the input stage, and the last linked replay of an entry releases it.
 module mmc_bank_pool
   import mmc_pkg::*;
 #(

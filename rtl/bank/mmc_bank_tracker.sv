@@ -1,11 +1,8 @@
-// Miss tracker of the bank.
-// Each live entry owns one sector in flight with its line, set and way. A lookup that missed is
-// compared with every live entry: the same sector merges into its entry, another sector of a
-// line that is present or claimed gets a new entry in that way, and a line miss claims a victim
-// way that no live entry holds, clears its valid bits and writes its tag in the next cycle.
-// The fields are compared in the SRAM cycle, with a bypass for the entry allocated in that cycle.
-// Entries send their sector requests against the top's miss credits, take their fill, and are
-// released by the pool when their last waiting access has replayed.
+// Miss tracker: each live entry owns one sector in flight with its line, set and way.
+// A lookup that missed merges into the entry of its sector, gets a new entry in the way of a line
+// that is present or claimed, or claims a victim way that no live entry holds, clearing its valid
+// bits and writing its tag in the next cycle. Entries request their sectors against the top's miss
+// credits and stay live until the pool has replayed their last waiting access.
 module mmc_bank_tracker
   import mmc_pkg::*;
 #(
@@ -74,7 +71,8 @@ module mmc_bank_tracker
   logic [ENTRY_SPACE-1:0][1:0] entry_sector;
   logic [ENTRY_SPACE-1:0][1:0] entry_way;
 
-  // Fields of the lookup
+  // Fields of the lookup. The bank does not know its own number, so the entry keeps the line
+  // address bits [2:0] that the bank hash hides, for its sector request.
   logic [TAG_BITS-1:0] tag;
   logic [4:0] set;
   logic [2:0] low;
