@@ -163,9 +163,12 @@ module mmc_tb;
       #(period_ns / 2.0);
       cycle++;
       core_low_history = {core_low_history[2:0], !rst_n};
+      core_low_edges = rst_n ? 0 : core_low_edges + 1;
       axi_edge = !axi_clk;
       if (axi_edge)
         axi_low_history = {axi_low_history[2:0], !axi_rst_n};
+      if (axi_edge)
+        axi_low_edges = axi_rst_n ? 0 : axi_low_edges + 1;
       if (core_low_history[1] && !core_low_history[2]) begin
         drop_lookups();
         reset_registers();
@@ -196,7 +199,8 @@ module mmc_tb;
 
   function automatic void check_quiet(logic value, string name, string reset);
     if (value !== 1'b0)
-      fail($sformatf("%s is not 0 during the %s reset", name, reset));
+      fail($sformatf("%s is not 0 during the %s reset (%0d core and %0d AXI edges have sampled their reset low)",
+                     name, reset, core_low_edges, axi_low_edges));
   endfunction
 
   always @(posedge clk) begin

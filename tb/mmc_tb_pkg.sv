@@ -13,6 +13,8 @@ package mmc_tb_pkg;
   bit axi_edge;
   bit [3:0] core_low_history;
   bit [3:0] axi_low_history;
+  int core_low_edges;
+  int axi_low_edges;
   bit checks_on;
   int core_reset_count;
   int watchdog_cycles = 200000;
@@ -951,9 +953,12 @@ package mmc_tb_pkg;
         post_write(slot_address(0, 1), 32'(new_slot.index_base[52:32]), 4'hf, 2'd3, 1'b0);
         post_write(slot_address(0, 6), new_slot.data_base[31:0], 4'hf, 2'd3, 1'b0);
         post_write(slot_address(0, 7), 32'(new_slot.data_base[52:32]), 4'hf, 2'd3, 1'b0);
-        tick(40);
-        if (pass == 2)
+        if (pass == 2) begin
           fabric_ready_percent = 0;
+          for (int n = 0; n < 4; n++)
+            request(n % 2, 0, 32'h0030_0000 + 32'(64 * n), MICRO_BITS'($urandom()));
+        end
+        tick(40);
         post_write(slot_address(0, 3), control_word(new_slot, pass == 3), 4'hf, 2'd3, 1'b0);
         if (pass == 2) begin
           tick(150);
