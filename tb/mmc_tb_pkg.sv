@@ -247,7 +247,7 @@ package mmc_tb_pkg;
     static int reads_posted;
 
     static function automatic void post_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe,
-                                       logic [1:0] order, bit expect_error);
+                                              logic [1:0] order, bit expect_error);
       write_queue.push_back('{address, data, strobe, order, expect_error});
       writes_posted++;
     endfunction
@@ -333,8 +333,8 @@ package mmc_tb_pkg;
     endfunction
 
     static function automatic slot_t make_slot(bit enable, bit index_size, logic [ADDRESS_BITS-1:0] index_base,
-                                        logic [31:0] triangle_offset, logic [ADDRESS_BITS-1:0] desc_base,
-                                        logic [ADDRESS_BITS-1:0] data_base);
+                                               logic [31:0] triangle_offset, logic [ADDRESS_BITS-1:0] desc_base,
+                                               logic [ADDRESS_BITS-1:0] data_base);
       slot_t slot;
       slot.enable = enable;
       slot.index_size = index_size;
@@ -355,7 +355,7 @@ package mmc_tb_pkg;
 
     // Descriptor whose state byte lands on the given address for this micro index
     static function automatic void aim_descriptor(slot_t slot, logic [31:0] index, logic [ADDRESS_BITS-1:0] target,
-                                           logic [15:0] level, logic [15:0] format, logic [MICRO_BITS-1:0] micro);
+                                                  logic [15:0] level, logic [15:0] format, logic [MICRO_BITS-1:0] micro);
       logic [MICRO_BITS-1:0] micro_index;
       logic [MICRO_BITS:0] bit_offset;
       logic [ADDRESS_BITS-1:0] offset;
