@@ -4,12 +4,13 @@ patience = 3
 
 [vars]
 layout = "build/layout/mmc"
+stage = "final"
 bank = "build/layout/mmc_bank"
 
 [files]
 synth = "build/synth/mmc/mmc.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+def = "$layout/$stage.def"
+gds = "$layout/$stage.gds"
 
 # Modes
 [[mode]]
@@ -50,11 +51,11 @@ from = ["axi_rst_n"]
 modes = ["func"]
 reason = "AXI4-Lite reset, asynchronous at the pin and synchronized in two flops before any logic reads it"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops load their scan inputs, so the reset pins reach no flop"
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "the slot registers are 32-bit words, so the two low byte-address bits are ignored"
 
 # Scan
 [[inserted]]

@@ -3,11 +3,12 @@ design = "designs/mmc_bank.json"
 
 [vars]
 layout = "build/layout/mmc_bank"
+stage = "final"
 
 [files]
 synth = "build/synth/mmc_bank/mmc_bank.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
+def = "$layout/$stage.def"
+gds = "$layout/$stage.gds"
 
 # Modes
 [[mode]]
@@ -47,6 +48,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.sv"]
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[104]", "cfg_data[107]"]
+reason = "bit 107 of the shadow write is spare, and bit 104 is the slot's enable, which only the top reads since a disabled slot's lookups never reach a bank"
 
 # Scan
 [[inserted]]
