@@ -37,6 +37,9 @@ proc swap_scan_flops {scan_enable} {
       [$twin findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
     [$twin findITerm SE] connect $enable_net
+    if {[$inst getRegion] ne "NULL"} {
+      [$inst getRegion] addInst $twin
+    }
 
     # DFFHQx4 has Q where its twin has QN, so an inverter restores the output
     if {$function eq "DFFHQx4"} {

@@ -116,7 +116,7 @@ proc pin_span {bank_name pattern} {
 }
 
 set guide_boxes {}
-proc guide {name prefixes x_low y_low x_high y_high} {
+proc guide {name prefixes x_low y_low x_high y_high {exceptions {}}} {
   global guide_boxes
   set block [ord::get_db_block]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -134,6 +134,15 @@ proc guide {name prefixes x_low y_low x_high y_high} {
   set count 0
   foreach inst [$block getInsts] {
     set plain [string map {\\ {}} [$inst getName]]
+    set excepted 0
+    foreach exception $exceptions {
+      if {[string first $exception $plain] >= 0} {
+        set excepted 1
+      }
+    }
+    if {$excepted} {
+      continue
+    }
     foreach prefix $prefixes {
       if {[string first $prefix $plain] == 0} {
         $region addInst $inst
@@ -149,6 +158,8 @@ proc guide {name prefixes x_low y_low x_high y_high} {
 }
 
 # Units beside each bank's pins
+# A destination's room hint is read by all ten sources, so it is left out of its box and
+# placed among its readers.
 set band 14.0
 for {set bank_index 0} {$bank_index < 8} {incr bank_index} {
   if {$bank_index < 4} {
@@ -164,7 +175,7 @@ for {set bank_index 0} {$bank_index < 8} {incr bank_index} {
     merge "g_merge\[$bank_index\]." rsp_* \
     miss "u_miss.g_bank\[$bank_index\]." miss_*] {
     lassign [pin_span u_bank$bank_index $pattern] x_low x_high
-    guide ${unit}_$bank_index [list $prefix] $x_low $y_low $x_high $y_high
+    guide ${unit}_$bank_index [list $prefix] $x_low $y_low $x_high $y_high {.room_hint}
   }
 }
 

@@ -119,6 +119,50 @@ foreach inst [concat $data_macros $tag_macros] {
   create_blockage -region $region -max_density 30
 }
 
+# Port registers
+# Every port but scan_en is registered right at its pin, and the top's crossbar cycle
+# counts on it, so the flops of the ports (and the inverters between an output flop
+# and its pin) are held in a strip along the north edge, at half density.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact {clk scan_en} [$bterm getName]] >= 0 || [string match scan_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$bterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "D"} {
+      lappend port_cells $inst
+    } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+      lappend port_cells $inst
+      if {![string match DFF* [[$inst getMaster] getName]]} {
+        set inner [[$inst findITerm A] getNet]
+        foreach inner_iterm [$inner getITerms] {
+          if {[$inner_iterm isOutputSignal]} {
+            lappend port_cells [$inner_iterm getInst]
+          }
+        }
+      }
+    }
+  }
+}
+set port_cells [lsort -unique $port_cells]
+set port_area 0.0
+foreach inst $port_cells {
+  set master [$inst getMaster]
+  set port_area [expr {$port_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+set core_top [expr {$margin + $core_height}]
+set strip_depth [expr {max(2.0, ceil($port_area / (0.5 * $core_width) / $row_height) * $row_height)}]
+set port_region [odb::dbRegion_create $block port_registers]
+odb::dbBox_create $port_region [expr {round($margin * $units)}] [expr {round(($core_top - $strip_depth) * $units)}] \
+  [expr {round(($margin + $core_width) * $units)}] [expr {round($core_top * $units)}]
+foreach inst $port_cells {
+  $port_region addInst $inst
+}
+puts [format "port registers: %d cells, %.1f um2, in the top %.2f um of the core" [llength $port_cells] $port_area $strip_depth]
+
 # Taps
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \

@@ -4,6 +4,7 @@ source flow/mmc_bank/setup.tcl
 read_db $build/floorplan.odb
 source flow/lib/kit.tcl
 read_sdc_checked $sdc
+aim_port_paths
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl
 
