@@ -441,7 +441,8 @@ module mmc_bank
     .freed(fill_freed)
   );
 
-  // Credit returns
+  // Credit returns. A lookup that allocates an entry hands its tracker credit to the entry, which
+  // returns it at its release, so a linked replay holds none.
   always_ff @(posedge clk) begin
     if (reset) begin
       acc_in_free_input <= 1'b0;
