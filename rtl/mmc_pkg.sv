@@ -23,15 +23,15 @@ package mmc_pkg;
   localparam int RESPONSE_BITS = 16;
 
   // Miss tracking
-  localparam int MISS_ENTRIES = 16;
+  localparam int MISS_ENTRIES = 24;
   localparam int ENTRY_BITS = 5;
 
   // Bank resources that the crossbar holds credits for
   localparam int INPUT_DEPTH = 4;
   localparam int LEVEL1_DEPTH = 8;
   localparam int LEVEL2_DEPTH = 8;
-  localparam int RESPONSE_DEPTH = 16;
-  localparam int POOL_DEPTH = 16;
+  localparam int RESPONSE_DEPTH = 24;
+  localparam int POOL_DEPTH = 24;
   localparam int CREDIT_BITS = 5;
 
   // Top holding queues for each bank source and level, and for each bank at a response merge
