@@ -66,7 +66,6 @@ module mmc
   logic core_alive;
   logic core_reset;
   logic axi_alive;
-  logic core_blocked;
 
   mmc_reset_control u_reset (
     .clk(clk),
@@ -78,8 +77,6 @@ module mmc
     .core_reset(core_reset),
     .axi_alive(axi_alive)
   );
-
-  assign core_blocked = core_reset || !core_alive;
 
   // Bank pins
   logic [BANKS-1:0] bank_acc_in_valid;
@@ -123,7 +120,9 @@ module mmc
   logic [PORTS-1:0][1:0] admit_slot;
   logic [PORTS-1:0] leave_valid;
   logic [PORTS-1:0][1:0] leave_slot;
-  logic [SLOTS-1:0] slot_open;
+  logic [SLOTS-1:0] slot_held;
+  logic [SLOTS-1:0] slot_room;
+  logic [SLOTS-1:0] older_waiting;
   logic [SLOTS-1:0] slot_enable;
   logic [SLOTS-1:0] slot_index_size;
   logic [SLOTS-1:0][ADDRESS_BITS-1:2] slot_index_base;
@@ -132,7 +131,8 @@ module mmc
   mmc_axi_slave u_axi (
     .axi_clk(axi_clk),
     .axi_alive(axi_alive),
-    .core_blocked(core_blocked),
+    .core_alive(core_alive),
+    .core_reset(core_reset),
     .axil_awvalid(axil_awvalid),
     .axil_awready(axil_awready),
     .axil_awaddr(axil_awaddr),
@@ -170,11 +170,13 @@ module mmc
     .command_strobe(command_strobe),
     .command_done(command_done),
     .command_read_data(command_read_data),
+    .older_waiting(older_waiting),
     .admit_valid(admit_valid),
     .admit_slot(admit_slot),
     .leave_valid(leave_valid),
     .leave_slot(leave_slot),
-    .slot_open(slot_open),
+    .slot_held(slot_held),
+    .slot_room(slot_room),
     .slot_enable(slot_enable),
     .slot_index_size(slot_index_size),
     .slot_index_base(slot_index_base),
@@ -187,7 +189,9 @@ module mmc
   // Request ports and translation
   logic [PORTS-1:0] head_valid;
   logic [PORTS-1:0][71:0] head_data;
+  logic [PORTS-1:0] head_fresh;
   logic [PORTS-1:0] head_take;
+  logic [PORTS-1:0][SLOTS-1:0] port_older_waiting;
   logic [SOURCES-1:0][BANKS-1:0] offer_request;
   logic [SOURCES-1:0][1:0] offer_level;
   logic [SOURCES-1:0][95:0] offer_data;
@@ -204,9 +208,12 @@ module mmc
     .req_valid(req0_valid),
     .req_ready(req0_ready),
     .req_data(req0_data),
+    .slot_held(slot_held),
     .head_valid(head_valid[0]),
     .head_data(head_data[0]),
-    .head_take(head_take[0])
+    .head_fresh(head_fresh[0]),
+    .head_take(head_take[0]),
+    .older_waiting(port_older_waiting[0])
   );
 
   mmc_request_port u_request1 (
@@ -217,9 +224,12 @@ module mmc
     .req_valid(req1_valid),
     .req_ready(req1_ready),
     .req_data(req1_data),
+    .slot_held(slot_held),
     .head_valid(head_valid[1]),
     .head_data(head_data[1]),
-    .head_take(head_take[1])
+    .head_fresh(head_fresh[1]),
+    .head_take(head_take[1]),
+    .older_waiting(port_older_waiting[1])
   );
 
   mmc_translate #(
@@ -230,8 +240,10 @@ module mmc
     .scan_en(scan_en),
     .head_valid(head_valid[0]),
     .head_data(head_data[0]),
+    .head_fresh(head_fresh[0]),
     .head_take(head_take[0]),
-    .slot_open(slot_open),
+    .slot_held(slot_held),
+    .slot_room(slot_room),
     .slot_enable(slot_enable),
     .slot_index_size(slot_index_size),
     .slot_index_base(slot_index_base),
@@ -255,8 +267,10 @@ module mmc
     .scan_en(scan_en),
     .head_valid(head_valid[1]),
     .head_data(head_data[1]),
+    .head_fresh(head_fresh[1]),
     .head_take(head_take[1]),
-    .slot_open(slot_open),
+    .slot_held(slot_held),
+    .slot_room(slot_room),
     .slot_enable(slot_enable),
     .slot_index_size(slot_index_size),
     .slot_index_base(slot_index_base),
@@ -271,6 +285,8 @@ module mmc
     .answer_data(answer_data[1]),
     .answer_take(answer_take[1])
   );
+
+  assign older_waiting = port_older_waiting[0] | port_older_waiting[1];
 
   // Crossbar: holding queues at each bank source, arbiter and credits at each bank input
   logic [BANKS-1:0] room_hint;

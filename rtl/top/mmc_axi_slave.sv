@@ -6,7 +6,8 @@
 module mmc_axi_slave (
   input  logic axi_clk,
   input  logic axi_alive,
-  input  logic core_blocked,
+  input  logic core_alive,
+  input  logic core_reset,
 
   // AXI4-Lite
   input  logic axil_awvalid,
@@ -41,6 +42,7 @@ module mmc_axi_slave (
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
   logic reset;
+  logic command_flop;
   logic awready_flop;
   logic wready_flop;
   logic arready_flop;
@@ -69,10 +71,10 @@ module mmc_axi_slave (
 
   assign reset = !axi_alive;
 
-  // Handshakes
-  assign axil_awready = awready_flop && axi_alive;
-  assign axil_wready = wready_flop && axi_alive;
-  assign axil_arready = arready_flop && axi_alive;
+  // Handshakes; the readies also fall at the clk edge that synchronizes a core reset, between axi_clk edges
+  assign axil_awready = awready_flop && axi_alive && core_alive;
+  assign axil_wready = wready_flop && axi_alive && core_alive;
+  assign axil_arready = arready_flop && axi_alive && core_alive;
   assign axil_bvalid = bvalid_flop && axi_alive;
   assign axil_rvalid = rvalid_flop && axi_alive;
   assign aw_fire = axil_awvalid && axil_awready;
@@ -80,11 +82,11 @@ module mmc_axi_slave (
   assign ar_fire = axil_arvalid && axil_arready;
 
   // Sequencing, the write ahead of the read
-  assign start_write = !command_valid && !release_wait && aw_held && w_held && !bvalid_flop && !write_failed && !core_blocked;
-  assign start_read = !command_valid && !release_wait && ar_held && !(aw_held && w_held) && !rvalid_flop && !core_blocked;
-  assign command_end = command_valid && (command_done || core_blocked);
+  assign start_write = !command_flop && !release_wait && aw_held && w_held && !bvalid_flop && !write_failed && !core_reset;
+  assign start_read = !command_flop && !release_wait && ar_held && !(aw_held && w_held) && !rvalid_flop && !core_reset;
+  assign command_end = command_flop && (command_done || core_reset);
   assign failed_write_end = write_failed && aw_held && w_held && !bvalid_flop;
-  assign failed_read_end = core_blocked && !command_valid && ar_held && !rvalid_flop;
+  assign failed_read_end = core_reset && !command_flop && ar_held && !rvalid_flop;
   assign write_end = (command_end && command_write) || failed_write_end;
   assign read_end = (command_end && !command_write) || failed_read_end;
 
@@ -101,7 +103,7 @@ module mmc_axi_slave (
       wready_flop <= 1'b0;
       arready_flop <= 1'b0;
       write_failed <= 1'b0;
-      command_valid <= 1'b0;
+      command_flop <= 1'b0;
       release_wait <= 1'b0;
       bvalid_flop <= 1'b0;
       rvalid_flop <= 1'b0;
@@ -111,20 +113,20 @@ module mmc_axi_slave (
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       ar_held <= ar_held_next;
-      awready_flop <= !aw_held_next && !core_blocked;
-      wready_flop <= !w_held_next && !core_blocked;
-      arready_flop <= !ar_held_next && !core_blocked;
+      awready_flop <= !aw_held_next && !core_reset;
+      wready_flop <= !w_held_next && !core_reset;
+      arready_flop <= !ar_held_next && !core_reset;
 
       if (failed_write_end) begin
         write_failed <= 1'b0;
-      end else if (core_blocked && !command_valid && (aw_held || w_held)) begin
+      end else if (core_reset && !command_flop && (aw_held || w_held)) begin
         write_failed <= 1'b1;
       end
 
       if (start_write || start_read) begin
-        command_valid <= 1'b1;
+        command_flop <= 1'b1;
       end else if (command_end) begin
-        command_valid <= 1'b0;
+        command_flop <= 1'b0;
       end
 
       if (command_end) begin
@@ -135,14 +137,14 @@ module mmc_axi_slave (
 
       if (write_end) begin
         bvalid_flop <= 1'b1;
-        axil_bresp <= (failed_write_end || core_blocked) ? RESPONSE_SLVERR : RESPONSE_OKAY;
+        axil_bresp <= (failed_write_end || core_reset) ? RESPONSE_SLVERR : RESPONSE_OKAY;
       end else if (axil_bready) begin
         bvalid_flop <= 1'b0;
       end
 
       if (read_end) begin
         rvalid_flop <= 1'b1;
-        axil_rresp <= (failed_read_end || core_blocked) ? RESPONSE_SLVERR : RESPONSE_OKAY;
+        axil_rresp <= (failed_read_end || core_reset) ? RESPONSE_SLVERR : RESPONSE_OKAY;
       end else if (axil_rready) begin
         rvalid_flop <= 1'b0;
       end
@@ -165,10 +167,12 @@ module mmc_axi_slave (
       command_write <= start_write;
     end
     if (read_end) begin
-      axil_rdata <= (failed_read_end || core_blocked) ? '0 : command_read_data;
+      axil_rdata <= (failed_read_end || core_reset) ? '0 : command_read_data;
     end
   end
 
+  // The core side sees the command drop with the synchronized AXI reset, and cancels a waiting commit
+  assign command_valid = command_flop && axi_alive;
   assign command_address = command_write ? write_address : read_address;
 
 endmodule

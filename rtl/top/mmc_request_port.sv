@@ -1,5 +1,9 @@
-// Request input register and skid buffer at the west edge, so that ready comes straight from a flop
-module mmc_request_port (
+// Request input register and skid buffer at the west edge, so that ready comes straight from a flop.
+// Each request is marked as it is taken if a commit of its slot, or a flush, is already waiting; only marked
+// requests are held back by that commit, and the commit waits for the unmarked ones, which were taken before it.
+module mmc_request_port
+  import mmc_pkg::*;
+(
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
@@ -7,9 +11,12 @@ module mmc_request_port (
   input  logic req_valid,
   output logic req_ready,
   input  logic [71:0] req_data,
+  input  logic [SLOTS-1:0] slot_held,
   output logic head_valid,
   output logic [71:0] head_data,
-  input  logic head_take
+  output logic head_fresh,
+  input  logic head_take,
+  output logic [SLOTS-1:0] older_waiting
 );
 
   logic ready_flop;
@@ -18,7 +25,10 @@ module mmc_request_port (
   logic main_load;
   logic skid_load;
   logic skid_valid;
+  logic skid_fresh;
   logic [71:0] skid_data;
+  logic arriving_fresh;
+  logic hold_active;
   logic main_clk;
   logic skid_clk;
 
@@ -44,6 +54,29 @@ module mmc_request_port (
         skid_valid <= 1'b1;
         ready_flop <= 1'b0;
       end
+    end
+  end
+
+  // Marks, cleared once no commit waits, so that a later commit does not hold these requests
+  assign arriving_fresh = slot_held[req_data[57:56]];
+  assign hold_active = (slot_held != '0);
+
+  always_ff @(posedge clk) begin
+    if (main_free) begin
+      head_fresh <= (skid_valid ? skid_fresh : arriving_fresh) && hold_active;
+    end else begin
+      head_fresh <= head_fresh && hold_active;
+    end
+    if (skid_load) begin
+      skid_fresh <= arriving_fresh && hold_active;
+    end else begin
+      skid_fresh <= skid_fresh && hold_active;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      older_waiting[s] = (head_valid && !head_fresh && (head_data[57:56] == 2'(s))) || (skid_valid && !skid_fresh && (skid_data[57:56] == 2'(s)));
     end
   end
 

@@ -1,7 +1,8 @@
 // Reset synchronizers of both domains and the release order of the core reset.
-// The banks take the synchronized core reset and register it at their pins, so they leave reset one cycle after it.
-// The top's own logic leaves reset two cycles after the banks, so that no access or fill reaches a bank still in
-// reset, and enters reset at the same edge as the banks.
+// The synchronized core reset quiets the ports at once and resets the top's logic from the next edge, and a
+// distribution register carries it to the banks, which register it again at their pins. On release the top's
+// logic stays in reset four edges longer than the synchronizer output, which is two cycles after the banks, so
+// that no access or fill reaches a bank still in reset.
 module mmc_reset_control (
   input  logic clk,
   input  logic axi_clk,
@@ -14,7 +15,7 @@ module mmc_reset_control (
 );
 
   logic core_sync_n;
-  logic [1:0] release_delay;
+  logic [3:0] release_delay;
 
   // Core domain
   mmc_sync u_core_sync (
@@ -24,13 +25,15 @@ module mmc_reset_control (
   );
 
   always_ff @(posedge clk) begin
+    bank_reset_n <= core_sync_n;
     release_delay[0] <= core_sync_n;
     release_delay[1] <= release_delay[0] && core_sync_n;
-    core_reset <= !(release_delay[1] && core_sync_n);
+    release_delay[2] <= release_delay[1] && core_sync_n;
+    release_delay[3] <= release_delay[2] && core_sync_n;
   end
 
-  assign bank_reset_n = core_sync_n;
   assign core_alive = core_sync_n;
+  assign core_reset = !(core_sync_n && release_delay[3]);
 
   // AXI domain
   mmc_sync u_axi_sync (

@@ -20,14 +20,16 @@ module mmc_slot_registers
   output logic command_done,
   output logic [31:0] command_read_data,
 
-  // Lookups admitted and answered
+  // Lookups admitted and answered, and requests taken before a commit but not yet admitted
+  input  logic [SLOTS-1:0] older_waiting,
   input  logic [PORTS-1:0] admit_valid,
   input  logic [PORTS-1:0][1:0] admit_slot,
   input  logic [PORTS-1:0] leave_valid,
   input  logic [PORTS-1:0][1:0] leave_slot,
 
   // Committed slots
-  output logic [SLOTS-1:0] slot_open,
+  output logic [SLOTS-1:0] slot_held,
+  output logic [SLOTS-1:0] slot_room,
   output logic [SLOTS-1:0] slot_enable,
   output logic [SLOTS-1:0] slot_index_size,
   output logic [SLOTS-1:0][ADDRESS_BITS-1:2] slot_index_base,
@@ -189,8 +191,9 @@ module mmc_slot_registers
       end
     end
 
-    assign slot_idle[s] = (in_flight[s] == '0);
-    assign slot_open[s] = !(pending && (pending_flush || (pending_slot == 2'(s)))) && (in_flight[s] < IN_FLIGHT_LIMIT);
+    assign slot_idle[s] = (in_flight[s] == '0) && !older_waiting[s];
+    assign slot_held[s] = pending && (pending_flush || (pending_slot == 2'(s)));
+    assign slot_room[s] = (in_flight[s] < IN_FLIGHT_LIMIT);
 
     assert property (@(posedge clk) disable iff (reset !== 1'b0) !next_count[8]);
   end

@@ -1,6 +1,7 @@
 // Admission and translation of one request port, placed at the centre of the spine.
-// A request at the head of the west-edge buffer is admitted when its slot is open and the admitted register can
-// move on, and its triangle index is offset on the way. The admitted request of an enabled slot forms its level-0
+// A request at the head of the west-edge buffer is admitted when its slot has room for another lookup, it is not
+// held by a commit that was waiting when it was taken, and the admitted register can move on. Its triangle index
+// is offset on the way. The admitted request of an enabled slot forms its level-0
 // access (index address and bank) into a two-entry queue, which is this port's crossbar source. A request to a
 // disabled slot goes to the answer queue instead, which the response merge drains with state 3.
 module mmc_translate
@@ -15,10 +16,12 @@ module mmc_translate
   // West-edge buffer
   input  logic head_valid,
   input  logic [71:0] head_data,
+  input  logic head_fresh,
   output logic head_take,
 
   // Slot state
-  input  logic [SLOTS-1:0] slot_open,
+  input  logic [SLOTS-1:0] slot_held,
+  input  logic [SLOTS-1:0] slot_room,
   input  logic [SLOTS-1:0] slot_enable,
   input  logic [SLOTS-1:0] slot_index_size,
   input  logic [SLOTS-1:0][ADDRESS_BITS-1:2] slot_index_base,
@@ -68,7 +71,7 @@ module mmc_translate
   assign admitted_enabled = slot_enable[admitted.slot];
   assign admitted_move = admitted_valid && (admitted_enabled ? !source_full : !answer_full);
   assign admitted_free = !admitted_valid || admitted_move;
-  assign head_take = head_valid && admitted_free && slot_open[head.slot];
+  assign head_take = head_valid && admitted_free && slot_room[head.slot] && !(head_fresh && slot_held[head.slot]);
   assign admit_valid = head_take;
   assign admit_slot = head.slot;
 
