@@ -11,8 +11,9 @@ files_of = $(shell python3 -c 'import glob, json, sys; print(" ".join(f for p in
 BANK_SOURCES := $(call files_of,designs/mmc_bank.json)
 TOP_SOURCES := $(call files_of,designs/mmc.json)
 
-# Layout of the bank, from the flow's stages
+# Layouts, from the flow's stages
 BANK_DIR ?= build/layout/mmc_bank
+TOP_DIR ?= build/layout/mmc
 BANK_PLACED_DEF ?= $(BANK_DIR)/placed.def
 BANK_VIEW_SLOW ?= $(BANK_DIR)/views/mmc_bank_SS.lib
 
@@ -71,13 +72,13 @@ equiv-bank: $(BANK_PLACED_DEF) build/synth/mmc_bank/mmc_bank.v
 # Floorplan and scan targets of the placed bank, and the check's refusal of a misplaced pin
 check-floorplan: bank-check bank-check-case
 
-# Sign-off of every level, the bank first
+# Sign-off of every level from its final layout, the bank first
 signoff: signoff-bank signoff-top
 
-signoff-bank:
+signoff-bank: build/synth/mmc_bank/mmc_bank.v $(BANK_DIR)/final.def $(BANK_DIR)/final.gds
 	signoff run signoff/mmc_bank.toml -j $(THREADS)
 
-signoff-top: signoff-bank
+signoff-top: signoff-bank build/synth/mmc/mmc.v $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 	signoff run signoff/mmc.toml -j $(THREADS)
 
 # Protocol models
