@@ -1314,9 +1314,10 @@ package mmc_tb_pkg;
           for (int n = 0; n < 12; n++)
             request(1, 1, $urandom_range(255), MICRO_BITS'($urandom()));
 
-          // The commit, and the resets at their minimum length from each cycle of it
+          // A commit and a read, and the resets at their minimum length from each cycle of them
           align_to_axi();
           post_write(slot_address(0, 3), control_word(new_slot, 1'b0), 4'hf, 2'd2, 1'b0);
+          post_read(slot_address(1, 2), 2'd2);
           tick(offset);
           pulse_resets(core, axi, 16, 8, core ? 3 : 2);
           wait_lookups($sformatf("first lookup after reset kind %0d at offset %0d", kind, offset), 2000);
