@@ -117,7 +117,9 @@ module mmc_tb_fabric
     if (offering && mem_fill_ready === 1'b1) begin
       if (core_quiet())
         fail("fill accepted during the core reset");
-      if (!offering_genuine)
+      if (offering_genuine)
+        fills_taken++;
+      else
         stale_fills_taken++;
       offering = 1'b0;
     end

@@ -221,6 +221,7 @@ package mmc_tb_pkg;
   int fabric_outstanding;
   int fabric_fill_offering;
   int stale_fills_taken;
+  int fills_taken;
 
   // Test sequences
   // Class methods are compiled as separate functions, where module tasks would all be expanded into one process.
@@ -1179,6 +1180,29 @@ package mmc_tb_pkg;
       read_register(slot_address(0, 3), data);
       if (data != 0)
         fail($sformatf("CONTROL reads 0x%08h after the core reset", data));
+
+      // Reset in each cycle of a fill's way into its bank, then misses that reuse the entries
+      slot = random_slot(1'b1);
+      populate(slot, 1024, 256, 8192);
+      fill_delay_min = 2;
+      fill_delay_max = 20;
+      for (int offset = 0; offset < 14; offset++) begin
+        configure_slot(0, slot, 1'b0);
+        fill_hold = 1'b1;
+        request(offset % 2, 0, 32'h0040_0000 + 32'(4096 * offset), MICRO_BITS'($urandom()));
+        while (fabric_outstanding == 0)
+          @(clock_rise);
+        taken = fills_taken;
+        fill_hold = 1'b0;
+        while (fills_taken == taken)
+          @(clock_rise);
+        tick(offset);
+        pulse_resets(1'b1, 1'b0, 16, 0, -1);
+        configure_slot(0, slot, 1'b0);
+        for (int n = 0; n < 24; n++)
+          request(n % 2, 0, 32'h0040_0000 + 32'(4096 * offset) + 32'(n), MICRO_BITS'($urandom()));
+        wait_lookups($sformatf("misses after a reset %0d cycles after a fill", offset), 4000);
+      end
     endtask
 
     static task automatic run_axi_reset();
