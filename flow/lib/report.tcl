@@ -57,8 +57,11 @@ proc report_stage {stage {scope all}} {
     return
   }
 
+  # Figures are taken against the constraints as signed off, whatever aims the stage set
+  read_sdc $sdc
   set worst [format %.1f [worst_slack -max]]
   set total [format %.1f [total_negative_slack -max]]
+  set hold [format %.1f [worst_slack -min]]
   with_output_to_variable paths {
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
   }
@@ -68,8 +71,8 @@ proc report_stage {stage {scope all}} {
   set tight [endpoints_below 42]
   set worst_base [format %.1f [worst_slack -max]]
 
-  set summary [format "%s: WNS %s ps, TNS %s ps at 1000 ps; WNS %s ps and %d endpoints under 42 ps at 960 MHz; %s" \
-    $stage $worst $total $worst_base $tight $area]
+  set summary [format "%s: WNS %s ps, TNS %s ps, hold %s ps at 1000 ps; WNS %s ps and %d endpoints under 42 ps at 960 MHz; %s" \
+    $stage $worst $total $hold $worst_base $tight $area]
   puts $summary
   puts $out $summary
   puts $out $paths
