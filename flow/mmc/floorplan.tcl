@@ -95,11 +95,13 @@ if {$placed != [llength [$block getBTerms]]} {
 
 # Placement guides
 # The registers of each unit are held in a box where its data enters or leaves: the
-# arbiter and credits of bank k beside bank k's input pins, the holding queues of
-# source k beside its output pins, bank k's response and miss queues beside those pins,
-# each fill stage between the fill pins of its column, translation, slot registers and
-# the response merge at the spine's centre, the request and response registers at the
-# west edge, and the miss stream at the east edge. Logic between them is left free.
+# arbiter and credits of bank k beside bank k's input pins, and the holding queues of
+# source k beside its output pins. A queue that a central pick empties stands beside
+# that pick, so that the bank's pin reaches it by wire alone: the response queues with
+# the merge at the spine's centre, and the miss queues with the miss stream at the east
+# edge. Translation and the slot registers also sit at the centre, each fill stage
+# between the fill pins of its column, and the request and response registers at the
+# west edge. Logic between the boxes is left free.
 proc pin_span {bank_name pattern} {
   set inst [[ord::get_db_block] findInst $bank_name]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -171,9 +173,7 @@ for {set bank_index 0} {$bank_index < 8} {incr bank_index} {
   }
   foreach {unit prefix pattern} [list \
     destination "g_destination\[$bank_index\]." acc_in_* \
-    source "g_source\[$bank_index\]." acc_out_* \
-    merge "g_merge\[$bank_index\]." rsp_* \
-    miss "u_miss.g_bank\[$bank_index\]." miss_*] {
+    source "g_source\[$bank_index\]." acc_out_*] {
     lassign [pin_span u_bank$bank_index $pattern] x_low x_high
     guide ${unit}_$bank_index [list $prefix] $x_low $y_low $x_high $y_high {.room_hint}
   }
@@ -182,24 +182,31 @@ for {set bank_index 0} {$bank_index < 8} {incr bank_index} {
 # Units at the spine's centre, and at its ends
 set centre_x [expr {$width / 2.0}]
 set centre_y [expr {($spine_low + $spine_high) / 2.0}]
-guide centre {u_translate0. u_translate1. u_slots. u_response0.centre u_response1.centre u_response0.u_arbiter u_response1.u_arbiter u_reset.} \
-  [expr {$centre_x - 25.0}] [expr {$centre_y - 12.0}] [expr {$centre_x + 25.0}] [expr {$centre_y + 12.0}]
+set centre_half_width 40.0
+set centre_half_height 15.0
+guide centre {u_translate0. u_translate1. u_slots. u_response0.centre u_response1.centre u_response0.u_arbiter u_response1.u_arbiter u_reset. g_merge[} \
+  [expr {$centre_x - $centre_half_width}] [expr {$centre_y - $centre_half_height}] \
+  [expr {$centre_x + $centre_half_width}] [expr {$centre_y + $centre_half_height}]
 guide west {u_request0. u_request1. u_response0.west u_response1.west} \
   [expr {$edge + 1.0}] [expr {$spine_low + $band + 2.0}] [expr {$edge + 16.0}] [expr {$spine_high - $band - 2.0}]
-guide east {u_miss.u_output. u_miss.u_arbiter. u_miss.miss_credit u_fill.credit u_fill.ready} \
-  [expr {$width - $edge - 16.0}] [expr {$centre_y + 11.0}] [expr {$width - $edge - 1.0}] [expr {$spine_high - $band - 2.0}]
+guide east {u_miss. u_fill.credit u_fill.ready} \
+  [expr {$width - $edge - 36.0}] [expr {$spine_low + $band + 2.0}] [expr {$width - $edge - 1.0}] [expr {$spine_high - $band - 2.0}]
 guide axi {u_axi.} \
-  [expr {$middle - 5.0}] [expr {$spine_low + $band + 2.0}] [expr {$middle + 5.0}] [expr {min($spine_low + $band + 12.0, $centre_y - 13.0)}]
+  [expr {$middle - 5.0}] [expr {$spine_low + $band + 2.0}] \
+  [expr {$middle + 5.0}] [expr {min($spine_low + $band + 12.0, $centre_y - $centre_half_height - 1.0)}]
 
 # Fill stages, one a column, between the fill pins of its two banks
 for {set column 0} {$column < 4} {incr column} {
   lassign [pin_span u_bank$column fill_*] x_low x_high
-  if {$x_low < $centre_x + 26.0 && $x_high > $centre_x - 26.0} {
+  if {$x_low < $centre_x + $centre_half_width + 1.0 && $x_high > $centre_x - $centre_half_width - 1.0} {
     if {$x_low < $centre_x} {
-      set x_high [expr {$centre_x - 26.0}]
+      set x_high [expr {$centre_x - $centre_half_width - 1.0}]
     } else {
-      set x_low [expr {$centre_x + 26.0}]
+      set x_low [expr {$centre_x + $centre_half_width + 1.0}]
     }
+  }
+  if {$x_high > $width - $edge - 37.0} {
+    set x_high [expr {$width - $edge - 37.0}]
   }
   guide fill_$column [list "u_fill.g_column\[$column\]."] $x_low [expr {$centre_y - 10.0}] $x_high [expr {$centre_y + 10.0}]
 }
