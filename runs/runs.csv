@@ -1,0 +1,11 @@
+run,level,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,endpoints_under_42ps,record
+bank-1,mmc_bank,"layout stand-in, 9,766 cells, 2,742 flops",placed,64.2,0.0,not measured,not run,not run,1821.6,50.6,0,bank-standin.rst
+bank-2,mmc_bank,"synthesis, 18,702 cells, 7,351 flops",placed,54.8,0.0,-6.6,0,not run,4076.4,60.7,0,bank-outline.rst
+bank-3,mmc_bank,"synthesis, 7,453 flops",placed,59.9,0.0,-6.9,0,not run,4143.0,60.9,0,top-crossbar.rst
+bank-4,mmc_bank,"synthesis, 22,532 cells, 8,873 flops",placed,47.1,0.0,-7.8,0,not run,4959.6,61.3,0,bank-outline.rst
+top-1,mmc,"synthesis, 25,831 cells, 8,671 flops; bank-2 views",placed,-315.8,-257762.7,not measured,0,not run,6565.0,68.5,1249,top-crossbar.rst
+top-2,mmc,same as top-1,placed,-422.5,-352157.6,not measured,not run,not run,7111.7,68.7,1381,top-crossbar.rst
+top-3,mmc,"same netlist; bank-3 views",placed,-396.5,-273318.6,not measured,not run,not run,6870.9,68.6,1294,top-crossbar.rst
+top-4,mmc,same as top-3,placed,-253.7,-183036.1,-0.1,0,not run,6733.0,68.5,1266,top-crossbar.rst
+top-5,mmc,"synthesis, 25,981 cells, 8,677 flops; bank-4 views",placed,-336.6,-193998.7,-1.2,0,not run,7036.4,69.6,1280,top-crossbar.rst
+top-6,mmc,same as top-5,placed,-265.0,-124682.5,-2.3,0,not run,6976.3,69.6,1088,top-crossbar.rst
