@@ -1,4 +1,6 @@
-// Small first-in first-out queue, one clock gate per entry; DEPTH is a power of two
+// Small first-in first-out queue, one clock gate per entry; DEPTH is a power of two.
+// The tail entry is written whenever write is high and kept only if push is also high, so that a late push decision
+// stays off the clock gates.
 module mmc_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2
@@ -6,6 +8,7 @@ module mmc_fifo #(
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
+  input  logic write,
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
   input  logic pop,
@@ -37,7 +40,7 @@ module mmc_fifo #(
     logic entry_write;
     logic [WIDTH-1:0] value;
 
-    assign entry_write = push && (tail == INDEX_BITS'(i));
+    assign entry_write = write && (tail == INDEX_BITS'(i));
 
     mmc_clock_gate u_gate (
       .clk(clk),
@@ -76,6 +79,7 @@ module mmc_fifo #(
 
   // Queue checks
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && full && !pop));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !write));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && !head_valid));
 
 endmodule

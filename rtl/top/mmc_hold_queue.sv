@@ -39,8 +39,9 @@ module mmc_hold_queue
   logic [BANKS-1:0] candidate1_request;
   logic [BANKS-1:0] candidate2_request;
   logic candidate2_room;
-  logic [95:0] candidate1;
-  logic [95:0] candidate2;
+  logic select_level1_head;
+  logic select_level2_head;
+  logic select_arriving;
   logic choose_level2;
   logic grant_level1;
   logic grant_level2;
@@ -57,16 +58,19 @@ module mmc_hold_queue
   assign arriving_request = BANKS'(1) << acc_out_bank;
   assign candidate1_request = level1_valid ? (BANKS'(1) << level1_head[98:96]) : (candidate1_arriving ? arriving_request : '0);
   assign candidate2_request = level2_valid ? (BANKS'(1) << level2_head[98:96]) : (candidate2_arriving ? arriving_request : '0);
-  assign candidate2_room = ((candidate2_request & room_hint) != '0);
-  assign candidate1 = level1_valid ? level1_head[95:0] : acc_out_data;
-  assign candidate2 = level2_valid ? level2_head[95:0] : acc_out_data;
+  assign candidate2_room = level2_valid ? room_hint[level2_head[98:96]] : room_hint[acc_out_bank];
 
   // Offer; the request and level are formed apart from the wide data select to keep the grant loop short
   assign choose_level2 = candidate2_valid && (candidate2_room || !candidate1_valid);
 
   assign offer_request = choose_level2 ? candidate2_request : candidate1_request;
   assign offer_level = choose_level2 ? LEVEL_STATE : LEVEL_DESCRIPTOR;
-  assign offer_data = choose_level2 ? candidate2 : candidate1;
+
+  // One select per source of data, so that the wide select is a single and-or level
+  assign select_level1_head = !choose_level2 && level1_valid;
+  assign select_level2_head = choose_level2 && level2_valid;
+  assign select_arriving = choose_level2 ? !level2_valid : !level1_valid;
+  assign offer_data = ({96{select_level1_head}} & level1_head[95:0]) | ({96{select_level2_head}} & level2_head[95:0]) | ({96{select_arriving}} & acc_out_data);
 
   // Grant
   assign grant_level1 = offer_grant && !choose_level2;
@@ -81,6 +85,7 @@ module mmc_hold_queue
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
+    .write(acc_out_valid && !arriving_level2),
     .push(push_level1),
     .push_data({acc_out_bank, acc_out_data}),
     .pop(grant_level1 && level1_valid),
@@ -96,6 +101,7 @@ module mmc_hold_queue
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
+    .write(acc_out_valid && arriving_level2),
     .push(push_level2),
     .push_data({acc_out_bank, acc_out_data}),
     .pop(grant_level2 && level2_valid),

@@ -24,6 +24,7 @@ module mmc_merge_queue
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
+    .write(rsp_valid),
     .push(rsp_valid),
     .push_data(rsp_data),
     .pop(head_take),

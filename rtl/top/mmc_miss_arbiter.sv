@@ -1,6 +1,7 @@
 // Miss requests of the eight banks, merged into the memory request stream at the east edge.
 // Each bank has a small queue that it fills against credits. A round-robin pick moves one head a cycle into a
-// two-entry output queue, whose head drives the port, so that valid and data stay stable until ready.
+// two-entry output queue at the east edge. Its head register drives the port, so that valid and data come from
+// flops and stay stable until ready.
 module mmc_miss_arbiter
   import mmc_pkg::*;
 (
@@ -26,8 +27,16 @@ module mmc_miss_arbiter
   logic [BANKS-1:0] candidate;
   logic [BANKS-1:0] pick;
   logic [55:0] picked;
+  logic push;
+  logic pop;
+  logic head_free;
+  logic head_load;
+  logic spare_load;
   logic output_valid;
-  logic output_full;
+  logic spare_valid;
+  logic [55:0] spare_data;
+  logic head_clk;
+  logic spare_clk;
 
   // Bank queues
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -38,6 +47,7 @@ module mmc_miss_arbiter
       .clk(clk),
       .reset(reset),
       .scan_en(scan_en),
+      .write(miss_valid[b]),
       .push(miss_valid[b]),
       .push_data(miss_data[b]),
       .pop(pick[b]),
@@ -57,8 +67,8 @@ module mmc_miss_arbiter
     assert property (@(posedge clk) disable iff (reset !== 1'b0) !(miss_valid[b] && head_full[b]));
   end
 
-  // Pick
-  assign candidate = output_full ? '0 : head_valid;
+  // Pick, while the output queue has room
+  assign candidate = (output_valid && spare_valid) ? '0 : head_valid;
 
   mmc_round_robin #(
     .WIDTH(BANKS)
@@ -77,21 +87,48 @@ module mmc_miss_arbiter
   end
 
   // Output queue at the east edge
-  mmc_fifo #(
-    .WIDTH(56),
-    .DEPTH(2)
-  ) u_output (
+  assign push = (pick != '0);
+  assign pop = mem_req_valid && mem_req_ready;
+  assign head_free = !output_valid || pop;
+  assign head_load = head_free && (spare_valid || push);
+  assign spare_load = push && !(head_free && !spare_valid);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      output_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (head_free) begin
+        output_valid <= spare_valid || push;
+      end
+      spare_valid <= spare_load || (spare_valid && !head_free);
+    end
+  end
+
+  mmc_clock_gate u_head_gate (
     .clk(clk),
-    .reset(reset),
+    .enable(head_load),
     .scan_en(scan_en),
-    .push(pick != '0),
-    .push_data(picked),
-    .pop(mem_req_valid && mem_req_ready),
-    .head_valid(output_valid),
-    .head_data(mem_req_data),
-    .full(output_full)
+    .gated_clk(head_clk)
   );
 
+  mmc_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(spare_load),
+    .scan_en(scan_en),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    mem_req_data <= spare_valid ? spare_data : picked;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= picked;
+  end
+
   assign mem_req_valid = output_valid && core_alive;
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(spare_load && spare_valid && !head_free));
 
 endmodule

@@ -43,7 +43,7 @@ module mmc_slot_registers
 
   localparam logic [2:0] WORD_CONTROL = 3'd3;
   localparam int HIGH_BITS = ADDRESS_BITS - 32;
-  localparam logic [7:0] IN_FLIGHT_LIMIT = 8'd254;
+  localparam logic [7:0] IN_FLIGHT_LIMIT = 8'd250;
 
   logic command_held;
   logic held_write;
@@ -174,24 +174,27 @@ module mmc_slot_registers
   end
 
   // Lookups in flight per slot
+  // Admissions are counted a cycle after they happen, to keep the count off the admission path, so a slot is
+  // idle only when no admission waits to be counted either.
   for (genvar s = 0; s < SLOTS; s++) begin : g_count
     logic [1:0] enter;
     logic [1:0] leave;
     logic [8:0] next_count;
 
-    assign enter = 2'(admit_valid[0] && (admit_slot[0] == 2'(s))) + 2'(admit_valid[1] && (admit_slot[1] == 2'(s)));
     assign leave = 2'(leave_valid[0] && (leave_slot[0] == 2'(s))) + 2'(leave_valid[1] && (leave_slot[1] == 2'(s)));
     assign next_count = {1'b0, in_flight[s]} + 9'(enter) - 9'(leave);
 
     always_ff @(posedge clk) begin
       if (reset) begin
+        enter <= '0;
         in_flight[s] <= '0;
       end else begin
+        enter <= 2'(admit_valid[0] && (admit_slot[0] == 2'(s))) + 2'(admit_valid[1] && (admit_slot[1] == 2'(s)));
         in_flight[s] <= next_count[7:0];
       end
     end
 
-    assign slot_idle[s] = (in_flight[s] == '0) && !older_waiting[s];
+    assign slot_idle[s] = (in_flight[s] == '0) && (enter == '0) && !older_waiting[s];
     assign slot_held[s] = pending && (pending_flush || (pending_slot == 2'(s)));
     assign slot_room[s] = (in_flight[s] < IN_FLIGHT_LIMIT);
 
@@ -199,7 +202,16 @@ module mmc_slot_registers
   end
 
   // Commit, once the slot or the whole block has drained
-  assign drained = pending_flush ? (slot_idle == '1) : slot_idle[pending_slot];
+  // Drained is registered to keep the commit off the west-edge buffers. It cannot fall again while the commit
+  // waits, because every request that the commit holds back was taken after it began.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drained <= 1'b0;
+    end else begin
+      drained <= pending && (pending_flush ? (slot_idle == '1) : slot_idle[pending_slot]);
+    end
+  end
+
   assign commit = pending && command_valid && drained;
 
   always_ff @(posedge clk) begin

@@ -1,7 +1,9 @@
 // Crossbar output for one bank, placed beside the bank's input pins.
-// It keeps a credit counter for every resource of its bank and lets a source compete only when the live counters
+// It keeps a credit counter for every resource of its bank and lets a source compete only when the live credits
 // cover everything that the offered access may need. The round-robin winner takes all of those credits at once,
 // its access goes through the mux to the bank's input register, and the grant returns to the source in the same cycle.
+// The counters take a grant one cycle late, and the credit check subtracts the last cycle's grant, so that no
+// counter arithmetic follows the arbiter.
 module mmc_xbar_port
   import mmc_pkg::*;
 #(
@@ -40,18 +42,39 @@ module mmc_xbar_port
   logic [CREDIT_BITS-1:0] response_next;
   logic [CREDIT_BITS-1:0] pool_next;
   logic [CREDIT_BITS-1:0] entry_next;
+  logic granted;
+  logic take_level1;
+  logic take_level2;
+  logic granted_last;
+  logic take_level1_last;
+  logic take_level2_last;
+  logic input_left;
+  logic level1_left;
+  logic level2_left;
+  logic response_left;
+  logic pool_left;
+  logic entry_left;
   logic common_room;
   logic level0_room;
   logic level1_room;
   logic [SOURCES-1:0] eligible;
-  logic granted;
-  logic take_level1;
-  logic take_level2;
+
+  // Live credits: a counter, less the grant that it has not taken yet
+  function automatic logic credit_left(input logic [CREDIT_BITS-1:0] credit, input logic taken);
+    return (credit > CREDIT_BITS'(1)) || ((credit == CREDIT_BITS'(1)) && !taken);
+  endfunction
+
+  assign input_left = credit_left(input_credit, granted_last);
+  assign level1_left = credit_left(level1_credit, take_level1_last);
+  assign level2_left = credit_left(level2_credit, take_level2_last);
+  assign response_left = credit_left(response_credit, granted_last);
+  assign pool_left = credit_left(pool_credit, granted_last);
+  assign entry_left = credit_left(entry_credit, granted_last);
 
   // Credit check by level
-  assign common_room = (input_credit != '0) && (response_credit != '0) && (pool_credit != '0) && (entry_credit != '0);
-  assign level0_room = common_room && (level1_credit != '0);
-  assign level1_room = common_room && (level2_credit != '0);
+  assign common_room = input_left && response_left && pool_left && entry_left;
+  assign level0_room = common_room && level1_left;
+  assign level1_room = common_room && level2_left;
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
@@ -93,13 +116,13 @@ module mmc_xbar_port
     end
   end
 
-  // Credit counters; both outcomes of the grant are formed beside the arbiter, which then only selects
-  assign input_next = granted ? (input_credit - 1'b1 + CREDIT_BITS'(acc_in_free_input)) : (input_credit + CREDIT_BITS'(acc_in_free_input));
-  assign level1_next = take_level1 ? (level1_credit - 1'b1 + CREDIT_BITS'(acc_in_free_level1)) : (level1_credit + CREDIT_BITS'(acc_in_free_level1));
-  assign level2_next = take_level2 ? (level2_credit - 1'b1 + CREDIT_BITS'(acc_in_free_level2)) : (level2_credit + CREDIT_BITS'(acc_in_free_level2));
-  assign response_next = granted ? (response_credit - 1'b1 + CREDIT_BITS'(acc_in_free_response)) : (response_credit + CREDIT_BITS'(acc_in_free_response));
-  assign pool_next = granted ? (pool_credit - 1'b1 + CREDIT_BITS'(acc_in_free_pool)) : (pool_credit + CREDIT_BITS'(acc_in_free_pool));
-  assign entry_next = granted ? (entry_credit - 1'b1 + CREDIT_BITS'(acc_in_free_entry)) : (entry_credit + CREDIT_BITS'(acc_in_free_entry));
+  // Credit counters
+  assign input_next = input_credit - CREDIT_BITS'(granted_last) + CREDIT_BITS'(acc_in_free_input);
+  assign level1_next = level1_credit - CREDIT_BITS'(take_level1_last) + CREDIT_BITS'(acc_in_free_level1);
+  assign level2_next = level2_credit - CREDIT_BITS'(take_level2_last) + CREDIT_BITS'(acc_in_free_level2);
+  assign response_next = response_credit - CREDIT_BITS'(granted_last) + CREDIT_BITS'(acc_in_free_response);
+  assign pool_next = pool_credit - CREDIT_BITS'(granted_last) + CREDIT_BITS'(acc_in_free_pool);
+  assign entry_next = entry_credit - CREDIT_BITS'(granted_last) + CREDIT_BITS'(acc_in_free_entry);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -109,6 +132,9 @@ module mmc_xbar_port
       response_credit <= CREDIT_BITS'(RESPONSE_DEPTH);
       pool_credit <= CREDIT_BITS'(POOL_DEPTH);
       entry_credit <= CREDIT_BITS'(MISS_ENTRIES);
+      granted_last <= 1'b0;
+      take_level1_last <= 1'b0;
+      take_level2_last <= 1'b0;
       room_hint <= 1'b0;
     end else begin
       input_credit <= input_next;
@@ -117,7 +143,10 @@ module mmc_xbar_port
       response_credit <= response_next;
       pool_credit <= pool_next;
       entry_credit <= entry_next;
-      room_hint <= (input_next != '0) && (response_next != '0) && (pool_next != '0) && (entry_next != '0);
+      granted_last <= granted;
+      take_level1_last <= take_level1;
+      take_level2_last <= take_level2;
+      room_hint <= common_room;
     end
   end
 
