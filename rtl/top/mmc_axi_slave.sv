@@ -1,8 +1,8 @@
 // AXI4-Lite slave of the slot registers, in the axi_clk domain.
-// It holds at most one write and one read, hands one of them at a time to the core domain as a command level
-// (a complete write ahead of the read), and answers when the core's done level rises. Every signal between the domains is a level held
-// until the other side has answered, so no phase of the clocks is needed. While the core is in reset, the slave
-// accepts nothing and ends each transaction that it holds with SLVERR.
+// It takes one transaction at a time, a write when both address and data are valid, else a read, and hands it to
+// the core domain as a command level, answering when the core's done level rises. Every signal between the domains
+// is a level held until the other side has answered, so no phase of the clocks is needed. While the core is in
+// reset the slave takes nothing, and a transaction that it has taken ends with SLVERR.
 module mmc_axi_slave (
   input  logic axi_clk,
   input  logic axi_alive,
@@ -38,141 +38,90 @@ module mmc_axi_slave (
   input  logic [31:0] command_read_data
 );
 
-  localparam logic [1:0] RESPONSE_OKAY = 2'b00;
-  localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
-
   logic reset;
-  logic command_flop;
-  logic awready_flop;
-  logic wready_flop;
-  logic arready_flop;
+  logic write_ready_flop;
+  logic read_ready_flop;
   logic bvalid_flop;
   logic rvalid_flop;
-  logic aw_fire;
-  logic w_fire;
-  logic ar_fire;
-  logic aw_held;
-  logic w_held;
-  logic ar_held;
-  logic [7:2] write_address;
-  logic [7:2] read_address;
-  logic write_failed;
+  logic slave_error;
+  logic command_flop;
   logic release_wait;
+  logic write_fire;
+  logic read_fire;
   logic command_end;
-  logic start_write;
-  logic start_read;
   logic write_end;
   logic read_end;
-  logic failed_write_end;
-  logic failed_read_end;
-  logic aw_held_next;
-  logic w_held_next;
-  logic ar_held_next;
+  logic command_next;
+  logic release_next;
+  logic bvalid_next;
+  logic rvalid_next;
+  logic busy_next;
 
   assign reset = !axi_alive;
 
   // Handshakes; the readies also fall at the clk edge that synchronizes a core reset, between axi_clk edges
-  assign axil_awready = awready_flop && axi_alive && core_alive;
-  assign axil_wready = wready_flop && axi_alive && core_alive;
-  assign axil_arready = arready_flop && axi_alive && core_alive;
+  assign axil_awready = write_ready_flop && axi_alive && core_alive;
+  assign axil_wready = write_ready_flop && axi_alive && core_alive;
+  assign axil_arready = read_ready_flop && axi_alive && core_alive;
   assign axil_bvalid = bvalid_flop && axi_alive;
   assign axil_rvalid = rvalid_flop && axi_alive;
-  assign aw_fire = axil_awvalid && axil_awready;
-  assign w_fire = axil_wvalid && axil_wready;
-  assign ar_fire = axil_arvalid && axil_arready;
+  assign write_fire = axil_awvalid && axil_wvalid && axil_awready;
+  assign read_fire = axil_arvalid && axil_arready;
 
-  // Sequencing, the write ahead of the read
-  assign start_write = !command_flop && !release_wait && aw_held && w_held && !bvalid_flop && !write_failed && !core_reset;
-  assign start_read = !command_flop && !release_wait && ar_held && !(aw_held && w_held) && !rvalid_flop && !core_reset;
+  // A taken transaction keeps the slave busy until its response is taken and the core has dropped done
   assign command_end = command_flop && (command_done || core_reset);
-  assign failed_write_end = write_failed && aw_held && w_held && !bvalid_flop;
-  assign failed_read_end = core_reset && !command_flop && ar_held && !rvalid_flop;
-  assign write_end = (command_end && command_write) || failed_write_end;
-  assign read_end = (command_end && !command_write) || failed_read_end;
-
-  assign aw_held_next = (aw_held || aw_fire) && !write_end;
-  assign w_held_next = (w_held || w_fire) && !write_end;
-  assign ar_held_next = (ar_held || ar_fire) && !read_end;
+  assign write_end = command_end && command_write;
+  assign read_end = command_end && !command_write;
+  assign command_next = write_fire || read_fire || (command_flop && !command_end);
+  assign release_next = command_end || (release_wait && command_done);
+  assign bvalid_next = write_end || (bvalid_flop && !axil_bready);
+  assign rvalid_next = read_end || (rvalid_flop && !axil_rready);
+  assign busy_next = command_next || release_next || bvalid_next || rvalid_next;
 
   always_ff @(posedge axi_clk) begin
     if (reset) begin
-      aw_held <= 1'b0;
-      w_held <= 1'b0;
-      ar_held <= 1'b0;
-      awready_flop <= 1'b0;
-      wready_flop <= 1'b0;
-      arready_flop <= 1'b0;
-      write_failed <= 1'b0;
+      write_ready_flop <= 1'b0;
+      read_ready_flop <= 1'b0;
       command_flop <= 1'b0;
       release_wait <= 1'b0;
       bvalid_flop <= 1'b0;
       rvalid_flop <= 1'b0;
-      axil_bresp <= RESPONSE_OKAY;
-      axil_rresp <= RESPONSE_OKAY;
+      slave_error <= 1'b0;
     end else begin
-      aw_held <= aw_held_next;
-      w_held <= w_held_next;
-      ar_held <= ar_held_next;
-      awready_flop <= !aw_held_next && !core_reset;
-      wready_flop <= !w_held_next && !core_reset;
-      arready_flop <= !ar_held_next && !core_reset;
-
-      if (failed_write_end) begin
-        write_failed <= 1'b0;
-      end else if (core_reset && !command_flop && (aw_held || w_held)) begin
-        write_failed <= 1'b1;
-      end
-
-      if (start_write || start_read) begin
-        command_flop <= 1'b1;
-      end else if (command_end) begin
-        command_flop <= 1'b0;
-      end
-
+      write_ready_flop <= !busy_next && !core_reset && axil_awvalid && axil_wvalid;
+      read_ready_flop <= !busy_next && !core_reset && axil_arvalid && !(axil_awvalid && axil_wvalid);
+      command_flop <= command_next;
+      release_wait <= release_next;
+      bvalid_flop <= bvalid_next;
+      rvalid_flop <= rvalid_next;
       if (command_end) begin
-        release_wait <= 1'b1;
-      end else if (!command_done) begin
-        release_wait <= 1'b0;
-      end
-
-      if (write_end) begin
-        bvalid_flop <= 1'b1;
-        axil_bresp <= (failed_write_end || core_reset) ? RESPONSE_SLVERR : RESPONSE_OKAY;
-      end else if (axil_bready) begin
-        bvalid_flop <= 1'b0;
-      end
-
-      if (read_end) begin
-        rvalid_flop <= 1'b1;
-        axil_rresp <= (failed_read_end || core_reset) ? RESPONSE_SLVERR : RESPONSE_OKAY;
-      end else if (axil_rready) begin
-        rvalid_flop <= 1'b0;
+        slave_error <= core_reset;
       end
     end
   end
 
-  // Addresses, data and responses
+  // Command fields and responses
   always_ff @(posedge axi_clk) begin
-    if (aw_fire) begin
-      write_address <= axil_awaddr[7:2];
-    end
-    if (w_fire) begin
+    if (write_fire) begin
+      command_address <= axil_awaddr[7:2];
       command_data <= axil_wdata;
       command_strobe <= axil_wstrb;
+    end else if (read_fire) begin
+      command_address <= axil_araddr[7:2];
     end
-    if (ar_fire) begin
-      read_address <= axil_araddr[7:2];
-    end
-    if (start_write || start_read) begin
-      command_write <= start_write;
+    if (write_fire || read_fire) begin
+      command_write <= write_fire;
     end
     if (read_end) begin
-      axil_rdata <= (failed_read_end || core_reset) ? '0 : command_read_data;
+      axil_rdata <= core_reset ? '0 : command_read_data;
     end
   end
+
+  // Only SLVERR (2) and OKAY (0) are answered
+  assign axil_bresp = {slave_error, 1'b0};
+  assign axil_rresp = {slave_error, 1'b0};
 
   // The core side sees the command drop with the synchronized AXI reset, and cancels a waiting commit
   assign command_valid = command_flop && axi_alive;
-  assign command_address = command_write ? write_address : read_address;
 
 endmodule
