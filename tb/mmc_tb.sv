@@ -189,8 +189,8 @@ module mmc_tb;
   end
 
   // Port rules during and after the resets
-  longint unsigned ready_deadline;
-  bit [1:0] ready_seen;
+  longint unsigned ready_deadline = 0;
+  bit [1:0] ready_seen = 2'b00;
 
   function automatic void check_known(logic value, string name);
     if ($isunknown(value))

@@ -28,24 +28,24 @@ module mmc_tb_axi
   localparam logic [1:0] SLVERR = 2'b10;
 
   axi_command_t write_command;
-  bit write_active;
-  bit address_done;
-  bit data_done;
-  int address_wait;
-  int data_wait;
-  int write_reset_count;
-  bit write_pending_b;
+  bit write_active = 1'b0;
+  bit address_done = 1'b0;
+  bit data_done = 1'b0;
+  int address_wait = 0;
+  int data_wait = 0;
+  int write_reset_count = 0;
+  bit write_pending_b = 1'b0;
   logic [1:0] held_bresp;
 
   axi_command_t read_command;
-  bit read_active;
-  bit read_address_done;
-  int read_address_wait;
-  int read_reset_count;
+  bit read_active = 1'b0;
+  bit read_address_done = 1'b0;
+  int read_address_wait = 0;
+  int read_reset_count = 0;
   logic [31:0] read_snapshot;
-  bit read_pending_r;
+  bit read_pending_r = 1'b0;
   logic [33:0] held_read;
-  bit read_after_write;
+  bit read_after_write = 1'b0;
   logic [31:0] read_after_value;
 
   initial begin
@@ -58,8 +58,6 @@ module mmc_tb_axi
     axil_arvalid = 1'b0;
     axil_araddr = '0;
     axil_rready = 1'b0;
-    write_active = 1'b0;
-    read_active = 1'b0;
   end
 
   // Model state with one write applied, for reads that race a write

@@ -22,20 +22,18 @@ module mmc_tb_fabric
 
   outstanding_t outstanding [$];
   logic [7:0] dropped_ids [$];
-  bit offering;
-  bit offering_genuine;
-  logic [SECTOR_ADDRESS_BITS-1:0] offered_sector;
-  bit stale_in_reset;
-  bit previous_stalled;
-  logic [55:0] previous_data;
+  bit offering = 1'b0;
+  bit offering_genuine = 1'b0;
+  logic [SECTOR_ADDRESS_BITS-1:0] offered_sector = '0;
+  bit stale_in_reset = 1'b0;
+  bit previous_stalled = 1'b0;
+  logic [55:0] previous_data = '0;
 
   initial begin
     mem_req_ready = 1'b0;
     mem_fill_valid = 1'b0;
     mem_fill_id = '0;
     mem_fill_data = '0;
-    offering = 1'b0;
-    previous_stalled = 1'b0;
   end
 
   function automatic logic [255:0] noise();

@@ -10,18 +10,18 @@ package mmc_tb_pkg;
   bit core_reset_request = 1'b1;
   bit axi_reset_request = 1'b1;
   longint unsigned cycle = 0;
-  bit axi_edge;
-  bit [3:0] core_low_history;
-  bit [3:0] axi_low_history;
-  int core_low_edges;
-  int axi_low_edges;
-  bit checks_on;
-  int core_reset_count;
+  bit axi_edge = 1'b0;
+  bit [3:0] core_low_history = '0;
+  bit [3:0] axi_low_history = '0;
+  int core_low_edges = 0;
+  int axi_low_edges = 0;
+  bit checks_on = 1'b0;
+  int core_reset_count = 0;
   int watchdog_cycles = 200000;
   int lookup_age_limit = 20000;
 
   // The simulator finishes at the end of the time step, so later failures in the same step stay quiet
-  bit failed;
+  bit failed = 1'b0;
 
   function automatic void fail(string reason);
     if (failed)
@@ -65,22 +65,22 @@ package mmc_tb_pkg;
 
   request_t request_queue_0 [$];
   request_t request_queue_1 [$];
-  int request_stall_percent [PORTS];
-  bit request_held [PORTS];
+  int request_stall_percent [PORTS] = '{default: 0};
+  bit request_held [PORTS] = '{default: 1'b0};
   inflight_t inflight [int];
-  int inflight_count [PORTS];
-  int accepted_count [PORTS];
-  int response_count [PORTS];
+  int inflight_count [PORTS] = '{default: 0};
+  int accepted_count [PORTS] = '{default: 0};
+  int response_count [PORTS] = '{default: 0};
   int sector_need [longint unsigned];
 
   // Measurement
-  bit window_open;
-  int window_responses;
-  bit latency_on;
-  int worst_latency;
+  bit window_open = 1'b0;
+  int window_responses = 0;
+  bit latency_on = 1'b0;
+  int worst_latency = 0;
 
   // Commits that the bench has issued but not yet seen answered
-  bit commit_open [SLOTS];
+  bit commit_open [SLOTS] = '{default: 1'b0};
   slot_t commit_next [SLOTS];
 
   function automatic void push_request(int port, request_t request);
@@ -193,12 +193,12 @@ package mmc_tb_pkg;
 
   axi_command_t write_queue [$];
   axi_command_t read_queue [$];
-  bit write_busy;
-  bit read_busy;
-  int writes_done;
-  int reads_done;
-  logic [31:0] last_read_data;
-  int axi_delay_percent;
+  bit write_busy = 1'b0;
+  bit read_busy = 1'b0;
+  int writes_done = 0;
+  int reads_done = 0;
+  logic [31:0] last_read_data = '0;
+  int axi_delay_percent = 0;
 
   // Writes that a reset cut short, so either outcome stands until a read shows which
   typedef struct packed {
@@ -212,16 +212,16 @@ package mmc_tb_pkg;
   int fabric_ready_percent = 100;
   int fill_delay_min = 2;
   int fill_delay_max = 30;
-  bit fill_hold;
-  bit fill_in_order;
-  bit stale_fill_in_reset;
-  bit stale_fill_after_reset;
+  bit fill_hold = 1'b0;
+  bit fill_in_order = 1'b0;
+  bit stale_fill_in_reset = 1'b0;
+  bit stale_fill_after_reset = 1'b0;
   logic [7:0] foreign_fill_queue [$];
-  int fabric_requests;
-  int fabric_outstanding;
-  int fabric_fill_offering;
-  int stale_fills_taken;
-  int fills_taken;
+  int fabric_requests = 0;
+  int fabric_outstanding = 0;
+  int fabric_fill_offering = 0;
+  int stale_fills_taken = 0;
+  int fills_taken = 0;
 
   // Test sequences
   // Class methods are compiled as separate functions, where module tasks would all be expanded into one process.
@@ -244,8 +244,8 @@ package mmc_tb_pkg;
     endtask
 
     // Register access
-    static int writes_posted;
-    static int reads_posted;
+    static int writes_posted = 0;
+    static int reads_posted = 0;
 
     static function automatic void post_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe,
                                               logic [1:0] order, bit expect_error);
@@ -598,7 +598,7 @@ package mmc_tb_pkg;
       end
     endtask
 
-    static logic [31:0] first_triangle;
+    static logic [31:0] first_triangle = '0;
 
     static task automatic align_to_axi();
       @(clock_rise);

@@ -15,13 +15,12 @@ module mmc_tb_requester
 
   request_t current;
   logic [REQUEST_TAG_BITS-1:0] next_tag;
-  bit holding;
+  bit holding = 1'b0;
 
   initial begin
     req_valid = 1'b0;
     req_data = '0;
     next_tag = '0;
-    holding = 1'b0;
   end
 
   function automatic logic [REQUEST_TAG_BITS-1:0] free_tag();
