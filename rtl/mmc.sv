@@ -288,7 +288,7 @@ module mmc
 
   assign older_waiting = port_older_waiting[0] | port_older_waiting[1];
 
-  // Crossbar: holding queues at each bank source, arbiter and credits at each bank input
+  // Crossbar
   logic [BANKS-1:0] room_hint;
   logic [BANKS-1:0][SOURCES-1:0] grant;
 
@@ -338,7 +338,7 @@ module mmc
     );
   end
 
-  // Only the destination that a source names can grant it
+  // Only the destination that a source names can grant it, so the grants of all ports are simply ored.
   always_comb begin
     offer_grant = '0;
     for (int k = 0; k < BANKS; k++) begin
@@ -432,7 +432,7 @@ module mmc
     .fill_credit(bank_fill_credit)
   );
 
-  // Scan: chain j runs through bank j/4, then bank j/4+4
+  // Scan chains through bank pairs
   for (genvar b = 0; b < BANKS / 2; b++) begin : g_scan
     assign bank_scan_in[b] = scan_in[4*b +: 4];
     assign bank_scan_in[b + BANKS / 2] = bank_scan_out[b];

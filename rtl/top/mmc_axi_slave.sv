@@ -59,7 +59,8 @@ module mmc_axi_slave (
 
   assign reset = !axi_alive;
 
-  // Handshakes; the readies also fall at the clk edge that synchronizes a core reset, between axi_clk edges
+  // Handshakes
+  // The readies also fall at the clk edge that synchronizes a core reset, which can lie between axi_clk edges.
   assign axil_awready = write_ready_flop && axi_alive && core_alive;
   assign axil_wready = write_ready_flop && axi_alive && core_alive;
   assign axil_arready = read_ready_flop && axi_alive && core_alive;
@@ -68,7 +69,7 @@ module mmc_axi_slave (
   assign write_fire = axil_awvalid && axil_wvalid && axil_awready;
   assign read_fire = axil_arvalid && axil_arready;
 
-  // A taken transaction keeps the slave busy until its response is taken and the core has dropped done
+  // Busy until response and release
   assign command_end = command_flop && (command_done || core_reset);
   assign write_end = command_end && command_write;
   assign read_end = command_end && !command_write;
@@ -117,11 +118,11 @@ module mmc_axi_slave (
     end
   end
 
-  // Only SLVERR (2) and OKAY (0) are answered
+  // Only OKAY and SLVERR are ever answered, so bit 0 of both responses is 0.
   assign axil_bresp = {slave_error, 1'b0};
   assign axil_rresp = {slave_error, 1'b0};
 
-  // The core side sees the command drop with the synchronized AXI reset, and cancels a waiting commit
+  // The command drops with the synchronized AXI reset, and the core side then cancels a waiting commit.
   assign command_valid = command_flop && axi_alive;
 
 endmodule

@@ -1,6 +1,4 @@
-// Small first-in first-out queue, one clock gate per entry; DEPTH is a power of two.
-// The tail entry is written whenever write is high and kept only if push is also high, so that a late push decision
-// stays off the clock gates.
+// Small first-in first-out queue with a clock gate on each entry, DEPTH a power of two
 module mmc_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2
@@ -35,6 +33,8 @@ module mmc_fifo #(
   logic [COUNT_BITS-1:0] count;
 
   // Storage
+  // The tail entry is written whenever write is high and kept only if push is high too, so that a late push
+  // decision stays off the clock gates.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
     logic entry_write;

@@ -1,6 +1,6 @@
 // Fill distribution from the east edge along the spine, one register per column of banks.
 // A fill is accepted into the east register, which serves the east column, and leaves it when its bank has a fill
-// credit; fills for the other columns then move one column west each cycle without stalling. The ready flop is set
+// credit. Fills for the other columns then move one column west each cycle without stalling. The ready flop is set
 // only when the east register will be empty, or will leave, in the next cycle.
 module mmc_fill_distributor
   import mmc_pkg::*;
@@ -44,11 +44,11 @@ module mmc_fill_distributor
   assign mem_fill_ready = ready_flop && core_alive;
   assign accept = mem_fill_valid && mem_fill_ready;
 
-  // East register, which waits for its bank's credit
+  // East register
   assign east_leave = stage_valid[COLUMNS-1] && (credit[stage_id[COLUMNS-1][7:5]] != 2'd0);
   assign stage_load[COLUMNS-1] = accept;
 
-  // Column registers; each stage passes on what is not for its own column
+  // Column registers
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic stage_clk;
     logic [7:0] input_id;
@@ -95,7 +95,7 @@ module mmc_fill_distributor
     assign stage_id[c] = id;
     assign stage_data[c] = value;
 
-    // Both banks of the column share the stage
+    // Outputs to the column's banks
     assign fill_valid[c] = stage_deliver[c] && !stage_id[c][7];
     assign fill_valid[c + COLUMNS] = stage_deliver[c] && stage_id[c][7];
     assign fill_entry[c] = stage_id[c][4:0];
@@ -115,7 +115,7 @@ module mmc_fill_distributor
     end
   end
 
-  // Fill credits, taken as a fill leaves the east register
+  // Fill credits
   for (genvar b = 0; b < BANKS; b++) begin : g_credit
     assign take[b] = east_leave && (stage_id[COLUMNS-1][7:5] == 3'(b));
     assign credit_next[b] = credit[b] - 2'(take[b]) + 2'(fill_credit[b]);

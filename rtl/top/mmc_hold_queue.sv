@@ -60,13 +60,15 @@ module mmc_hold_queue
   assign candidate2_request = level2_valid ? (BANKS'(1) << level2_head[98:96]) : (candidate2_arriving ? arriving_request : '0);
   assign candidate2_room = level2_valid ? room_hint[level2_head[98:96]] : room_hint[acc_out_bank];
 
-  // Offer; the request and level are formed apart from the wide data select to keep the grant loop short
+  // Offer
+  // The request and level are formed apart from the wide data select, which takes a single and-or level, to keep
+  // the grant loop short.
   assign choose_level2 = candidate2_valid && (candidate2_room || !candidate1_valid);
 
   assign offer_request = choose_level2 ? candidate2_request : candidate1_request;
   assign offer_level = choose_level2 ? LEVEL_STATE : LEVEL_DESCRIPTOR;
 
-  // One select per source of data, so that the wide select is a single and-or level
+  // Data select
   assign select_level1_head = !choose_level2 && level1_valid;
   assign select_level2_head = choose_level2 && level2_valid;
   assign select_arriving = choose_level2 ? !level2_valid : !level1_valid;
@@ -121,7 +123,7 @@ module mmc_hold_queue
     end
   end
 
-  // A bank with credit never sends into a full queue
+  // Queue checks
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(acc_out_valid && !arriving_level2 && level1_full));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(acc_out_valid && arriving_level2 && level2_full));
 

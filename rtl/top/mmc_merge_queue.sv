@@ -33,7 +33,7 @@ module mmc_merge_queue
     .full(full)
   );
 
-  // Head, offered to the merge of the port it names
+  // Head for the named port
   assign head_ready[0] = head_valid && !head.port;
   assign head_ready[1] = head_valid && head.port;
   assign head_data = {head.slot, head.tag, head.state};
@@ -46,7 +46,7 @@ module mmc_merge_queue
     end
   end
 
-  // A bank with credit never sends into a full queue
+  // Queue check
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(rsp_valid && full));
 
 endmodule

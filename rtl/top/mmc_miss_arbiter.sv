@@ -67,7 +67,7 @@ module mmc_miss_arbiter
     assert property (@(posedge clk) disable iff (reset !== 1'b0) !(miss_valid[b] && head_full[b]));
   end
 
-  // Pick, while the output queue has room
+  // Pick while there is room
   assign candidate = (output_valid && spare_valid) ? '0 : head_valid;
 
   mmc_round_robin #(

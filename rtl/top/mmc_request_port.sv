@@ -1,6 +1,6 @@
 // Request input register and skid buffer at the west edge, so that ready comes straight from a flop.
-// Each request is marked as it is taken if a commit of its slot, or a flush, is already waiting; only marked
-// requests are held back by that commit, and the commit waits for the unmarked ones, which were taken before it.
+// Each request is marked as it is taken if a commit of its slot, or a flush, is already waiting. Only marked
+// requests are held back by that commit, which waits for the unmarked ones, because they were taken before it.
 module mmc_request_port
   import mmc_pkg::*;
 (
@@ -57,7 +57,8 @@ module mmc_request_port
     end
   end
 
-  // Marks, cleared once no commit waits, so that a later commit does not hold these requests
+  // Commit marks
+  // The marks clear once no commit waits, so that a later commit does not hold these requests.
   assign arriving_fresh = slot_held[req_data[57:56]];
   assign hold_active = (slot_held != '0);
 

@@ -1,6 +1,7 @@
-// Response merge of one port: a round-robin pick among the eight bank queues and the disabled-slot answers,
-// then a register at the centre of the spine and one at the west edge. The slot of each response that leaves
-// is reported, so that the slot's count of lookups in flight can fall.
+// Response merge of one port.
+// A round-robin pick takes one response a cycle from the eight bank queues and the disabled-slot answers, and it
+// passes a register at the centre of the spine and one at the west edge. The slot of each response that leaves is
+// reported, so that the slot's count of lookups in flight can fall.
 module mmc_response_merge
   import mmc_pkg::*;
 (

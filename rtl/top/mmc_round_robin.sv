@@ -1,4 +1,4 @@
-// Round-robin arbiter; the requester after the last winner has priority
+// Round-robin arbiter, with priority from the requester after the last winner
 module mmc_round_robin #(
   parameter int WIDTH = 8
 ) (
@@ -13,7 +13,7 @@ module mmc_round_robin #(
   logic [WIDTH-1:0] masked_below;
   logic [WIDTH-1:0] plain_below;
 
-  // Lowest request at or above the pointer, else the lowest request
+  // Lowest request from the pointer up
   assign masked_request = request & priority_mask;
 
   always_comb begin
@@ -31,7 +31,7 @@ module mmc_round_robin #(
 
   assign grant = (masked_request != '0) ? (masked_request & ~masked_below) : (request & ~plain_below);
 
-  // Pointer moves past the winner in the cycle of the grant
+  // Pointer moves past the winner
   always_ff @(posedge clk) begin
     if (reset) begin
       priority_mask <= '0;

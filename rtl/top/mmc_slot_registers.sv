@@ -1,9 +1,9 @@
 // Slot registers in the core clock domain, with the commit of a slot and the lookup counts that it waits for.
-// The AXI slave hands over one transaction at a time as a held command, which is registered here before use, and
-// waits for the done level. A base or offset write goes to the staging registers at once. A control write becomes a
-// waiting commit, which holds the slot's admissions (every slot's for a flush) until the lookups in flight have
-// drained, then loads the committed registers, broadcasts the slot to the banks and raises done. A command that is
-// withdrawn before done cancels its commit.
+// The AXI slave hands over one transaction at a time as a held command, which is copied here before use, and waits
+// for the done level. A base or offset write goes to the staging registers at once. A control write becomes a
+// waiting commit, which holds the slot's new admissions (every slot's for a flush) until its lookups have drained,
+// then loads the committed registers, broadcasts the slot to the banks and raises done, unless the command is
+// withdrawn first.
 module mmc_slot_registers
   import mmc_pkg::*;
 (
@@ -20,7 +20,7 @@ module mmc_slot_registers
   output logic command_done,
   output logic [31:0] command_read_data,
 
-  // Lookups admitted and answered, and requests taken before a commit but not yet admitted
+  // Lookup counting
   input  logic [SLOTS-1:0] older_waiting,
   input  logic [PORTS-1:0] admit_valid,
   input  logic [PORTS-1:0][1:0] admit_slot,
@@ -72,7 +72,8 @@ module mmc_slot_registers
   logic [SLOTS-1:0] slot_idle;
   slot_config_t broadcast;
 
-  // Command register; the AXI side holds the command until done, so one copy made as it rises is enough
+  // Command register
+  // The AXI side holds the command until done, so one copy made as it rises is enough.
   always_ff @(posedge clk) begin
     if (reset) begin
       command_held <= 1'b0;
@@ -99,7 +100,7 @@ module mmc_slot_registers
   assign control_write = start && held_write && mapped && (command_word == WORD_CONTROL);
   assign read_value = staged[command_slot][command_word];
 
-  // Bytes of the addressed word, old where the strobe is low
+  // Merge the strobed bytes
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       write_word[8*i +: 8] = held_strobe[i] ? held_data[8*i +: 8] : read_value[8*i +: 8];
@@ -108,7 +109,7 @@ module mmc_slot_registers
 
   assign stage_input = reset ? '0 : write_word;
 
-  // Staging words and committed registers of each slot
+  // Staging and committed registers
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic committed_clk;
     logic committed_load;
@@ -201,7 +202,7 @@ module mmc_slot_registers
     assert property (@(posedge clk) disable iff (reset !== 1'b0) !next_count[8]);
   end
 
-  // Commit, once the slot or the whole block has drained
+  // Commit after the drain
   // Drained is registered to keep the commit off the west-edge buffers. It cannot fall again while the commit
   // waits, because every request that the commit holds back was taken after it began.
   always_ff @(posedge clk) begin

@@ -1,9 +1,8 @@
 // Admission and translation of one request port, placed at the centre of the spine.
-// A request at the head of the west-edge buffer is admitted when its slot has room for another lookup, it is not
-// held by a commit that was waiting when it was taken, and the admitted register can move on. Its triangle index
-// is offset on the way. The admitted request of an enabled slot forms its level-0
-// access (index address and bank) into a two-entry queue, which is this port's crossbar source. A request to a
-// disabled slot goes to the answer queue instead, which the response merge drains with state 3.
+// A request at the head of the west-edge buffer is admitted when its slot has room, no commit holds it and the
+// admitted register can move on, and its triangle offset is added on the way. An admitted request of an enabled
+// slot then forms its level-0 access and bank in this port's crossbar source queue, and one of a disabled slot goes
+// to the answer queue, which the response merge drains with state 3.
 module mmc_translate
   import mmc_pkg::*;
 #(
@@ -90,7 +89,7 @@ module mmc_translate
     .gated_clk(admitted_clk)
   );
 
-  // The offset is added during admission, so that the translation cycle holds only the 53-bit add
+  // The offset is added during admission, so that the translation cycle holds only the 53-bit add.
   always_comb begin
     offset_head = head;
     offset_head.triangle = head.triangle + slot_triangle_offset[head.slot];

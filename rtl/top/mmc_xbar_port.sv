@@ -1,9 +1,8 @@
 // Crossbar output for one bank, placed beside the bank's input pins.
-// It keeps a credit counter for every resource of its bank and lets a source compete only when the live credits
-// cover everything that the offered access may need. The round-robin winner takes all of those credits at once,
-// its access goes through the mux to the bank's input register, and the grant returns to the source in the same cycle.
-// The counters take a grant one cycle late, and the credit check subtracts the last cycle's grant, so that no
-// counter arithmetic follows the arbiter.
+// A source competes only when the live credits of its bank cover everything that the offered access may need, and
+// the round-robin winner takes them all at once while its access goes through the mux to the bank's input register.
+// The counters take a grant a cycle late and the credit check subtracts that grant, so that no counter arithmetic
+// follows the arbiter in the cycle of the grant.
 module mmc_xbar_port
   import mmc_pkg::*;
 #(
@@ -59,7 +58,7 @@ module mmc_xbar_port
   logic level1_room;
   logic [SOURCES-1:0] eligible;
 
-  // Live credits: a counter, less the grant that it has not taken yet
+  // Live credits
   function automatic logic credit_left(input logic [CREDIT_BITS-1:0] credit, input logic taken);
     return (credit > CREDIT_BITS'(1)) || ((credit == CREDIT_BITS'(1)) && !taken);
   endfunction
