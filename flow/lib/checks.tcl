@@ -1,4 +1,4 @@
-# Checks that stop a stage: constraints, placement, macros and supplies
+# Checks that stop a stage
 
 # A constraint that names nothing only warns while it is read, so its messages are kept.
 # scan_en is left free in the flow, so that hold repair covers the shift paths, but its

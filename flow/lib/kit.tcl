@@ -1,4 +1,4 @@
-# ASAP7 timing views at one corner per session, and wire estimates
+# ASAP7 timing views at one corner, and wire estimates
 
 if {[info exists ::env(PLATFORM_DIR)]} {
   set platform $::env(PLATFORM_DIR)

@@ -1,4 +1,4 @@
-# Layout picture from a stage's DEF, drawn without the supply grid and the rails
+# Layout picture from a DEF
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef

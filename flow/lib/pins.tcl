@@ -1,4 +1,4 @@
-# Pin rows along one die edge, in the order given, on the tracks of each layer in turn
+# Pin rows along the die edges
 
 proc snap_to_track {layer_name coordinate} {
   set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-# Stage figures: timing at the flow's period and at 960 MHz, area and utilization
+# Stage figures
 
 proc cell_area {kind} {
   set area 0.0

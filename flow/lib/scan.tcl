@@ -1,4 +1,4 @@
-# Scan flops and chains, written with the database's own calls
+# Scan flops and chains
 
 set scan_twins {
   DFFHQNx1 SDFHx1

@@ -1,4 +1,4 @@
-# Top floorplan: die from the bank outline, banks, pins, placement guides, taps, grid and scan flops
+# Top floorplan
 
 source flow/mmc/setup.tcl
 source flow/lib/lefs.tcl

@@ -1,4 +1,4 @@
-# Top global placement, scan stitching and legalization
+# Top global placement, scan chains and legalization
 
 source flow/mmc/setup.tcl
 read_db $build/floorplan.odb

@@ -1,4 +1,4 @@
-# Top repair at placement, with the clock still ideal, and detailed placement
+# Top repair and detailed placement, with the clock still ideal
 
 source flow/mmc/setup.tcl
 read_db $build/place.odb

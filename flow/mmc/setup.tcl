@@ -1,4 +1,4 @@
-# Top design, kit, bank views and constraints
+# Top design, bank views and constraints
 
 set design mmc
 set build build/layout/mmc

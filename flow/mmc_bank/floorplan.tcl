@@ -1,4 +1,4 @@
-# Bank floorplan: outline, SRAMs, keep-outs, taps, pins, grid and scan flops
+# Bank floorplan
 
 source flow/mmc_bank/setup.tcl
 source flow/lib/lefs.tcl
@@ -7,6 +7,8 @@ source flow/lib/kit.tcl
 read_verilog $netlist
 link_design $design
 read_sdc_checked $sdc
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 # Outline
 # The core holds the netlist's cells and the macros at the starting utilization. Its
@@ -54,12 +56,10 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Data SRAMs
 # Two face-to-face pairs stand on the south edge, each pair's pins facing the channel
-# between its two macros, which carries the read and write data. The tag SRAMs stand
-# back to back with the inner data SRAMs, at the top of the middle channel, next to
-# the compare logic in the band.
+# between its two macros, which carries the read and write data.
 set data_macros {}
 set tag_macros {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     fakeram_256x128 { lappend data_macros [$inst getName] }
     fakeram_32x46 { lappend tag_macros [$inst getName] }
@@ -86,7 +86,9 @@ foreach inst $data_macros place $data_places {
 }
 
 # Tag SRAMs
-# Their M4 pins land on tracks only at multiples of 0.048 um in y.
+# They stand back to back with the inner data SRAMs, at the top of the middle channel,
+# next to the compare logic in the band. Their M4 pins land on tracks only at
+# multiples of 0.048 um in y.
 set tag_top [expr {floor(($margin + $data_height - $tag_height) / 0.048) * 0.048}]
 set tag_below [expr {floor(($tag_top - $tag_height) / 0.048) * 0.048}]
 set tag_places [list \
@@ -105,13 +107,12 @@ foreach inst $tag_macros place $tag_places {
 set strip 4.0
 set strip_gap [expr {$halo + 0.5}]
 foreach inst [concat $data_macros $tag_macros] {
-  set box [[[ord::get_db_block] findInst $inst] getBBox]
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$block findInst $inst] getBBox]
   set x_low [expr {double([$box xMin]) / $units}]
   set x_high [expr {double([$box xMax]) / $units}]
   set y_low [expr {double([$box yMin]) / $units}]
   set y_high [expr {double([$box yMax]) / $units}]
-  if {[[[ord::get_db_block] findInst $inst] getOrient] eq "MY"} {
+  if {[[$block findInst $inst] getOrient] eq "MY"} {
     set region [list [expr {$x_high + $strip_gap}] $y_low [expr {$x_high + $strip_gap + $strip}] $y_high]
   } else {
     set region [list [expr {$x_low - $strip_gap - $strip}] $y_low [expr {$x_low - $strip_gap}] $y_high]
@@ -123,8 +124,6 @@ foreach inst [concat $data_macros $tag_macros] {
 # Every port but scan_en is registered right at its pin, and the top's crossbar cycle
 # counts on it, so the flops of the ports (and the inverters between an output flop
 # and its pin) are held in a strip along the north edge, at half density.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 set port_cells {}
 foreach bterm [$block getBTerms] {
   if {[lsearch -exact {clk scan_en} [$bterm getName]] >= 0 || [string match scan_* [$bterm getName]]} {
@@ -184,8 +183,8 @@ set pin_order [concat \
   [port_bits cfg_valid] [port_bits cfg_data*] [port_bits cfg_flush] \
   [port_bits scan_en] [port_bits scan_in*] [port_bits scan_out*]]
 set pin_order [linsert $pin_order [expr {[llength $pin_order] / 2}] clk rst_n]
-if {[llength $pin_order] != [llength [[ord::get_db_block] getBTerms]]} {
-  error "pin order names [llength $pin_order] of [llength [[ord::get_db_block] getBTerms]] ports"
+if {[llength $pin_order] != [llength [$block getBTerms]]} {
+  error "pin order names [llength $pin_order] of [llength [$block getBTerms]] ports"
 }
 place_pin_row $pin_order north M5 1.0 [expr {$width - 1.0}]
 

@@ -1,4 +1,4 @@
-# Bank global placement, scan stitching and legalization
+# Bank global placement, scan chains and legalization
 
 source flow/mmc_bank/setup.tcl
 read_db $build/floorplan.odb

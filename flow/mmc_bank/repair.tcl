@@ -1,4 +1,4 @@
-# Bank repair at placement, with the clock still ideal, and detailed placement
+# Bank repair and detailed placement, with the clock still ideal
 
 source flow/mmc_bank/setup.tcl
 read_db $build/place.odb

@@ -1,4 +1,4 @@
-# Bank design, kit and constraints
+# Bank design and constraints
 
 set design mmc_bank
 set build build/layout/mmc_bank
