@@ -9,3 +9,6 @@ top-3,mmc,"same netlist; bank-3 views",placed,-396.5,-273318.6,not measured,not 
 top-4,mmc,same as top-3,placed,-253.7,-183036.1,-0.1,0,not run,6733.0,68.5,1266,top-crossbar.rst
 top-5,mmc,"synthesis, 25,981 cells, 8,677 flops; bank-4 views",placed,-336.6,-193998.7,-1.2,0,not run,7036.4,69.6,1280,top-crossbar.rst
 top-6,mmc,same as top-5,placed,-265.0,-124682.5,-2.3,0,not run,6976.3,69.6,1088,top-crossbar.rst
+bank-5,mmc_bank,"same as bank-4; wider M5 over the SRAMs, M5 at 2.7 um",placed,46.2,0.0,-8.5,0,not run,4959.8,61.3,0,bank-outline.rst
+top-7,mmc,"synthesis, 25,630 cells, 8,694 flops; bank-5 views",placed,-297.0,-214415.4,-2.5,not run,not run,6917.8,69.5,1015,top-crossbar.rst
+top-8,mmc,"same as top-7; last three mux gates in the destination boxes",placed,-659.4,-445314.6,3.1,not run,not run,7814.1,70.0,1052,top-crossbar.rst

@@ -58,31 +58,45 @@ hold, before repair                 not read     -1.2 ps      -2.3 ps
 global route overflow               not run      0            0
 ==================================  ===========  ===========  ===========
 
+A fourth try moved the last three gates in front of each bank's input pins (some
+1,200 to 1,500 gates a destination, found back from the pins) into the destination's
+box (top-8). The top fell to -659.4 ps: a source's offer then has to reach eight muxes
+spread over the die on one net, where the placer had kept them near the middle of
+their sources. We took it back.
+
+==================================  ===========  ===========  ===========
+figure                              top-6        top-7        top-8
+==================================  ===========  ===========  ===========
+WNS at 1000 ps                      -265.0 ps    -297.0 ps    -659.4 ps
+TNS at 1000 ps                      -124.7 ns    -214.4 ns    -445.3 ns
+endpoints under 42 ps at 960 MHz    1,088        1,015        1,052
+==================================  ===========  ===========  ===========
+
 What sets the slack now
 -----------------------
 
-Of the 400 worst endpoints of top-6, 241 run from a bank's ``acc_out_valid`` to
-another bank's ``acc_in_data``, 76 from a destination's registers, 50 from a bank's
-``acc_out_bank``, 11 from ``acc_out_data``, 9 from one destination's room hint to
-another's, and 3 are scan outputs. Three causes lie in the RTL and the constraints,
-not in the placement.
+Top-7 runs on a newer top netlist, whose grant arithmetic and clock-gate enables are
+off the grant loop, so the room hint no longer appears among the worst paths. Of its
+400 worst endpoints, 294 run from a bank's ``acc_out_bank`` to another bank's
+``acc_in_data``, 93 from a holding queue to a bank's ``acc_in_data``, and 11 from a
+bank's ``acc_out_bank`` into a holding queue. The cause lies in the RTL, not in the
+placement.
 
-* A holding queue offers an access that arrives from its bank in the same cycle. The
-  crossbar cycle then starts at the bank's output register, not at a holding register
-  beside its pins as the plan's budget has it. The worst such path, bank 0 to bank 4,
-  misses by 192.5 ps: 73 ps from clock to the bank's pin, 520 ps in 15 gates of the
-  holding queue, arbiter and mux, 510 ps in 12 repeaters that carry the request to the
-  arbiter and the select to the mux, and 41 ps of setup at the bank.
+A holding queue offers an access that arrives from its bank in the same cycle. The
+crossbar cycle then starts at the bank's output register, not at a holding register
+beside its pins as the plan's budget has it. The worst path, from bank 4 to bank 0,
+misses by 297.0 ps: 72 ps from clock to the bank's pin, 547 ps in 14 gates of the
+holding queue, arbiter and mux, 585 ps in 13 repeaters that carry the request to the
+arbiter, the select to the mux and the data to the bank, and 49 ps of setup at the
+bank. Offering only from the holding register would take the bank's clock to pin and
+the first repeaters off this path, for one more cycle of latency per level.
 
-* The room hint is one register per destination, loaded from the destination's next
-  credit state and read by every source's choice of level. The loop from the hint
-  through a source's choice, its request and the arbiter back to a hint crosses the die
-  twice in one cycle (-265.0 ps, hint of destination 4 to hint of destination 0).
-  Copies registered beside each source would leave one crossing.
-
-* A scan output of an upper bank reaches the top's south pins through some 500 um of
-  wire. In the functional mode it is timed with 50% of the period outside and misses by
-  159.5 ps. In the shift mode it has 10 ns.
+Earlier netlists showed two more loops of this kind. The room hint, one register per
+destination, was loaded from the destination's next credit state and read by every
+source's choice of level, so that the loop crossed the die twice (-265.0 ps at
+top-6). And a scan output of an upper bank reached the south pins through some 500 um
+of wire, which the functional mode timed with 50% of the period outside (-159.5 ps,
+10 ns in the shift mode).
 
 What is not checked yet: the clock tree and hold repair, routing, the fast corner, and
 flat timing through the banks. The bank's views come from its placed database with
