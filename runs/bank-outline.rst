@@ -73,5 +73,28 @@ routing can fill) is at the foot of the middle channel between the inner data SR
 and 1.3% of the die lies above 100%. The early sign-off run (``signoff run --early``)
 passes on the placed DEF, taps included.
 
-What is not checked yet: hold, the clock tree, routing, IR drop of the grid, and any
-figure at the fast corner.
+Grid
+----
+
+A trial static analysis of the placed bank (typical corner, inputs at 10% activity,
+36 to 40 mW, fed over all M6 straps) found the tag SRAMs 46.7 mV below the supply on
+VDD, 6.7% against the bank's share of 1%. The analysis also warned that part of each
+tag SRAM's supply bars was joined by no via. The two tag SRAMs of a stack abut, and the
+halos of their SRAM grids overlapped, so the M5 straps stopped 1.2 um short of the
+lowest bars. The SRAM grid now has no halo, and its M5 straps are 0.216 um wide at
+1.2 um. The densest cells, the port registers along the spine edge, then dropped
+6.8 mV, so the core's M5 straps went from 5.4 to 2.7 um.
+
+=========================  =========  ============  ==========================
+worst drop on VDD          bank-4     halo 0 only   bank-5 (halo 0, wide M5)
+=========================  =========  ============  ==========================
+tag SRAMs                  46.7 mV    14.2 mV       4.8 mV
+data SRAMs                 1.0 mV     1.0 mV        0.3 mV
+cells                      6.8 mV     not run       3.2 mV
+=========================  =========  ============  ==========================
+
+This is not the sign-off analysis, which takes the workload's activity and 6 mW and
+2 mW for each data and tag SRAM, but it leaves room under the 7 mV that 1% allows.
+
+What is not checked yet: hold, the clock tree, routing, IR drop at the workload's
+activity, and any figure at the fast corner.
