@@ -85,13 +85,14 @@ lowest bars. The SRAM grid now has no halo, and its M5 straps are 0.216 um wide 
 1.2 um. The densest cells, the port registers along the spine edge, then dropped
 6.8 mV, so the core's M5 straps went from 5.4 to 2.7 um.
 
-=========================  =========  ============  ==========================
-worst drop on VDD          bank-4     halo 0 only   bank-5 (halo 0, wide M5)
-=========================  =========  ============  ==========================
-tag SRAMs                  46.7 mV    14.2 mV       4.8 mV
-data SRAMs                 1.0 mV     1.0 mV        0.3 mV
-cells                      6.8 mV     not run       3.2 mV
-=========================  =========  ============  ==========================
+===================  ========  ===============  =============  =============
+worst drop on VDD    bank-4    no halo,         no halo,       bank-5, and
+                               narrow M5        wide M5        core M5 2.7
+===================  ========  ===============  =============  =============
+tag SRAMs            46.7 mV   14.2 mV          3.4 mV         4.8 mV
+data SRAMs           1.0 mV    1.0 mV           0.3 mV         0.3 mV
+cells                8.4 mV    not run          6.8 mV         3.2 mV
+===================  ========  ===============  =============  =============
 
 This is not the sign-off analysis, which takes the workload's activity and 6 mW and
 2 mW for each data and tag SRAM, but it leaves room under the 7 mV that 1% allows.
