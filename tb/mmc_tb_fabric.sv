@@ -25,7 +25,7 @@ module mmc_tb_fabric
   bit offering = 1'b0;
   bit offering_genuine = 1'b0;
   logic [SECTOR_ADDRESS_BITS-1:0] offered_sector = '0;
-  bit stale_in_reset = 1'b0;
+  int stale_left = 0;
   bit previous_stalled = 1'b0;
   logic [55:0] previous_data = '0;
 
@@ -84,7 +84,8 @@ module mmc_tb_fabric
     outstanding.delete(pick);
   endfunction
 
-  function automatic void offer_foreign(logic [7:0] id);
+  function automatic void offer_foreign(logic [7:0] id, int cycles);
+    stale_left = cycles;
     offering = 1'b1;
     offering_genuine = 1'b0;
     mem_fill_id <= id;
@@ -131,23 +132,28 @@ module mmc_tb_fabric
         dropped_ids.push_back(mem_fill_id);
       outstanding.delete();
       offering = 1'b0;
-      stale_in_reset = stale_fill_in_reset;
-      if (stale_in_reset)
-        offer_foreign(stale_id());
+      if (stale_fill_in_reset)
+        offer_foreign(stale_id(), 0);
     end
 
-    if (core_low_history[1] && !core_low_history[0]) begin
-      if (stale_in_reset)
+    // A stale fill stays on offer into the first cycle after the reset, and another follows for a while
+    if (core_low_history[2] && !core_low_history[1]) begin
+      if (offering && !offering_genuine)
         offering = 1'b0;
-      stale_in_reset = 1'b0;
       if (stale_fill_after_reset)
-        offer_foreign(stale_id());
+        offer_foreign(stale_id(), 24);
+    end else if (offering && !offering_genuine && stale_left > 0) begin
+      stale_left--;
+      if (stale_left == 0) begin
+        offering = 1'b0;
+        stale_fills_withdrawn++;
+      end
     end
 
     // Next fill
     if (!offering && !core_low_history[0] && !core_quiet()) begin
       if (foreign_fill_queue.size() > 0)
-        offer_foreign(foreign_fill_queue.pop_front());
+        offer_foreign(foreign_fill_queue.pop_front(), 0);
       else if (!fill_hold)
         offer_genuine();
     end

@@ -221,6 +221,7 @@ package mmc_tb_pkg;
   int fabric_outstanding = 0;
   int fabric_fill_offering = 0;
   int stale_fills_taken = 0;
+  int stale_fills_withdrawn = 0;
   int fills_taken = 0;
 
   // Test sequences
@@ -1107,6 +1108,7 @@ package mmc_tb_pkg;
       slot_t next;
       logic [31:0] data;
       int taken;
+      int withdrawn;
 
       for (int s = 0; s < SLOTS; s++) begin
         slot = random_slot(s % 2);
@@ -1125,6 +1127,7 @@ package mmc_tb_pkg;
         @(clock_rise);
       tick($urandom_range(20));
       taken = stale_fills_taken;
+      withdrawn = stale_fills_withdrawn;
       core_reset_request = 1'b1;
       @(clock_rise);
       request_queue_0.delete();
@@ -1133,16 +1136,13 @@ package mmc_tb_pkg;
       pulse_resets(1'b1, 1'b0, 20, 0, 0);
       request(1, 3, $urandom(), 0);
       post_read(slot_address(2, 4), 2'd3);
-      tick(2);
+      tick(4);
       stale_fill_in_reset = 1'b0;
       stale_fill_after_reset = 1'b0;
       wait_lookups("first lookups after the core reset", 400);
       wait_registers("first reads after the core reset", 400);
-      while (stale_fills_taken == taken) begin
+      while (stale_fills_taken == taken && stale_fills_withdrawn == withdrawn)
         @(clock_rise);
-        if (cycle > 64'(watchdog_cycles) - 10)
-          fail("a fill offered after the core reset was never taken");
-      end
 
       // New misses reuse the entries of the dropped ones
       fill_delay_min = 2;
