@@ -12,3 +12,5 @@ top-6,mmc,same as top-5,placed,-265.0,-124682.5,-2.3,0,not run,6976.3,69.6,1088,
 bank-5,mmc_bank,"same as bank-4; wider M5 over the SRAMs, M5 at 2.7 um",placed,46.2,0.0,-8.5,0,not run,4959.8,61.3,0,bank-outline.rst
 top-7,mmc,"synthesis, 25,630 cells, 8,694 flops; bank-5 views",placed,-297.0,-214415.4,-2.5,not run,not run,6917.8,69.5,1015,top-crossbar.rst
 top-8,mmc,"same as top-7; last three mux gates in the destination boxes",placed,-659.4,-445314.6,3.1,not run,not run,7814.1,70.0,1052,top-crossbar.rst
+bank-6,mmc_bank,"synthesis, 22,753 cells, 8,873 flops; clean rebuild",placed,42.6,0.0,-8.6,0,not run,4963.6,61.3,0,bank-outline.rst
+top-9,mmc,"synthesis, 25,458 cells, 8,666 flops; bank-6 views; clean rebuild",placed,-272.1,-179326.3,-2.6,0,not run,7068.6,69.6,1016,top-crossbar.rst

@@ -64,32 +64,37 @@ box (top-8). The top fell to -659.4 ps: a source's offer then has to reach eight
 spread over the die on one net, where the placer had kept them near the middle of
 their sources. We took it back.
 
-==================================  ===========  ===========  ===========
-figure                              top-6        top-7        top-8
-==================================  ===========  ===========  ===========
-WNS at 1000 ps                      -265.0 ps    -297.0 ps    -659.4 ps
-TNS at 1000 ps                      -124.7 ns    -214.4 ns    -445.3 ns
-endpoints under 42 ps at 960 MHz    1,088        1,015        1,052
-==================================  ===========  ===========  ===========
+==================================  ===========  ===========  ===========  ===========
+figure                              top-6        top-7        top-8        top-9
+==================================  ===========  ===========  ===========  ===========
+WNS at 1000 ps                      -265.0 ps    -297.0 ps    -659.4 ps    -272.1 ps
+TNS at 1000 ps                      -124.7 ns    -214.4 ns    -445.3 ns    -179.3 ns
+WNS at 960 MHz                      -267.5 ps    -256.6 ps    -619.0 ps    -251.9 ps
+endpoints under 42 ps at 960 MHz    1,088        1,015        1,052        1,016
+hold, before repair                 -2.3 ps      -2.5 ps      +3.1 ps      -2.6 ps
+global route overflow               0            not run      not run      0
+==================================  ===========  ===========  ===========  ===========
 
 What sets the slack now
 -----------------------
 
-Top-7 runs on a newer top netlist, whose grant arithmetic and clock-gate enables are
-off the grant loop, so the room hint no longer appears among the worst paths. Of its
-400 worst endpoints, 294 run from a bank's ``acc_out_bank`` to another bank's
-``acc_in_data``, 93 from a holding queue to a bank's ``acc_in_data``, and 11 from a
-bank's ``acc_out_bank`` into a holding queue. The cause lies in the RTL, not in the
-placement.
+Top-9 is a clean rebuild of both levels on the newest netlists. Of its 400 worst
+endpoints, 254 run from a holding queue to a bank's ``acc_in_data`` and 123 from a
+destination's registers to a bank's ``acc_in_data``. These are the crossbar's forward
+path and grant loop that the plan budgets at 695 ps and 804 ps for 600 um. The worst,
+from source 4's level-2 holding register (north-west) to bank 7 (north-east), takes
+1,203 ps and misses by 272.1 ps: 53 ps from clock to output, 614 ps in 17 gates of the
+offer, arbiter, select and mux, 523 ps in 10 repeaters over the die's width, and 40 ps
+of setup at the bank. The plan allowed 240 ps for arbiter and mux and 234 ps for
+600 um of repeated wire, so both run over, the logic by more.
 
-A holding queue offers an access that arrives from its bank in the same cycle. The
-crossbar cycle then starts at the bank's output register, not at a holding register
-beside its pins as the plan's budget has it. The worst path, from bank 4 to bank 0,
-misses by 297.0 ps: 72 ps from clock to the bank's pin, 547 ps in 14 gates of the
-holding queue, arbiter and mux, 585 ps in 13 repeaters that carry the request to the
-arbiter, the select to the mux and the data to the bank, and 49 ps of setup at the
-bank. Offering only from the holding register would take the bank's clock to pin and
-the first repeaters off this path, for one more cycle of latency per level.
+In top-7 the worst path still began at a bank's output register, because a holding
+queue offers an access that arrives from its bank in the same cycle. That adds the
+bank's clock to pin (72 ps) and the first repeaters to the crossbar cycle, where the
+plan starts it at a holding register beside the bank's pins. The worst such path,
+from bank 4 to bank 0, missed by 297.0 ps: 72 ps from clock to the bank's pin, 547 ps
+in 14 gates of the holding queue, arbiter and mux, 585 ps in 13 repeaters, and 49 ps of
+setup at the bank.
 
 Earlier netlists showed two more loops of this kind. The room hint, one register per
 destination, was loaded from the destination's next credit state and read by every
