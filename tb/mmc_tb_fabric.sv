@@ -153,7 +153,7 @@ module mmc_tb_fabric
     // Next fill
     if (!offering && !core_low_history[0] && !core_quiet()) begin
       if (foreign_fill_queue.size() > 0)
-        offer_foreign(foreign_fill_queue.pop_front(), 0);
+        offer_foreign(foreign_fill_queue.pop_front(), 200);
       else if (!fill_hold)
         offer_genuine();
     end

@@ -807,6 +807,8 @@ package mmc_tb_pkg;
       end
       while (foreign_fill_queue.size() > 0 || fabric_fill_offering != 0)
         @(clock_rise);
+      if (stale_fills_withdrawn != 0)
+        $display("note: %0d fills to entries that are not live were not taken", stale_fills_withdrawn);
       requests_before = fabric_requests;
       for (int w = 0; w < 32; w += 3)
         request(w % 2, 0, special_triangle(slot, base + 46'd3, w), 0);
