@@ -165,10 +165,10 @@ module mmc_tb;
       core_low_history = {core_low_history[2:0], !rst_n};
       core_low_edges = rst_n ? 0 : core_low_edges + 1;
       axi_edge = !axi_clk;
-      if (axi_edge)
+      if (axi_edge) begin
         axi_low_history = {axi_low_history[2:0], !axi_rst_n};
-      if (axi_edge)
         axi_low_edges = axi_rst_n ? 0 : axi_low_edges + 1;
+      end
       if (core_low_history[1] && !core_low_history[2]) begin
         drop_lookups();
         reset_registers();
