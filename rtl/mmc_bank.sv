@@ -428,7 +428,6 @@ module mmc_bank
     .entry_way(fill_way),
     .entry_set(fill_set),
     .entry_sector(fill_sector),
-    .tag_write_busy(tag_write),
     .write(fill_write),
     .write_way(fill_write_way),
     .write_address(fill_write_address),

@@ -19,7 +19,6 @@ module mmc_bank_fill
   input  logic [1:0] entry_way,
   input  logic [4:0] entry_set,
   input  logic [1:0] entry_sector,
-  input  logic tag_write_busy,
 
   // Data SRAM write
   output logic write,
@@ -57,10 +56,11 @@ module mmc_bank_fill
 
   assign head_entry = head[ENTRY_BITS+255:256];
 
-  // The tag write of a claim goes first, so that a fill never lands under the old tag.
+  // A tag write uses only the tag macros, so it goes beside either word. The entry that it
+  // claims has not sent its miss yet, so its own fill always comes after it.
   // The second word goes to the sector that the first one registered.
-  assign first_write = head_valid && !second && expected && !tag_write_busy;
-  assign done = second && !tag_write_busy;
+  assign first_write = head_valid && !second && expected;
+  assign done = second;
   assign write = first_write || done;
   assign write_way = second ? done_way : entry_way;
   assign write_address = second ? {done_set, done_sector, 1'b1} : {entry_set, entry_sector, 1'b0};

@@ -1,7 +1,8 @@
 // Input stage: crossbar accesses wait in a queue of INPUT_DEPTH entries, or go straight to the
-// SRAMs in the cycle after their pin register. Each cycle the port of every macro goes to a fill
-// write, a tag write of a line allocation, a replay from the pool or the queue head, in that order.
-// A read takes all eight macros, so it waits while a fill or tag write holds any of them.
+// SRAMs in the cycle after their pin register. The data macros go to a fill write and the tag
+// macros to the tag write of a line allocation, both in the same cycle if need be. A read takes
+// all eight macros, so a replay from the pool, and after it the queue head, reads only in a cycle
+// with neither write.
 module mmc_bank_input
   import mmc_pkg::*;
 #(
