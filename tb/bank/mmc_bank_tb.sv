@@ -188,6 +188,17 @@ module mmc_bank_tb
   bit hold_fills = 1'b0;
   bit granting = 1'b0;
   bit stale_fill = 1'b0;
+  int started = 0;
+  int seed = 1;
+
+  // Directed cases: grants without gaps, fills only on request, level-2 credits held at will
+  bit directed = 1'b0;
+  longint unsigned fill_requests [$];
+  int stray_requests [$];
+  int entry_of_sector [longint unsigned];
+  bit hold_level2_credit = 1'b0;
+  int level2_owed = 0;
+  bit first_word = 1'b0;
 
   task automatic fail(string text);
     errors++;
@@ -208,6 +219,11 @@ module mmc_bank_tb
     to_send.push_back(access);
   endfunction
 
+  function automatic void start(input access_t access);
+    started++;
+    route(access);
+  endfunction
+
   // Grants, credits, checks and the fabric, all on the rising edge
   always @(posedge clk) begin
     access_t head;
@@ -217,6 +233,7 @@ module mmc_bank_tb
     bit has_next;
     bit grant;
     int pick;
+    int request;
     cycle++;
 
     acc_in_valid <= 1'b0;
@@ -235,6 +252,8 @@ module mmc_bank_tb
       pool_credits += int'(acc_in_free_pool);
       entry_credits += int'(acc_in_free_entry);
       fill_credits += int'(fill_credit);
+      if (input_credits > INPUT_DEPTH || level1_credits > LEVEL1_DEPTH || level2_credits > LEVEL2_DEPTH || response_credits > RESPONSE_DEPTH || pool_credits > POOL_DEPTH || entry_credits > ENTRIES || fill_credits > FILL_DEPTH)
+        fail($sformatf("credit returned above its depth: input %0d level1 %0d level2 %0d response %0d pool %0d entry %0d fill %0d", input_credits, level1_credits, level2_credits, response_credits, pool_credits, entry_credits, fill_credits));
 
       // Next accesses, checked and sent back into the bank
       if (acc_out_valid) begin
@@ -249,7 +268,11 @@ module mmc_bank_tb
         if (got.level == LEVEL_DESCRIPTOR)
           acc_out_credit_level1 <= 1'b1;
         else
-          acc_out_credit_level2 <= 1'b1;
+          level2_owed++;
+      end
+      if (level2_owed > 0 && !hold_level2_credit) begin
+        acc_out_credit_level2 <= 1'b1;
+        level2_owed--;
       end
 
       // Responses
@@ -270,17 +293,36 @@ module mmc_bank_tb
         miss_entries.push_back(int'(miss_data[52:48]));
         miss_sectors.push_back(longint'(miss_data[47:0]));
         miss_due.push_back(cycle + 4 + int'($urandom_range(0, 60)));
+        entry_of_sector[longint'(miss_data[47:0])] = int'(miss_data[52:48]);
         misses++;
         miss_credit <= 1'b1;
       end
 
-      // Fills, in any order
+      // Fills, in any order, or in the order that a directed case asks for
       pick = -1;
-      foreach (miss_due[i]) begin
-        if (pick < 0 && !(hold_fills && miss_sectors[i][9:5] == 5'd9) && miss_due[i] <= cycle && $urandom_range(0, 3) != 0)
-          pick = i;
+      request = -1;
+      if (directed) begin
+        foreach (fill_requests[r]) begin
+          foreach (miss_sectors[i]) begin
+            if (pick < 0 && miss_sectors[i] == fill_requests[r]) begin
+              pick = i;
+              request = r;
+            end
+          end
+        end
+      end else begin
+        foreach (miss_due[i]) begin
+          if (pick < 0 && !(hold_fills && miss_sectors[i][9:5] == 5'd9) && miss_due[i] <= cycle && $urandom_range(0, 3) != 0)
+            pick = i;
+        end
       end
-      if (fill_credits > 0 && cycle % 997 == 500) begin
+      if (fill_credits > 0 && stray_requests.size() > 0) begin
+        fill_valid <= 1'b1;
+        fill_entry <= 5'(stray_requests.pop_front());
+        fill_data <= {8{32'hDEAD_BEEF}};
+        fill_credits--;
+        stray_fills++;
+      end else if (fill_credits > 0 && !directed && cycle % 997 == 500) begin
         // A fill for an entry that has no request out must be dropped
         fill_valid <= 1'b1;
         fill_entry <= 5'd31;
@@ -295,6 +337,8 @@ module mmc_bank_tb
         fill_entry <= 5'(miss_entries[pick]);
         fill_data <= sector_data;
         fill_credits--;
+        if (request >= 0)
+          fill_requests.delete(request);
         miss_entries.delete(pick);
         miss_sectors.delete(pick);
         miss_due.delete(pick);
@@ -309,7 +353,7 @@ module mmc_bank_tb
           grant = grant && level1_credits > 0;
         if (head.level == LEVEL_DESCRIPTOR)
           grant = grant && level2_credits > 0;
-        grant = grant && $urandom_range(0, 4) != 0;
+        grant = grant && (directed || $urandom_range(0, 4) != 0);
       end
       if (grant) begin
         void'(to_send.pop_front());
@@ -342,9 +386,10 @@ module mmc_bank_tb
     end
   end
 
-  // Memory image and lookups
+  // Memory image, reset and shadow copies
   initial begin
-    access_t access;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
 
     // Four slots whose tables share sets, so that lines compete for ways
     for (int s = 0; s < 4; s++) begin
@@ -378,27 +423,6 @@ module mmc_bank_tb
         descriptor = offset | (longint'(level) << 32) | (longint'(format) << 48);
         write_bytes(longint'(desc_base[s]) + longint'(v) * 8, descriptor, 8);
       end
-    end
-
-    // Lookups as level-0 accesses
-    add_lookups(LOOKUPS, 0);
-
-    // State reads that crowd one set with more lines than it has ways, so that lookups wait for victims
-    for (int n = 0; n < HOT_LOOKUPS; n++) begin
-      logic [45:0] line;
-      logic [1:0] hot_sector;
-      line = '0;
-      line[45:8] = 38'(64'h2_5000 + 64'h100 * longint'($urandom_range(0, HOT_LINES - 1)));
-      line[7:3] = 5'd5;
-      line[2:0] = line[10:8] ^ line[18:16];
-      hot_sector = 2'($urandom_range(0, 3));
-      access.level = LEVEL_STATE;
-      access.port = 1'($urandom_range(0, 1));
-      access.tag = 14'(LOOKUPS + n);
-      access.slot = 2'($urandom_range(0, 3));
-      access.address = {line, hot_sector, 5'($urandom)};
-      access.aux = 24'($urandom_range(0, 15));
-      route(access);
     end
 
     // Reset, then the shadow copies
@@ -440,9 +464,7 @@ module mmc_bank_tb
     model_responses = 0;
     repeat (4) @(posedge clk);
     stale_fill = 1'b1;
-    repeat (4) @(posedge clk);
-    stale_fill = 1'b0;
-    repeat (8) @(posedge clk);
+    repeat (12) @(posedge clk);
     input_credits = INPUT_DEPTH;
     level1_credits = LEVEL1_DEPTH;
     level2_credits = LEVEL2_DEPTH;
@@ -450,7 +472,11 @@ module mmc_bank_tb
     pool_credits = POOL_DEPTH;
     entry_credits = ENTRIES;
     fill_credits = FILL_DEPTH;
+    started = 0;
     rst_n <= 1'b1;
+    // The stale fill stays on up to the edge that raises rst_n, the bank pin's last reset cycle
+    @(posedge clk);
+    stale_fill = 1'b0;
     configure();
   endtask
 
@@ -468,7 +494,28 @@ module mmc_bank_tb
       access.slot = 2'(slot);
       access.address = 53'(longint'(index_base[slot]) + triangle * (index_size[slot] ? 4 : 2));
       access.aux = 24'($urandom);
-      route(access);
+      start(access);
+    end
+  endtask
+
+  // State reads that crowd one set with more lines than it has ways, so that lookups wait for victims
+  task automatic add_hot_lookups(int count, int first_tag);
+    access_t access;
+    for (int n = 0; n < count; n++) begin
+      logic [45:0] line;
+      logic [1:0] hot_sector;
+      line = '0;
+      line[45:8] = 38'(64'h2_5000 + 64'h100 * longint'($urandom_range(0, HOT_LINES - 1)));
+      line[7:3] = 5'd5;
+      line[2:0] = line[10:8] ^ line[18:16];
+      hot_sector = 2'($urandom_range(0, 3));
+      access.level = LEVEL_STATE;
+      access.port = 1'($urandom_range(0, 1));
+      access.tag = 14'(first_tag + n);
+      access.slot = 2'($urandom_range(0, 3));
+      access.address = {line, hot_sector, 5'($urandom)};
+      access.aux = 24'($urandom_range(0, 15));
+      start(access);
     end
   endtask
 
@@ -489,32 +536,244 @@ module mmc_bank_tb
     return access;
   endfunction
 
+  // State read at byte 0 of a sector of a directed line of bank 0, taken as a 4-state pair at bit 0
+  function automatic access_t directed_access(int set, int number, int sector, int tag);
+    access_t access;
+    logic [45:0] line;
+    line = '0;
+    line[45:8] = 38'(64'h4_6000 + 64'h100 * longint'(number));
+    line[7:3] = 5'(set);
+    line[2:0] = line[10:8] ^ line[18:16];
+    access.level = LEVEL_STATE;
+    access.port = 1'b0;
+    access.tag = 14'(tag);
+    access.slot = 2'd0;
+    access.address = {line, 2'(sector), 5'd0};
+    access.aux = 24'h8;
+    return access;
+  endfunction
+
+  function automatic longint unsigned sector_of(input access_t access);
+    return longint'(access.address[52:5]);
+  endfunction
+
+  function automatic void set_sector(input access_t access, logic [7:0] value);
+    for (int k = 0; k < 32; k++)
+      write_bytes(longint'(access.address) + longint'(k), longint'(value), 1);
+  endfunction
+
+  // Directed fills: every outstanding miss is asked for, in the order the misses came
+  function automatic void request_fills();
+    bit asked;
+    foreach (miss_sectors[i]) begin
+      asked = 1'b0;
+      foreach (fill_requests[r]) begin
+        if (fill_requests[r] == miss_sectors[i])
+          asked = 1'b1;
+      end
+      if (!asked)
+        fill_requests.push_back(miss_sectors[i]);
+    end
+  endfunction
+
+  task automatic wait_done();
+    while (responses + model_responses < started && cycle < TIMEOUT)
+      @(posedge clk);
+  endtask
+
+  task automatic fill_everything();
+    while (responses + model_responses < started && cycle < TIMEOUT) begin
+      @(negedge clk);
+      request_fills();
+    end
+    if (responses + model_responses < started)
+      fail($sformatf("directed case left %0d of %0d lookups unfinished", started - responses - model_responses, started));
+  endtask
+
+  // Claim bypass and valid mask (the protocol models' CLAIM_BYPASS and VALID_BYPASS)
+  task automatic claim_case(inout int tag);
+    // Lines 1 to 3 take three ways of set 12, each with sector 1 valid at state 0
+    for (int n = 1; n <= 3; n++) begin
+      set_sector(directed_access(12, n, 1, 0), 8'h00);
+      start(directed_access(12, n, 1, tag++));
+      fill_everything();
+    end
+
+    // Line 4 takes the empty way. Line 5, read in the next cycle, must see that claim in the
+    // extract stage and take an occupied way, whose sector 1 still holds state 0. Line 5 sector 1
+    // is read in the cycle after line 5's claim and again after its tag write, and neither may hit.
+    set_sector(directed_access(12, 4, 1, 0), 8'hAA);
+    set_sector(directed_access(12, 5, 0, 0), 8'h55);
+    set_sector(directed_access(12, 5, 1, 0), 8'hFF);
+    @(negedge clk);
+    start(directed_access(12, 4, 1, tag++));
+    @(negedge clk);
+    start(directed_access(12, 5, 0, tag++));
+    @(negedge clk);
+    start(directed_access(12, 5, 1, tag++));
+    repeat (8) @(negedge clk);
+    start(directed_access(12, 5, 1, tag++));
+    repeat (8) @(negedge clk);
+    fill_everything();
+
+    // Every line again
+    for (int n = 1; n <= 5; n++)
+      start(directed_access(12, n, 1, tag++));
+    start(directed_access(12, 5, 0, tag++));
+    fill_everything();
+  endtask
+
+  // Tag write beside a fill write (the protocol models' TAG_WRITE_BESIDE_FILL)
+  task automatic tag_write_case(inout int tag);
+    access_t second_line;
+
+    // Four sectors of a line of set 15 miss, and their fills are held
+    for (int s = 0; s < 4; s++)
+      start(directed_access(15, 1, s, tag++));
+    repeat (30) @(negedge clk);
+
+    // Lines 1 and 2 of set 14 miss back to back. The held fills are written from the cycle of
+    // line 1's claim on and keep the data macros busy, so both tag writes fall beside fill words.
+    // Line 2's fill is sent as soon as its miss appears.
+    second_line = directed_access(14, 2, 0, tag + 1);
+    @(negedge clk);
+    start(directed_access(14, 1, 0, tag++));
+    @(negedge clk);
+    start(second_line);
+    tag++;
+    @(negedge clk);
+    for (int s = 0; s < 4; s++)
+      fill_requests.push_back(sector_of(directed_access(15, 1, s, 0)));
+    repeat (40) begin
+      @(negedge clk);
+      foreach (miss_sectors[i]) begin
+        if (miss_sectors[i] == sector_of(second_line) && fill_requests[0] != sector_of(second_line))
+          fill_requests.push_front(sector_of(second_line));
+      end
+    end
+    fill_everything();
+
+    // Both lines again
+    start(directed_access(14, 1, 0, tag++));
+    start(directed_access(14, 2, 0, tag++));
+    fill_everything();
+  endtask
+
+  // Fill wake-up of an access that enters the pool in the cycle its fill completes (the protocol
+  // models' FILL_WAKE_ON_ENTRY), then a second fill for the same entry once it is free
+  task automatic fill_wake_case(inout int tag);
+    access_t first;
+
+    first = directed_access(16, 1, 1, tag++);
+    set_sector(first, 8'h00);
+    start(first);
+    repeat (30) @(negedge clk);
+
+    // The merge is granted one edge ahead of the fill, so it reaches extract as the second word is written
+    start(directed_access(16, 1, 1, tag++));
+    @(negedge clk);
+    fill_requests.push_back(sector_of(first));
+    fill_everything();
+
+    // The entry is free now, so its stray fill must be dropped and the sector keep state 0
+    stray_requests.push_back(entry_of_sector[sector_of(first)]);
+    repeat (10) @(negedge clk);
+    start(directed_access(16, 1, 1, tag++));
+    fill_everything();
+  endtask
+
+  // Waiting accesses keep their output and response credits
+  task automatic pool_credit_case(inout int tag);
+    access_t access;
+    logic [45:0] line;
+    int granted;
+
+    // Twelve descriptor reads, two to each of six sectors, miss with their fills held. Only as many
+    // as there are level-2 output entries may be granted.
+    granted = accesses;
+    hold_level2_credit = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      line = '0;
+      line[45:8] = 38'(64'h4_6000 + 64'h100 * longint'(7));
+      line[7:3] = 5'(20 + i / 6);
+      line[2:0] = line[10:8] ^ line[18:16];
+      access.level = LEVEL_DESCRIPTOR;
+      access.port = 1'(i);
+      access.tag = 14'(tag++);
+      access.slot = 2'd0;
+      access.address = {line, 2'((i / 2) % 3), 5'(8 * (i % 2))};
+      access.aux = 24'(i * 37);
+      write_bytes(longint'(access.address), longint'(i * 64) | (longint'(2) << 32) | (longint'(1) << 48), 8);
+      start(access);
+    end
+    repeat (40) @(negedge clk);
+    if (accesses - granted != LEVEL2_DEPTH)
+      fail($sformatf("%0d descriptor reads granted while they wait, expected %0d", accesses - granted, LEVEL2_DEPTH));
+
+    // Fills land while the top's level-2 holding queue gives no credit, so the replays fill the
+    // bank's level-2 queue
+    repeat (80) begin
+      @(negedge clk);
+      request_fills();
+    end
+    if (dut.u_output.u_level2.count != LEVEL2_DEPTH)
+      fail($sformatf("level-2 queue holds %0d, expected it full at %0d", dut.u_output.u_level2.count, LEVEL2_DEPTH));
+    hold_level2_credit = 1'b0;
+    fill_everything();
+  endtask
+
+  // Fill words: two in consecutive cycles with no read beside them, the valid bit with the second
+  always @(posedge clk) begin
+    if (dut.reset) begin
+      first_word = 1'b0;
+    end else begin
+      if (dut.data_read && dut.data_write != '0)
+        fail("read beside a fill write");
+      if (first_word != (dut.fill_write && dut.fill_done))
+        fail("fill words not in two consecutive cycles with the valid bit on the second");
+      first_word = dut.fill_write && !dut.fill_done;
+    end
+  end
+
   // End of run
   initial begin
-    int total;
-    total = LOOKUPS + HOT_LOOKUPS;
-    wait (rst_n);
-    while (responses + model_responses < total && cycle < TIMEOUT)
-      @(posedge clk);
+    int tag;
+    int base;
+    wait (granting);
+
+    // Directed cases from the protocol models
+    directed = 1'b1;
+    tag = 12288;
+    claim_case(tag);
+    tag_write_case(tag);
+    fill_wake_case(tag);
+    pool_credit_case(tag);
+    directed = 1'b0;
+    fill_requests.delete();
+    $display("directed cases done at cycle %0d, %0d lookups", cycle, started);
+
+    // Random lookups, and state reads that crowd set 5
+    add_lookups(LOOKUPS, 0);
+    add_hot_lookups(HOT_LOOKUPS, LOOKUPS);
+    wait_done();
 
     // Victim wait woken only by a release: four lines claim every way of set 9, with three
     // waiting reads each, and a fifth line waits. The fills then land back to back, so the fifth
     // line's last chance to wake is the release of a way once its reads have replayed.
     // The fifth line takes the lowest pool slot, freed by a miss in another set, so that it
     // replays ahead of the others after the fills.
+    base = LOOKUPS + HOT_LOOKUPS;
     hold_fills = 1'b1;
-    route(set9_access(5, total));
+    start(set9_access(5, base));
     for (int n = 1; n < 13; n++)
-      route(set9_access((n - 1) % 4, total + n));
+      start(set9_access((n - 1) % 4, base + n));
     while (to_send.size() > 0 && cycle < TIMEOUT)
       @(posedge clk);
     repeat (100) @(posedge clk);
-    route(set9_access(4, total + 13));
-    total += 14;
+    start(set9_access(4, base + 13));
     repeat (40) @(posedge clk);
     hold_fills = 1'b0;
-    while (responses + model_responses < total && cycle < TIMEOUT)
-      @(posedge clk);
+    wait_done();
 
     // Core reset with misses outstanding and a fill offered during it, then lookups again
     add_lookups(100, 0);
@@ -522,14 +781,17 @@ module mmc_bank_tb
     if (misses == 0 || miss_entries.size() == 0)
       fail("no miss outstanding at the reset");
     reset_bank();
-    total = AFTER_RESET;
+
+    // Fills for entries that were live before the reset must be dropped
+    for (int e = 0; e < 4; e++)
+      stray_requests.push_back(e);
+    repeat (20) @(posedge clk);
     add_lookups(AFTER_RESET, 0);
-    while (responses + model_responses < total && cycle < TIMEOUT)
-      @(posedge clk);
+    wait_done();
 
     repeat (20) @(posedge clk);
-    if (responses + model_responses != total)
-      fail($sformatf("%0d and %0d of %0d responses", responses, model_responses, total));
+    if (responses + model_responses != started)
+      fail($sformatf("%0d and %0d of %0d responses", responses, model_responses, started));
     if (input_credits != INPUT_DEPTH || level1_credits != LEVEL1_DEPTH || level2_credits != LEVEL2_DEPTH)
       fail($sformatf("credits input %0d level1 %0d level2 %0d", input_credits, level1_credits, level2_credits));
     if (response_credits != RESPONSE_DEPTH || pool_credits != POOL_DEPTH || entry_credits != ENTRIES)
