@@ -25,12 +25,11 @@ module mmc_fifo #(
   endfunction
 
   localparam int INDEX_BITS = bits_for(DEPTH);
-  localparam int COUNT_BITS = bits_for(DEPTH + 1);
 
   logic [WIDTH-1:0] entry [DEPTH];
+  logic [DEPTH-1:0] entry_valid;
   logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] tail;
-  logic [COUNT_BITS-1:0] count;
 
   // Storage
   // The tail entry is written whenever write is high and kept only if push is high too, so that a late push
@@ -54,14 +53,24 @@ module mmc_fifo #(
     end
 
     assign entry[i] = value;
+
+    // A valid bit per entry keeps an adder off the push and pop paths
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_valid[i] <= 1'b0;
+      end else if (push && (tail == INDEX_BITS'(i))) begin
+        entry_valid[i] <= 1'b1;
+      end else if (pop && (head == INDEX_BITS'(i))) begin
+        entry_valid[i] <= 1'b0;
+      end
+    end
   end
 
-  // Pointers and occupancy
+  // Pointers
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= '0;
       tail <= '0;
-      count <= '0;
     end else begin
       if (push) begin
         tail <= tail + 1'b1;
@@ -69,13 +78,12 @@ module mmc_fifo #(
       if (pop) begin
         head <= head + 1'b1;
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
 
-  assign head_valid = (count != '0);
+  assign head_valid = entry_valid[head];
   assign head_data = entry[head];
-  assign full = (count == COUNT_BITS'(DEPTH));
+  assign full = entry_valid[tail];
 
   // Queue checks
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && full && !pop));

@@ -51,32 +51,38 @@ module mmc_fill_distributor
   // Column registers
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic stage_clk;
-    logic [7:0] input_id;
+    logic input_row;
+    logic [4:0] input_entry;
     logic [255:0] input_data;
-    logic [7:0] id;
+    logic row;
+    logic [4:0] entry;
     logic [255:0] value;
 
     if (c == COLUMNS - 1) begin : g_east
       assign stage_here[c] = (stage_id[c][6:5] == 2'(c));
       assign stage_deliver[c] = east_leave && stage_here[c];
-      assign input_id = mem_fill_id;
+      assign input_row = mem_fill_id[7];
+      assign input_entry = mem_fill_id[4:0];
       assign input_data = mem_fill_data;
     end else if (c == COLUMNS - 2) begin : g_next
       assign stage_here[c] = (stage_id[c][6:5] == 2'(c));
       assign stage_deliver[c] = stage_valid[c] && stage_here[c];
       assign stage_load[c] = east_leave && !stage_here[c + 1];
-      assign input_id = stage_id[c + 1];
+      assign input_row = stage_id[c + 1][7];
+      assign input_entry = stage_id[c + 1][4:0];
       assign input_data = stage_data[c + 1];
     end else if (c > 0) begin : g_middle
       assign stage_here[c] = (stage_id[c][6:5] == 2'(c));
       assign stage_deliver[c] = stage_valid[c] && stage_here[c];
       assign stage_load[c] = stage_valid[c + 1] && !stage_here[c + 1];
-      assign input_id = stage_id[c + 1];
+      assign input_row = stage_id[c + 1][7];
+      assign input_entry = stage_id[c + 1][4:0];
       assign input_data = stage_data[c + 1];
     end else begin : g_west
       assign stage_deliver[c] = stage_valid[c];
       assign stage_load[c] = stage_valid[c + 1] && !stage_here[c + 1];
-      assign input_id = stage_id[c + 1];
+      assign input_row = stage_id[c + 1][7];
+      assign input_entry = stage_id[c + 1][4:0];
       assign input_data = stage_data[c + 1];
     end
 
@@ -88,11 +94,28 @@ module mmc_fill_distributor
     );
 
     always_ff @(posedge stage_clk) begin
-      id <= input_id;
+      row <= input_row;
+      entry <= input_entry;
       value <= input_data;
     end
 
-    assign stage_id[c] = id;
+    // The west stage delivers all it holds, so it keeps no column
+    if (c > 0) begin : g_column_field
+      logic [1:0] column;
+
+      always_ff @(posedge stage_clk) begin
+        if (c == COLUMNS - 1) begin
+          column <= mem_fill_id[6:5];
+        end else begin
+          column <= stage_id[c + 1][6:5];
+        end
+      end
+
+      assign stage_id[c] = {row, column, entry};
+    end else begin : g_no_column_field
+      assign stage_id[c] = {row, 2'd0, entry};
+    end
+
     assign stage_data[c] = value;
 
     // Outputs to the column's banks

@@ -15,7 +15,7 @@ module mmc_reset_control (
 );
 
   logic core_sync_n;
-  logic [3:0] release_delay;
+  logic [2:0] release_delay;
 
   // Core domain
   mmc_sync u_core_sync (
@@ -26,14 +26,13 @@ module mmc_reset_control (
 
   always_ff @(posedge clk) begin
     bank_reset_n <= core_sync_n;
-    release_delay[0] <= core_sync_n;
+    release_delay[0] <= bank_reset_n && core_sync_n;
     release_delay[1] <= release_delay[0] && core_sync_n;
     release_delay[2] <= release_delay[1] && core_sync_n;
-    release_delay[3] <= release_delay[2] && core_sync_n;
   end
 
   assign core_alive = core_sync_n;
-  assign core_reset = !(core_sync_n && release_delay[3]);
+  assign core_reset = !(core_sync_n && release_delay[2]);
 
   // AXI domain
   mmc_sync u_axi_sync (

@@ -56,7 +56,9 @@ module mmc_slot_registers
   logic [2:0] command_word;
   logic [31:0] read_value;
   logic [31:0] write_word;
+  logic [31:0] merged_word;
   logic [31:0] stage_input;
+  logic write_step;
   logic staging_write;
   logic control_write;
   logic pending;
@@ -92,21 +94,37 @@ module mmc_slot_registers
   end
 
   // Command decode
-  assign start = command_valid && command_held && !pending && !command_done;
+  assign start = command_valid && command_held && !pending && !command_done && !write_step;
   assign mapped = !held_address[7];
   assign command_slot = held_address[6:5];
   assign command_word = held_address[4:2];
-  assign staging_write = start && held_write && mapped && (command_word != WORD_CONTROL);
   assign control_write = start && held_write && mapped && (command_word == WORD_CONTROL);
   assign read_value = staged[command_slot][command_word];
 
   // Merge the strobed bytes
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      write_word[8*i +: 8] = held_strobe[i] ? held_data[8*i +: 8] : read_value[8*i +: 8];
+      merged_word[8*i +: 8] = held_strobe[i] ? held_data[8*i +: 8] : read_value[8*i +: 8];
     end
   end
 
+  // A base or offset word is written one cycle after the command starts, from a register, because the merged word
+  // fans out to every staging register.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_step <= 1'b0;
+    end else begin
+      write_step <= start && held_write && !control_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      write_word <= merged_word;
+    end
+  end
+
+  assign staging_write = write_step && mapped && (command_word != WORD_CONTROL);
   assign stage_input = reset ? '0 : write_word;
 
   // Staging and committed registers
@@ -233,7 +251,7 @@ module mmc_slot_registers
       if (commit) begin
         broadcast_slot <= pending_slot;
       end
-      if (commit || (start && !control_write)) begin
+      if (commit || write_step || (start && !held_write)) begin
         command_done <= 1'b1;
       end else if (!command_valid) begin
         command_done <= 1'b0;

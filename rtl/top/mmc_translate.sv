@@ -47,6 +47,17 @@ module mmc_translate
     logic [MICRO_BITS-1:0] micro;
   } request_t;
 
+  // Only the varying fields of a level-0 access are queued, as its level, port and address bit 0 are fixed
+  typedef struct packed {
+    logic [2:0] bank;
+    logic [REQUEST_TAG_BITS-1:0] tag;
+    logic [1:0] slot;
+    logic [ADDRESS_BITS-1:1] address;
+    logic [MICRO_BITS-1:0] micro;
+  } source_t;
+
+  localparam int SOURCE_BITS = 3 + REQUEST_TAG_BITS + 2 + (ADDRESS_BITS - 1) + MICRO_BITS;
+
   request_t head;
   request_t offset_head;
   request_t admitted;
@@ -59,10 +70,10 @@ module mmc_translate
   logic answer_full;
   logic [ADDRESS_BITS-1:0] index_scaled;
   logic [ADDRESS_BITS-1:0] index_address;
-  access_t access;
   logic [2:0] access_bank;
   logic source_valid;
-  logic [98:0] source_head;
+  source_t source_head;
+  access_t offer;
 
   assign head = request_t'(head_data);
 
@@ -104,18 +115,9 @@ module mmc_translate
   assign index_address = {slot_index_base[admitted.slot], 2'b00} + index_scaled;
   assign access_bank = bank_of(index_address);
 
-  always_comb begin
-    access.level = LEVEL_INDEX;
-    access.port = PORT;
-    access.tag = admitted.tag;
-    access.slot = admitted.slot;
-    access.address = index_address;
-    access.aux = admitted.micro;
-  end
-
   // Crossbar source queue
   mmc_fifo #(
-    .WIDTH(99),
+    .WIDTH(SOURCE_BITS),
     .DEPTH(2)
   ) u_source (
     .clk(clk),
@@ -123,16 +125,25 @@ module mmc_translate
     .scan_en(scan_en),
     .write(admitted_move && admitted_enabled),
     .push(admitted_move && admitted_enabled),
-    .push_data({access_bank, access}),
+    .push_data({access_bank, admitted.tag, admitted.slot, index_address[ADDRESS_BITS-1:1], admitted.micro}),
     .pop(offer_grant),
     .head_valid(source_valid),
     .head_data(source_head),
     .full(source_full)
   );
 
-  assign offer_request = source_valid ? (BANKS'(1) << source_head[98:96]) : '0;
+  always_comb begin
+    offer.level = LEVEL_INDEX;
+    offer.port = PORT;
+    offer.tag = source_head.tag;
+    offer.slot = source_head.slot;
+    offer.address = {source_head.address, 1'b0};
+    offer.aux = source_head.micro;
+  end
+
+  assign offer_request = source_valid ? (BANKS'(1) << source_head.bank) : '0;
   assign offer_level = LEVEL_INDEX;
-  assign offer_data = source_head[95:0];
+  assign offer_data = offer;
 
   // Disabled-slot answer queue
   mmc_fifo #(
