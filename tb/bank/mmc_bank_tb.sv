@@ -682,6 +682,33 @@ module mmc_bank_tb
     fill_everything();
   endtask
 
+  // A claim lasts until the last waiter's replay has read the tags, and its release wakes a
+  // victim waiter (the protocol models' WAKE_ON_RELEASE)
+  task automatic release_case(inout int tag);
+    access_t other;
+    access_t last;
+
+    // Lines 1 to 4 claim every way of set 24, and line 4 has a second waiter. An access in
+    // another set waits in pool slot 0 and then frees it for line 5, which finds no victim.
+    other = directed_access(25, 1, 0, tag++);
+    start(other);
+    for (int n = 1; n <= 4; n++)
+      start(directed_access(24, n, 0, tag++));
+    last = directed_access(24, 4, 0, tag++);
+    start(last);
+    repeat (30) @(negedge clk);
+    fill_requests.push_back(sector_of(other));
+    repeat (20) @(negedge clk);
+    start(directed_access(24, 5, 0, tag++));
+    repeat (20) @(negedge clk);
+
+    // Line 4's fill wakes line 5 as well, and line 5 replays first from slot 0. Line 4's way
+    // stays claimed until its second waiter has read the tags, so line 5 must wait again.
+    fill_requests.push_back(sector_of(last));
+    repeat (30) @(negedge clk);
+    fill_everything();
+  endtask
+
   // Waiting accesses keep their output and response credits
   task automatic pool_credit_case(inout int tag);
     access_t access;
@@ -747,6 +774,7 @@ module mmc_bank_tb
     claim_case(tag);
     tag_write_case(tag);
     fill_wake_case(tag);
+    release_case(tag);
     pool_credit_case(tag);
     directed = 1'b0;
     fill_requests.delete();
