@@ -119,8 +119,8 @@ Bank (``mmc_bank``, estimate 26,000 cells at 16 miss entries):
 unit                   function
 =====================  =============================================================================
 pin registers          every port but ``scan_en`` is registered at the pin
-input stage            queue of INPUT_DEPTH accesses, chooses for the SRAM port in the order fill
-                       writes, line allocations, replays, queued accesses
+input stage            queue of INPUT_DEPTH accesses, gives the data macros to fill words and the
+                       tag macros to tag writes, and reads for a replay or the queue head otherwise
 tag and data arrays    four ways, tag compare and way select in the read cycle
 miss tracker           MISS_ENTRIES entries, one sector in flight each, with its line, set and way
 pool                   POOL_DEPTH waiting accesses, replayed after their fill
@@ -138,7 +138,7 @@ Miss handling
 -------------
 
 The tracker keeps one sector in flight per entry, and every tag read is compared with the
-claims of the live entries, the allocation of the previous cycle included. The outcomes are:
+claims of the live entries and with the allocation in the extract stage. The outcomes are:
 
 =================  =============================================================================
 case               action
@@ -146,20 +146,36 @@ case               action
 hit                valid tag and sector, the word goes to extract
 sector miss        the line is present or claimed, a new entry requests the sector into that way
 merge              the sector is in flight, the access joins its entry in the pool
-line miss          a victim way is claimed at once, its tag is rewritten on the next free tag
-                   cycle with its four valid bits cleared, and a new entry requests the sector
+line miss          a victim way is claimed at once with its four valid bits cleared, its tag is
+                   written in the next cycle, and a new entry requests the sector
 victim wait        every way of the set is claimed, the access waits in the pool
 =================  =============================================================================
 
 Because the claim is compared on every tag read, an access to the old line of a claimed way
-counts as a line miss and never reads the new line's data under the old tag. A claimed way is
-never chosen as a victim until its last waiting access has replayed. A waiting access is
-replayed through the input stage after its fill has written both words of the sector and set
-the valid bit. An access in victim wait is woken by a fill to its set and by the release of a
-claimed way of its set. The check for a release also covers the cycle in which the access
-enters the pool, so no wake-up is lost. Without the release wake-up, four fills landing
-back to back could all pass before the waiting access replays, and it would hang (see the
-design review, finding S2). A fill whose entry is not live is dropped.
+counts as a line miss and never reads the new line's data under the old tag. A claimed way
+answers for the claim's line whatever its tag SRAM still holds, and the allocation in the
+extract stage counts as a claim for the access just behind it. A hit needs a matching tag SRAM
+as well as a valid bit, and the old tag stays in the SRAM until the way's valid bits have been
+cleared, so a read of the new line never hits on a sector that the old line left valid (the
+protocol models' VALID_BYPASS case).
+
+The claim enters the tracker as the access leaves the extract stage, and the way's four valid
+bits are cleared in the same cycle. We write the tag in the next cycle, where it takes the
+read slot. The tag write uses only the tag macros and goes beside any fill word, so it never
+waits behind a fill and a fill for the new line cannot set its valid bit before the tag is
+written (the TAG_WRITE_BESIDE_FILL case).
+
+A claimed way is never chosen as a victim until its last waiting access has read the tags in
+its replay, and that read releases it. A waiting access is replayed through the input stage
+after its fill has written both words of the sector and set the valid bit. An access in victim
+wait is woken by a fill to its set and by the release of a claimed way of its set. Without the
+release wake-up, four fills landing back to back could all pass before the waiting access
+replays, and it would hang (see the design review, finding S2). A fill also wakes an access
+that merges into its entry in the cycle in which the second word is written, because that
+access enters the pool just then (the FILL_WAKE_ON_ENTRY case). A release is made in the
+extract stage, where a victim waiter also enters the pool, so the two never share a cycle,
+and a fill to the set in the cycle of entry wakes the waiter at once. A fill whose entry is
+not live is dropped.
 
 Flow control
 ============
