@@ -289,7 +289,7 @@ module mmc
   assign older_waiting = port_older_waiting[0] | port_older_waiting[1];
 
   // Crossbar
-  logic [BANKS-1:0] room_hint;
+  logic [BANKS-1:0] room;
   logic [BANKS-1:0][SOURCES-1:0] grant;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_source
@@ -302,7 +302,7 @@ module mmc
       .acc_out_data(bank_acc_out_data[b]),
       .acc_out_credit_level1(bank_credit_level1[b]),
       .acc_out_credit_level2(bank_credit_level2[b]),
-      .room_hint(room_hint),
+      .room(room),
       .offer_request(offer_request[PORTS + b]),
       .offer_level(offer_level[PORTS + b]),
       .offer_data(offer_data[PORTS + b]),
@@ -326,7 +326,7 @@ module mmc
       .level(offer_level),
       .data(offer_data),
       .grant(grant[k]),
-      .room_hint(room_hint[k]),
+      .room(room[k]),
       .acc_in_valid(bank_acc_in_valid[k]),
       .acc_in_data(bank_acc_in_data[k]),
       .acc_in_free_input(bank_free_input[k]),

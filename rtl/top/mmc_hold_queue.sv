@@ -1,7 +1,8 @@
 // Holding queues of one bank source, placed beside the bank's output pins.
 // Each level has its own queue, so that a waiting level-1 access never blocks a level-2 one. An access arriving
 // from the bank is offered in the same cycle when its queue is empty, and is written only if it is not granted.
-// The level-2 candidate goes first when the registered hint says its destination has room, else the level-1 one.
+// The level-2 candidate goes first when the hint, a registered copy of each destination's credit state kept beside
+// the source, says that its destination has room, else the level-1 one.
 module mmc_hold_queue
   import mmc_pkg::*;
 (
@@ -17,13 +18,14 @@ module mmc_hold_queue
   output logic acc_out_credit_level2,
 
   // Crossbar source
-  input  logic [BANKS-1:0] room_hint,
+  input  logic [BANKS-1:0] room,
   output logic [BANKS-1:0] offer_request,
   output logic [1:0] offer_level,
   output logic [95:0] offer_data,
   input  logic offer_grant
 );
 
+  logic [BANKS-1:0] room_hint;
   logic arriving_level2;
   logic level1_valid;
   logic level2_valid;
@@ -49,6 +51,16 @@ module mmc_hold_queue
   logic push_level2;
 
   assign arriving_level2 = (acc_out_data[95:94] == LEVEL_STATE);
+
+  // Credit hint
+  // The copy is registered here, so that the wire from the crossbar ports stays out of the grant loop.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      room_hint <= '0;
+    end else begin
+      room_hint <= room;
+    end
+  end
 
   // Candidates, queue head first
   assign candidate1_arriving = !level1_valid && acc_out_valid && !arriving_level2;

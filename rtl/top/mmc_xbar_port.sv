@@ -16,7 +16,7 @@ module mmc_xbar_port
   input  logic [SOURCES-1:0][1:0] level,
   input  logic [SOURCES-1:0][95:0] data,
   output logic [SOURCES-1:0] grant,
-  output logic room_hint,
+  output logic room,
 
   // Bank input and its credits
   output logic acc_in_valid,
@@ -74,6 +74,7 @@ module mmc_xbar_port
   assign common_room = input_left && response_left && pool_left && entry_left;
   assign level0_room = common_room && level1_left;
   assign level1_room = common_room && level2_left;
+  assign room = common_room;
 
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
@@ -134,7 +135,6 @@ module mmc_xbar_port
       granted_last <= 1'b0;
       take_level1_last <= 1'b0;
       take_level2_last <= 1'b0;
-      room_hint <= 1'b0;
     end else begin
       input_credit <= input_next;
       level1_credit <= level1_next;
@@ -145,7 +145,6 @@ module mmc_xbar_port
       granted_last <= granted;
       take_level1_last <= take_level1;
       take_level2_last <= take_level2;
-      room_hint <= common_room;
     end
   end
 
