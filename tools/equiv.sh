@@ -67,8 +67,14 @@ open(target, "w").write(text)
 PYTHON
 
 # Job
+# Where the reference holds x (reads past the end of an array, say), any value of the netlist passes
+# there, since synthesis may give any. Otherwise the netlist must agree whatever an x would hold.
+golden_x=free
+if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$folder/reference/findings.txt"; then
+  golden_x=dont_care
+fi
 liberty=$(printf "'%s', " "${libraries[@]}")
-sed -e "s#@TOP@#$level#g" -e "s#@LIBERTY@#${liberty%, }#" -e "s#@THREADS@#$threads#" \
+sed -e "s#@TOP@#$level#g" -e "s#@LIBERTY@#${liberty%, }#" -e "s#@THREADS@#$threads#" -e "s#@GOLDEN_X@#$golden_x#" \
   "$here/tools/equiv.yaml" > "$folder/job.yaml"
 
 cd "$folder"
