@@ -338,7 +338,7 @@ module mmc
     );
   end
 
-  // Only the destination that a source names can grant it, so the grants of all ports are simply ored.
+  // Only the destination that a source names can grant it, so an or of all ports' grants is enough.
   always_comb begin
     offer_grant = '0;
     for (int k = 0; k < BANKS; k++) begin
