@@ -105,8 +105,10 @@ slot registers         four slots and their staging registers in the ``clk`` dom
                        flush control, lookups in flight counted per slot
 AXI4-Lite slave        in the ``axi_clk`` domain, carries transactions to the slot registers
 crossbar               ten sources (two translation outputs, eight banks) to eight banks, a
-                       round-robin arbiter, a 96-bit mux and the credit counters per bank
-holding queues         two per bank source (level 1 and level 2), beside the source's pins
+                       round-robin arbiter, a 96-bit mux, the credit counters and room flags
+                       per bank
+holding queues         two per bank source (level 1 and level 2) and the source's offer
+                       registers, beside the source's pins
 response merge         per port at the spine centre, one merge queue per bank, then the west edge
 miss merge             bank miss streams merged towards the east edge into one request stream
 fill distribution      fills from the east edge along the spine to the bank that the id names, one
@@ -247,12 +249,29 @@ Choosing the level at a source
 ------------------------------
 
 Each bank source offers one access per cycle. It offers the level-2 head when its destination
-has credit for a level-2 access, and otherwise the level-1 head. The choice is made from a
-registered copy of every destination's credit state (two flags a bank, one per level), used
-only as a hint. The arbiter grants only against its live counters, so an offer that the hint
-got wrong is simply refused and offered again in the next cycle. No resource is taken by a
-refused offer, so the argument above still holds. The hint takes the credit wire out of the
-grant loop, as the timing budget below shows.
+has credit for a level-2 access, and otherwise the level-1 head. The choice is made from the
+source's own registered copy of every destination's room flag for a level-2 access, used only
+as a hint. The arbiter grants only against its live credits, so an offer that the hint got
+wrong is simply refused and offered again. No resource is taken by a refused offer, so the
+argument above still holds.
+
+The choice is made a cycle ahead. At the end of every cycle the source loads its offer
+registers with a copy of the chosen head: a one-hot request per level that names the
+destination, and the 96-bit access. A grant in that cycle pops the offered head, so the
+source prepares the choice both with and without the grant, and the grant only picks one of
+the two in front of the registers. The offered head stays in its queue until it is granted,
+and the choice is made again in every cycle, so a refused level-1 offer gives way to a
+level-2 access as soon as the hint allows it. A translation output has one level and no
+choice. Its offer registers take a new access directly when they are free, and a queue of two
+behind them holds the rest.
+
+At each destination the arbiter is a one-hot round robin of two priority pickers, one over
+the requests above the last winner and one over all of them. A request competes when the
+room flag of its level is set. The three room flags (level 0, level 1, level 2) are
+registers, loaded at the end of every cycle from the counters, the credits that the bank
+returned in that cycle and that cycle's grant. Each flag says that every credit that an
+access of its level may take is at least one. The winner's access goes through a one-hot
+and-or mux to the bank's input register, and the counters take the grant in the same cycle.
 
 Commits and flushes
 -------------------
@@ -269,28 +288,30 @@ as the fabric withholds ``mem_req_ready`` from a miss that a lookup in flight ne
 Pipeline and latency
 ====================
 
-A lookup that hits all three levels without contention takes 17 cycles, against a bound of 20:
+A lookup that hits all three levels without contention takes 19 cycles, against a bound of 20:
 
 ===========  ========================================================================
 cycle        stage
 ===========  ========================================================================
 0            request accepted into the west-edge register
 1            carried to the spine centre
-2            translation, level-0 access registered
-3, 7, 11     crossbar, registered at the destination bank's input pins
-4, 8, 12     input stage to the SRAM pins
-5, 9, 13     SRAM read, tag compare and way select
-6, 10, 14    extract, next access or response registered at the bank's output pins
-15           response to the merge at the spine centre
-16           response to the west edge
-17           response valid at the port
+2            translation, level-0 access registered in the port's offer registers
+3, 8, 13     crossbar, registered at the destination bank's input pins
+4, 9, 14     input stage to the SRAM pins
+5, 10, 15    SRAM read, tag compare and way select
+6, 11, 16    extract, next access or response registered at the bank's output pins
+7, 12        next access registered in the offer registers beside the source bank's pins
+17           response to the merge at the spine centre
+18           response to the west edge
+19           response valid at the port
 ===========  ========================================================================
 
-A holding queue and a merge queue are passed straight through when they are empty, so a
-granted access goes from the source bank's output register to the destination's input
-register in one cycle. An offer that is not granted is written into the holding queue beside
-the source's pins, which keeps the grant inside the top. A second crossbar cycle would cost
-three cycles and leave no margin under the bound, so the crossbar stays a single cycle.
+A bank's next access is written into its holding queue and offered from the offer registers
+in the next cycle, so that the crossbar cycle starts at a register beside the source's pins and
+not at the bank's output register with the bank's clock to pin and the first repeaters in
+front of it. That costs one cycle at each of the two crossings between banks, 19 cycles in
+all. A merge queue is still passed straight through when it is empty. The crossbar itself
+stays a single cycle, because a second one would cost three more cycles and break the bound.
 
 Crossbar timing
 ---------------
@@ -305,27 +326,27 @@ and SS, in ps:
 item                                           forward  grant loop     credit hint
 =============================================  =======  =============  ===========
 clock to output (SDFHx4)                       66       66             66
-credit flags from the counters                                         40
 credit wire to the hint register, 600 um                               234
-level choice and 96-bit select at the source   60       60
 request wire, 600 um                           234      234
 arbiter                                        120      120
 select fan-out and 96-bit mux                  120
 into the destination register                  40
 grant wire back, 600 um                                 234
-holding-queue update                                    60
+offer register select                                   60
 setup                                          20       20             20
 uncertainty, 3%                                30       30             30
 OCV on data, and skew between partitions       65       40             40
-total                                          755      864            430
+total                                          695      804            390
 =============================================  =======  =============  ===========
 
-The level choice at the source was missing from the first budget and adds 60 ps to both
-paths. Without the hint the credit wire to the source sits inside the grant loop, which then
-totals 66 + 234 + 60 + 234 + 120 + 234 + 60 + 20 + 30 + 40 = 1,098 ps and fails (see the
-design review, finding S3). With the registered hint the loop keeps 136 ps of slack and the
-forward path 245 ps. At 960 MHz each path gains about 40 ps. Flat timing across the
-hierarchy after routing is what proves these figures.
+Both paths start at the offer registers and see only registers at the destination (the room
+flags and the round-robin pointer), and the hint runs from a register at the destination to
+one at the source. The level choice, which takes about 60 ps, is made a cycle ahead and stays
+out of both paths. Without the hint the credit wire to the source and the choice would sit
+inside the grant loop, which would then total 66 + 234 + 60 + 234 + 120 + 234 + 60 + 20 +
+30 + 40 = 1,098 ps and fail (see the design review, finding S3). As budgeted, the loop keeps
+196 ps of slack and the forward path 305 ps. At 960 MHz each path gains about 40 ps. Flat
+timing across the hierarchy after routing is what proves these figures.
 
 SRAM read cycle
 ---------------

@@ -192,8 +192,9 @@ module mmc
   logic [PORTS-1:0] head_fresh;
   logic [PORTS-1:0] head_take;
   logic [PORTS-1:0][SLOTS-1:0] port_older_waiting;
-  logic [SOURCES-1:0][BANKS-1:0] offer_request;
-  logic [SOURCES-1:0][1:0] offer_level;
+  logic [SOURCES-1:0][BANKS-1:0] offer_index;
+  logic [SOURCES-1:0][BANKS-1:0] offer_descriptor;
+  logic [SOURCES-1:0][BANKS-1:0] offer_state;
   logic [SOURCES-1:0][95:0] offer_data;
   logic [SOURCES-1:0] offer_grant;
   logic [PORTS-1:0] answer_valid;
@@ -250,8 +251,7 @@ module mmc
     .slot_triangle_offset(slot_triangle_offset),
     .admit_valid(admit_valid[0]),
     .admit_slot(admit_slot[0]),
-    .offer_request(offer_request[0]),
-    .offer_level(offer_level[0]),
+    .offer_index(offer_index[0]),
     .offer_data(offer_data[0]),
     .offer_grant(offer_grant[0]),
     .answer_valid(answer_valid[0]),
@@ -277,8 +277,7 @@ module mmc
     .slot_triangle_offset(slot_triangle_offset),
     .admit_valid(admit_valid[1]),
     .admit_slot(admit_slot[1]),
-    .offer_request(offer_request[1]),
-    .offer_level(offer_level[1]),
+    .offer_index(offer_index[1]),
     .offer_data(offer_data[1]),
     .offer_grant(offer_grant[1]),
     .answer_valid(answer_valid[1]),
@@ -287,6 +286,16 @@ module mmc
   );
 
   assign older_waiting = port_older_waiting[0] | port_older_waiting[1];
+
+  // Translation offers only level-0 accesses, and a bank source only level-1 and level-2 ones
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_offer
+    assign offer_descriptor[p] = '0;
+    assign offer_state[p] = '0;
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_offer
+    assign offer_index[PORTS + b] = '0;
+  end
 
   // Crossbar
   logic [BANKS-1:0] room;
@@ -303,18 +312,22 @@ module mmc
       .acc_out_credit_level1(bank_credit_level1[b]),
       .acc_out_credit_level2(bank_credit_level2[b]),
       .room(room),
-      .offer_request(offer_request[PORTS + b]),
-      .offer_level(offer_level[PORTS + b]),
+      .offer_descriptor(offer_descriptor[PORTS + b]),
+      .offer_state(offer_state[PORTS + b]),
       .offer_data(offer_data[PORTS + b]),
       .offer_grant(offer_grant[PORTS + b])
     );
   end
 
   for (genvar k = 0; k < BANKS; k++) begin : g_destination
-    logic [SOURCES-1:0] request;
+    logic [SOURCES-1:0] request_index;
+    logic [SOURCES-1:0] request_descriptor;
+    logic [SOURCES-1:0] request_state;
 
     for (genvar s = 0; s < SOURCES; s++) begin : g_request
-      assign request[s] = offer_request[s][k];
+      assign request_index[s] = offer_index[s][k];
+      assign request_descriptor[s] = offer_descriptor[s][k];
+      assign request_state[s] = offer_state[s][k];
     end
 
     mmc_xbar_port #(
@@ -322,8 +335,9 @@ module mmc
     ) u_port (
       .clk(clk),
       .reset(core_reset),
-      .request(request),
-      .level(offer_level),
+      .request_index(request_index),
+      .request_descriptor(request_descriptor),
+      .request_state(request_state),
       .data(offer_data),
       .grant(grant[k]),
       .room(room[k]),

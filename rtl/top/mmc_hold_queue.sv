@@ -1,8 +1,8 @@
-// Holding queues of one bank source, placed beside the bank's output pins.
-// Each level has its own queue, so that a waiting level-1 access never blocks a level-2 one. An access arriving
-// from the bank is offered in the same cycle when its queue is empty, and is written only if it is not granted.
-// The level-2 candidate goes first when the hint, a registered copy of each destination's credit state kept beside
-// the source, says that its destination has room, else the level-1 one.
+// Holding queues of one bank source and its offer registers, placed beside the bank's output pins.
+// Each level has its own queue, so that a waiting level-1 access never blocks a level-2 one. The offer registers hold
+// a copy of one queue head, its destination as a one-hot request by level, and its access, so that the crossbar cycle
+// starts at a register. At the end of every cycle they take the level-2 candidate when the registered credit hint
+// says that its destination has room, else the level-1 one, and a grant in that cycle moves the offered level on.
 module mmc_hold_queue
   import mmc_pkg::*;
 (
@@ -19,110 +19,196 @@ module mmc_hold_queue
 
   // Crossbar source
   input  logic [BANKS-1:0] room,
-  output logic [BANKS-1:0] offer_request,
-  output logic [1:0] offer_level,
+  output logic [BANKS-1:0] offer_descriptor,
+  output logic [BANKS-1:0] offer_state,
   output logic [95:0] offer_data,
   input  logic offer_grant
 );
 
-  logic [BANKS-1:0] room_hint;
-  logic arriving_level2;
-  logic level1_valid;
-  logic level2_valid;
-  logic [98:0] level1_head;
-  logic [98:0] level2_head;
-  logic level1_full;
-  logic level2_full;
-  logic candidate1_valid;
-  logic candidate2_valid;
-  logic candidate1_arriving;
-  logic candidate2_arriving;
-  logic [BANKS-1:0] arriving_request;
-  logic [BANKS-1:0] candidate1_request;
-  logic [BANKS-1:0] candidate2_request;
-  logic candidate2_room;
-  logic select_level1_head;
-  logic select_level2_head;
-  logic select_arriving;
-  logic choose_level2;
-  logic grant_level1;
-  logic grant_level2;
-  logic push_level1;
-  logic push_level2;
+  function automatic int bits_for(input int values);
+    int bits;
+    bits = 1;
+    while ((1 << bits) < values) begin
+      bits = bits + 1;
+    end
+    return bits;
+  endfunction
 
-  assign arriving_level2 = (acc_out_data[95:94] == LEVEL_STATE);
+  localparam int ENTRIES = 2 * HOLD_DEPTH;
+  localparam int INDEX_BITS = bits_for(HOLD_DEPTH);
+
+  // Queue 0 holds level-1 accesses and queue 1 level-2 ones
+  logic [BANKS-1:0] credit_hint;
+  logic [BANKS-1:0] arriving_target;
+  logic [1:0] arriving;
+  logic [1:0][HOLD_DEPTH-1:0] entry_valid;
+  logic [1:0][HOLD_DEPTH-1:0][BANKS-1:0] entry_target;
+  logic [1:0][HOLD_DEPTH-1:0][95:0] entry_data;
+  logic [1:0][INDEX_BITS-1:0] head;
+  logic [1:0][INDEX_BITS-1:0] tail;
+  logic [1:0][INDEX_BITS-1:0] second;
+  logic [1:0][HOLD_DEPTH-1:0] head_select;
+  logic [1:0][HOLD_DEPTH-1:0] second_select;
+  logic [1:0] head_arriving;
+  logic [1:0] second_arriving;
+  logic [1:0] pop;
+  logic offer_is_state;
+  logic offer_clk;
+
+  // Candidates for the next offer, without a grant (case 0) and with one (case 1)
+  logic [1:0][1:0][HOLD_DEPTH-1:0] candidate_select;
+  logic [1:0][1:0] candidate_arriving;
+  logic [1:0][1:0] candidate_valid;
+  logic [1:0][1:0][BANKS-1:0] candidate_target;
+  logic [1:0] choose_state;
+  logic [1:0][ENTRIES:0] source_select;
+  logic [ENTRIES:0] data_select;
+  logic [ENTRIES:0][95:0] source_data;
+  logic [95:0] offer_next;
+
+  assign arriving_target = BANKS'(1) << acc_out_bank;
+  assign arriving[1] = acc_out_valid && (acc_out_data[95:94] == LEVEL_STATE);
+  assign arriving[0] = acc_out_valid && (acc_out_data[95:94] != LEVEL_STATE);
 
   // Credit hint
-  // The copy is registered here, so that the wire from the crossbar ports stays out of the grant loop.
   always_ff @(posedge clk) begin
     if (reset) begin
-      room_hint <= '0;
+      credit_hint <= '0;
     end else begin
-      room_hint <= room;
+      credit_hint <= room;
     end
   end
 
-  // Candidates, queue head first
-  assign candidate1_arriving = !level1_valid && acc_out_valid && !arriving_level2;
-  assign candidate2_arriving = !level2_valid && acc_out_valid && arriving_level2;
-  assign candidate1_valid = level1_valid || candidate1_arriving;
-  assign candidate2_valid = level2_valid || candidate2_arriving;
-  assign arriving_request = BANKS'(1) << acc_out_bank;
-  assign candidate1_request = level1_valid ? (BANKS'(1) << level1_head[98:96]) : (candidate1_arriving ? arriving_request : '0);
-  assign candidate2_request = level2_valid ? (BANKS'(1) << level2_head[98:96]) : (candidate2_arriving ? arriving_request : '0);
-  assign candidate2_room = level2_valid ? room_hint[level2_head[98:96]] : room_hint[acc_out_bank];
+  // Queues
+  // An access is always written, since it is never offered in the cycle in which it arrives.
+  for (genvar q = 0; q < 2; q++) begin : g_level
+    for (genvar i = 0; i < HOLD_DEPTH; i++) begin : g_entry
+      logic entry_clk;
+      logic entry_write;
+      logic [BANKS-1:0] target;
+      logic [95:0] data;
 
-  // Offer
-  // The request and level are formed apart from the wide data select, which takes a single and-or level, to keep
-  // the grant loop short.
-  assign choose_level2 = candidate2_valid && (candidate2_room || !candidate1_valid);
+      assign entry_write = arriving[q] && (tail[q] == INDEX_BITS'(i));
 
-  assign offer_request = choose_level2 ? candidate2_request : candidate1_request;
-  assign offer_level = choose_level2 ? LEVEL_STATE : LEVEL_DESCRIPTOR;
+      mmc_clock_gate u_gate (
+        .clk(clk),
+        .enable(entry_write),
+        .scan_en(scan_en),
+        .gated_clk(entry_clk)
+      );
 
-  // Data select
-  assign select_level1_head = !choose_level2 && level1_valid;
-  assign select_level2_head = choose_level2 && level2_valid;
-  assign select_arriving = choose_level2 ? !level2_valid : !level1_valid;
-  assign offer_data = ({96{select_level1_head}} & level1_head[95:0]) | ({96{select_level2_head}} & level2_head[95:0]) | ({96{select_arriving}} & acc_out_data);
+      always_ff @(posedge entry_clk) begin
+        target <= arriving_target;
+        data <= acc_out_data;
+      end
 
-  // Grant
-  assign grant_level1 = offer_grant && !choose_level2;
-  assign grant_level2 = offer_grant && choose_level2;
-  assign push_level1 = acc_out_valid && !arriving_level2 && !(grant_level1 && candidate1_arriving);
-  assign push_level2 = acc_out_valid && arriving_level2 && !(grant_level2 && candidate2_arriving);
+      assign entry_target[q][i] = target;
+      assign entry_data[q][i] = data;
 
-  mmc_fifo #(
-    .WIDTH(99),
-    .DEPTH(HOLD_DEPTH)
-  ) u_level1 (
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          entry_valid[q][i] <= 1'b0;
+        end else if (entry_write) begin
+          entry_valid[q][i] <= 1'b1;
+        end else if (pop[q] && (head[q] == INDEX_BITS'(i))) begin
+          entry_valid[q][i] <= 1'b0;
+        end
+      end
+
+      assign head_select[q][i] = entry_valid[q][i] && (head[q] == INDEX_BITS'(i));
+      assign second_select[q][i] = entry_valid[q][i] && (second[q] == INDEX_BITS'(i));
+    end
+
+    assign second[q] = (head[q] == INDEX_BITS'(HOLD_DEPTH - 1)) ? '0 : head[q] + 1'b1;
+    assign head_arriving[q] = arriving[q] && (head_select[q] == '0);
+    assign second_arriving[q] = arriving[q] && (second_select[q] == '0);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        head[q] <= '0;
+        tail[q] <= '0;
+      end else begin
+        if (arriving[q]) begin
+          tail[q] <= (tail[q] == INDEX_BITS'(HOLD_DEPTH - 1)) ? '0 : tail[q] + 1'b1;
+        end
+        if (pop[q]) begin
+          head[q] <= second[q];
+        end
+      end
+    end
+  end
+
+  assign pop[0] = offer_grant && !offer_is_state;
+  assign pop[1] = offer_grant && offer_is_state;
+
+  // Candidates
+  // Without a grant each level offers its head, and with one the offered level moves on to the entry behind it.
+  for (genvar c = 0; c < 2; c++) begin : g_case
+    for (genvar q = 0; q < 2; q++) begin : g_candidate
+      logic moves_on;
+
+      assign moves_on = (c == 1) && ((q == 1) == offer_is_state);
+      assign candidate_select[c][q] = moves_on ? second_select[q] : head_select[q];
+      assign candidate_arriving[c][q] = moves_on ? second_arriving[q] : head_arriving[q];
+      assign candidate_valid[c][q] = (candidate_select[c][q] != '0) || candidate_arriving[c][q];
+
+      always_comb begin
+        candidate_target[c][q] = arriving_target & {BANKS{candidate_arriving[c][q]}};
+        for (int i = 0; i < HOLD_DEPTH; i++) begin
+          candidate_target[c][q] = candidate_target[c][q] | (entry_target[q][i] & {BANKS{candidate_select[c][q][i]}});
+        end
+      end
+    end
+
+    // Level choice from the hint
+    assign choose_state[c] = candidate_valid[c][1] && (((credit_hint & candidate_target[c][1]) != '0) || !candidate_valid[c][0]);
+
+    assign source_select[c] = choose_state[c] ? {candidate_arriving[c][1], candidate_select[c][1], HOLD_DEPTH'(0)} : {candidate_arriving[c][0], HOLD_DEPTH'(0), candidate_select[c][0]};
+  end
+
+  // Offer registers
+  // The grant arrives late, so it only picks one of the two prepared cases in front of the registers.
+  for (genvar i = 0; i < HOLD_DEPTH; i++) begin : g_source
+    assign source_data[i] = entry_data[0][i];
+    assign source_data[HOLD_DEPTH + i] = entry_data[1][i];
+  end
+
+  assign source_data[ENTRIES] = acc_out_data;
+  assign data_select = offer_grant ? source_select[1] : source_select[0];
+
+  always_comb begin
+    offer_next = '0;
+    for (int j = 0; j <= ENTRIES; j++) begin
+      offer_next = offer_next | (source_data[j] & {96{data_select[j]}});
+    end
+  end
+
+  mmc_clock_gate u_offer_gate (
     .clk(clk),
-    .reset(reset),
+    .enable(acc_out_valid || (entry_valid != '0)),
     .scan_en(scan_en),
-    .write(acc_out_valid && !arriving_level2),
-    .push(push_level1),
-    .push_data({acc_out_bank, acc_out_data}),
-    .pop(grant_level1 && level1_valid),
-    .head_valid(level1_valid),
-    .head_data(level1_head),
-    .full(level1_full)
+    .gated_clk(offer_clk)
   );
 
-  mmc_fifo #(
-    .WIDTH(99),
-    .DEPTH(HOLD_DEPTH)
-  ) u_level2 (
-    .clk(clk),
-    .reset(reset),
-    .scan_en(scan_en),
-    .write(acc_out_valid && arriving_level2),
-    .push(push_level2),
-    .push_data({acc_out_bank, acc_out_data}),
-    .pop(grant_level2 && level2_valid),
-    .head_valid(level2_valid),
-    .head_data(level2_head),
-    .full(level2_full)
-  );
+  always_ff @(posedge offer_clk) begin
+    offer_data <= offer_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offer_descriptor <= '0;
+      offer_state <= '0;
+      offer_is_state <= 1'b0;
+    end else if (offer_grant) begin
+      offer_descriptor <= candidate_target[1][0] & {BANKS{!choose_state[1]}};
+      offer_state <= candidate_target[1][1] & {BANKS{choose_state[1]}};
+      offer_is_state <= choose_state[1];
+    end else begin
+      offer_descriptor <= candidate_target[0][0] & {BANKS{!choose_state[0]}};
+      offer_state <= candidate_target[0][1] & {BANKS{choose_state[0]}};
+      offer_is_state <= choose_state[0];
+    end
+  end
 
   // Credits back to the bank
   always_ff @(posedge clk) begin
@@ -130,13 +216,14 @@ module mmc_hold_queue
       acc_out_credit_level1 <= 1'b0;
       acc_out_credit_level2 <= 1'b0;
     end else begin
-      acc_out_credit_level1 <= grant_level1;
-      acc_out_credit_level2 <= grant_level2;
+      acc_out_credit_level1 <= pop[0];
+      acc_out_credit_level2 <= pop[1];
     end
   end
 
   // Queue checks
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(acc_out_valid && !arriving_level2 && level1_full));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(acc_out_valid && arriving_level2 && level2_full));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(arriving[0] && entry_valid[0][tail[0]]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(arriving[1] && entry_valid[1][tail[1]]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(offer_grant && (offer_descriptor == '0) && (offer_state == '0)));
 
 endmodule

@@ -10,36 +10,30 @@ module mmc_round_robin #(
 
   logic [WIDTH-1:1] priority_mask;
   logic [WIDTH-1:0] masked_request;
-  logic [WIDTH-1:0] masked_below;
-  logic [WIDTH-1:0] plain_below;
+  logic [WIDTH-1:0] masked_grant;
+  logic [WIDTH-1:0] plain_grant;
+  logic masked_any;
   logic [WIDTH-1:1] above_winner;
 
-  // Lowest request from the pointer up
   // The lowest requester is never above a winner, so its mask bit is always 0.
   assign masked_request = request & {priority_mask, 1'b0};
+  assign masked_any = (masked_request != '0);
 
+  // Two priority pickers
+  // Every bit looks at all lower requests at once, so that each picker is a tree and not a chain.
   always_comb begin
-    logic masked_seen;
-    logic plain_seen;
-    masked_seen = 1'b0;
-    plain_seen = 1'b0;
     for (int i = 0; i < WIDTH; i++) begin
-      masked_below[i] = masked_seen;
-      plain_below[i] = plain_seen;
-      masked_seen = masked_seen || masked_request[i];
-      plain_seen = plain_seen || request[i];
+      masked_grant[i] = masked_request[i] && ((masked_request & WIDTH'((1 << i) - 1)) == '0);
+      plain_grant[i] = request[i] && ((request & WIDTH'((1 << i) - 1)) == '0);
     end
   end
 
-  assign grant = (masked_request != '0) ? (masked_request & ~masked_below) : (request & ~plain_below);
+  assign grant = masked_any ? masked_grant : plain_grant;
 
   // Pointer moves past the winner
   always_comb begin
-    logic winner_seen;
-    winner_seen = 1'b0;
     for (int i = 1; i < WIDTH; i++) begin
-      winner_seen = winner_seen || grant[i-1];
-      above_winner[i] = winner_seen;
+      above_winner[i] = ((grant & WIDTH'((1 << i) - 1)) != '0);
     end
   end
 

@@ -1,8 +1,9 @@
 // Admission and translation of one request port, placed at the centre of the spine.
 // A request at the head of the west-edge buffer is admitted when its slot has room, no commit holds it and the
 // admitted register can move on, and its triangle offset is added on the way. An admitted request of an enabled
-// slot then forms its level-0 access and bank in this port's crossbar source queue, and one of a disabled slot goes
-// to the answer queue, which the response merge drains with state 3.
+// slot then forms its level-0 access and bank, which go to this port's offer registers when they are free and into a
+// queue behind them otherwise, and one of a disabled slot goes to the answer queue, which the response merge drains
+// with state 3.
 module mmc_translate
   import mmc_pkg::*;
 #(
@@ -29,8 +30,7 @@ module mmc_translate
   output logic [1:0] admit_slot,
 
   // Crossbar source
-  output logic [BANKS-1:0] offer_request,
-  output logic [1:0] offer_level,
+  output logic [BANKS-1:0] offer_index,
   output logic [95:0] offer_data,
   input  logic offer_grant,
 
@@ -49,14 +49,18 @@ module mmc_translate
 
   // Only the varying fields of a level-0 access are queued, as its level, port and address bit 0 are fixed
   typedef struct packed {
-    logic [2:0] bank;
     logic [REQUEST_TAG_BITS-1:0] tag;
     logic [1:0] slot;
     logic [ADDRESS_BITS-1:1] address;
     logic [MICRO_BITS-1:0] micro;
+  } fields_t;
+
+  typedef struct packed {
+    logic [BANKS-1:0] target;
+    fields_t fields;
   } source_t;
 
-  localparam int SOURCE_BITS = 3 + REQUEST_TAG_BITS + 2 + (ADDRESS_BITS - 1) + MICRO_BITS;
+  localparam int SOURCE_BITS = BANKS + REQUEST_TAG_BITS + 2 + (ADDRESS_BITS - 1) + MICRO_BITS;
 
   request_t head;
   request_t offset_head;
@@ -66,20 +70,24 @@ module mmc_translate
   logic admitted_enabled;
   logic admitted_move;
   logic admitted_free;
-  logic source_full;
   logic answer_full;
   logic [ADDRESS_BITS-1:0] index_scaled;
   logic [ADDRESS_BITS-1:0] index_address;
   logic [2:0] access_bank;
-  logic source_valid;
-  source_t source_head;
+  logic arriving;
+  source_t arriving_entry;
+  logic offer_free;
+  logic behind_valid;
+  logic behind_full;
+  source_t behind_head;
+  fields_t offer_fields;
   access_t offer;
 
   assign head = request_t'(head_data);
 
   // Admission
   assign admitted_enabled = slot_enable[admitted.slot];
-  assign admitted_move = admitted_valid && (admitted_enabled ? !source_full : !answer_full);
+  assign admitted_move = admitted_valid && (admitted_enabled ? !behind_full : !answer_full);
   assign admitted_free = !admitted_valid || admitted_move;
   assign head_take = head_valid && admitted_free && slot_room[head.slot] && !(head_fresh && slot_held[head.slot]);
   assign admit_valid = head_take;
@@ -115,7 +123,13 @@ module mmc_translate
   assign index_address = {slot_index_base[admitted.slot], 2'b00} + index_scaled;
   assign access_bank = bank_of(index_address);
 
-  // Crossbar source queue
+  // Offer registers and the queue behind them
+  // A new access goes straight to the offer registers when they are free and nothing waits behind them. The grant
+  // arrives late, so it only decides whether the registers load and whether the queue keeps the new access.
+  assign arriving = admitted_move && admitted_enabled;
+  assign arriving_entry = {BANKS'(1) << access_bank, admitted.tag, admitted.slot, index_address[ADDRESS_BITS-1:1], admitted.micro};
+  assign offer_free = (offer_index == '0) || offer_grant;
+
   mmc_fifo #(
     .WIDTH(SOURCE_BITS),
     .DEPTH(2)
@@ -123,26 +137,38 @@ module mmc_translate
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .write(admitted_move && admitted_enabled),
-    .push(admitted_move && admitted_enabled),
-    .push_data({access_bank, admitted.tag, admitted.slot, index_address[ADDRESS_BITS-1:1], admitted.micro}),
-    .pop(offer_grant),
-    .head_valid(source_valid),
-    .head_data(source_head),
-    .full(source_full)
+    .write(arriving),
+    .push(arriving && !(offer_free && !behind_valid)),
+    .push_data(arriving_entry),
+    .pop(offer_free && behind_valid),
+    .head_valid(behind_valid),
+    .head_data(behind_head),
+    .full(behind_full)
   );
+
+  always_ff @(posedge clk) begin
+    if (offer_free) begin
+      offer_fields <= behind_valid ? behind_head.fields : arriving_entry.fields;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offer_index <= '0;
+    end else if (offer_free) begin
+      offer_index <= behind_valid ? behind_head.target : (arriving ? arriving_entry.target : '0);
+    end
+  end
 
   always_comb begin
     offer.level = LEVEL_INDEX;
     offer.port = PORT;
-    offer.tag = source_head.tag;
-    offer.slot = source_head.slot;
-    offer.address = {source_head.address, 1'b0};
-    offer.aux = source_head.micro;
+    offer.tag = offer_fields.tag;
+    offer.slot = offer_fields.slot;
+    offer.address = {offer_fields.address, 1'b0};
+    offer.aux = offer_fields.micro;
   end
 
-  assign offer_request = source_valid ? (BANKS'(1) << source_head.bank) : '0;
-  assign offer_level = LEVEL_INDEX;
   assign offer_data = offer;
 
   // Disabled-slot answer queue

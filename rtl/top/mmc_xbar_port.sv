@@ -1,8 +1,8 @@
 // Crossbar output for one bank, placed beside the bank's input pins.
-// A source competes only when the live credits of its bank cover everything that the offered access may need, and
-// the round-robin winner takes them all at once while its access goes through the mux to the bank's input register.
-// The counters take a grant a cycle late and the credit check subtracts that grant, so that no counter arithmetic
-// follows the arbiter in the cycle of the grant.
+// Each source offers from registers a one-hot request by level and its access. A request competes when the room
+// flag of its level is set, and the round-robin winner takes every credit that its access may need while its access
+// goes through a one-hot mux to the bank's input register. The room flags are registers, loaded at the end of the
+// cycle from the counters, that cycle's returns and the grant, so that no counter arithmetic is in the grant's path.
 module mmc_xbar_port
   import mmc_pkg::*;
 #(
@@ -12,8 +12,9 @@ module mmc_xbar_port
   input  logic reset,
 
   // Sources
-  input  logic [SOURCES-1:0] request,
-  input  logic [SOURCES-1:0][1:0] level,
+  input  logic [SOURCES-1:0] request_index,
+  input  logic [SOURCES-1:0] request_descriptor,
+  input  logic [SOURCES-1:0] request_state,
   input  logic [SOURCES-1:0][95:0] data,
   output logic [SOURCES-1:0] grant,
   output logic room,
@@ -35,58 +36,34 @@ module mmc_xbar_port
   logic [CREDIT_BITS-1:0] response_credit;
   logic [CREDIT_BITS-1:0] pool_credit;
   logic [CREDIT_BITS-1:0] entry_credit;
+  logic [CREDIT_BITS-1:0] input_sum;
+  logic [CREDIT_BITS-1:0] level1_sum;
+  logic [CREDIT_BITS-1:0] level2_sum;
+  logic [CREDIT_BITS-1:0] response_sum;
+  logic [CREDIT_BITS-1:0] pool_sum;
+  logic [CREDIT_BITS-1:0] entry_sum;
   logic [CREDIT_BITS-1:0] input_next;
   logic [CREDIT_BITS-1:0] level1_next;
   logic [CREDIT_BITS-1:0] level2_next;
   logic [CREDIT_BITS-1:0] response_next;
   logic [CREDIT_BITS-1:0] pool_next;
   logic [CREDIT_BITS-1:0] entry_next;
+  logic index_room;
+  logic descriptor_room;
+  logic state_room;
+  logic common_after_grant;
+  logic common_without_grant;
+  logic common_next;
+  logic level1_next_ok;
+  logic level2_next_ok;
+  logic [SOURCES-1:0] eligible;
   logic granted;
   logic take_level1;
   logic take_level2;
-  logic granted_last;
-  logic take_level1_last;
-  logic take_level2_last;
-  logic input_left;
-  logic level1_left;
-  logic level2_left;
-  logic response_left;
-  logic pool_left;
-  logic entry_left;
-  logic common_room;
-  logic level0_room;
-  logic level1_room;
-  logic [SOURCES-1:0] eligible;
 
-  // Live credits
-  function automatic logic credit_left(input logic [CREDIT_BITS-1:0] credit, input logic taken);
-    return (credit > CREDIT_BITS'(1)) || ((credit == CREDIT_BITS'(1)) && !taken);
-  endfunction
+  // Requests qualified by the room flags
+  assign eligible = (request_index & {SOURCES{index_room}}) | (request_descriptor & {SOURCES{descriptor_room}}) | (request_state & {SOURCES{state_room}});
 
-  assign input_left = credit_left(input_credit, granted_last);
-  assign level1_left = credit_left(level1_credit, take_level1_last);
-  assign level2_left = credit_left(level2_credit, take_level2_last);
-  assign response_left = credit_left(response_credit, granted_last);
-  assign pool_left = credit_left(pool_credit, granted_last);
-  assign entry_left = credit_left(entry_credit, granted_last);
-
-  // Credit check by level
-  assign common_room = input_left && response_left && pool_left && entry_left;
-  assign level0_room = common_room && level1_left;
-  assign level1_room = common_room && level2_left;
-  assign room = common_room;
-
-  always_comb begin
-    for (int s = 0; s < SOURCES; s++) begin
-      case (level[s])
-        LEVEL_INDEX: eligible[s] = request[s] && level0_room;
-        LEVEL_DESCRIPTOR: eligible[s] = request[s] && level1_room;
-        default: eligible[s] = request[s] && common_room;
-      endcase
-    end
-  end
-
-  // Arbiter
   mmc_round_robin #(
     .WIDTH(SOURCES)
   ) u_arbiter (
@@ -104,25 +81,34 @@ module mmc_xbar_port
     end
   end
 
-  assign granted = (grant != '0);
+  assign granted = (eligible != '0);
   assign acc_in_valid = granted;
-
-  always_comb begin
-    take_level1 = 1'b0;
-    take_level2 = 1'b0;
-    for (int s = 0; s < SOURCES; s++) begin
-      take_level1 = take_level1 || (grant[s] && (level[s] == LEVEL_INDEX));
-      take_level2 = take_level2 || (grant[s] && (level[s] == LEVEL_DESCRIPTOR));
-    end
-  end
+  assign take_level1 = ((grant & request_index) != '0);
+  assign take_level2 = ((grant & request_descriptor) != '0);
 
   // Credit counters
-  assign input_next = input_credit - CREDIT_BITS'(granted_last) + CREDIT_BITS'(acc_in_free_input);
-  assign level1_next = level1_credit - CREDIT_BITS'(take_level1_last) + CREDIT_BITS'(acc_in_free_level1);
-  assign level2_next = level2_credit - CREDIT_BITS'(take_level2_last) + CREDIT_BITS'(acc_in_free_level2);
-  assign response_next = response_credit - CREDIT_BITS'(granted_last) + CREDIT_BITS'(acc_in_free_response);
-  assign pool_next = pool_credit - CREDIT_BITS'(granted_last) + CREDIT_BITS'(acc_in_free_pool);
-  assign entry_next = entry_credit - CREDIT_BITS'(granted_last) + CREDIT_BITS'(acc_in_free_entry);
+  // Returns are added first, and the grant only chooses between the sum and the sum less one.
+  assign input_sum = input_credit + CREDIT_BITS'(acc_in_free_input);
+  assign level1_sum = level1_credit + CREDIT_BITS'(acc_in_free_level1);
+  assign level2_sum = level2_credit + CREDIT_BITS'(acc_in_free_level2);
+  assign response_sum = response_credit + CREDIT_BITS'(acc_in_free_response);
+  assign pool_sum = pool_credit + CREDIT_BITS'(acc_in_free_pool);
+  assign entry_sum = entry_credit + CREDIT_BITS'(acc_in_free_entry);
+
+  assign input_next = granted ? input_sum - 1'b1 : input_sum;
+  assign level1_next = take_level1 ? level1_sum - 1'b1 : level1_sum;
+  assign level2_next = take_level2 ? level2_sum - 1'b1 : level2_sum;
+  assign response_next = granted ? response_sum - 1'b1 : response_sum;
+  assign pool_next = granted ? pool_sum - 1'b1 : pool_sum;
+  assign entry_next = granted ? entry_sum - 1'b1 : entry_sum;
+
+  // Room flags for the next cycle
+  // The sources' hint has a register of its own, so that its wires across the die do not load the arbiter's flags.
+  assign common_after_grant = (input_sum > 1) && (response_sum > 1) && (pool_sum > 1) && (entry_sum > 1);
+  assign common_without_grant = (input_sum != 0) && (response_sum != 0) && (pool_sum != 0) && (entry_sum != 0);
+  assign common_next = granted ? common_after_grant : common_without_grant;
+  assign level1_next_ok = take_level1 ? (level1_sum > 1) : (level1_sum != 0);
+  assign level2_next_ok = take_level2 ? (level2_sum > 1) : (level2_sum != 0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -132,9 +118,10 @@ module mmc_xbar_port
       response_credit <= CREDIT_BITS'(RESPONSE_DEPTH);
       pool_credit <= CREDIT_BITS'(POOL_DEPTH);
       entry_credit <= CREDIT_BITS'(MISS_ENTRIES);
-      granted_last <= 1'b0;
-      take_level1_last <= 1'b0;
-      take_level2_last <= 1'b0;
+      index_room <= 1'b1;
+      descriptor_room <= 1'b1;
+      state_room <= 1'b1;
+      room <= 1'b1;
     end else begin
       input_credit <= input_next;
       level1_credit <= level1_next;
@@ -142,9 +129,10 @@ module mmc_xbar_port
       response_credit <= response_next;
       pool_credit <= pool_next;
       entry_credit <= entry_next;
-      granted_last <= granted;
-      take_level1_last <= take_level1;
-      take_level2_last <= take_level2;
+      index_room <= common_next && level1_next_ok;
+      descriptor_room <= common_next && level2_next_ok;
+      state_room <= common_next;
+      room <= common_next;
     end
   end
 
