@@ -265,8 +265,16 @@ Both resets are asynchronous at the pin and pass a two-flop synchronizer. A rese
 effect at edge E, the second edge of its domain's clock that samples it low. The ports that
 it quiets are low from just after E, and the logic behind them is reset from the next edge
 on, so no port takes a transfer while that logic is in reset. A transfer taken at E or
-earlier was taken before the reset. Under the core reset the AXI readies fall just after the
-``clk`` edge E, which may lie between two ``axi_clk`` edges.
+earlier was taken before the reset.
+
+The AXI ports are the exception under the core reset, because every AXI output comes from an
+``axi_clk`` register and the slave samples the core reset only at its own edges. The slave sees
+the core reset at the first ``axi_clk`` edge after the ``clk`` edge E at which the core reset
+takes effect. A transfer taken at that edge or before ends with SLVERR, and from just after
+that edge ``axil_awready``, ``axil_wready`` and ``axil_arready`` are 0 until the core is out of
+reset. The AXI slave itself is not cleared by the core reset. A transfer that it takes at that
+edge finds the slot registers already in reset, so it changes none of them, and the slave ends
+it at its next edge, long before the core leaves reset.
 
 .. list-table::
    :header-rows: 1

@@ -398,19 +398,24 @@ Counted in ``clk`` edges from the first edge that samples ``rst_n`` low (edge 1)
 =======  ==========================================================================
 edge     event
 =======  ==========================================================================
-2        synchronizer output low, every port quiet just after this edge
+2        synchronizer output low, every core port quiet just after this edge
 3        the top's logic reset, distribution register low
-3 or 4   the AXI slave's registers see the core reset at their next ``axi_clk`` edge
+3 or 4   the AXI slave sees the core reset at its first ``axi_clk`` edge after edge 2, its
+         readies low just after this edge
 4        bank pin register low
 5        the banks' logic and output pin registers reset
 6        the top, still in reset, discards what the banks sent before edge 5
 =======  ==========================================================================
 
-Every port is quiet from edge 2 (``req*_ready``, ``rsp*_valid``, ``mem_req_valid``,
-``mem_fill_ready`` and the AXI readies low), because these outputs are gated by the
-synchronizer output. In particular the block takes no fill during a core reset. The fabric
-withdraws a fill that it offers and drops the requests that it holds, and a fill taken at
-edge 2 or before is dropped with its entry (see the design review, findings R6 and S5).
+Every core port is quiet from edge 2 (``req*_ready``, ``rsp*_valid``, ``mem_req_valid`` and
+``mem_fill_ready`` low), because these outputs are gated by the synchronizer output. In
+particular the block takes no fill during a core reset. The AXI readies fall at edge 3 or 4
+instead, because every AXI output comes from an ``axi_clk`` register, which keeps the
+``clk`` edge between two ``axi_clk`` edges away from the AXI pins. The slave ends a transfer
+that it takes at that edge with SLVERR at its next edge, while the slot registers, in reset
+since edge 3, ignore it. The fabric withdraws a fill that it offers and drops the requests
+that it holds, and a fill taken at edge 2 or before is dropped with its entry (see the design
+review, findings R6 and S5).
 
 On release the same chain applies, and the top's grant logic leaves reset two cycles after
 the banks, so that no access reaches a bank still in reset. Counted from the first edge that

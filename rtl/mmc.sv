@@ -131,7 +131,6 @@ module mmc
   mmc_axi_slave u_axi (
     .axi_clk(axi_clk),
     .axi_alive(axi_alive),
-    .core_alive(core_alive),
     .core_reset(core_reset),
     .axil_awvalid(axil_awvalid),
     .axil_awready(axil_awready),
@@ -185,6 +184,11 @@ module mmc
     .cfg_data(cfg_data),
     .cfg_flush(cfg_flush)
   );
+
+  // No AXI command across a core release
+  // The slave ends a command with SLVERR once it sees the core reset, so none is left for the slot registers when
+  // they leave reset.
+  assert property (@(posedge clk) $fell(core_reset) |-> !command_valid);
 
   // Request ports and translation
   logic [PORTS-1:0] head_valid;

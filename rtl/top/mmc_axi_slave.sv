@@ -1,12 +1,12 @@
 // AXI4-Lite slave of the slot registers, in the axi_clk domain.
 // It takes one transaction at a time, a write when both address and data are valid, else a read, and hands it to
 // the core domain as a command level, answering when the core's done level rises. Every signal between the domains
-// is a level held until the other side has answered, so no phase of the clocks is needed. While the core is in
-// reset the slave takes nothing, and a transaction that it has taken ends with SLVERR.
+// is a level held until the other side has answered, so no phase of the clocks is needed. The slave samples the core
+// reset at its own edges, and from the first edge that sees it the slave takes nothing until the core is out of reset
+// and ends a transaction that it has taken with SLVERR.
 module mmc_axi_slave (
   input  logic axi_clk,
   input  logic axi_alive,
-  input  logic core_alive,
   input  logic core_reset,
 
   // AXI4-Lite
@@ -60,10 +60,11 @@ module mmc_axi_slave (
   assign reset = !axi_alive;
 
   // Handshakes
-  // The readies also fall at the clk edge that synchronizes a core reset, which can lie between axi_clk edges.
-  assign axil_awready = write_ready_flop && axi_alive && core_alive;
-  assign axil_wready = write_ready_flop && axi_alive && core_alive;
-  assign axil_arready = read_ready_flop && axi_alive && core_alive;
+  // Every output comes from axi_clk registers, and the core reset, a clk register, is only sampled at axi_clk edges.
+  // A transfer taken at the edge that first sees the core reset ends with SLVERR at the next edge.
+  assign axil_awready = write_ready_flop && axi_alive;
+  assign axil_wready = write_ready_flop && axi_alive;
+  assign axil_arready = read_ready_flop && axi_alive;
   assign axil_bvalid = bvalid_flop && axi_alive;
   assign axil_rvalid = rvalid_flop && axi_alive;
   assign write_fire = axil_awvalid && axil_wvalid && axil_awready;
