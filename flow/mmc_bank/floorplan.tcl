@@ -56,7 +56,8 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Data SRAMs
 # Two face-to-face pairs stand on the south edge, each pair's pins facing the channel
-# between its two macros, which carries the read and write data.
+# between its two macros, which carries the read and write data. Their M4 pins land on
+# tracks only at multiples of 0.048 um in y, so they stand just above the core's edge.
 set data_macros {}
 set tag_macros {}
 foreach inst [$block getInsts] {
@@ -81,16 +82,18 @@ set data_places [list \
   [list [expr {$west + $data_width + $channel}] R0] \
   [list $inner_east MY] \
   [list [expr {$east - $data_width}] R0]]
+set data_bottom [expr {ceil($margin / 0.048) * 0.048}]
 foreach inst $data_macros place $data_places {
-  place_macro -macro_name $inst -location [list [lindex $place 0] $margin] -orientation [lindex $place 1] -exact
+  place_macro -macro_name $inst -location [list [lindex $place 0] $data_bottom] -orientation [lindex $place 1] -exact
 }
 
 # Tag SRAMs
 # They stand back to back with the inner data SRAMs, at the top of the middle channel,
 # next to the compare logic in the band. Their M4 pins land on tracks only at
-# multiples of 0.048 um in y.
+# multiples of 0.048 um in y. Each is an M4 obstruction over its whole area, so the two
+# of a stack keep the wide-metal spacing of 0.072 um between them.
 set tag_top [expr {floor(($margin + $data_height - $tag_height) / 0.048) * 0.048}]
-set tag_below [expr {floor(($tag_top - $tag_height) / 0.048) * 0.048}]
+set tag_below [expr {floor(($tag_top - $tag_height - 0.072) / 0.048) * 0.048}]
 set tag_places [list \
   [list $inner_west $tag_top MY] \
   [list $inner_west $tag_below MY] \
