@@ -20,15 +20,20 @@ export BANK_NETLIST BANK_SDC TOP_NETLIST TOP_SDC
 define layout_stage
 	@mkdir -p $(dir $@)
 	$(3) $(PNR) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
-	@grep -h -E '^(floorplan|place|placed|scan|views): ' $(2) || true
+	@grep -h -E '^(floorplan|place|placed|scan|views|clock|tree|cts|global|route|final|gds): ' $(2) || true
 endef
 
-.PHONY: bank-floorplan bank-place bank-placed bank-views top-floorplan top-place top-placed layout-pictures bank-check top-check bank-check-case
+.PHONY: bank-floorplan bank-place bank-placed bank-cts bank-global bank-routed bank-final bank-views bank-picture top-floorplan top-place top-placed layout-pictures bank-check top-check bank-check-case
 
 bank-floorplan: $(BANK_DIR)/floorplan.odb
 bank-place: $(BANK_DIR)/place.odb
 bank-placed: $(BANK_DIR)/placed.odb
-BANK_VIEWS := $(BANK_DIR)/views/mmc_bank.lef $(foreach corner,$(VIEW_CORNERS),$(BANK_DIR)/views/mmc_bank_$(corner).lib)
+bank-cts: $(BANK_DIR)/cts.odb
+bank-global: $(BANK_DIR)/global.odb
+bank-routed: $(BANK_DIR)/routed.odb
+bank-final: $(BANK_DIR)/final.def $(BANK_DIR)/final.gds
+BANK_VIEWS := $(BANK_DIR)/views/mmc_bank.lef $(BANK_DIR)/views/mmc_bank.v $(BANK_DIR)/views/mmc_bank.spef \
+  $(foreach corner,$(VIEW_CORNERS),$(BANK_DIR)/views/mmc_bank_$(corner).lib)
 
 bank-views: $(BANK_VIEWS)
 top-floorplan: $(TOP_DIR)/floorplan.odb
@@ -44,11 +49,37 @@ $(BANK_DIR)/place.odb: $(BANK_DIR)/floorplan.odb
 $(BANK_DIR)/placed.odb: $(BANK_DIR)/place.odb
 	$(call layout_stage,flow/mmc_bank/repair.tcl,$(BANK_DIR)/placed.log)
 
+$(BANK_DIR)/cts.odb: $(BANK_DIR)/placed.odb flow/lib/corners.tcl flow/mmc_bank/cts.tcl
+	$(call layout_stage,flow/mmc_bank/cts.tcl,$(BANK_DIR)/cts.log)
+
+$(BANK_DIR)/global.odb: $(BANK_DIR)/cts.odb flow/mmc_bank/global.tcl
+	$(call layout_stage,flow/mmc_bank/global.tcl,$(BANK_DIR)/global.log)
+
+$(BANK_DIR)/routed.odb: $(BANK_DIR)/global.odb flow/mmc_bank/route.tcl
+	$(call layout_stage,flow/mmc_bank/route.tcl,$(BANK_DIR)/route.log)
+
+$(BANK_DIR)/final.odb: $(BANK_DIR)/routed.odb flow/mmc_bank/final.tcl
+	$(call layout_stage,flow/mmc_bank/final.tcl,$(BANK_DIR)/final.log)
+
+$(BANK_DIR)/final.def $(BANK_DIR)/final.spef $(BANK_DIR)/final.v: $(BANK_DIR)/final.odb ;
+
+# GDS of the routed bank: the kit's cells merged in by KLayout, and the fakeram macros,
+# which ship no layout, left as empty cells
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BANK_DIR)/final.gds: $(BANK_DIR)/final.def flow/lib/gds.py
+	python3 flow/lib/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(CELL_LEFS) $(MEMORY_LEFS) --gds $(CELL_GDS) --empty 'fakeram_.*' \
+	  --top mmc_bank --out $@ > $(BANK_DIR)/gds.log 2>&1 || { tail -20 $(BANK_DIR)/gds.log; exit 1; }
+	@grep -h '^gds: ' $(BANK_DIR)/gds.log
+
 # One session a corner, since with several loaded every view takes the slow clock-to-output
-$(BANK_DIR)/views/mmc_bank_%.lib: $(BANK_DIR)/placed.odb
+$(BANK_DIR)/views/mmc_bank_%.lib: $(BANK_DIR)/final.odb $(BANK_DIR)/final.spef
 	$(call layout_stage,flow/mmc_bank/views.tcl,$(BANK_DIR)/views_$*.log,CORNER=$*)
 
-$(BANK_DIR)/views/mmc_bank.lef: $(BANK_DIR)/views/mmc_bank_SS.lib
+$(BANK_DIR)/views/mmc_bank.lef $(BANK_DIR)/views/mmc_bank.v $(BANK_DIR)/views/mmc_bank.spef: $(BANK_DIR)/views/mmc_bank_SS.lib
 
 $(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_SCRIPTS) $(BANK_VIEWS)
 	$(call layout_stage,flow/mmc/floorplan.tcl,$(TOP_DIR)/floorplan.log)
@@ -69,6 +100,11 @@ layout-pictures:
 	  openroad -no_init -no_splash -exit flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(MEMORY_LEFS) $(BANK_DIR)/views/mmc_bank.lef" PICTURE_DEF=$(TOP_DIR)/placed.def \
 	  PICTURE_FILE=$(TOP_DIR)/placed.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl
+
+bank-picture: $(BANK_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(MEMORY_LEFS)" PICTURE_DEF=$(BANK_DIR)/final.def \
+	  PICTURE_FILE=$(BANK_DIR)/final.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  openroad -no_init -no_splash -exit flow/lib/picture.tcl
 
 # Floorplan and scan targets, held on the placed databases' DEF

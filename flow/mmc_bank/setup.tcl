@@ -27,10 +27,12 @@ set ::env(SCAN_ENABLE_FREE) 1
 # The top's crossbar cycle counts on about 66 ps from the clock to a bank output and
 # 40 ps from a bank input into its register, so placement and repair aim the port
 # paths at 80 ps and 60 ps, well inside the sign-off budget of 30% of the period.
-# Scan ports are left to their shift-mode budget.
-proc aim_port_paths {} {
+# Scan ports are left to their shift-mode budget. Once the tree is built, the aims
+# count from the mean clock arrival, as the budgets do.
+proc aim_port_paths {{input_ps 60} {output_ps 80}} {
   set inputs [get_ports {acc_in_valid acc_in_data* acc_out_credit_* rsp_credit miss_credit fill_valid fill_entry* fill_data* cfg_* rst_n}]
   set outputs [get_ports {acc_in_free_* acc_out_valid acc_out_bank* acc_out_data* rsp_valid rsp_data* miss_valid miss_data* fill_credit}]
-  set_input_delay -clock clk -max [expr {1000 - 30 - 60}] $inputs
-  set_output_delay -clock clk -max [expr {1000 - 30 - 80}] $outputs
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -max [expr {1000 - 30 - $input_ps}] $inputs
+  set_output_delay {*}$outside -max [expr {1000 - 30 - $output_ps}] $outputs
 }
