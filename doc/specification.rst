@@ -271,7 +271,8 @@ room flag of its level is set. The three room flags (level 0, level 1, level 2) 
 registers, loaded at the end of every cycle from the counters, the credits that the bank
 returned in that cycle and that cycle's grant. Each flag says that every credit that an
 access of its level may take is at least one. The winner's access goes through a one-hot
-and-or mux to the bank's input register, and the counters take the grant in the same cycle.
+and-or mux to the bank's input register. The counters take each grant a cycle late and the
+flags allow for it, so that only the flags wait for the grant.
 
 Commits and flushes
 -------------------

@@ -10,8 +10,8 @@ module mmc_round_robin #(
 
   logic [WIDTH-1:1] priority_mask;
   logic [WIDTH-1:0] masked_request;
-  logic [WIDTH-1:0] masked_grant;
-  logic [WIDTH-1:0] plain_grant;
+  logic [WIDTH-1:0] masked_below;
+  logic [WIDTH-1:0] plain_below;
   logic masked_any;
   logic [WIDTH-1:1] above_winner;
 
@@ -23,19 +23,16 @@ module mmc_round_robin #(
   // Every bit looks at all lower requests at once, so that each picker is a tree and not a chain.
   always_comb begin
     for (int i = 0; i < WIDTH; i++) begin
-      masked_grant[i] = masked_request[i] && ((masked_request & WIDTH'((1 << i) - 1)) == '0);
-      plain_grant[i] = request[i] && ((request & WIDTH'((1 << i) - 1)) == '0);
+      masked_below[i] = ((masked_request & WIDTH'((1 << i) - 1)) != '0);
+      plain_below[i] = ((request & WIDTH'((1 << i) - 1)) != '0);
     end
   end
 
-  assign grant = masked_any ? masked_grant : plain_grant;
+  assign grant = masked_any ? (masked_request & ~masked_below) : (request & ~plain_below);
 
   // Pointer moves past the winner
-  always_comb begin
-    for (int i = 1; i < WIDTH; i++) begin
-      above_winner[i] = ((grant & WIDTH'((1 << i) - 1)) != '0);
-    end
-  end
+  // The winner is the lowest request of its picker, so the requests below a bit tell whether the winner is below it.
+  assign above_winner = masked_any ? masked_below[WIDTH-1:1] : plain_below[WIDTH-1:1];
 
   always_ff @(posedge clk) begin
     if (reset) begin

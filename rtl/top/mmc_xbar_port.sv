@@ -2,7 +2,8 @@
 // Each source offers from registers a one-hot request by level and its access. A request competes when the room
 // flag of its level is set, and the round-robin winner takes every credit that its access may need while its access
 // goes through a one-hot mux to the bank's input register. The room flags are registers, loaded at the end of the
-// cycle from the counters, that cycle's returns and the grant, so that no counter arithmetic is in the grant's path.
+// cycle from the counters, that cycle's returns and the grant. The counters take a grant a cycle late, so that only
+// the flags wait for the grant and no counter arithmetic follows it.
 module mmc_xbar_port
   import mmc_pkg::*;
 #(
@@ -42,12 +43,6 @@ module mmc_xbar_port
   logic [CREDIT_BITS-1:0] response_sum;
   logic [CREDIT_BITS-1:0] pool_sum;
   logic [CREDIT_BITS-1:0] entry_sum;
-  logic [CREDIT_BITS-1:0] input_next;
-  logic [CREDIT_BITS-1:0] level1_next;
-  logic [CREDIT_BITS-1:0] level2_next;
-  logic [CREDIT_BITS-1:0] response_next;
-  logic [CREDIT_BITS-1:0] pool_next;
-  logic [CREDIT_BITS-1:0] entry_next;
   logic index_room;
   logic descriptor_room;
   logic state_room;
@@ -60,6 +55,9 @@ module mmc_xbar_port
   logic granted;
   logic take_level1;
   logic take_level2;
+  logic granted_last;
+  logic take_level1_last;
+  logic take_level2_last;
 
   // Requests qualified by the room flags
   assign eligible = (request_index & {SOURCES{index_room}}) | (request_descriptor & {SOURCES{descriptor_room}}) | (request_state & {SOURCES{state_room}});
@@ -87,20 +85,13 @@ module mmc_xbar_port
   assign take_level2 = ((grant & request_descriptor) != '0);
 
   // Credit counters
-  // Returns are added first, and the grant only chooses between the sum and the sum less one.
-  assign input_sum = input_credit + CREDIT_BITS'(acc_in_free_input);
-  assign level1_sum = level1_credit + CREDIT_BITS'(acc_in_free_level1);
-  assign level2_sum = level2_credit + CREDIT_BITS'(acc_in_free_level2);
-  assign response_sum = response_credit + CREDIT_BITS'(acc_in_free_response);
-  assign pool_sum = pool_credit + CREDIT_BITS'(acc_in_free_pool);
-  assign entry_sum = entry_credit + CREDIT_BITS'(acc_in_free_entry);
-
-  assign input_next = granted ? input_sum - 1'b1 : input_sum;
-  assign level1_next = take_level1 ? level1_sum - 1'b1 : level1_sum;
-  assign level2_next = take_level2 ? level2_sum - 1'b1 : level2_sum;
-  assign response_next = granted ? response_sum - 1'b1 : response_sum;
-  assign pool_next = granted ? pool_sum - 1'b1 : pool_sum;
-  assign entry_next = granted ? entry_sum - 1'b1 : entry_sum;
+  // Each sum is the count after the returns and the last cycle's grant, which is what this cycle's grant can take.
+  assign input_sum = input_credit + CREDIT_BITS'(acc_in_free_input) - CREDIT_BITS'(granted_last);
+  assign level1_sum = level1_credit + CREDIT_BITS'(acc_in_free_level1) - CREDIT_BITS'(take_level1_last);
+  assign level2_sum = level2_credit + CREDIT_BITS'(acc_in_free_level2) - CREDIT_BITS'(take_level2_last);
+  assign response_sum = response_credit + CREDIT_BITS'(acc_in_free_response) - CREDIT_BITS'(granted_last);
+  assign pool_sum = pool_credit + CREDIT_BITS'(acc_in_free_pool) - CREDIT_BITS'(granted_last);
+  assign entry_sum = entry_credit + CREDIT_BITS'(acc_in_free_entry) - CREDIT_BITS'(granted_last);
 
   // Room flags for the next cycle
   // The sources' hint has a register of its own, so that its wires across the die do not load the arbiter's flags.
@@ -118,17 +109,23 @@ module mmc_xbar_port
       response_credit <= CREDIT_BITS'(RESPONSE_DEPTH);
       pool_credit <= CREDIT_BITS'(POOL_DEPTH);
       entry_credit <= CREDIT_BITS'(MISS_ENTRIES);
+      granted_last <= 1'b0;
+      take_level1_last <= 1'b0;
+      take_level2_last <= 1'b0;
       index_room <= 1'b1;
       descriptor_room <= 1'b1;
       state_room <= 1'b1;
       room <= 1'b1;
     end else begin
-      input_credit <= input_next;
-      level1_credit <= level1_next;
-      level2_credit <= level2_next;
-      response_credit <= response_next;
-      pool_credit <= pool_next;
-      entry_credit <= entry_next;
+      input_credit <= input_sum;
+      level1_credit <= level1_sum;
+      level2_credit <= level2_sum;
+      response_credit <= response_sum;
+      pool_credit <= pool_sum;
+      entry_credit <= entry_sum;
+      granted_last <= granted;
+      take_level1_last <= take_level1;
+      take_level2_last <= take_level2;
       index_room <= common_next && level1_next_ok;
       descriptor_room <= common_next && level2_next_ok;
       state_room <= common_next;
@@ -137,11 +134,11 @@ module mmc_xbar_port
   end
 
   // Counter bounds
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) input_next <= CREDIT_BITS'(INPUT_DEPTH));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) level1_next <= CREDIT_BITS'(LEVEL1_DEPTH));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) level2_next <= CREDIT_BITS'(LEVEL2_DEPTH));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) response_next <= CREDIT_BITS'(RESPONSE_DEPTH));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) pool_next <= CREDIT_BITS'(POOL_DEPTH));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) entry_next <= CREDIT_BITS'(MISS_ENTRIES));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) input_sum <= CREDIT_BITS'(INPUT_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) level1_sum <= CREDIT_BITS'(LEVEL1_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) level2_sum <= CREDIT_BITS'(LEVEL2_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) response_sum <= CREDIT_BITS'(RESPONSE_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) pool_sum <= CREDIT_BITS'(POOL_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) entry_sum <= CREDIT_BITS'(MISS_ENTRIES));
 
 endmodule
