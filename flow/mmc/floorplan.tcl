@@ -64,8 +64,9 @@ tapcell -distance 25 \
 
 # Pins
 # Requests and responses enter on the west edge and the memory fabric on the east edge,
-# both within the spine. AXI4-Lite, clocks, resets and scan come from the south, at the
-# mouth of the middle channel, with the two clocks at its centre.
+# both within the spine. AXI4-Lite, clocks, resets, scan_en and the top's own chains come
+# from the south, at the mouth of the middle channel, with the two clocks at its centre.
+# The pins of the chains through the banks are placed later, under their column.
 source flow/lib/pins.tcl
 set west_ports [concat \
   [port_bits req0_valid] [port_bits req0_ready] [port_bits req0_data*] \
@@ -82,16 +83,13 @@ place_pin_row $east_ports east {M4 M6} [expr {$spine_low + 2.0}] [expr {$spine_h
 
 set south_ports [concat \
   [port_bits axil_aw*] [port_bits axil_w*] [port_bits axil_b*] [port_bits axil_ar*] [port_bits axil_r*] \
-  [port_bits axi_rst_n] [port_bits rst_n] [port_bits scan_en] [port_bits scan_in*] [port_bits scan_out*]]
+  [port_bits axi_rst_n] [port_bits rst_n] [port_bits scan_en] \
+  [lrange [port_bits scan_in*] 16 end] [lrange [port_bits scan_out*] 16 end]]
 set south_ports [linsert $south_ports [expr {[llength $south_ports] / 2}] clk axi_clk]
 set middle [expr {$first + $pitch + $bank_width + ($pitch - $bank_width) / 2.0}]
 set south_span [expr {[llength $south_ports] * 0.096}]
 place_pin_row $south_ports south {M5 M7} [expr {$middle - $south_span / 2}] [expr {$middle + $south_span / 2}]
 
-set placed [expr {[llength $west_ports] + [llength $east_ports] + [llength $south_ports]}]
-if {$placed != [llength [$block getBTerms]]} {
-  error "pins name $placed of [llength [$block getBTerms]] ports"
-}
 
 # Placement guides
 # The registers of each unit are held in a box where its data enters or leaves: the
@@ -160,8 +158,6 @@ proc guide {name prefixes x_low y_low x_high y_high {exceptions {}}} {
 }
 
 # Units beside each bank's pins
-# A destination's room hint is read by all ten sources, so it is left out of its box and
-# placed among its readers.
 set band 14.0
 for {set bank_index 0} {$bank_index < 8} {incr bank_index} {
   if {$bank_index < 4} {
@@ -175,7 +171,7 @@ for {set bank_index 0} {$bank_index < 8} {incr bank_index} {
     destination "g_destination\[$bank_index\]." acc_in_* \
     source "g_source\[$bank_index\]." acc_out_*] {
     lassign [pin_span u_bank$bank_index $pattern] x_low x_high
-    guide ${unit}_$bank_index [list $prefix] $x_low $y_low $x_high $y_high {.room_hint}
+    guide ${unit}_$bank_index [list $prefix] $x_low $y_low $x_high $y_high
   }
 }
 
@@ -212,6 +208,48 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 source flow/mmc/power.tcl
+
+# Scan pins of the bank chains
+# Chains 0 to 15 run from a bottom-row bank into the bank above it, and both banks have
+# their scan pins at the east end of their spine edge. Each column's eight pins stand on
+# the south edge right under those bank pins, on M7 between two supply straps, so that
+# a chain's wires cross the bottom-row bank on M7 (about 120 um in and 220 um out)
+# instead of running along the spine to the middle channel (up to 550 um).
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+        lappend straps [list [expr {double([$wire xMin]) / $units}] [expr {double([$wire xMax]) / $units}]]
+      }
+    }
+  }
+}
+set scan_span 1.6
+for {set column 0} {$column < 4} {incr column} {
+  set ports {}
+  for {set chain [expr {4 * $column}]} {$chain < 4 * $column + 4} {incr chain} {
+    lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set high [expr {[lindex [pin_span u_bank$column scan_*] 1] + 0.5}]
+  foreach strap [lsort -real -decreasing -index 0 $straps] {
+    lassign $strap strap_low strap_high
+    if {$strap_low < $high + 0.2 && $strap_high > $high - $scan_span - 0.2} {
+      set high [expr {$strap_low - 0.2}]
+    }
+  }
+  place_pin_row $ports south M7 [expr {$high - $scan_span}] $high
+}
+
+set placed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] ne "NONE"} {
+    incr placed
+  }
+}
+if {$placed != [llength [$block getBTerms]]} {
+  error "pins place $placed of [llength [$block getBTerms]] ports"
+}
 
 # Scan flops
 source flow/lib/scan.tcl

@@ -3,6 +3,7 @@
 source flow/mmc/setup.tcl
 read_db $build/floorplan.odb
 source flow/lib/kit.tcl
+source flow/mmc/wires.tcl
 read_liberty $bank_views/mmc_bank_$corner.lib
 read_sdc_checked $sdc
 source flow/lib/pins.tcl
