@@ -10,6 +10,60 @@ aim_port_paths
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# Scan-out buffers
+# Their names carry the port's brackets, which the SPEF name map escapes, so that the
+# timer reads their pins back unannotated. They get plain names.
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_out\[([0-9]+)\]_buffer$} [$inst getName] -> chain]} {
+    [[$inst findITerm Y] getNet] rename scan_out_chain_$chain
+    $inst rename scan_out_buffer_$chain
+  }
+}
+
+# Port buffers
+# Every switching port needs a buffer or an inverter between it and the logic. Inputs
+# reach their registers directly and some outputs leave a register's QN, so those get
+# one, while a port that meets only buffers and inverters keeps what it has. An output
+# that the bank also reads inside gets its buffer on the port's side alone.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] eq "clk" || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$index]
+  set port_net [odb::dbNet_create $block port_net_$index]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "clock: $index ports buffered"
+detailed_placement
+global_connect
+
+# Repair would fold some of them into the logic behind
+set_dont_touch [get_cells port_buffer_*]
+
 # SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before
 # the registers, so their pins wait until the register tree stands.

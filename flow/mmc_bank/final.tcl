@@ -10,6 +10,13 @@ source flow/lib/corner_figures.tcl
 # Every row is filled, as the kit's DRC wants, with fillers of each Vt so that every
 # implant can be matched. Decap cells are left out, because they can break spacing to
 # the wires that are already routed.
+# The strips kept at low density for hold buffers are placement blockages, which the
+# filler leaves empty, and that cut the n-well of every row in a channel away from its
+# taps. They have served their purpose by now, so they go first.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 
