@@ -162,14 +162,14 @@ module mmc_tb;
     forever begin
       #(period_ns / 2.0);
       cycle++;
-      core_low_history = {core_low_history[2:0], !rst_n};
+      core_low_history = {core_low_history[6:0], !rst_n};
       core_low_edges = rst_n ? 0 : core_low_edges + 1;
       axi_edge = !axi_clk;
       if (axi_edge) begin
-        axi_low_history = {axi_low_history[2:0], !axi_rst_n};
+        axi_low_history = {axi_low_history[6:0], !axi_rst_n};
         axi_low_edges = axi_rst_n ? 0 : axi_low_edges + 1;
       end
-      if (core_low_history[1] && !core_low_history[2]) begin
+      if (core_low_history[1] && core_low_history[2] && !core_low_history[3]) begin
         drop_lookups();
         reset_registers();
         for (int s = 0; s < SLOTS; s++)
@@ -206,7 +206,7 @@ module mmc_tb;
   always @(posedge clk) begin
     if (cycle > 64'(watchdog_cycles))
       fail($sformatf("watchdog: run not finished in %0d cycles", watchdog_cycles));
-    if (core_low_history[2] && axi_low_history[2])
+    if (core_low_history[4] && axi_low_history[2])
       checks_on = 1'b1;
 
     if (checks_on) begin
@@ -239,11 +239,11 @@ module mmc_tb;
         check_quiet(rsp1_valid, "rsp1_valid", "core");
         check_quiet(mem_req_valid, "mem_req_valid", "core");
         check_quiet(mem_fill_ready, "mem_fill_ready", "core");
-        if (axi_edge) begin
-          check_quiet(axil_awready, "axil_awready", "core");
-          check_quiet(axil_wready, "axil_wready", "core");
-          check_quiet(axil_arready, "axil_arready", "core");
-        end
+      end
+      if (axi_edge && core_quiet_at_axi()) begin
+        check_quiet(axil_awready, "axil_awready", "core");
+        check_quiet(axil_wready, "axil_wready", "core");
+        check_quiet(axil_arready, "axil_arready", "core");
       end
       if (axi_edge && axi_quiet()) begin
         check_quiet(axil_awready, "axil_awready", "AXI");

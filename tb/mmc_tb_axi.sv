@@ -45,8 +45,13 @@ module mmc_tb_axi
   logic [31:0] read_snapshot;
   bit read_pending_r = 1'b0;
   logic [33:0] held_read;
-  bit read_after_write = 1'b0;
-  logic [31:0] read_after_value;
+  bit slave_write_open = 1'b0;
+  bit slave_read_open = 1'b0;
+  longint unsigned write_taken_at = 0;
+  longint unsigned read_taken_at = 0;
+  longint unsigned response_seen_at = 0;
+  longint unsigned read_seen_at = 0;
+  longint unsigned core_seen_at = 0;
 
   initial begin
     axil_awvalid = 1'b0;
@@ -98,15 +103,10 @@ module mmc_tb_axi
     end
   endfunction
 
+  // The slave serves one transaction at a time, so a read returns the value at its address handshake
   function automatic bit read_allowed(logic [7:0] address, logic [31:0] data);
-    open_write_t write;
-    if (data == read_snapshot || data == register_read(address))
+    if (data == read_snapshot)
       return 1'b1;
-    if (write_active) begin
-      write = '{write_command.address, write_command.data, write_command.strobe};
-      if (same_word(write.address, address) && data == read_with(address, write))
-        return 1'b1;
-    end
     foreach (uncertain_write[k])
       if (same_word(uncertain_write[k].address, address) && data == read_with(address, uncertain_write[k]))
         return 1'b1;
@@ -145,12 +145,9 @@ module mmc_tb_axi
     end else begin
       if (response != OKAY)
         fail($sformatf("read of 0x%02h: response %0d, expected OKAY", read_command.address, response));
-      if (read_after_write && data != read_after_value)
-        fail($sformatf("read of 0x%02h accepted with a write to it pending returned 0x%08h, expected 0x%08h",
-                       read_command.address, data, read_after_value));
       if (!read_allowed(read_command.address, data))
         fail($sformatf("read of 0x%02h returned 0x%08h, expected 0x%08h", read_command.address, data,
-                       register_read(read_command.address)));
+                       read_snapshot));
       settle_uncertain(read_command.address, data);
     end
     reads_done++;
@@ -160,56 +157,119 @@ module mmc_tb_axi
     return ($urandom_range(99) < 32'(axi_delay_percent)) ? int'($urandom_range(3, 1)) : 0;
   endfunction
 
+  // Slave-side rules: a write takes AW and W together, a read only when no write can be taken,
+  // and one transaction at a time from its address handshake to its response handshake.
+  // The slave's readies are registered, so a write counts as pending only once it was shown at the edge before.
+  bit write_shown_before = 1'b0;
+
+  function automatic void check_handshakes(bit address_taken, bit data_taken, bit read_taken);
+    if (address_taken != data_taken)
+      fail("awready and wready did not take the write in the same cycle");
+    if (read_taken && axil_awvalid && axil_wvalid && write_shown_before)
+      fail("a read was taken while a write could be taken");
+    if ((address_taken || read_taken) && (slave_write_open || slave_read_open))
+      fail("a transaction was taken before the previous one's response handshake");
+    if (address_taken && read_taken)
+      fail("a write and a read were taken in the same cycle");
+  endfunction
+
+  // A transaction taken by the time the slave sees a core reset ends with SLVERR, unless its response was out
+  function automatic void check_core_reset_response(longint unsigned taken_at, longint unsigned seen_at,
+                                                    logic [1:0] response, string what);
+    if (core_seen_at != 0 && taken_at <= core_seen_at && seen_at > core_seen_at && response != SLVERR)
+      fail($sformatf("%s taken before the core reset answered %0d, expected SLVERR", what, response));
+  endfunction
+
   always @(posedge axi_clk) begin
-    // AXI reset drops the transactions in progress
-    if (axi_low_history[0]) begin
-      if (write_active && address_done && data_done)
-        uncertain_write.push_back('{write_command.address, write_command.data, write_command.strobe});
-      else if (write_active && is_control(write_command.address))
-        commit_open[write_command.address[6:5]] = 1'b0;
-      write_active = 1'b0;
-      read_active = 1'b0;
-      write_busy = 1'b0;
-      read_busy = 1'b0;
-      write_pending_b = 1'b0;
-      read_pending_r = 1'b0;
-      axil_awvalid <= 1'b0;
-      axil_wvalid <= 1'b0;
-      axil_bready <= 1'b0;
-      axil_arvalid <= 1'b0;
-      axil_rready <= 1'b0;
-    end else begin
+    if (core_low_history[2] && !core_low_history[4])
+      core_seen_at = cycle;
+
+    // Handshakes seen at the edge that first samples the AXI reset still count
+    if (!axi_low_history[1]) begin
+      bit address_taken;
+      bit data_taken;
+      bit read_taken;
+
       // Write response
       if (checks_on && !axi_quiet()) begin
         if (write_pending_b && (axil_bvalid !== 1'b1 || axil_bresp !== held_bresp))
           fail("bvalid or bresp changed before bready");
-        write_pending_b = 1'b0;
         if (axil_bvalid === 1'b1) begin
           if (!write_active || !address_done || !data_done)
             fail("write response with no write accepted");
+          if (!write_pending_b)
+            response_seen_at = cycle;
           if (axil_bready) begin
+            check_core_reset_response(write_taken_at, response_seen_at, axil_bresp,
+                                      $sformatf("write to 0x%02h", write_command.address));
             finish_write(axil_bresp);
             write_active = 1'b0;
+            slave_write_open = 1'b0;
+            write_pending_b = 1'b0;
           end else begin
             write_pending_b = 1'b1;
             held_bresp = axil_bresp;
           end
+        end else begin
+          write_pending_b = 1'b0;
         end
       end
 
-      // Write address and data
-      if (write_active) begin
-        if (axil_awvalid && axil_awready === 1'b1)
-          address_done = 1'b1;
-        if (axil_wvalid && axil_wready === 1'b1)
-          data_done = 1'b1;
-        if (address_wait > 0)
-          address_wait--;
-        if (data_wait > 0)
-          data_wait--;
+      // Read data
+      if (checks_on && !axi_quiet()) begin
+        if (read_pending_r && (axil_rvalid !== 1'b1 || {axil_rresp, axil_rdata} !== held_read))
+          fail("rvalid, rresp or rdata changed before rready");
+        if (axil_rvalid === 1'b1) begin
+          if (!read_active || !read_address_done)
+            fail("read data with no read accepted");
+          if (!read_pending_r)
+            read_seen_at = cycle;
+          if (axil_rready) begin
+            check_core_reset_response(read_taken_at, read_seen_at, axil_rresp,
+                                      $sformatf("read of 0x%02h", read_command.address));
+            finish_read(axil_rdata, axil_rresp);
+            read_active = 1'b0;
+            slave_read_open = 1'b0;
+            read_pending_r = 1'b0;
+          end else begin
+            read_pending_r = 1'b1;
+            held_read = {axil_rresp, axil_rdata};
+          end
+        end else begin
+          read_pending_r = 1'b0;
+        end
       end
 
-      if (!write_active && write_queue.size() > 0) begin
+      // Address handshakes
+      address_taken = axil_awvalid && axil_awready === 1'b1;
+      data_taken = axil_wvalid && axil_wready === 1'b1;
+      read_taken = axil_arvalid && axil_arready === 1'b1;
+      if (checks_on)
+        check_handshakes(address_taken, data_taken, read_taken);
+      write_shown_before = axil_awvalid && axil_wvalid;
+      if (address_taken)
+        address_done = 1'b1;
+      if (data_taken)
+        data_done = 1'b1;
+      if (write_active && address_done && data_done && !slave_write_open && (address_taken || data_taken)) begin
+        slave_write_open = 1'b1;
+        write_taken_at = cycle;
+      end
+      if (read_taken) begin
+        read_address_done = 1'b1;
+        slave_read_open = 1'b1;
+        read_taken_at = cycle;
+        read_snapshot = register_read(read_command.address);
+      end
+      if (address_wait > 0)
+        address_wait--;
+      if (data_wait > 0)
+        data_wait--;
+      if (read_address_wait > 0)
+        read_address_wait--;
+
+      // Next transactions, none while the AXI reset is sampled
+      if (!axi_low_history[0] && !write_active && write_queue.size() > 0) begin
         write_command = write_queue.pop_front();
         write_active = 1'b1;
         address_done = 1'b0;
@@ -227,59 +287,47 @@ module mmc_tb_axi
           default: begin address_wait = short_wait(); data_wait = short_wait(); end
         endcase
       end
-      write_busy = write_active;
-      axil_awvalid <= write_active && !address_done && address_wait == 0;
-      axil_awaddr <= write_command.address;
-      axil_wvalid <= write_active && !data_done && data_wait == 0;
-      axil_wdata <= write_command.data;
-      axil_wstrb <= write_command.strobe;
-      axil_bready <= $urandom_range(99) >= 32'(axi_delay_percent);
-
-      // Read data
-      if (checks_on && !axi_quiet()) begin
-        if (read_pending_r && (axil_rvalid !== 1'b1 || {axil_rresp, axil_rdata} !== held_read))
-          fail("rvalid, rresp or rdata changed before rready");
-        read_pending_r = 1'b0;
-        if (axil_rvalid === 1'b1) begin
-          if (!read_active || !read_address_done)
-            fail("read data with no read accepted");
-          if (axil_rready) begin
-            finish_read(axil_rdata, axil_rresp);
-            read_active = 1'b0;
-          end else begin
-            read_pending_r = 1'b1;
-            held_read = {axil_rresp, axil_rdata};
-          end
-        end
-      end
-
-      // Read address
-      if (read_active) begin
-        if (axil_arvalid && axil_arready === 1'b1) begin
-          read_address_done = 1'b1;
-          read_snapshot = register_read(read_command.address);
-          read_after_write = write_active && address_done && data_done && !write_command.expect_error
-                             && same_word(write_command.address, read_command.address)
-                             && write_reset_count == core_reset_count && read_reset_count == core_reset_count;
-          if (read_after_write)
-            read_after_value = read_with(read_command.address,
-                                         '{write_command.address, write_command.data, write_command.strobe});
-        end
-        if (read_address_wait > 0)
-          read_address_wait--;
-      end
-
-      if (!read_active && read_queue.size() > 0) begin
+      if (!axi_low_history[0] && !read_active && read_queue.size() > 0) begin
         read_command = read_queue.pop_front();
         read_active = 1'b1;
         read_address_done = 1'b0;
         read_reset_count = core_reset_count;
         read_address_wait = (read_command.order == 2'd2) ? 0 : short_wait();
       end
+
+      write_busy = write_active;
       read_busy = read_active;
+      axil_awvalid <= write_active && !address_done && address_wait == 0;
+      axil_awaddr <= write_command.address;
+      axil_wvalid <= write_active && !data_done && data_wait == 0;
+      axil_wdata <= write_command.data;
+      axil_wstrb <= write_command.strobe;
+      axil_bready <= $urandom_range(99) >= 32'(axi_delay_percent);
       axil_arvalid <= read_active && !read_address_done && read_address_wait == 0;
       axil_araddr <= read_command.address;
       axil_rready <= $urandom_range(99) >= 32'(axi_delay_percent);
+    end
+
+    // AXI reset drops the transactions in progress
+    if (axi_low_history[0]) begin
+      if (write_active && address_done && data_done)
+        uncertain_write.push_back('{write_command.address, write_command.data, write_command.strobe});
+      else if (write_active && is_control(write_command.address))
+        commit_open[write_command.address[6:5]] = 1'b0;
+      write_active = 1'b0;
+      read_active = 1'b0;
+      write_busy = 1'b0;
+      read_busy = 1'b0;
+      write_pending_b = 1'b0;
+      read_pending_r = 1'b0;
+      slave_write_open = 1'b0;
+      slave_read_open = 1'b0;
+      write_shown_before = 1'b0;
+      axil_awvalid <= 1'b0;
+      axil_wvalid <= 1'b0;
+      axil_bready <= 1'b0;
+      axil_arvalid <= 1'b0;
+      axil_rready <= 1'b0;
     end
   end
 

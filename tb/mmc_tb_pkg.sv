@@ -11,8 +11,8 @@ package mmc_tb_pkg;
   bit axi_reset_request = 1'b1;
   longint unsigned cycle = 0;
   bit axi_edge = 1'b0;
-  bit [3:0] core_low_history = '0;
-  bit [3:0] axi_low_history = '0;
+  bit [7:0] core_low_history = '0;
+  bit [7:0] axi_low_history = '0;
   int core_low_edges = 0;
   int axi_low_edges = 0;
   bit checks_on = 1'b0;
@@ -31,19 +31,25 @@ package mmc_tb_pkg;
     $finish;
   endfunction
 
-  // Reset windows, in clk edges
-  // Values seen at this edge were set by the previous one, so outputs must be quiet
-  // when either of the two edges before this one sampled the reset pin low.
-  function automatic bit core_reset_begins();
-    return core_low_history[0] && !core_low_history[1];
+  // Reset windows
+  // A reset takes effect at the second edge of its clock that samples it low. Values seen at an
+  // edge were set by the edge before, so the ports it quiets are seen low from two edges after
+  // the first low sample. Bit n of a history is the sample n edges back, this edge being bit 0.
+  function automatic bit core_reset_takes_effect();
+    return core_low_history[0] && core_low_history[1] && !core_low_history[2];
   endfunction
 
   function automatic bit core_quiet();
-    return core_low_history[1] || core_low_history[2];
+    return core_low_history[2];
+  endfunction
+
+  // The AXI slave sees the core reset at the first axi_clk edge after the clk edge at which it takes effect
+  function automatic bit core_quiet_at_axi();
+    return core_low_history[4];
   endfunction
 
   function automatic bit axi_quiet();
-    return axi_low_history[1] || axi_low_history[2];
+    return axi_low_history[2];
   endfunction
 
   // Requests and the scoreboard
