@@ -23,7 +23,9 @@ Resets
 ======
 
 ``rst_n`` resets the core and ``axi_rst_n`` the AXI slave. Both are active low and may be
-asserted and released asynchronously, because each passes a two-flop synchronizer inside.
+asserted and released asynchronously. Each takes effect as its pin falls and is released
+through a synchronizer inside, three ``clk`` stages for the core and two ``axi_clk`` stages for
+the AXI slave.
 
 ==============  ===========================  ================================================
 reset           minimum length               shared with

@@ -261,16 +261,18 @@ fill for an entry that is not live        accepted and dropped
 Resets
 ======
 
-Both resets are asynchronous at the pin and pass a two-flop synchronizer. A reset takes
-effect at edge E, the second edge of its domain's clock that samples it low. The ports that
-it quiets are low from just after E, and the logic behind them is reset from the next edge
-on, so no port takes a transfer while that logic is in reset. A transfer taken at E or
-earlier was taken before the reset.
+Both resets assert asynchronously and release synchronously. As soon as a reset pin falls,
+the stages of its synchronizer clear, and the ports that the reset quiets go low without
+waiting for a clock edge, so no port takes a transfer after the fall. The logic behind them is
+reset from the next edge of its clock. The release passes through the synchronizer, three
+``clk`` stages for the core reset and two ``axi_clk`` stages for the AXI reset. The banks leave
+reset one ``clk`` edge after the core synchronizer's last stage rises, and the top's own logic two
+edges after the banks, so that no access reaches a bank still in reset. A transfer taken at an
+edge before the pin fell was taken before the reset.
 
 The AXI ports are the exception under the core reset, because every AXI output comes from an
 ``axi_clk`` register and the slave samples the core reset only at its own edges. The slave sees
-the core reset at the first ``axi_clk`` edge after the ``clk`` edge E at which the core reset
-takes effect. A transfer taken at that edge or before ends with SLVERR, and from just after
+the core reset at the first ``axi_clk`` edge after ``rst_n`` falls. A transfer taken at that edge or before ends with SLVERR, and from just after
 that edge ``axil_awready``, ``axil_wready`` and ``axil_arready`` are 0 until the core is out of
 reset. The AXI slave itself is not cleared by the core reset. A transfer that it takes at that
 edge finds the slot registers already in reset, so it changes none of them, and the slave ends

@@ -385,66 +385,65 @@ trees are built from one entry point so that the crossing needs no hold repair. 
 are ``func`` and ``shift``.
 
 Each domain has its own reset, ``rst_n`` for the core and ``axi_rst_n`` for the AXI slave.
-Both are asynchronous at the pin and active low, and each passes a two-flop synchronizer
-(``mmc_sync``). The logic then resets synchronously, because no ASAP7 scan flop has an
-asynchronous reset.
+Both are active low, assert asynchronously and release synchronously. Each passes a
+synchronizer (``mmc_reset_sync``) whose flops the pin clears at once, so the logic behind it is
+held from the moment the pin falls, at power-up too, and not only from the second clock edge.
+The logic itself then resets synchronously, because no ASAP7 scan flop has an asynchronous
+reset. The synchronizer flops and the bank's reset pin flop are the only flops with an
+asynchronous clear, and they are left out of the scan chains.
 
 Core reset
 ----------
 
-The synchronizer output resets the top's logic and feeds a distribution register at the
-spine centre, which drives the banks' ``rst_n`` pins. Each bank registers it at its pin.
-Counted in ``clk`` edges from the first edge that samples ``rst_n`` low (edge 1):
+The core synchronizer has three stages. Its last stage quiets the core ports, resets the top's
+logic from the next edge and drives the banks' ``rst_n`` pins. Each bank takes its pin into a
+flop that the pin clears at once and that releases one edge later. When ``rst_n`` falls:
 
-=======  ==========================================================================
-edge     event
-=======  ==========================================================================
-2        synchronizer output low, every core port quiet just after this edge
-3        the top's logic reset, distribution register low
-3 or 4   the AXI slave sees the core reset at its first ``axi_clk`` edge after edge 2, its
-         readies low just after this edge
-4        bank pin register low
-5        the banks' logic and output pin registers reset
-6        the top, still in reset, discards what the banks sent before edge 5
-=======  ==========================================================================
+=============  ==========================================================================
+when           event
+=============  ==========================================================================
+at once        synchronizer cleared, every core port quiet, the banks' pin flops cleared
+next edge      the top's logic and the banks' logic and output pin registers reset
+next           the AXI slave sees the core reset at its first ``axi_clk`` edge after
+``axi_clk``    ``rst_n`` falls, its readies low just after this edge
+edge
+=============  ==========================================================================
 
-Every core port is quiet from edge 2 (``req*_ready``, ``rsp*_valid``, ``mem_req_valid`` and
+Every core port is quiet from the fall (``req*_ready``, ``rsp*_valid``, ``mem_req_valid`` and
 ``mem_fill_ready`` low), because these outputs are gated by the synchronizer output. In
-particular the block takes no fill during a core reset. The AXI readies fall at edge 3 or 4
-instead, because every AXI output comes from an ``axi_clk`` register, which keeps the
-``clk`` edge between two ``axi_clk`` edges away from the AXI pins. The slave ends a transfer
-that it takes at that edge with SLVERR at its next edge, while the slot registers, in reset
-since edge 3, ignore it. The fabric withdraws a fill that it offers and drops the requests
-that it holds, and a fill taken at edge 2 or before is dropped with its entry (see the design
-review, findings R6 and S5).
+particular the block takes no fill during a core reset. The AXI readies fall at the next
+``axi_clk`` edge instead, because every AXI output comes from an ``axi_clk`` register, which keeps
+the ``clk`` edge between two ``axi_clk`` edges away from the AXI pins. The slave ends a transfer
+that it takes at that edge with SLVERR at its next edge, while the slot registers, already in
+reset, ignore it. The fabric withdraws a fill that it offers and drops the requests that it
+holds, and a fill taken before the fall is dropped with its entry (see the design review,
+findings R6 and S5).
 
-On release the same chain applies, and the top's grant logic leaves reset two cycles after
-the banks, so that no access reaches a bank still in reset. Counted from the first edge that
-samples ``rst_n`` high, the banks run from edge 5 and the grant logic from edge 7, and
-``req*_ready`` rises at edge 7 at the latest, within 8 cycles of ``rst_n`` rising.
+On release the top's grant logic leaves reset two cycles after the banks, so that no access
+reaches a bank still in reset. Counted from the first edge that samples ``rst_n`` high, the
+synchronizer's last stage rises at edge 3, the banks run from edge 5 and the grant logic from
+edge 7, and ``req*_ready`` rises at edge 7 at the latest, within 8 cycles of ``rst_n`` rising.
 
-The minimum length is 16 ``clk`` cycles. Because every stage of the chain is delayed by the
-same amount on assertion and release, the block alone needs little. Four cycles keep the
-top in reset until the banks' last outputs have been discarded, and two put the core reset
-under an ``axi_clk`` edge, so that the AXI slave ends an accepted transaction with SLVERR.
-The block is not alone, though. The memory fabric shares ``rst_n`` and must drop the requests
-that it holds and withdraw a fill that it offers before the block raises ``mem_fill_ready``
-again. The longest chain inside the block is six edges (sampling, two synchronizer flops,
-distribution, bank pin, output clear). We allow the fabric a chain as long as ours, which
-gives 12 cycles, and round up to 16 so that one reset pulse is also the 8 ``axi_clk`` cycles
-that the AXI reset needs. A waiting commit is simply cleared with the slot registers, and the
-AXI side answers SLVERR (finding S4).
+The minimum length is 16 ``clk`` cycles. The block alone needs only a cycle or two, because
+assertion is immediate. Two ``clk`` cycles put the core reset under an ``axi_clk`` edge, so that
+the AXI slave ends an accepted transaction with SLVERR. The block is not alone, though. The
+memory fabric shares ``rst_n`` and must drop the requests that it holds and withdraw a fill that
+it offers before the block raises ``mem_fill_ready`` again, which it does seven edges after the
+release. We allow the fabric a reset chain as long as the release chain inside the block, and
+round up to 16 so that one reset pulse is also the 8 ``axi_clk`` cycles that the AXI reset needs.
+A waiting commit is simply cleared with the slot registers, and the AXI side answers SLVERR
+(finding S4).
 
 AXI reset
 ---------
 
-The AXI reset clears only the AXI slave. It takes effect at the second ``axi_clk`` edge that
-samples ``axi_rst_n`` low, when every AXI ready and valid output falls. The core side reads
+The AXI reset clears only the AXI slave. It takes effect as ``axi_rst_n`` falls, when every AXI
+ready and valid output falls. The core side reads
 the slave's reset one ``clk`` edge later and cancels a waiting commit, whose held requests
 then go on with the old slot values and get no B response (finding S4). The minimum length
-is 8 ``axi_clk`` cycles. The chain inside the block is four ``axi_clk`` edges (sampling, two
-synchronizer flops, the cancel reaching the core side), and as for the core reset we allow
-the AXI master a chain as long again.
+is 8 ``axi_clk`` cycles. The release chain inside the block is three ``axi_clk`` edges (two
+synchronizer flops and the first transfer), and as for the core reset we allow the AXI master
+a chain as long again and round up.
 
 Resets together
 ---------------

@@ -156,8 +156,14 @@ module mmc_bank
   assign scan_out = '0;
 
   // Reset pin register
-  always_ff @(posedge clk) begin
-    reset_pin <= rst_n;
+  // The pin clears it at once, so that the bank is held from the moment the top's reset falls; the release
+  // is timed from the top's clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_pin <= 1'b0;
+    end else begin
+      reset_pin <= 1'b1;
+    end
   end
   assign reset = !reset_pin;
 
