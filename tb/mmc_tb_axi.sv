@@ -49,7 +49,7 @@ module mmc_tb_axi
   bit slave_read_open = 1'b0;
   longint unsigned write_taken_at = 0;
   longint unsigned read_taken_at = 0;
-  longint unsigned response_seen_at = 0;
+  longint unsigned write_seen_at = 0;
   longint unsigned read_seen_at = 0;
   longint unsigned core_seen_at = 0;
 
@@ -198,9 +198,9 @@ module mmc_tb_axi
           if (!write_active || !address_done || !data_done)
             fail("write response with no write accepted");
           if (!write_pending_b)
-            response_seen_at = cycle;
+            write_seen_at = cycle;
           if (axil_bready) begin
-            check_core_reset_response(write_taken_at, response_seen_at, axil_bresp,
+            check_core_reset_response(write_taken_at, write_seen_at, axil_bresp,
                                       $sformatf("write to 0x%02h", write_command.address));
             finish_write(axil_bresp);
             write_active = 1'b0;
@@ -295,8 +295,6 @@ module mmc_tb_axi
         read_address_wait = (read_command.order == 2'd2) ? 0 : short_wait();
       end
 
-      write_busy = write_active;
-      read_busy = read_active;
       axil_awvalid <= write_active && !address_done && address_wait == 0;
       axil_awaddr <= write_command.address;
       axil_wvalid <= write_active && !data_done && data_wait == 0;
@@ -316,8 +314,6 @@ module mmc_tb_axi
         commit_open[write_command.address[6:5]] = 1'b0;
       write_active = 1'b0;
       read_active = 1'b0;
-      write_busy = 1'b0;
-      read_busy = 1'b0;
       write_pending_b = 1'b0;
       read_pending_r = 1'b0;
       slave_write_open = 1'b0;

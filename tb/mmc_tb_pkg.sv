@@ -199,8 +199,6 @@ package mmc_tb_pkg;
 
   axi_command_t write_queue [$];
   axi_command_t read_queue [$];
-  bit write_busy = 1'b0;
-  bit read_busy = 1'b0;
   int writes_done = 0;
   int reads_done = 0;
   logic [31:0] last_read_data = '0;
