@@ -41,8 +41,11 @@ foreach bterm [$block getBTerms] {
   if {!$bare} {
     continue
   }
+  # The port's net keeps its name, since a netlist makes a net of the port's name the port
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$index]
-  set port_net [odb::dbNet_create $block port_net_$index]
+  set port_net_name [$net getName]
+  $net rename port_net_$index
+  set port_net [odb::dbNet_create $block $port_net_name]
   $bterm disconnect
   $bterm connect $port_net
   if {[$bterm getIoType] eq "INPUT"} {
