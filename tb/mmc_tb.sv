@@ -169,7 +169,7 @@ module mmc_tb;
         axi_low_history = {axi_low_history[6:0], !axi_rst_n};
         axi_low_edges = axi_rst_n ? 0 : axi_low_edges + 1;
       end
-      if (core_low_history[1] && core_low_history[2] && !core_low_history[3]) begin
+      if (core_low_history[1] && !core_low_history[2]) begin
         drop_lookups();
         reset_registers();
         for (int s = 0; s < SLOTS; s++)

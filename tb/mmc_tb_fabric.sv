@@ -124,7 +124,7 @@ module mmc_tb_fabric
     end
 
     // Core reset drops every request and withdraws the fill on offer
-    if (core_reset_takes_effect()) begin
+    if (core_reset_begins()) begin
       dropped_ids.delete();
       foreach (outstanding[k])
         dropped_ids.push_back(outstanding[k].id);

@@ -32,24 +32,24 @@ package mmc_tb_pkg;
   endfunction
 
   // Reset windows
-  // A reset takes effect at the second edge of its clock that samples it low. Values seen at an
-  // edge were set by the edge before, so the ports it quiets are seen low from two edges after
-  // the first low sample. Bit n of a history is the sample n edges back, this edge being bit 0.
-  function automatic bit core_reset_takes_effect();
-    return core_low_history[0] && core_low_history[1] && !core_low_history[2];
+  // A reset pin quiets its ports as soon as it falls, and the release passes a synchronizer of at
+  // least two stages, so the ports are low at every edge that samples the pin low and at the two
+  // after it. Bit n of a history is the sample n edges back, this edge being bit 0.
+  function automatic bit core_reset_begins();
+    return core_low_history[0] && !core_low_history[1];
   endfunction
 
   function automatic bit core_quiet();
+    return core_low_history[0] || core_low_history[1] || core_low_history[2];
+  endfunction
+
+  // The AXI slave sees the core reset at the first axi_clk edge after rst_n falls
+  function automatic bit core_quiet_at_axi();
     return core_low_history[2];
   endfunction
 
-  // The AXI slave sees the core reset at the first axi_clk edge after the clk edge at which it takes effect
-  function automatic bit core_quiet_at_axi();
-    return core_low_history[4];
-  endfunction
-
   function automatic bit axi_quiet();
-    return axi_low_history[2];
+    return axi_low_history[0] || axi_low_history[1] || axi_low_history[2];
   endfunction
 
   // Requests and the scoreboard
