@@ -1,14 +1,21 @@
 Layout runs
 ===========
 
-Each row of ``runs.csv`` is one pass of the layout flow through placement
-(``make bank-placed`` or ``make top-placed``) at eight threads, on the netlist that
-synthesis gave at the time. Timing is read at the slow corner with ideal clocks and
-placement parasitics, against the signed-off constraints at the flow's period of
-1000 ps. The last figure counts the endpoints with less than 42 ps of slack at
-960 MHz. Hold is read before any hold repair, which comes with the clock tree.
-Overflow is that of a trial global route of the placed database. No detailed route
-has been run yet, so there is no DRC count.
+Each row of ``runs.csv`` is one pass of the layout flow at eight threads, on the
+netlist that synthesis gave at the time, against the signed-off constraints at the
+flow's period of 1000 ps. The last figure counts the endpoints with less than 42 ps of
+slack at 960 MHz.
+
+Rows at the stage ``placed`` end at placement (``make bank-placed`` or ``make
+top-placed``). Their timing is read at the slow corner with ideal clocks and placement
+parasitics, and hold before any hold repair, which comes with the clock tree.
+Overflow is that of a trial global route of the placed database, and there is no DRC
+count.
+
+Rows at the stage ``final`` come from the routed bank (``make bank-final``). Their
+timing is read on extracted parasitics with the clock tree in place, WNS at the slow
+corner and hold at the fast one, overflow is that of the global route, and DRC is the
+router's count.
 
 .. csv-table::
    :file: runs.csv
@@ -22,8 +29,9 @@ The records below explain the runs that decided something.
   top's spine, and the first placements of the real bank.
 * ``top-crossbar.rst``: the top's placement guides and the crossbar paths that set
   its slack.
+* ``bank-route.rst``: the bank's clock tree, routing and first sign-off runs.
 
 The pictures show each level after its last placement stage: the bank
 (``mmc_bank_placed.png``, SRAMs in green, the hatched strips kept at low density for
 hold buffers) and the top (``mmc_placed.png``, with the boxes that hold each unit's
-registers).
+registers). ``mmc_bank_routed.png`` shows the routed bank on M3, M4 and M6.

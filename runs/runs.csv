@@ -14,3 +14,5 @@ top-7,mmc,"synthesis, 25,630 cells, 8,694 flops; bank-5 views",placed,-297.0,-21
 top-8,mmc,"same as top-7; last three mux gates in the destination boxes",placed,-659.4,-445314.6,3.1,not run,not run,7814.1,70.0,1052,top-crossbar.rst
 bank-6,mmc_bank,"synthesis, 22,753 cells, 8,873 flops; clean rebuild",placed,42.6,0.0,-8.6,0,not run,4963.6,61.3,0,bank-outline.rst
 top-9,mmc,"synthesis, 25,458 cells, 8,666 flops; bank-6 views; clean rebuild",placed,-272.1,-179326.3,-2.6,0,not run,7068.6,69.6,1016,top-crossbar.rst
+bank-7,mmc_bank,"synthesis, 22,745 cells, 8,873 flops; first routed run",final,17.2,0.0,6.3,0,0,5347.2,63.5,2,bank-route.rst
+bank-8,mmc_bank,"same as bank-7; port buffers, fill across the hold-buffer strips",final,34.7,0.0,7.4,0,0,5451.3,64.1,0,bank-route.rst
