@@ -60,7 +60,7 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   incr index
 }
-puts "clock: $index ports buffered"
+puts "cts: $index ports buffered"
 detailed_placement
 global_connect
 
@@ -148,10 +148,8 @@ foreach entry $sram_clocks {
 }
 detailed_placement
 global_connect
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_corners tree
 
 # Port budgets from the mean arrival
 # With the tree in place, a port path also carries the derates between the mean
