@@ -265,8 +265,8 @@ Both resets assert asynchronously and release synchronously. As soon as a reset 
 the stages of its synchronizer clear, and the ports that the reset quiets go low without
 waiting for a clock edge, so no port takes a transfer after the fall. The logic behind them is
 reset from the next edge of its clock. The release passes through the synchronizer, three
-``clk`` stages for the core reset and two ``axi_clk`` stages for the AXI reset. The banks leave
-reset one ``clk`` edge after the core synchronizer's last stage rises, and the top's own logic two
+``clk`` stages for the core reset and two ``axi_clk`` stages for the AXI reset. Each bank passes
+the core reset through two more stages of its own, and the top's own logic leaves reset two
 edges after the banks, so that no access reaches a bank still in reset. A transfer taken at an
 edge before the pin fell was taken before the reset.
 

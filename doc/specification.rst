@@ -389,20 +389,20 @@ Both are active low, assert asynchronously and release synchronously. Each passe
 synchronizer (``mmc_reset_sync``) whose flops the pin clears at once, so the logic behind it is
 held from the moment the pin falls, at power-up too, and not only from the second clock edge.
 The logic itself then resets synchronously, because no ASAP7 scan flop has an asynchronous
-reset. The synchronizer flops and the bank's reset pin flop are the only flops with an
+reset. The synchronizer flops, the bank's own among them, are the only flops with an
 asynchronous clear, and they are left out of the scan chains.
 
 Core reset
 ----------
 
 The core synchronizer has three stages. Its last stage quiets the core ports, resets the top's
-logic from the next edge and drives the banks' ``rst_n`` pins. Each bank takes its pin into a
-flop that the pin clears at once and that releases one edge later. When ``rst_n`` falls:
+logic from the next edge and drives the banks' ``rst_n`` pins. Each bank passes its pin through a
+two-stage synchronizer of its own, which the pin clears at once. When ``rst_n`` falls:
 
 =============  ==========================================================================
 when           event
 =============  ==========================================================================
-at once        synchronizer cleared, every core port quiet, the banks' pin flops cleared
+at once        synchronizer cleared, every core port quiet, the banks' synchronizers cleared
 next edge      the top's logic and the banks' logic and output pin registers reset
 next           the AXI slave sees the core reset at its first ``axi_clk`` edge after
 ``axi_clk``    ``rst_n`` falls, its readies low just after this edge
@@ -421,14 +421,15 @@ findings R6 and S5).
 
 On release the top's grant logic leaves reset two cycles after the banks, so that no access
 reaches a bank still in reset. Counted from the first edge that samples ``rst_n`` high, the
-synchronizer's last stage rises at edge 3, the banks run from edge 5 and the grant logic from
-edge 7, and ``req*_ready`` rises at edge 7 at the latest, within 8 cycles of ``rst_n`` rising.
+synchronizer's last stage rises at edge 3, each bank's own two-stage synchronizer releases at
+edge 5 so that the banks run from edge 6, the grant logic runs from edge 8, and ``req*_ready``
+rises at edge 8 at the latest, within 8 cycles of ``rst_n`` rising.
 
 The minimum length is 16 ``clk`` cycles. The block alone needs only a cycle or two, because
 assertion is immediate. Two ``clk`` cycles put the core reset under an ``axi_clk`` edge, so that
 the AXI slave ends an accepted transaction with SLVERR. The block is not alone, though. The
 memory fabric shares ``rst_n`` and must drop the requests that it holds and withdraw a fill that
-it offers before the block raises ``mem_fill_ready`` again, which it does seven edges after the
+it offers before the block raises ``mem_fill_ready`` again, which it does eight edges after the
 release. We allow the fabric a reset chain as long as the release chain inside the block, and
 round up to 16 so that one reset pulse is also the 8 ``axi_clk`` cycles that the AXI reset needs.
 A waiting commit is simply cleared with the slot registers, and the AXI side answers SLVERR

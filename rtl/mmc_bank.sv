@@ -155,16 +155,14 @@ module mmc_bank
 
   assign scan_out = '0;
 
-  // Reset pin register
-  // The pin clears it at once, so that the bank is held from the moment the top's reset falls; the release
-  // is timed from the top's clock.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_pin <= 1'b0;
-    end else begin
-      reset_pin <= 1'b1;
-    end
-  end
+  // Reset synchronizer at the pin
+  mmc_reset_sync #(
+    .STAGES(2)
+  ) u_reset_sync (
+    .clk(clk),
+    .reset_n(rst_n),
+    .reset_n_sync(reset_pin)
+  );
   assign reset = !reset_pin;
 
   // Input pin registers

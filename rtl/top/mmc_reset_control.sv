@@ -1,8 +1,8 @@
 // Reset synchronizers of both domains and the release order of the core reset.
 // Both resets assert with their pins and release through the synchronizer stages. The core synchronizer's last
-// stage is the banks' reset, which each bank takes into an asserting flop at its pin, and it quiets the top's
-// ports at once. On release the top's logic stays in reset three edges longer than the banks' reset, two cycles
-// after the banks leave reset, so that no access or fill reaches a bank still in reset.
+// stage is the banks' reset, which each bank passes through a reset synchronizer of its own, and it quiets the
+// top's ports at once. On release the top's logic stays in reset four edges longer than the banks' reset, two
+// cycles after the banks leave reset, so that no access or fill reaches a bank still in reset.
 module mmc_reset_control (
   input  logic clk,
   input  logic axi_clk,
@@ -15,7 +15,7 @@ module mmc_reset_control (
 );
 
   logic core_sync_n;
-  logic [2:0] release_delay;
+  logic [3:0] release_delay;
 
   // Core domain
   mmc_reset_sync #(
@@ -30,11 +30,12 @@ module mmc_reset_control (
     release_delay[0] <= core_sync_n;
     release_delay[1] <= release_delay[0] && core_sync_n;
     release_delay[2] <= release_delay[1] && core_sync_n;
+    release_delay[3] <= release_delay[2] && core_sync_n;
   end
 
   assign bank_reset_n = core_sync_n;
   assign core_alive = core_sync_n;
-  assign core_reset = !(core_sync_n && release_delay[2]);
+  assign core_reset = !(core_sync_n && release_delay[3]);
 
   // AXI domain
   mmc_reset_sync #(
