@@ -25,7 +25,9 @@ foreach view $views {
 
 # Cells kept out
 # The flow swaps every flop for SDFH, so flops without that scan twin are barred, as are the scan flops themselves.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRH* DHL* DLL*}
+# The flop with a clear stays allowed for the reset synchronizers, the only registers that the RTL clears
+# asynchronously; the flow leaves them off the chains.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*}
 
 # Registers keep their names and polarity for equivalence checking
 set_register_policy keep
