@@ -26,6 +26,10 @@ proc swap_scan_flops {scan_enable} {
       continue
     }
     if {![dict exists $scan_twins $function]} {
+      # Reset synchronizer flops have no scan twin and stay off the chains
+      if {[string match DFFASRH* $function] && [string match *reset_sync* [$inst getName]]} {
+        continue
+      }
       if {[regexp {^(DFF|DHL|DLL)} $function]} {
         error "flop [$inst getName] ($master_name) has no scan twin"
       }
