@@ -27,7 +27,7 @@ proc swap_scan_flops {scan_enable} {
     }
     if {![dict exists $scan_twins $function]} {
       # Reset synchronizer flops have no scan twin and stay off the chains
-      if {[string match DFFASRH* $function] && [string match *reset_sync* [$inst getName]]} {
+      if {[string match DFFASRH* $function] && [string match *sync* [$inst getName]]} {
         continue
       }
       if {[regexp {^(DFF|DHL|DLL)} $function]} {
