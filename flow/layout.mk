@@ -11,7 +11,7 @@ TOP_SDC ?= constraints/mmc.func.sdc
 
 LAYOUT_LIBRARY := $(wildcard flow/lib/*.tcl)
 BANK_SCRIPTS := $(LAYOUT_LIBRARY) $(wildcard flow/mmc_bank/*.tcl)
-TOP_SCRIPTS := $(LAYOUT_LIBRARY) $(wildcard flow/mmc/*.tcl)
+TOP_SCRIPTS := $(LAYOUT_LIBRARY) $(filter-out flow/mmc/flat.tcl flow/mmc/picture.tcl,$(wildcard flow/mmc/*.tcl))
 VIEW_CORNERS := SS FF TT
 
 export BANK_NETLIST BANK_SDC TOP_NETLIST TOP_SDC
@@ -23,7 +23,7 @@ define layout_stage
 	@grep -h -E '^(floorplan|place|placed|scan|views|clock|tree|cts|global|route|final|gds): ' $(2) || true
 endef
 
-.PHONY: bank-floorplan bank-place bank-placed bank-cts bank-global bank-routed bank-final bank-views bank-picture top-floorplan top-place top-placed layout-pictures bank-check top-check bank-check-case
+.PHONY: bank-floorplan bank-place bank-placed bank-cts bank-global bank-routed bank-final bank-views bank-picture top-floorplan top-place top-placed top-cts top-global top-routed top-final top-picture top-flat layout-pictures bank-check top-check bank-check-case
 
 bank-floorplan: $(BANK_DIR)/floorplan.odb
 bank-place: $(BANK_DIR)/place.odb
@@ -39,6 +39,10 @@ bank-views: $(BANK_VIEWS)
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place: $(TOP_DIR)/place.odb
 top-placed: $(TOP_DIR)/placed.odb
+top-cts: $(TOP_DIR)/cts.odb
+top-global: $(TOP_DIR)/global.odb
+top-routed: $(TOP_DIR)/routed.odb
+top-final: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 
 $(BANK_DIR)/floorplan.odb: $(BANK_NETLIST) $(BANK_SDC) $(BANK_SCRIPTS)
 	$(call layout_stage,flow/mmc_bank/floorplan.tcl,$(BANK_DIR)/floorplan.log)
@@ -90,17 +94,63 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/floorplan.odb
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.odb
 	$(call layout_stage,flow/mmc/repair.tcl,$(TOP_DIR)/placed.log)
 
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb
+	$(call layout_stage,flow/mmc/cts.tcl,$(TOP_DIR)/cts.log)
+
+$(TOP_DIR)/global.odb: $(TOP_DIR)/cts.odb
+	$(call layout_stage,flow/mmc/global.tcl,$(TOP_DIR)/global.log)
+
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/global.odb
+	$(call layout_stage,flow/mmc/route.tcl,$(TOP_DIR)/route.log)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/routed.odb
+	$(call layout_stage,flow/mmc/final.tcl,$(TOP_DIR)/final.log)
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.spef $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
+
+# GDS of the routed top: its own cells as for the bank, each bank an empty cell at
+# first, then the bank's GDS merged into it. KLayout finds LEF and GDS files from the
+# DEF's folder, so they are given whole paths.
+$(TOP_DIR)/top_only.gds: $(TOP_DIR)/final.def flow/lib/gds.py
+	python3 flow/lib/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(CELL_LEFS) $(MEMORY_LEFS) $(abspath $(BANK_DIR)/views/mmc_bank.lef) --gds $(CELL_GDS) \
+	  --empty 'fakeram_.*|mmc_bank' --top mmc --out $@ > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	@grep -h '^gds: ' $(TOP_DIR)/gds.log
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/top_only.gds $(BANK_DIR)/final.gds flow/lib/merge_blocks.py
+	python3 flow/lib/merge_blocks.py --gds $< --blocks $(BANK_DIR)/final.gds --out $@ >> $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	@grep -h '^merge: ' $(TOP_DIR)/gds.log
+
+# Flat timing of the routed top through every bank, one session for each mode and corner
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+
+top-flat: $(foreach run,$(FLAT_RUNS),$(TOP_DIR)/flat/$(run).txt)
+
+$(TOP_DIR)/flat/%.txt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(BANK_DIR)/final.v $(BANK_DIR)/final.spef flow/mmc/flat.tcl
+	@mkdir -p $(@D)
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) $(STA) flow/mmc/flat.tcl \
+	  > $(TOP_DIR)/flat/$*.log 2>&1 || { tail -20 $(TOP_DIR)/flat/$*.log; exit 1; }
+	@grep -h '^flat ' $@
+
 # Pictures are drawn by OpenROAD itself from the DEF of each level's last stage
 PICTURE_WIDTH ?= 1200
 MEMORY_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef
 
-layout-pictures:
+layout-pictures: top-picture
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(MEMORY_LEFS)" PICTURE_DEF=$(BANK_DIR)/placed.def \
 	  PICTURE_FILE=$(BANK_DIR)/placed.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  openroad -no_init -no_splash -exit flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(MEMORY_LEFS) $(BANK_DIR)/views/mmc_bank.lef" PICTURE_DEF=$(TOP_DIR)/placed.def \
-	  PICTURE_FILE=$(TOP_DIR)/placed.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	  openroad -no_init -no_splash -exit flow/lib/picture.tcl
+
+# The top's pictures: cells as placed, and the routed top with its M6 and M7 wires
+TOP_PICTURE_LEFS := $(MEMORY_LEFS) $(BANK_DIR)/views/mmc_bank.lef
+
+top-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(TOP_DIR)/placed.def \
+	  PICTURE_FILE=$(TOP_DIR)/placed.png PICTURE_LAYERS="" \
+	  openroad -no_init -no_splash -exit flow/mmc/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_PICTURE_LEFS)" PICTURE_DEF=$(TOP_DIR)/routed.def \
+	  PICTURE_FILE=$(TOP_DIR)/routed.png PICTURE_LAYERS="M6 M7" \
+	  openroad -no_init -no_splash -exit flow/mmc/picture.tcl
 
 bank-picture: $(BANK_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(MEMORY_LEFS)" PICTURE_DEF=$(BANK_DIR)/final.def \

@@ -31,16 +31,20 @@ proc buffer_bare_ports {master_name skip} {
     if {!$bare} {
       continue
     }
+    # The port keeps its net and name, and the cells move to a new inner net, so that
+    # the netlist and the parasitics name the port's net alike.
     set buffer [odb::dbInst_create $block $master port_buffer_$index]
-    set port_net [odb::dbNet_create $block port_net_$index]
-    $bterm disconnect
-    $bterm connect $port_net
+    set inner_net [odb::dbNet_create $block port_net_$index]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      [$buffer findITerm A] connect $port_net
-      [$buffer findITerm Y] connect $net
-    } else {
       [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
+      [$buffer findITerm Y] connect $inner_net
+    } else {
+      [$buffer findITerm A] connect $inner_net
+      [$buffer findITerm Y] connect $net
     }
     if {$block_pin ne ""} {
       set box [$block_pin getBBox]

@@ -14,3 +14,18 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] is on no chain (clock [clock_root $inst])"
   }
 }
+
+# Names of the chain ends
+# A name such as scan_out[16]_buffer reads as a bit of a bus in the netlist and as an
+# escaped name in the parasitics, so the two no longer meet at sign-off. The buffers
+# and nets that stitching adds at the ports are named without brackets.
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_out\[(\d+)\]_buffer$} [$inst getName] -> chain]} {
+    $inst rename scan_out_buffer_$chain
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^scan_out\[(\d+)\]_chain$} [$net getName] -> chain]} {
+    $net rename scan_out_chain_$chain
+  }
+}
