@@ -51,7 +51,7 @@ set_output_delay {*}$outside -max [expr {0.5 * $core_period}] $fabric_outputs
 set_output_delay {*}$outside -min 0 $fabric_outputs
 
 # Core reset and test ports
-set core_inputs [get_ports {rst_n scan_en scan_in}]
+set core_inputs [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -max [expr {0.5 * $core_period}] $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max [expr {0.5 * $core_period}] [get_ports scan_out]
@@ -59,9 +59,16 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # AXI4-Lite slave and its reset
 set outside [at_mean_arrival axi_clk]
-set axi_inputs [get_ports {axi_rst_n axil_awvalid axil_awaddr axil_wvalid axil_wdata axil_wstrb axil_bready axil_arvalid axil_araddr axil_rready}]
+set axi_inputs [get_ports {axil_awvalid axil_awaddr axil_wvalid axil_wdata axil_wstrb axil_bready axil_arvalid axil_araddr axil_rready}]
 set_input_delay {*}$outside -max $core_period $axi_inputs
 set_input_delay {*}$outside -min 0 $axi_inputs
 set axi_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp axil_arready axil_rvalid axil_rdata axil_rresp}]
 set_output_delay {*}$outside -max $core_period $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
+
+# Asynchronous resets
+# Each reset clears its synchronizer as the pin falls, so it has no clock at the pin. Every path from it,
+# into the clears and on through the synchronizers' outputs, is held to one core period, and its hold checks go.
+set reset_inputs [get_ports {rst_n axi_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs

@@ -21,7 +21,7 @@ source /opt/signoff/sdc.tcl
 
 # Core clock ports
 set outside [at_mean_arrival clk]
-set core_inputs [get_ports {rst_n scan_en scan_in req0_valid req0_data req1_valid req1_data mem_req_ready mem_fill_valid mem_fill_id mem_fill_data}]
+set core_inputs [get_ports {scan_en scan_in req0_valid req0_data req1_valid req1_data mem_req_ready mem_fill_valid mem_fill_id mem_fill_data}]
 set_input_delay {*}$outside -max 5000 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set core_outputs [get_ports {scan_out req0_ready req1_ready rsp0_valid rsp0_data rsp1_valid rsp1_data mem_req_valid mem_req_data mem_fill_ready}]
@@ -30,9 +30,16 @@ set_output_delay {*}$outside -min 0 $core_outputs
 
 # AXI4-Lite ports
 set outside [at_mean_arrival axi_clk]
-set axi_inputs [get_ports {axi_rst_n axil_awvalid axil_awaddr axil_wvalid axil_wdata axil_wstrb axil_bready axil_arvalid axil_araddr axil_rready}]
+set axi_inputs [get_ports {axil_awvalid axil_awaddr axil_wvalid axil_wdata axil_wstrb axil_bready axil_arvalid axil_araddr axil_rready}]
 set_input_delay {*}$outside -max 5000 $axi_inputs
 set_input_delay {*}$outside -min 0 $axi_inputs
 set axi_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp axil_arready axil_rvalid axil_rdata axil_rresp}]
 set_output_delay {*}$outside -max 5000 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
+
+# Asynchronous resets
+# Each reset clears its synchronizer as the pin falls, so it has no clock at the pin. Every path from it,
+# into the clears and on through the synchronizers' outputs, is held to one shift period, and its hold checks go.
+set reset_inputs [get_ports {rst_n axi_rst_n}]
+set_max_delay 10000 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs

@@ -23,8 +23,20 @@ set_load 5 [all_outputs]
 # Port budgets
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [all_inputs -no_clocks]
+set inputs {}
+foreach port [get_object_name [all_inputs -no_clocks]] {
+  if {$port ne "rst_n"} {
+    lappend inputs $port
+  }
+}
+set inputs [get_ports $inputs]
 set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Asynchronous reset
+# The reset clears the bank's synchronizer as the pin falls, so it is held to one period from the pin to every
+# endpoint, into the clears and on through the synchronizer's output, and its hold checks go.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -10,7 +10,7 @@
   "clocks": [
     {"port": "clk", "period_ns": 1.04167, "target_ns": 1.04167}
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "mmc_tb",
     "instance": "dut.u_bank0",

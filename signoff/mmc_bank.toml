@@ -40,6 +40,13 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the top's core reset, cleared with the pin and released through the bank's own two synchronizer flops"
+
 # SRAM macros
 [[macro]]
 name = "fakeram_256x128"
