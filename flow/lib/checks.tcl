@@ -63,6 +63,46 @@ proc supply_faults {} {
   return $faults
 }
 
+# Two lists of check_setup name ports that a level expects there. An asynchronous input
+# (asynchronous_inputs) has no clock at its pin and is bounded by set_max_delay instead of
+# an input delay, and an input that the design never reads (unread_inputs) is an endpoint
+# that nothing constrains. A list is dropped when it names only such ports.
+proc without_expected_ports {text} {
+  set expected [dict create \
+    {input ports missing set_input_delay} asynchronous_inputs \
+    {unconstrained endpoint} unread_inputs]
+  set kept {}
+  set header ""
+  set listed {}
+  foreach line [concat [split $text "\n"] [list ""]] {
+    if {$header ne "" && [regexp {^\s+(\S+)\s*$} $line -> port]} {
+      lappend listed $port
+      continue
+    }
+    if {$header ne ""} {
+      upvar #0 [dict get $expected $kind] ports
+      foreach port $listed {
+        if {![info exists ports] || [lsearch -exact $ports $port] < 0} {
+          lappend kept $header {*}[lmap name $listed {string cat "  " $name}]
+          break
+        }
+      }
+      set header ""
+      set listed {}
+    }
+    foreach phrase [dict keys $expected] {
+      if {[string first $phrase $line] >= 0} {
+        set header $line
+        set kind $phrase
+      }
+    }
+    if {$header eq "" && $line ne ""} {
+      lappend kept $line
+    }
+  }
+  return [join $kept "\n"]
+}
+
 # Fails the stage on an unconstrained endpoint, a constraint that matched nothing, an
 # illegal placement or macro, or an unconnected supply.
 proc check_stage {stage} {
@@ -72,6 +112,7 @@ proc check_stage {stage} {
   with_output_to_variable setup_text {
     check_setup -verbose
   }
+  set setup_text [without_expected_ports $setup_text]
   if {[string trim $setup_text] ne ""} {
     lappend faults "constraints: [string trim $setup_text]"
   }
