@@ -33,13 +33,7 @@ set_load 5 [all_outputs]
 # takes 70% of the period on both sides.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs {}
-foreach port [get_object_name [all_inputs -no_clocks]] {
-  if {$port ne "rst_n"} {
-    lappend inputs $port
-  }
-}
-set inputs [get_ports $inputs]
+set inputs [delete_from_list [all_inputs -no_clocks] [get_ports rst_n]]
 set_input_delay {*}$outside -max [expr {0.7 * $core_period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {0.7 * $core_period}] [all_outputs]

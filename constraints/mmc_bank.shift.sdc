@@ -23,13 +23,7 @@ set_load 5 [all_outputs]
 # Port budgets
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs {}
-foreach port [get_object_name [all_inputs -no_clocks]] {
-  if {$port ne "rst_n"} {
-    lappend inputs $port
-  }
-}
-set inputs [get_ports $inputs]
+set inputs [delete_from_list [all_inputs -no_clocks] [get_ports rst_n]]
 set_input_delay {*}$outside -max 5000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 5000 [all_outputs]
