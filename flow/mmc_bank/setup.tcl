@@ -18,6 +18,10 @@ if {[info exists ::env(BANK_SDC)]} {
   set sdc constraints/mmc_bank.func.sdc
 }
 
+# The reset clears the bank's synchronizer as its pin falls, so the stage checks expect
+# it without an input delay.
+set asynchronous_inputs {rst_n}
+
 # Repair aims at 1.0 ns, so that the later timing ECO stays within its share of changes,
 # and scan_en stays free, so that hold repair also covers the shift paths.
 set ::env(CLOCK_PERIOD_PS) 1000
@@ -30,7 +34,7 @@ set ::env(SCAN_ENABLE_FREE) 1
 # Scan ports are left to their shift-mode budget. Once the tree is built, the aims
 # count from the mean clock arrival, as the budgets do.
 proc aim_port_paths {{input_ps 60} {output_ps 80}} {
-  set inputs [get_ports {acc_in_valid acc_in_data* acc_out_credit_* rsp_credit miss_credit fill_valid fill_entry* fill_data* cfg_* rst_n}]
+  set inputs [get_ports {acc_in_valid acc_in_data* acc_out_credit_* rsp_credit miss_credit fill_valid fill_entry* fill_data* cfg_*}]
   set outputs [get_ports {acc_in_free_* acc_out_valid acc_out_bank* acc_out_data* rsp_valid rsp_data* miss_valid miss_data* fill_credit}]
   set outside [at_mean_arrival clk]
   set_input_delay {*}$outside -max [expr {1000 - 30 - $input_ps}] $inputs
