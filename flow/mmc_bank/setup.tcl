@@ -18,9 +18,11 @@ if {[info exists ::env(BANK_SDC)]} {
   set sdc constraints/mmc_bank.func.sdc
 }
 
-# The reset clears the bank's synchronizer as its pin falls, so the stage checks expect
-# it without an input delay.
+# Ports that the stage checks expect without a delay or a constrained endpoint: the reset
+# clears the bank's synchronizer as its pin falls, and two bits of the shadow write are
+# never read (the spare bit and the slot's enable, which only the top uses).
 set asynchronous_inputs {rst_n}
+set unread_inputs {cfg_data[104] cfg_data[107]}
 
 # Repair aims at 1.0 ns, so that the later timing ECO stays within its share of changes,
 # and scan_en stays free, so that hold repair also covers the shift paths.
