@@ -58,6 +58,7 @@ module mmc_bank
   // Reset and input pin registers
   logic reset_pin;
   logic reset;
+  logic checks_off;
   logic access_valid;
   access_t access;
   logic credit_level1;
@@ -165,6 +166,10 @@ module mmc_bank
   );
   assign reset = !reset_pin;
 
+  // Assertions stay off while the pin or the synchronizer holds the bank in reset. At time 0 the pin can
+  // already be low with no falling edge, and the synchronizer's flops are then cleared only at the first edge.
+  assign checks_off = reset || !rst_n;
+
   // Input pin registers
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -206,6 +211,7 @@ module mmc_bank
   ) u_input (
     .clk(clk),
     .reset(reset),
+    .checks_off(checks_off),
     .scan_en(scan_en),
     .access_valid(access_valid),
     .access(access),
@@ -261,6 +267,7 @@ module mmc_bank
   mmc_bank_valid u_valid (
     .clk(clk),
     .reset(reset),
+    .checks_off(checks_off),
     .flush(config_flush),
     .read_set(lookup_access.address[14:10]),
     .read_sector(lookup_access.address[6:5]),
@@ -335,6 +342,7 @@ module mmc_bank
   mmc_bank_output u_output (
     .clk(clk),
     .reset(reset),
+    .checks_off(checks_off),
     .scan_en(scan_en),
     .next_valid(next_valid),
     .next_access(next_access),
@@ -359,6 +367,7 @@ module mmc_bank
   ) u_tracker (
     .clk(clk),
     .reset(reset),
+    .checks_off(checks_off),
     .scan_en(scan_en),
     .lookup_line(lookup_access.address[ADDRESS_BITS-1:10]),
     .lookup_sector(lookup_access.address[6:5]),
@@ -397,6 +406,7 @@ module mmc_bank
   ) u_pool (
     .clk(clk),
     .reset(reset),
+    .checks_off(checks_off),
     .scan_en(scan_en),
     .extract_valid(extract_valid),
     .extract_hit(extract_hit),
@@ -423,6 +433,7 @@ module mmc_bank
   mmc_bank_fill u_fill (
     .clk(clk),
     .reset(reset),
+    .checks_off(checks_off),
     .scan_en(scan_en),
     .fill_valid(fill_valid_pin),
     .fill_entry(fill_entry_pin),

@@ -6,6 +6,7 @@ module mmc_bank_fill
 (
   input  logic clk,
   input  logic reset,
+  input  logic checks_off,
   input  logic scan_en,
 
   // Fill from the pin registers
@@ -46,6 +47,7 @@ module mmc_bank_fill
   ) u_queue (
     .clk(clk),
     .reset(reset),
+    .checks_off(checks_off),
     .scan_en(scan_en),
     .push(fill_valid),
     .push_data({fill_entry, fill_data}),

@@ -10,6 +10,7 @@ module mmc_bank_input
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic checks_off,
   input  logic scan_en,
 
   // Crossbar access from the pin register
@@ -64,6 +65,7 @@ module mmc_bank_input
   ) u_queue (
     .clk(clk),
     .reset(reset),
+    .checks_off(checks_off),
     .scan_en(scan_en),
     .push(access_valid),
     .push_data(access),

@@ -7,6 +7,7 @@ module mmc_bank_output
 (
   input  logic clk,
   input  logic reset,
+  input  logic checks_off,
   input  logic scan_en,
 
   // From extract
@@ -54,6 +55,7 @@ module mmc_bank_output
   ) u_level1 (
     .clk(clk),
     .reset(reset),
+    .checks_off(checks_off),
     .scan_en(scan_en),
     .push(next_valid && next_access.level == LEVEL_DESCRIPTOR),
     .push_data(next_access),
@@ -68,6 +70,7 @@ module mmc_bank_output
   ) u_level2 (
     .clk(clk),
     .reset(reset),
+    .checks_off(checks_off),
     .scan_en(scan_en),
     .push(next_valid && next_access.level == LEVEL_STATE),
     .push_data(next_access),
@@ -82,6 +85,7 @@ module mmc_bank_output
   ) u_response (
     .clk(clk),
     .reset(reset),
+    .checks_off(checks_off),
     .scan_en(scan_en),
     .push(response_valid),
     .push_data(response),
@@ -130,8 +134,8 @@ module mmc_bank_output
   end
 
   // Credits stay within their depth
-  assert property (@(posedge clk) disable iff (reset) !(credit_level1 && !sent_level1 && level1_credits == HOLD_BITS'(HOLD_DEPTH)));
-  assert property (@(posedge clk) disable iff (reset) !(credit_level2 && !sent_level2 && level2_credits == HOLD_BITS'(HOLD_DEPTH)));
-  assert property (@(posedge clk) disable iff (reset) !(credit_response && !sent_response && response_credits == MERGE_BITS'(MERGE_DEPTH)));
+  assert property (@(posedge clk) disable iff (checks_off) !(credit_level1 && !sent_level1 && level1_credits == HOLD_BITS'(HOLD_DEPTH)));
+  assert property (@(posedge clk) disable iff (checks_off) !(credit_level2 && !sent_level2 && level2_credits == HOLD_BITS'(HOLD_DEPTH)));
+  assert property (@(posedge clk) disable iff (checks_off) !(credit_response && !sent_response && response_credits == MERGE_BITS'(MERGE_DEPTH)));
 
 endmodule
