@@ -157,8 +157,16 @@ module mmc_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
     axi_clk = 1'b0;
+
+    // Power-on reset
+    // Both pins fall a quarter period after time 0, so that the synchronizers see a falling pin in every
+    // simulator and from any start state, as a power-on reset does.
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    #(period_ns / 4.0);
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
+
     forever begin
       #(period_ns / 2.0);
       cycle++;
