@@ -419,6 +419,42 @@ package mmc_tb_pkg;
       return make_slot(1'b1, index_size, random_address(), $urandom(), random_address(), random_address());
     endfunction
 
+    // Aimed lookups
+    // An aimed lookup reads a descriptor of level 0, so its state byte is exactly the address that it aims at. The
+    // warm slot shares the index and descriptor tables but reads its state bytes elsewhere, so that a warm-up caches
+    // the tables and leaves the aimed lines out of the cache.
+    localparam int AIMED_SLOT = 1;
+    localparam int WARM_SLOT = 2;
+    static slot_t aimed_slot;
+    static slot_t warm_slot;
+
+    static task automatic aim_slots(logic [LINE_BITS-1:0] index_line, logic [LINE_BITS-1:0] desc_line,
+                                    logic [LINE_BITS-1:0] data_line, logic [LINE_BITS-1:0] warm_distance);
+      aimed_slot = make_slot(1'b1, 1'b1, {index_line, 7'd0}, $urandom(), {desc_line, 7'd0}, {data_line, 7'd0});
+      warm_slot = aimed_slot;
+      warm_slot.data_base = {data_line + warm_distance, 7'd0};
+      configure_slot(AIMED_SLOT, aimed_slot, 1'b0);
+      configure_slot(WARM_SLOT, warm_slot, 1'b0);
+    endtask
+
+    // Index n names descriptor n
+    static function automatic logic [31:0] aim_lookup(int n, logic [ADDRESS_BITS-1:0] target);
+      write_index(aimed_slot, 32'(n), 32'(n));
+      write_descriptor(aimed_slot, 32'(n), 32'(target - aimed_slot.data_base), 16'd0,
+                       ($urandom_range(1) == 1) ? FORMAT_4_STATE : FORMAT_2_STATE);
+      return 32'(n) - aimed_slot.triangle_offset;
+    endfunction
+
+    static task automatic wait_accepted(string what, int limit);
+      longint unsigned start;
+      start = cycle;
+      while (queued_requests(0) + queued_requests(1) + int'(request_held[0]) + int'(request_held[1]) != 0) begin
+        @(clock_rise);
+        if (cycle - start > 64'(limit))
+          fail($sformatf("%s: requests not taken in %0d cycles", what, limit));
+      end
+    endtask
+
     // Streams spread across banks
     // Lookup k of port p reads its index, descriptor and state in banks k+3p, k+3p+1 and k+3p+2, so that at
     // every level each port's consecutive lookups take the banks in turn and the two ports stay apart.
@@ -726,6 +762,7 @@ package mmc_tb_pkg;
       base = LINE_BITS'({$urandom(), $urandom()}) & ~LINE_BITS'(32'hff_ffff);
       slot = make_slot(1'b1, 1'b1, {base, 7'd0}, $urandom(), random_address(), random_address());
       configure_slot(0, slot, 1'b0);
+      live_entries(base + 46'h100_4000);
       fill_delay_min = 30;
       fill_delay_max = 60;
 
@@ -778,27 +815,33 @@ package mmc_tb_pkg;
         wait_lookups("replaced line reread", 4000);
       end
 
-      // Four claimed ways, a fifth line waiting for a victim, fills back to back
+      // Four claimed ways, a fifth line waiting for a victim, fills back to back, in every bank
+      // Line bits [18:16] pick the bank, and bits [23:19] give each offset lines of its own.
       fill_in_order = 1'b1;
       fill_delay_min = 1;
       fill_delay_max = 1;
-      for (int offset = -3; offset < 14; offset++) begin
-        line = base + 46'd300 + LINE_BITS'(offset + 3) * 46'h1_0000;
-        fill_hold = 1'b1;
-        for (int j = 0; j < 4; j++)
-          request(j % 2, 0, special_triangle(slot, line + LINE_BITS'(j << 12), 4 * j), 0);
-        tick(20);
-        if (offset < 0) begin
-          request(0, 0, special_triangle(slot, line + LINE_BITS'(4 << 12), 0), 0);
-          tick(-offset);
-          fill_hold = 1'b0;
-        end else begin
-          fill_hold = 1'b0;
-          tick(offset);
-          request(0, 0, special_triangle(slot, line + LINE_BITS'(4 << 12), 0), 0);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int offset = -3; offset < 14; offset++) begin
+          line = base + 46'd300 + (LINE_BITS'(3'(bank) ^ line_bank(base + 46'd300)) << 16) + (LINE_BITS'(offset + 3) << 19);
+          if (line_bank(line) != 3'(bank))
+            fail("victim-wait line outside its bank");
+          fill_hold = 1'b1;
+          for (int j = 0; j < 4; j++)
+            request(j % 2, 0, special_triangle(slot, line + LINE_BITS'(j << 12), 4 * j), 0);
+          tick(20);
+          if (offset < 0) begin
+            request(0, 0, special_triangle(slot, line + LINE_BITS'(4 << 12), 0), 0);
+            tick(-offset);
+            fill_hold = 1'b0;
+          end else begin
+            fill_hold = 1'b0;
+            tick(offset);
+            request(0, 0, special_triangle(slot, line + LINE_BITS'(4 << 12), 0), 0);
+          end
+          request(1, 0, special_triangle(slot, line + LINE_BITS'(4 << 12), 9), 0);
+          wait_lookups($sformatf("victim wait in bank %0d with the fifth line %0d cycles after the fills", bank, offset),
+                       4000);
         end
-        request(1, 0, special_triangle(slot, line + LINE_BITS'(4 << 12), 9), 0);
-        wait_lookups($sformatf("victim wait with the fifth line %0d cycles after the fills", offset), 4000);
       end
       fill_in_order = 1'b0;
       fill_delay_min = 5;
@@ -822,6 +865,112 @@ package mmc_tb_pkg;
       for (int n = 0; n < 400; n++)
         request(n % 2, 0, special_triangle(slot, base + LINE_BITS'($urandom_range(4095)), $urandom_range(31)), 0);
       wait_lookups("random special lines", 20000);
+
+      deep_response_queues(base + 46'h100_0000);
+    endtask
+
+    // Deep response queues in every bank
+    // Twenty lookups in each bank wait on one sector of that bank while the fills are held. The eight fills then land
+    // together and every bank replays at once, far faster than the two ports drain, so every response queue runs
+    // deep. Passes 1 to 3 send on one port only, so that long runs of queue entries hold responses of one port.
+    static task automatic deep_response_queues(logic [LINE_BITS-1:0] region);
+      logic [31:0] burst [BANKS][20];
+      logic [LINE_BITS-1:0] line;
+      slot_t shifted;
+      int port;
+
+      aim_slots(region + 46'h8, region + 46'h20, region + 46'h1080, 46'h800);
+      for (int b = 0; b < BANKS; b++) begin
+        line = region + 46'h1080 + LINE_BITS'(b);
+        if (line_bank(line) != 3'(b))
+          fail("deep-queue line outside its bank");
+        for (int n = 0; n < 20; n++)
+          burst[b][n] = aim_lookup(20 * b + n, {line, 7'd0} + 53'($urandom_range(31)));
+      end
+
+      // Warm-up
+      for (int n = 0; n < 20; n++)
+        for (int b = 0; b < BANKS; b++)
+          request((n + b) % 2, WARM_SLOT, burst[b][n], 0);
+      wait_lookups("deep-queue warm-up", 4000);
+
+      // New lines of the same banks, and another sector, in each pass
+      for (int pass = 0; pass < 4; pass++) begin
+        shifted = aimed_slot;
+        shifted.data_base = aimed_slot.data_base + 53'(pass * (8 * 128 + 32));
+        configure_slot(AIMED_SLOT, shifted, 1'b0);
+
+        fill_hold = 1'b1;
+        for (int n = 0; n < 20; n++)
+          for (int b = 0; b < BANKS; b++) begin
+            port = (pass == 0) ? (n + b) % 2 : (pass == 2);
+            request(port, AIMED_SLOT, burst[b][n], 0);
+          end
+        wait_accepted($sformatf("deep response queues, pass %0d", pass), 4000);
+        tick(40);
+        fill_hold = 1'b0;
+        wait_lookups($sformatf("deep response queues, pass %0d", pass), 4000);
+      end
+    endtask
+
+    // Twelve tracker entries live in every bank
+    // Each bank misses on twelve sectors in twelve sets while mem_req_ready is low, so that its later entries are
+    // allocated while the first ones wait to send, and six of the sectors get a second lookup that merges. The fills
+    // are held until every request is out, and the same lookups then run again and must all hit. This comes first in
+    // its run, and its warm-up keeps fewer than ten entries live, so that every entry is first allocated here.
+    static task automatic live_entries(logic [LINE_BITS-1:0] region);
+      logic [31:0] spread [BANKS][18];
+      logic [LINE_BITS-1:0] line;
+      logic [ADDRESS_BITS-1:0] sector;
+      int requests_before;
+      longint unsigned start;
+
+      aim_slots(region + 46'h8, region + 46'h20, region + 46'h1000, 46'h800);
+      for (int b = 0; b < BANKS; b++)
+        for (int m = 0; m < 12; m++) begin
+          line = region + 46'h1000 + LINE_BITS'(8 * (8 + m) + b);
+          if (line_bank(line) != 3'(b))
+            fail("tracker line outside its bank");
+          sector = {line, 7'd0} + 53'(32 * $urandom_range(3));
+          spread[b][m] = aim_lookup(18 * b + m, sector + 53'($urandom_range(31)));
+          if (m < 6)
+            spread[b][12 + m] = aim_lookup(18 * b + 12 + m, sector + 53'($urandom_range(31)));
+        end
+
+      // Warm-up, a few lookups per bank at a time
+      for (int k = 0; k < 18; k++) begin
+        for (int b = 0; b < BANKS; b++)
+          request((k + b) % 2, WARM_SLOT, spread[b][k], 0);
+        if (k % 3 == 2)
+          wait_lookups("tracker warm-up", 4000);
+      end
+
+      // Requests held, then fills held
+      fabric_ready_percent = 0;
+      fill_hold = 1'b1;
+      for (int k = 0; k < 18; k++)
+        for (int b = 0; b < BANKS; b++)
+          request((k + b) % 2, AIMED_SLOT, spread[b][k], 0);
+      wait_accepted("twelve live entries in every bank", 4000);
+      tick(40);
+      fabric_ready_percent = 100;
+      start = cycle;
+      while (fabric_outstanding < 12 * BANKS) begin
+        @(clock_rise);
+        if (cycle - start > 400)
+          fail($sformatf("%0d of the %0d missed sectors requested", fabric_outstanding, 12 * BANKS));
+      end
+      fill_hold = 1'b0;
+      wait_lookups("twelve live entries in every bank", 4000);
+
+      // Reread from the cache
+      requests_before = fabric_requests;
+      for (int k = 0; k < 18; k++)
+        for (int b = 0; b < BANKS; b++)
+          request((k + b + 1) % 2, AIMED_SLOT, spread[b][k], 0);
+      wait_lookups("sectors of the live entries read again", 4000);
+      if (fabric_requests != requests_before)
+        fail($sformatf("%0d sectors requested again on a reread of lines just filled", fabric_requests - requests_before));
     endtask
 
     static task automatic run_special();
@@ -1107,6 +1256,49 @@ package mmc_tb_pkg;
           request(port, 0, special_triangle(slot, line, $urandom_range(31)), 0);
         end
       wait_lookups("back-to-back grants into bank 3 with fills", 40000);
+
+      held_level2(base + 46'hc000);
+    endtask
+
+    // Level-2 accesses held up at their destination, for each source bank
+    // While mem_req_ready is low, bank b + 4 cannot fetch the sector that every state byte sits in, so its pool fills
+    // up and bank b's level-2 accesses back up into its output queue. Bank b's descriptors keep hitting meanwhile,
+    // and the top must stop granting them once that queue is full.
+    static task automatic held_level2(logic [LINE_BITS-1:0] region);
+      logic [LINE_BITS-1:0] hold_region;
+      logic [LINE_BITS-1:0] index_line;
+      logic [LINE_BITS-1:0] desc_line;
+      logic [LINE_BITS-1:0] state_line;
+      logic [31:0] held [16];
+      int index_bank;
+      int state_bank;
+
+      for (int b = 0; b < BANKS; b++) begin
+        index_bank = (b + 1) % BANKS;
+        state_bank = (b + 4) % BANKS;
+        hold_region = region + (LINE_BITS'(b) << 11);
+        index_line = region_line(hold_region, 1, index_bank);
+        desc_line = region_line(hold_region, 2, b);
+        state_line = region_line(hold_region, 3, state_bank);
+        if (line_bank(index_line) != 3'(index_bank) || line_bank(desc_line) != 3'(b) || line_bank(state_line) != 3'(state_bank))
+          fail("held level-2 lines outside their banks");
+        aim_slots(index_line, desc_line, state_line, 46'd8);
+        for (int n = 0; n < 16; n++)
+          held[n] = aim_lookup(n, {state_line, 7'd0} + 53'($urandom_range(31)));
+
+        // Warm-up
+        for (int n = 0; n < 16; n++)
+          request(n % 2, WARM_SLOT, held[n], 0);
+        wait_lookups("held level-2 warm-up", 4000);
+
+        // Sector requests held
+        fabric_ready_percent = 0;
+        for (int n = 0; n < 48; n++)
+          request(n % 2, AIMED_SLOT, held[n % 16], 0);
+        tick(200);
+        fabric_ready_percent = 100;
+        wait_lookups($sformatf("level-2 accesses of bank %0d held up at bank %0d", b, state_bank), 4000);
+      end
     endtask
 
     static task automatic run_core_reset();
