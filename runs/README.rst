@@ -12,7 +12,8 @@ parasitics, and hold before any hold repair, which comes with the clock tree.
 Overflow is that of a trial global route of the placed database, and there is no DRC
 count.
 
-Rows at the stage ``final`` come from the routed bank (``make bank-final``). Their
+Rows at the stage ``final`` come from a routed level (``make bank-final`` or ``make
+top-final``). Their
 timing is read on extracted parasitics with the clock tree in place, WNS at the slow
 corner and hold at the fast one, overflow is that of the global route, and DRC is the
 router's count.
@@ -30,8 +31,12 @@ The records below explain the runs that decided something.
 * ``top-crossbar.rst``: the top's placement guides and the crossbar paths that set
   its slack.
 * ``bank-route.rst``: the bank's clock tree, routing and first sign-off runs.
+* ``top-routed.rst``: the top's repeaters and scan pins, its clock trees, routing,
+  GDS, flat timing through the banks and first sign-off run.
 
 The pictures show each level after its last placement stage: the bank
 (``mmc_bank_placed.png``, SRAMs in green, the hatched strips kept at low density for
-hold buffers) and the top (``mmc_placed.png``, with the boxes that hold each unit's
-registers). ``mmc_bank_routed.png`` shows the routed bank on M3, M4 and M6.
+hold buffers) and the top (``mmc_placed.png``, the spine's cells between the eight
+banks). ``mmc_bank_routed.png`` shows the routed bank on M3, M4 and M6, and
+``mmc_routed.png`` the routed top on M6 and M7, with the scan wires of the bank chains
+crossing the bottom row.

@@ -16,3 +16,7 @@ bank-6,mmc_bank,"synthesis, 22,753 cells, 8,873 flops; clean rebuild",placed,42.
 top-9,mmc,"synthesis, 25,458 cells, 8,666 flops; bank-6 views; clean rebuild",placed,-272.1,-179326.3,-2.6,0,not run,7068.6,69.6,1016,top-crossbar.rst
 bank-7,mmc_bank,"synthesis, 22,745 cells, 8,873 flops; first routed run",final,17.2,0.0,6.3,0,0,5347.2,63.5,2,bank-route.rst
 bank-8,mmc_bank,"same as bank-7; port buffers, fill across the hold-buffer strips",final,34.7,0.0,7.4,0,0,5451.3,64.1,0,bank-route.rst
+bank-9,mmc_bank,"synthesis, 22,488 cells, 8,874 flops; reset synchronizer at the pin",final,40.0,0.0,8.9,0,0,5404.9,63.8,0,bank-route.rst
+top-10,mmc,"synthesis, 27,998 cells, 10,079 flops; offer registers; bank-7 views",placed,-131.8,-7552.0,-3.9,not run,not run,7195.7,69.7,473,top-routed.rst
+top-11,mmc,"same as top-10; wires estimated on M6 and M7, repeaters every 150 um, port buffers, scan pins under the columns",placed,73.0,0.0,15.9,0,not run,8252.0,70.2,0,top-routed.rst
+top-12,mmc,"synthesis, 27,837 cells, 10,080 flops; reset change; bank-9 views; clock trees and routing",final,12.9,0.0,9.0,0,0,8544.4,70.3,1,top-routed.rst
