@@ -1,13 +1,13 @@
-Bank clock tree, routing and first sign-off
-===========================================
+Bank clock tree, routing and first sign-off runs
+================================================
 
 The bank now runs from its placed database to GDS in four more stages, each of which
 saves a database and a DEF: ``cts`` (clock tree, port buffers, repair), ``global``
 (global route and repair on its estimates), ``routed`` (detailed route) and ``final``
 (fill, extraction, GDS). The top's views are written from the final database, one
 corner a session. Every stage runs on eight threads, and the whole chain from the
-floorplan takes about 80 s. The netlist is the one synthesized from the RTL before
-the reset change (22,745 cells, 8,873 flops).
+floorplan takes about 80 s. The first three runs below use the netlist synthesized
+before the reset change (22,745 cells, 8,873 flops), the fourth the netlist with it.
 
 Clock tree
 ----------
@@ -110,29 +110,56 @@ open ones stayed::
   OPEN  record       error run: runs/signoff.csv has no row for mmc_bank: run once with --record, and commit it
   SIGNOFF FAIL mmc_bank (not signed off): 21 passed; failed: bench, coverage, mutants, gatesim; open: rtl, record
 
-========================  =======================  =======================
-figure (sign-off)         first run                second run
-========================  =======================  =======================
-setup slack, SS, 960 MHz  +58.8 ps                 +54.0 ps
-setup slack, TT / FF      +130.1 / +166.7 ps       +128.9 / +165.6 ps
-hold slack, SS / TT / FF  +26.7 / +16.8 / +5.6 ps  +26.2 / +15.8 / +7.0 ps
-clock latency, SS mean    198 ps                   198 ps
-clock skew                31.2 ps                  33.9 ps
-clock slew at TT          44.8 ps                  41.2 ps
-port register skew        12.6 ps                  17.4 ps
-cell area                 5,347 um2                5,451 um2
-utilization               63.5%                    64.1%
-DRC and router markers    0 and 0                  0 and 0
-power, IR drop            not run                  62.3 mW, 0.67%
-n-wells with no tap       318                      0
-ports with no buffer      6                        0
-========================  =======================  =======================
+Fourth run
+----------
+
+The reset change lays out once synthesis may use a flop with a clear for the reset
+synchronizers, which the scan swap leaves off the chains: 22,488 cells and 8,874 flops,
+of which 8,872 are on the four chains. The stage checks now name ``rst_n`` as an
+asynchronous input and the two unread shadow-write bits as expected endpoints. The
+checks look for the plural wording of the timer's list of inputs without a delay,
+which the timer uses only for two ports or more, so the committed checks still stop
+the bank's placement stage on its lone ``rst_n``. This layout was built with that
+match corrected in a copy of the flow, which changes no cell. Global route then ends with
+no edge over its derated capacity (94% at the tightest spot), and the tree reaches
+the registers after 195.9 to 222.0 ps (26.0 ps of skew).
+
+The whole run (12.5 minutes) passed 25 checks. It failed only on the open item of
+``rtl``, which now passes, and left ``record`` open::
+
+  FAIL  rtl          fail pending/*: nothing fails under the pending row mmc_bank:rtl: remove the row
+  PASS  gatesim      20 of 20 items passed
+  PASS  constrained  19 of 19 items passed
+          note: timed by set_max_delay alone, with no port budget: rst_n
+  SIGNOFF FAIL mmc_bank (not signed off): 25 passed; failed: rtl; open: record
+
+The fifth run, on the same layout with the ``rtl`` row gone and ``--record``
+(11.4 minutes), passed 26 checks, and wrote the figures to ``runs/signoff.csv``.
+Only the open row of ``record`` failed, since the record now exists::
+
+  FAIL  record       fail pending/*: nothing fails under the pending row mmc_bank:record: remove the row
+  SIGNOFF FAIL mmc_bank (not signed off): 26 passed; failed: record
+
+========================  =======================  =======================  =======================
+figure (sign-off)         first run                second run               fourth run
+========================  =======================  =======================  =======================
+setup slack, SS, 960 MHz  +58.8 ps                 +54.0 ps                 +73.1 ps
+setup slack, TT / FF      +130.1 / +166.7 ps       +128.9 / +165.6 ps       +143.2 / +176.5 ps
+hold slack, SS / TT / FF  +26.7 / +16.8 / +5.6 ps  +26.2 / +15.8 / +7.0 ps  +26.8 / +17.1 / +8.7 ps
+clock latency, SS mean    198 ps                   198 ps                   191 ps
+clock skew                31.2 ps                  33.9 ps                  27.6 ps
+clock slew at TT          44.8 ps                  41.2 ps                  36.0 ps
+port register skew        12.6 ps                  17.4 ps                  13.1 ps
+cell area                 5,347 um2                5,451 um2                5,405 um2
+utilization               63.5%                    64.1%                    63.8%
+DRC and router markers    0 and 0                  0 and 0                  0 and 0
+power, IR drop            not run                  62.3 mW, 0.67%           62.0 mW, 0.67%
+n-wells with no tap       318                      0                        0
+ports with no buffer      6                        0                        0
+========================  =======================  =======================  =======================
 
 Not checked here
 ----------------
 
-The reset change cannot be laid out yet: synthesis stops on the bank's ``reset_pin``,
-for which no flip-flop with a clear may be used, and the flow's scan swap would refuse
-such a flop too, since it has no scan twin. The SRAM timing rests on their
-typical-only views, so every path that touches them is an estimate. Flat timing with
-the top has not been run on this layout.
+The SRAM timing rests on their typical-only views, so every path that touches them is
+an estimate. Flat timing with the top has not been run on these layouts.
