@@ -40,10 +40,8 @@ build/synth/mmc/mmc.v: build/synth/mmc/inputs.sha256
 	$(call synthesize,mmc,$(@D),constraints/mmc.func.sdc,mmc_bank,$(wildcard $(BANK_VIEW_SLOW)),$(TOP_SOURCES))
 
 # Testbench on the RTL
-# Set CI_MUTANTS to 1 once every bench run passes, so that CI also draws mutants.
-CI_MUTANTS ?= 0
-comma := ,
-BENCH_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+# Every bench run passes, so CI also measures coverage and draws mutants.
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench:
 	signoff run signoff/mmc.toml --only $(BENCH_CHECKS) --out build/signoff/ci-top -j $(THREADS)
