@@ -103,3 +103,7 @@ ci:
 	echo "ci: all steps in $$(( $$(date +%s) - begin )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Small picture of the routed top for the README, scaled from the run's picture (ImageMagick)
+readme-picture: runs/mmc_routed.png
+	convert runs/mmc_routed.png -resize 760x doc/mmc_layout.png
