@@ -140,6 +140,10 @@ Only the open row of ``record`` failed, since the record now exists::
   FAIL  record       fail pending/*: nothing fails under the pending row mmc_bank:record: remove the row
   SIGNOFF FAIL mmc_bank (not signed off): 26 passed; failed: record
 
+A sixth whole run on the same layout, with both rows gone (11.6 minutes), ended::
+
+  SIGNOFF PASS mmc_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
 ========================  =======================  =======================  =======================
 figure (sign-off)         first run                second run               fourth run
 ========================  =======================  =======================  =======================
