@@ -7,7 +7,7 @@ saves a database and a DEF: ``cts`` (clock tree, port buffers, repair), ``global
 (fill, extraction, GDS). The top's views are written from the final database, one
 corner a session. Every stage runs on eight threads, and the whole chain from the
 floorplan takes about 80 s. The first three runs below use the netlist synthesized
-before the reset change (22,745 cells, 8,873 flops), the fourth the netlist with it.
+before the reset change (22,745 cells, 8,873 flops), the later ones the netlist with it.
 
 Clock tree
 ----------
