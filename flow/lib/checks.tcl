@@ -69,7 +69,7 @@ proc supply_faults {} {
 # that nothing constrains. A list is dropped when it names only such ports.
 proc without_expected_ports {text} {
   set expected [dict create \
-    {input ports missing set_input_delay} asynchronous_inputs \
+    {missing set_input_delay} asynchronous_inputs \
     {unconstrained endpoint} unread_inputs]
   set kept {}
   set header ""
