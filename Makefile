@@ -72,7 +72,7 @@ equiv-bank: $(BANK_PLACED_DEF) build/synth/mmc_bank/mmc_bank.v
 check-floorplan: bank-check bank-check-case
 
 # Sign-off of every level from its final layout, the bank first
-signoff: signoff-bank signoff-top
+signoff: signoff-bank signoff-top own-checks
 
 signoff-bank: build/synth/mmc_bank/mmc_bank.v $(BANK_DIR)/final.def $(BANK_DIR)/final.gds
 	signoff run signoff/mmc_bank.toml -j $(THREADS)
