@@ -130,3 +130,10 @@ SDC          the constraints, one file per mode (``func`` and ``shift``)
 
 Timing figures that rest on the SRAM macros come from their single timing view, derated by
 10%, and are estimates.
+
+``make handoff`` writes the views into ``build/handoff`` from the final layouts of the top
+and the bank: ``mmc.gds``, ``mmc.lef``, ``mmc_SS.lib``, ``mmc_TT.lib`` and ``mmc_FF.lib``,
+the netlists ``mmc.v`` and ``mmc_bank.v``, the parasitics ``mmc_SS.spef``, ``mmc_TT.spef``,
+``mmc_FF.spef`` and ``mmc_bank.spef``, and ``mmc.func.sdc`` and ``mmc.shift.sdc``. The kit's
+extraction rules hold one process corner, so the top's three SPEF files are one extraction.
+``manifest.txt`` gives the sha256 of every view and the files that it was written from.
