@@ -119,10 +119,11 @@ of the bank for flat analysis:
 ===========  ===============================================================
 view         content
 ===========  ===============================================================
-GDS          the merged layout, banks and SRAM macros included
+GDS          the merged layout with the banks; the SRAM macros are empty cells, since the
+             kit ships no SRAM layout, and are filled in at the chip's merge
 LEF          the abstract with signal pins, blockages and the supply pins on M9
-Liberty      the timing model, one file per corner (slow SS 0.63 V 100 C,
-             and fast FF)
+Liberty      the timing model, one file per corner (SS 0.63 V 100 C, TT and FF), with
+             ``scan_en`` free, so the chip holds it at 0 in the functional mode
 netlist      the routed Verilog netlist, with scan chains stitched
 SPEF         the extracted parasitics, one file per corner
 SDC          the constraints, one file per mode (``func`` and ``shift``)
