@@ -155,9 +155,58 @@ plan. The grant loop's last 72 ps are two hold buffers before an offer register.
 paths meet 1000 ps, so nothing here asks for a change of RTL, but the 4% ECO margin
 at 1.0 GHz rests on these few tens of ps.
 
+Sign-off
+--------
+
+A whole run (``signoff run signoff/mmc.toml --record``, eight jobs, 41 minutes, most of
+it drc) ends in SIGNOFF FAIL: 26 checks pass, and structure, ir and drc fail. Timing
+passes in both modes at every corner, and so do routing, lvs, clocks, electrical,
+power, gate simulation, equivalence, levels and goals::
+
+    PASS  slack        42 of 42 items passed, 263 s
+    PASS  clocks       16 of 16 items passed, 777 s
+    FAIL  structure    6 of 7 items passed, 29 s
+            fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": axil_bresp[0], axil_rresp[0]
+    FAIL  ir           0 of 2 items passed, 825 s
+            fail drop/VDD: 8.0021 % (at most 2), 56 mV at u_bank0 (85.05, 62.37)
+            fail drop/VSS: 11.203 % (at most 2), 78.4 mV at u_bank2 (423.738, 62.37)
+    FAIL  drc          3 of 4 items passed, 2445 s
+            fail rule/M4.W.3: 20091 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+
+=================================  ==================
+sign-off figure                    value
+=================================  ==================
+setup slack, func SS, 960 MHz      +40.7 ps
+hold slack, func FF                +9.2 ps
+clock latency, skew, slew (TT)     441 ps, 43.2 ps, 50.2 ps
+port skew                          20.3 ps
+power (eight banks 496 mW)         515.1 mW
+static drop, VDD and VSS           8.0%, 11.2%
+DRC markers, router markers        20,091, 0
+placed cells                       53,109
+=================================  ==================
+
+The constant outputs are the low bits of the AXI responses, which only ever carry OKAY
+or SLVERR. All 20,091 DRC markers lie inside the banks' SRAM footprints, on the M4
+enclosures (0.216 x 0.096 um) of the bank's M4-M5 grid vias onto the SRAM supply bars.
+The SRAMs' layouts are empty, so these enclosures stand alone, and the bank's own run
+reads none of them.
+
+The drop is set by how each bank draws its 62 mW: the current enters at the middle of
+each of the bank's M6 supply straps, 3.7 to 7.1 um from the nearest M7 strap of the
+top's grid (10.8 um pitch), and the largest currents (up to 5 mA on M6, 15 mA on M9)
+run on straps of 0.544 um at about 0.7 ohm/um. With a feed point on every M9 strap
+every 21.6 um the drop was still 6.3% and 6.0% (a run of power and ir alone), so the
+grid over the banks must change: M7 straps of both rails over the middle of every
+bank, and M7 and M8 at a finer pitch there. The three items stand in the open list
+with their figures.
+
 What was not checked
 --------------------
 
 The bank's layout changed during this work, and the top was rebuilt on the bank-9
-views, netlist, parasitics and GDS of 00:09. The flat runs take the fast corner's cell
+views, netlist, parasitics and GDS, on which the bank's own whole run passes. The
+netlist that sign-off compared was synthesized again from the same RTL after the
+layout had started (28,166 cells against the layout's 27,837), and the equivalence of
+the final netlist with it passes. The flat runs take the fast corner's cell
 views with the banks' single extraction, as the bank's own flow does.
