@@ -97,6 +97,11 @@ what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "the slot registers are 32-bit words, so the two low byte-address bits are ignored"
 
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the AXI4-Lite slave answers only OKAY (00) and SLVERR (10), so the low bit of each response is always 0"
+
 # Scan
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
