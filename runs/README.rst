@@ -33,6 +33,8 @@ The records below explain the runs that decided something.
 * ``bank-route.rst``: the bank's clock tree, routing and first sign-off runs.
 * ``top-routed.rst``: the top's repeaters and scan pins, its clock trees, routing,
   GDS, flat timing through the banks and first sign-off run.
+* ``top-ir.rst``: the cause of the top's static drop into the banks and a grid drawn
+  for it, measured on the floorplan only.
 
 The pictures show each level after its last placement stage: the bank
 (``mmc_bank_placed.png``, SRAMs in green, the hatched strips kept at low density for
