@@ -72,3 +72,8 @@ min = 1.8
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 20
+
+# Outline: four bank columns with channels of at most 10 um and 5 um edges, in a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 232000

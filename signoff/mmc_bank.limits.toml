@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline: the cells and the eight SRAMs at the starting utilization of 56%, with the pin strip and margins
+[[goal]]
+figure = "die_area_um2"
+max = 18400
