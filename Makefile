@@ -3,6 +3,7 @@ include tools/tools.mk
 -include protocol/model.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: ci model synth-bank synth-top bench mutants early early-bank early-top equiv-bank check-floorplan layout-bank signoff signoff-bank signoff-top FORCE
