@@ -30,3 +30,38 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
+
+# SRAM bar vias
+# The SRAM layouts are empty, so in the GDS each M4-M5 via's M4 enclosure on a supply bar
+# stands alone, and at the bar's 96 nm it breaks the rule against M4 heights of an even
+# multiple of 24 nm. Each is replaced by a one-cut via whose M4 is 72 nm high and lies on
+# the lower 72 nm of the bar, so its edges stay on the 24 nm grid of the bar's own edges.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set bar_via [odb::dbVia_create $block sram_bar_via45]
+odb::dbBox_create $bar_via [$tech findLayer M4] -108 -48 108 24
+odb::dbBox_create $bar_via [$tech findLayer V4] -108 -36 108 -12
+odb::dbBox_create $bar_via [$tech findLayer M5] -108 -36 108 -12
+set bar_vias 0
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || ![string match via4_5_216_96_* [$via getName]]} {
+        continue
+      }
+      lassign [$sbox getViaXY] x y
+      set shape [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $bar_via $x $y $shape
+      incr bar_vias
+    }
+  }
+}
+if {$bar_vias == 0} {
+  error "no M4-M5 vias found on the SRAM supply bars"
+}
+puts "floorplan: $bar_vias SRAM bar vias of 72 nm"
