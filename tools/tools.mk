@@ -40,3 +40,19 @@ tools-present:
 	  command -v $$command > /dev/null || missing="$$missing $$command"; \
 	done; \
 	if [ -n "$$missing" ]; then echo "not on PATH:$$missing"; exit 1; fi
+
+# Equivalence of an ECO round's netlist with the frozen one, scan included:
+# $(call prove_netlists_equal,LEVEL,FROZEN,NETLIST,FOLDER,BOX_VIEWS)
+define prove_netlists_equal
+	@mkdir -p $(4)
+	THREADS=$(THREADS) EQUIV='$(EQUIV)' tools/equiv_netlists.sh $(1) $(2) $(3) $(4) $(5) > $(4)/equivalence.log 2>&1 || { tail -20 $(4)/equivalence.log; exit 1; }
+	@tail -1 $(4)/equivalence.log
+endef
+
+# The same job on a netlist that must differ, which passes only where the checker finds a
+# difference (exit 1): $(call refute_netlists_equal,LEVEL,FROZEN,NETLIST,FOLDER,BOX_VIEWS)
+define refute_netlists_equal
+	@mkdir -p $(4)
+	THREADS=$(THREADS) EQUIV='$(EQUIV)' tools/equiv_netlists.sh $(1) $(2) $(3) $(4) $(5) > $(4)/equivalence.log 2>&1; \
+	  status=$$?; tail -1 $(4)/equivalence.log; test $$status -eq 1
+endef
