@@ -2,16 +2,40 @@
 Micromap array block cache: integration notes
 =================================================
 
-The block is a hard macro of 668 x 334 um, one per streaming multiprocessor. It talks to
-the two ray-triangle intersection units on its west edge, to the memory fabric on its east
-edge, and to the configuration bus on its south edge. These notes list what the chip must
-provide and what it gets. The ports and every rule seen at them are in the interface
-specification.
+The block is a hard macro of 678.132 x 339.066 um, one per streaming multiprocessor. It talks
+to the two ray-triangle intersection units on its west edge, to the memory fabric on its east
+edge, and to the configuration bus on its south edge. It comes in two revisions with the same
+outline, pins and function, one at 960 MHz and one at 1.0 GHz. These notes list what the chip
+must provide, what it gets, and how it uses the hand-off views of each revision. The ports
+and every rule seen at them are in the interface specification.
+
+The outline is the die area of the routed top (run top-12), and the hand-off abstract has the
+same size. With the testbench's sustained workload as activity, the top's first whole
+sign-off run (run mmc at commit d3e1bf8) puts the block's power at 515 mW at 960 MHz, of
+which the eight banks draw 496 mW.
+
+Revisions
+=========
+
+==========  ======================  ====================================================
+revision    ``clk``                 made from
+==========  ======================  ====================================================
+``base``    960 MHz (1041.665 ps)   the layout flow of both levels
+``1g``      1.0 GHz (1000 ps)       timing ECO rounds on the base's routed databases
+==========  ======================  ====================================================
+
+The memory fabric runs at an eighth of the memory's pin rate, so the base serves stacks at
+7.68 Gb/s and the 1g revision serves the 8.0 Gb/s bin. The ECO keeps the base's RTL,
+outline, pins, SRAM placement, clock trees and scan chains. It only resizes cells, swaps
+their threshold voltage, adds buffers and moves cells, on at most 4% of each level's
+instances over all its rounds. The outline and pins are therefore the same in both revisions,
+but the database, GDS, netlist, parasitics and timing models differ, and a chip must take all
+its views of the block from one revision. The README gives the sign-off status of each.
 
 Clocks
 ======
 
-``clk`` runs at 960 MHz in the base revision and at 1.0 GHz in the ECO revision. ``axi_clk``
+``clk`` runs at 960 MHz in the base revision and at 1.0 GHz in the 1g revision. ``axi_clk``
 must come from the same source at half the rate, with its rising edges aligned with every
 other rising edge of ``clk``. The block times the two clocks together and has no
 synchronizer between them, so the chip must deliver them with aligned edges at the block's
@@ -56,9 +80,10 @@ The fabric must:
   it holds, withdraw any fill that it is offering, and never return a fill for a request made
   before the reset.
 
-The block has at most 16 sectors in flight per bank, 128 in all, and never asks twice for a
-sector that is in flight. Both channels take 50% of the ``clk`` period outside the block, and
-every block output is driven from a register.
+The block has at most 24 sectors in flight per bank, 192 in all, one for each miss-tracker
+entry (MISS_ENTRIES, 24 in the RTL's package), and never asks twice for a sector that is in
+flight. Both channels take 50% of the ``clk`` period outside the block, and every block
+output is driven from a register.
 
 Software
 ========
@@ -95,7 +120,8 @@ Placement and pins
 ================================  ====================================================
 item                              value
 ================================  ====================================================
-outline                           668 x 334 um, a 2:1 rectangle, long edge east-west
+outline                           678.132 x 339.066 um, a 2:1 rectangle, long edge
+                                  east-west
 requests and responses            west edge, centred on the spine, towards the
                                   intersection units
 memory fabric                     east edge, centred on the spine
@@ -113,28 +139,142 @@ to its west edge.
 Hand-off views
 ==============
 
-Each revision (960 MHz and 1.0 GHz) is handed off with the following views of the top, and
-of the bank for flat analysis:
+``make handoff`` writes the views of both revisions, and ``make handoff-base`` or ``make
+handoff-1g`` those of one, into ``build/handoff/REVISION/LEVEL/`` for the top (``mmc``) and
+the bank (``mmc_bank``). They are written from each level's final layout and from the
+constraints in ``constraints/``. The layouts are read as they stand and never rebuilt for a
+hand-off, so the views belong to the databases that sign-off judged. A revision whose
+layouts, ECO scripts or change lists are missing fails with a list of them.
 
-===========  ===============================================================
-view         content
-===========  ===============================================================
-GDS          the merged layout with the banks; the SRAM macros are empty cells, since the
-             kit ships no SRAM layout, and are filled in at the chip's merge
-LEF          the abstract with signal pins, blockages and the supply pins on M9
-Liberty      the timing model, one file per corner (SS 0.63 V 100 C, TT and FF), with
-             ``scan_en`` free, so the chip holds it at 0 in the functional mode
-netlist      the routed Verilog netlist, with scan chains stitched
-SPEF         the extracted parasitics, one file per corner
-SDC          the constraints, one file per mode (``func`` and ``shift``)
-===========  ===============================================================
+Each level's folder holds the following files, where CORNER is SS, TT or FF:
 
-Timing figures that rest on the SRAM macros come from their single timing view, derated by
-10%, and are estimates.
+===========================  ===============================================================
+file                         content
+===========================  ===============================================================
+``LEVEL.odb``                the routed database
+``LEVEL.gds``                the layout with the standard cells merged in, and in the top's
+                             the eight banks' layouts as well
+``LEVEL.lef``                the abstract: outline, signal pins, supply pins and obstructions
+``LEVEL_CORNER.lib``         the timing model of the functional mode at one corner
+``LEVEL.v``                  the routed netlist, with the scan chains stitched, and with the
+                             tap, fill and decap cells, which a timer takes as empty boxes
+``LEVEL_CORNER.spef``        the parasitics for that corner
+``LEVEL.func.sdc``           the constraints of the functional mode, with the revision's
+                             ``clk`` period written in
+``LEVEL.shift.sdc``          the constraints of the scan shift mode, with the clocks at 10 ns
+``eco/round*``               for the 1g revision, the level's ECO scripts and change lists,
+                             as run
+``manifest.txt``             the sha256 of every file and the files that it comes from
+===========================  ===============================================================
 
-``make handoff`` writes the views into ``build/handoff`` from the final layouts of the top
-and the bank: ``mmc.gds``, ``mmc.lef``, ``mmc_SS.lib``, ``mmc_TT.lib`` and ``mmc_FF.lib``,
-the netlists ``mmc.v`` and ``mmc_bank.v``, the parasitics ``mmc_SS.spef``, ``mmc_TT.spef``,
-``mmc_FF.spef`` and ``mmc_bank.spef``, and ``mmc.func.sdc`` and ``mmc.shift.sdc``. The kit's
-extraction rules hold one process corner, so the top's three SPEF files are one extraction.
-``manifest.txt`` gives the sha256 of every view and the files that it was written from.
+The corners are those of the kit's cell libraries:
+
+======  ==============  ==============================================================
+corner  conditions      used for
+======  ==============  ==============================================================
+SS      0.63 V, 100 C   setup, the corner that the block is signed off at
+TT      0.70 V, 25 C    typical timing
+FF      0.77 V, 0 C     hold
+======  ==============  ==============================================================
+
+The chip takes the top's folder for everything it places and times. The bank's folder is
+needed for flat timing and for reading the top's database or netlist with the banks as
+blocks, since the top's netlist instantiates ``mmc_bank`` eight times (``u_bank0`` to
+``u_bank7``) without defining it.
+
+Floorplan and routing
+---------------------
+
+The chip places ``mmc.lef``. Its signal pins lie on the edges given under Placement and pins,
+and its supply pins VDD and VSS are the block's M9 straps. The abstract blocks M1 to M9 over
+the whole outline, so the chip routes nothing across the block.
+
+Timing with the block as a model
+--------------------------------
+
+At each corner the chip reads ``mmc_CORNER.lib`` of its revision. Each model is written in a
+session of its own, because with several corners loaded every model takes the slow corner's
+clock-to-output. The session reads the top's routed database and extraction, and the bank's
+model of the same revision and corner for each bank. The model holds the block's own
+clock-tree latency and the paths between the ports and the first and last registers. It is
+written from the block's functional constraints at the revision's period, without their
+driving cells, which the model would otherwise count into every arc. The period matters
+because the model's minimum period for ``clk`` includes the 3% setup uncertainty of the
+block's constraints.
+
+``scan_en`` is free in the models, so that its arcs stay in them, and the chip must hold it
+at 0 by case analysis in the functional mode. ``rst_n`` and ``axi_rst_n`` carry a setup check
+only, which is the block's bound of one period on its asynchronous resets.
+
+Flat timing
+-----------
+
+Where the chip wants the block's own paths as well, for example to check a model or a path
+that crosses the block's edge, it times the block flat from the netlists and parasitics of
+one revision: ``mmc.v`` with ``mmc_bank.v``, ``mmc_CORNER.spef`` on the top and
+``mmc_bank_CORNER.spef`` under each of the eight bank instances. For the block alone at SS,
+after the kit's cell libraries and the SRAMs' timing views have been read, this is::
+
+    read_verilog mmc_bank/mmc_bank.v
+    read_verilog mmc/mmc.v
+    link_design mmc
+    read_spef mmc/mmc_SS.spef
+    foreach bank {0 1 2 3 4 5 6 7} {
+      read_spef -path u_bank$bank mmc_bank/mmc_bank_SS.spef
+    }
+    set ::clock_tree_built 1
+    read_sdc mmc/mmc.func.sdc
+    set_propagated_clock [all_clocks]
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
+
+Inside a chip each path gains the block's instance name (``u_bank0`` becomes, say,
+``u_mmc/u_bank0``). The SRAM derate is the bank's own and must be added by hand, because the
+top's constraints never meet the SRAMs. Our own flat run of the base (run top-12 flat, commit
+8ab4092) read setup +30.4 ps at 960 MHz (SS) and hold +8.9 ps (FF) in both modes.
+
+The constraints source the sign-off command's SDC helpers for ``at_mean_arrival``, which
+counts the port budgets from the mean clock arrival at the block's registers once
+``::clock_tree_built`` is set. A session without those helpers must define that procedure
+itself.
+
+Layout, database and ECO scripts
+--------------------------------
+
+``mmc.gds`` is the whole block for the chip's merge, with the standard cells and all eight
+banks in it. The chip's LVS compares it with ``mmc.v`` and ``mmc_bank.v``, with the SRAMs
+as black boxes.
+
+``LEVEL.odb`` serves ECO work on the block. It needs the place-and-route tool named in
+``tools/README.rst``, at its version or later. The OpenROAD installed with our tools refuses
+it (it reports schema revision 0.139 against its own 0.129), so other tools read the GDS,
+LEF and netlist.
+
+The ECO scripts of the 1g revision are the rounds as they were run on the base's routed
+database, in order, each with the list of instances that it changed. They show what differs
+from the base.
+
+``manifest.txt`` starts with the level, the revision and its ``clk`` period, and then gives
+one line per file: its name, its sha256 and the files it was written from. A received copy
+can be compared with it through ``sha256sum``.
+
+What the views leave out
+------------------------
+
+=========  ===================================================================================
+view       left out
+=========  ===================================================================================
+GDS        The SRAMs' layouts. ``fakeram_256x128`` and ``fakeram_32x46`` are empty cells,
+           since the kit ships no SRAM layout. The top's sign-off DRC finds 20,091 M4.W.3
+           markers on the banks' grid vias over the SRAMs because of it (run mmc, commit
+           d3e1bf8), and a chip that merges real SRAMs under these names must check them again.
+LEF        Antenna figures, which the abstract does not carry.
+Liberty    The SRAMs' own corners. The SRAMs have one timing view for every corner, derated by
+           10%, so the TT and FF models hold them at the same view and every figure that rests
+           on them is an estimate. Also left out are the scan shift mode, the hold check of
+           the resets, and any driving cell at the inputs.
+SPEF       Process corners. The kit's extraction rules hold one process corner, so the three
+           files of a level are one extraction and have the same sha256 in the manifest.
+netlist    Supply nets. The cells' VDD and VSS come from the LEF and GDS.
+SDC        The sign-off command's SDC helpers, which it sources.
+=========  ===================================================================================
