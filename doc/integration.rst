@@ -233,9 +233,9 @@ Inside a chip each path gains the block's instance name (``u_bank0`` becomes, sa
 top's constraints never meet the SRAMs. Our own flat run of the base (run top-12 flat, commit
 8ab4092) read setup +30.4 ps at 960 MHz (SS) and hold +8.9 ps (FF) in both modes.
 
-The constraints source the sign-off command's SDC helpers for ``at_mean_arrival``, which
+The constraints source the sign-off command's SDC library for ``at_mean_arrival``, which
 counts the port budgets from the mean clock arrival at the block's registers once
-``::clock_tree_built`` is set. A session without those helpers must define that procedure
+``::clock_tree_built`` is set. A session without that library must define the procedure
 itself.
 
 Layout, database and ECO scripts
@@ -276,5 +276,5 @@ Liberty    The SRAMs' own corners. The SRAMs have one timing view for every corn
 SPEF       Process corners. The kit's extraction rules hold one process corner, so the three
            files of a level are one extraction and have the same sha256 in the manifest.
 netlist    Supply nets. The cells' VDD and VSS come from the LEF and GDS.
-SDC        The sign-off command's SDC helpers, which it sources.
+SDC        The sign-off command's SDC library, which it sources.
 =========  ===================================================================================
