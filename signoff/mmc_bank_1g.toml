@@ -1,0 +1,79 @@
+# Bank partition, 1.0 GHz revision: the routed base bank after the timing ECO rounds
+include = "signoff/mmc_bank_1g.limits.toml"
+design = "designs/mmc_bank.json"
+
+[vars]
+layout = "build/layout/mmc_bank_1g"
+base = "build/layout/mmc_bank"
+stage = "final"
+
+[files]
+synth = "build/synth/mmc_bank/mmc_bank.v"
+def = "$layout/$stage.def"
+gds = "$layout/$stage.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mmc_bank.func.sdc"]
+vars = { CLOCK_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mmc_bank.shift.sdc"]
+
+# Port budgets
+# Every bank port is registered at its pin, and the top spends most of the crossbar cycle on wire, arbiter and mux,
+# so 70% of the period lies outside the bank on both sides.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the top's core reset, cleared with the pin and released through the bank's own two synchronizer flops"
+
+# SRAM macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.sv"]
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[104]", "cfg_data[107]"]
+reason = "bit 107 of the shadow write is spare, and bit 104 is the slot's enable, which only the top reads since a disabled slot's lookups never reach a bank"
+
+# Scan
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the four chains after global placement"
+
+# Frozen since the base
+# The rounds resize, swap Vt, add or remove data buffers and move cells, so the netlist and
+# the placement may differ from the base, but not its logic, ports, pins or clock tree.
+[frozen]
+start = "$base/final.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
