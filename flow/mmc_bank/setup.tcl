@@ -1,7 +1,12 @@
 # Bank design and constraints
 
 set design mmc_bank
-set build build/layout/mmc_bank
+# The timing ECO writes its revision's views from a folder of its own
+if {[info exists ::env(BANK_BUILD)]} {
+  set build $::env(BANK_BUILD)
+} else {
+  set build build/layout/mmc_bank
+}
 file mkdir $build
 
 source flow/lib/report.tcl

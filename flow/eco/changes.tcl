@@ -1,0 +1,163 @@
+# Named changes of an ECO round, and the list of what they changed
+
+proc vt_of {master_name} {
+  regexp {_ASAP7_75t_([A-Z]+)$} $master_name -> flavour
+  return $flavour
+}
+
+proc without_vt {master_name} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master_name {} base
+  return $base
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+# The clock tree, the registers (scan chains included) and the macros are frozen, so
+# repair and the named changes below may not touch them.
+proc freeze_clock_tree_and_registers {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set_dont_touch [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set_dont_touch [get_cells [$inst getName]]
+      incr count
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || [$master isSequential]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr count
+    }
+  }
+  puts "eco: $count clock-tree pins, registers and macros held"
+}
+
+# Snapshot of every cell but fill and taps: master, place and orientation
+proc physical_only {master} {
+  set type [$master getType]
+  return [expr {$type eq "CORE_WELLTAP" || $type eq "CORE_SPACER" || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]}]
+}
+
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[physical_only $master]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict set snapshot [$inst getName] [list [$master getName] $x $y [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+# Named changes
+proc resize {name master_name} {
+  set inst [find_inst $name]
+  if {![replace_cell $name $master_name]} {
+    error "$name can't become $master_name"
+  }
+}
+
+proc swap_vt {name flavour} {
+  set inst [find_inst $name]
+  set master_name "[without_vt [[$inst getMaster] getName]]_ASAP7_75t_$flavour"
+  resize $name $master_name
+}
+
+proc add_buffer {name master_name args} {
+  insert_buffer -buffer_cell $master_name -buffer_name $name -net_name ${name}_net {*}$args
+}
+
+# The net that survives a removed buffer keeps the old wires to its place, so it is noted
+# for routing again.
+set eco_joined_nets {}
+
+proc remove_buffer {name} {
+  global eco_joined_nets
+  set inst [find_inst $name]
+  set net_names {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend net_names [[$iterm getNet] getName]
+    }
+  }
+  remove_buffers [get_cells $name]
+  lappend eco_joined_nets {*}$net_names
+}
+
+proc move {name dx dy} {
+  set inst [find_inst $name]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + round($dx * $units)}] [expr {$y + round($dy * $units)}]
+}
+
+# What changed against a snapshot: one line a cell, each counted once
+proc changes_since {before} {
+  set after [placement_snapshot]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set lines {}
+  dict for {name state} $after {
+    lassign $state master x y orient
+    set place [format "(%.3f, %.3f)" [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    if {![dict exists $before $name]} {
+      lappend lines [list added $name $master "at $place"]
+      continue
+    }
+    lassign [dict get $before $name] old_master old_x old_y old_orient
+    if {$old_master ne $master} {
+      set kind [expr {[without_vt $old_master] eq [without_vt $master] ? "swapped" : "resized"}]
+      lappend lines [list $kind $name "$old_master -> $master" ""]
+    } elseif {$old_x != $x || $old_y != $y || $old_orient ne $orient} {
+      set old_place [format "(%.3f, %.3f)" [expr {double($old_x) / $units}] [expr {double($old_y) / $units}]]
+      lappend lines [list moved $name $master "$old_place -> $place"]
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      lappend lines [list removed $name [lindex $state 0] ""]
+    }
+  }
+  return $lines
+}
+
+# Nets whose pins changed: those of every added, resized, swapped or moved cell, and those
+# that a removed buffer joined
+proc touched_nets {changes} {
+  global eco_joined_nets
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach net_name $eco_joined_nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      dict set nets $net_name $net
+    }
+  }
+  foreach change $changes {
+    lassign $change kind name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
