@@ -18,16 +18,16 @@ mmc,wire_length_um,1.37824e+06
 mmc_bank,bench_hit_latency_cycles,19
 mmc_bank,bench_lookups_per_cycle,2
 mmc_bank,bench_lookups_per_cycle_random,1.526
-mmc_bank,cell_area_um2,5404.94
+mmc_bank,cell_area_um2,5443.52
 mmc_bank,core_area_um2,17819.8
 mmc_bank,die_area_um2,18199.9
 mmc_bank,excepted_endpoints,8
 mmc_bank,exceptions,6
-mmc_bank,hold_slack_ns,0.008665
+mmc_bank,hold_slack_ns,0.007409
 mmc_bank,max_delays_ns,11.0417
 mmc_bank,period_ns,1.04167
-mmc_bank,power_mw,61.9977
-mmc_bank,setup_slack_ns,0.073135
+mmc_bank,power_mw,62.0735
+mmc_bank,setup_slack_ns,0.051139
 mmc_bank,synth_cells,22480
 mmc_bank,timed_endpoints,37530
-mmc_bank,wire_length_um,271820
+mmc_bank,wire_length_um,272591
