@@ -15,7 +15,7 @@ ECO_TOP_ROUNDS := $(call eco_rounds,mmc)
 # Rounds are numbered from 1 without gaps, and each starts from the one before
 eco_previous = $(if $(filter 1,$(1)),,$(shell echo $$(($(1) - 1))))
 
-.PHONY: eco eco-bank eco-top eco-bank-rounds eco-top-rounds eco-bank-views eco-changes-case eco-equiv-case
+.PHONY: eco eco-bank eco-top eco-bank-rounds eco-top-rounds eco-bank-views eco-changes-case eco-equiv-case eco-hold-case
 
 eco: eco-bank eco-top
 
@@ -67,10 +67,11 @@ ECO_BANK_VIEWS := $(ECO_BANK_DIR)/views/mmc_bank.lef $(ECO_BANK_DIR)/views/mmc_b
 
 eco-bank-rounds: $(foreach round,$(ECO_BANK_ROUNDS),$(ECO_BANK_DIR)/round$(round).checked)
 eco-bank-views: $(ECO_BANK_VIEWS)
-eco-bank: eco-bank-rounds eco-changes-case eco-equiv-case $(ECO_BANK_DIR)/final.gds eco-bank-views
+eco-bank: eco-bank-rounds eco-changes-case eco-equiv-case eco-hold-case $(ECO_BANK_DIR)/final.gds eco-bank-views
 
-# Both checks must refuse a bad round: one with every small RVT inverter resized, which is
-# over the limit, and a netlist with one AND2 turned into an OR2.
+# The checks must refuse a bad round: one with every small RVT inverter resized, which is
+# over the limit, a netlist with one AND2 turned into an OR2, and a round that takes out
+# hold buffers.
 ECO_CASES := $(ECO_BANK_DIR)/cases
 
 eco-changes-case: $(ECO_BANK_DIR)/round$(ECO_BANK_LAST).def
@@ -84,6 +85,15 @@ eco-equiv-case: $(ECO_BANK_DIR)/round$(ECO_BANK_LAST).v
 	sed -f tests/cases/eco_equiv_gate_swapped.sed $< > $(ECO_CASES)/gate_swapped.v
 	! cmp -s $< $(ECO_CASES)/gate_swapped.v
 	$(call refute_netlists_equal,mmc_bank,$(ECO_BANK_BASE)/final.v,$(ECO_CASES)/gate_swapped.v,$(ECO_CASES)/gate_swapped)
+
+eco-hold-case: $(ECO_BANK_BASE)/final.odb $(ECO_BANK_BASE)/final.spef
+	@mkdir -p $(ECO_CASES)/hold
+	ECO_LEVEL=mmc_bank ECO_DIR=$(ECO_CASES)/hold ECO_ROUND=1 ECO_SCRIPT=tests/cases/eco_hold_buffers_removed.tcl \
+	  ECO_START=$(ECO_BANK_BASE)/final.odb ECO_START_SPEF=$(ECO_BANK_BASE)/final.spef \
+	  $(PNR) flow/eco/round.tcl > $(ECO_CASES)/hold/round1.log 2>&1 || { tail -20 $(ECO_CASES)/hold/round1.log; exit 1; }
+	! ECO_LEVEL=mmc_bank ECO_DIR=$(ECO_CASES)/hold ECO_MODE=func ECO_START=$(ECO_CASES)/hold/round1.odb \
+	  $(PNR) flow/eco/timing.tcl > $(ECO_CASES)/hold/func.log 2>&1
+	grep 'negative hold slack at FF' $(ECO_CASES)/hold/func.log
 
 $(ECO_BANK_DIR)/final.gds: $(ECO_BANK_DIR)/final.def flow/lib/gds.py
 	python3 flow/lib/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -95,6 +95,9 @@ proc remove_buffer {name} {
     }
   }
   remove_buffers [get_cells $name]
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    error "$name can't be removed"
+  }
   lappend eco_joined_nets {*}$net_names
 }
 

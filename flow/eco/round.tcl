@@ -36,7 +36,11 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -start_incremental
 set round_snapshot [placement_snapshot]
 
-source eco/$design/$round_name.tcl
+if {[info exists ::env(ECO_SCRIPT)]} {
+  source $::env(ECO_SCRIPT)
+} else {
+  source eco/$design/$round_name.tcl
+}
 
 # Placement of the new and changed cells
 # Every other cell is locked while the placer legalizes, so only these move.
@@ -103,3 +107,6 @@ foreach change [lsort -index 1 $changes] {
 }
 close $list
 puts "eco: $round_name changed [llength $changes] instances and routed [llength $nets] nets again"
+
+# Figures as the base's stages give them, last since they read the constraints at 960 MHz too
+report_stage $round_name
