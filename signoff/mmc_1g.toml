@@ -113,7 +113,7 @@ reason = "the flow swaps every flop for its scan twin and stitches the top's own
 
 # Frozen since the base
 # As in the bank: the rounds may change sizes, Vt, data buffers and places, and nothing else.
-# The banks are frozen too, and the top's check compares their instances and places.
+# The banks are macros here, which the count of changed instances allows no change to.
 [frozen]
 start = "$base/final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
