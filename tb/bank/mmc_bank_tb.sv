@@ -198,6 +198,8 @@ module mmc_bank_tb
   int entry_of_sector [longint unsigned];
   bit hold_level2_credit = 1'b0;
   int level2_owed = 0;
+  bit hold_response_credit = 1'b0;
+  int response_owed = 0;
   bit first_word = 1'b0;
 
   task automatic fail(string text);
@@ -285,7 +287,11 @@ module mmc_bank_tb
           fail($sformatf("tag %0d state %0d, expected %0d", response.tag, response.state, expected_state[int'(response.tag)]));
         expects_next.delete(int'(response.tag));
         responses++;
+        response_owed++;
+      end
+      if (response_owed > 0 && !hold_response_credit) begin
         rsp_credit <= 1'b1;
+        response_owed--;
       end
 
       // Miss requests, answered after a random delay
@@ -749,9 +755,30 @@ module mmc_bank_tb
     fill_everything();
   endtask
 
+  // The response queue runs deep twice while the top returns no response credit, so that its read
+  // index passes every entry and wraps
+  task automatic response_queue_case(inout int tag);
+    access_t state_read;
+
+    state_read = directed_access(27, 1, 0, tag++);
+    set_sector(state_read, 8'h02);
+    start(state_read);
+    fill_everything();
+    for (int pass = 0; pass < 2; pass++) begin
+      hold_response_credit = 1'b1;
+      for (int n = 0; n < RESPONSE_DEPTH; n++)
+        start(directed_access(27, 1, 0, tag++));
+      repeat (80) @(negedge clk);
+      if (dut.u_output.u_response.count < RESPONSE_DEPTH - MERGE_DEPTH)
+        fail($sformatf("response queue holds %0d, expected at least %0d", dut.u_output.u_response.count, RESPONSE_DEPTH - MERGE_DEPTH));
+      hold_response_credit = 1'b0;
+      wait_done();
+    end
+  endtask
+
   // Fill words: two in consecutive cycles with no read beside them, the valid bit with the second
   always @(posedge clk) begin
-    if (dut.reset) begin
+    if (dut.checks_off) begin
       first_word = 1'b0;
     end else begin
       if (dut.data_read && dut.data_write != '0)
@@ -776,6 +803,7 @@ module mmc_bank_tb
     fill_wake_case(tag);
     release_case(tag);
     pool_credit_case(tag);
+    response_queue_case(tag);
     directed = 1'b0;
     fill_requests.delete();
     $display("directed cases done at cycle %0d, %0d lookups", cycle, started);
