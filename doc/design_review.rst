@@ -130,7 +130,9 @@ result, and every fix is part of the specification.
      - high
      - A waiting access is also woken when a claimed way of its set is released, and the
        check covers the cycle in which the access enters the pool.
-     - bench run misses (victim wait and wake), pipeline model
+     - bench run misses (victim wait and wake, the wake-up's timing with the waiter
+       entering the pool as the fill completes, and a release that wakes no other set),
+       pipeline model
    * - S3
      - The grant loop left out the credit wire to the source: 66 + 234 + 60 + 234 + 120 +
        234 + 60 + 20 + 30 + 40 = 1,098 ps, against 1,000.

@@ -179,6 +179,40 @@ extract stage, where a victim waiter also enters the pool, so the two never shar
 and a fill to the set in the cycle of entry wakes the waiter at once. A fill whose entry is
 not live is dropped.
 
+Wake-up and replay timing
+-------------------------
+
+A waiting access is woken by the events below and by nothing else. Each event also wakes an
+access that enters the pool in the cycle in which the event takes place.
+
+===============  ==========================================================================
+waiter           woken by
+===============  ==========================================================================
+fill waiter      the second word of its own entry's fill, or its own entry into the pool
+                 once that word has been written
+victim waiter    the second word of any fill to its set, and the release of any entry of its
+                 set
+===============  ==========================================================================
+
+A woken access is ready from the next cycle. In every cycle in which the input stage writes
+neither a fill word nor a tag, it replays the ready access in the lowest-numbered pool slot,
+ahead of the input queue, and an access that enters the pool takes the lowest free slot. An
+access woken in cycle c therefore issues its replay in the first cycle from c + 1 on that has
+no fill word, no tag write and no ready access in a lower slot. It reads the tags in the next
+cycle and reaches the extract stage in the one after. In a bank with nothing else to do, that
+is issue in c + 1 and extract in c + 3.
+
+For example, four entries claim every way of a set, their waiters sit in pool slots 0 to 3,
+and access V to a fifth line of the set finds no victim. V reaches the extract stage and
+enters slot 4 in cycle c, in which the fill of the entry in slot 0 writes its second word.
+Both are ready in c + 1. Slot 0 replays in c + 1, hits, and releases its entry at extract in
+c + 3. V replays in c + 2, finds that way unclaimed at extract in c + 4 and claims it. Were V
+not woken on entry, only the release would wake it, and it would claim the way in c + 6.
+The testbench's misses run measures this in every bank from the ports, with V's request swept
+so that it enters the pool before, with and after the fill's second word. The same run checks
+that a release wakes no victim waiter of another set, with a hit timed to read in c + 4, the
+cycle that such a waiter's replay would take.
+
 Flow control
 ============
 

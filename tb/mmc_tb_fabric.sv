@@ -68,14 +68,29 @@ module mmc_tb_fabric
     end
   endfunction
 
+  // While fills are held, only the sectors named in fill_pass are offered
   function automatic void offer_genuine();
     int pick;
+    int pass;
+    int named;
     pick = -1;
-    foreach (outstanding[k])
-      if (outstanding[k].due <= cycle && (pick < 0 || (!fill_in_order && $urandom_range(1) == 1)))
+    pass = -1;
+    foreach (outstanding[k]) begin
+      named = -1;
+      foreach (fill_pass[p])
+        if (fill_pass[p] == outstanding[k].sector)
+          named = p;
+      if (fill_hold && named < 0)
+        continue;
+      if (outstanding[k].due <= cycle && (pick < 0 || (!fill_in_order && $urandom_range(1) == 1))) begin
         pick = k;
+        pass = named;
+      end
+    end
     if (pick < 0)
       return;
+    if (pass >= 0)
+      fill_pass.delete(pass);
     offering = 1'b1;
     offering_genuine = 1'b1;
     mem_fill_id <= outstanding[pick].id;
@@ -105,6 +120,7 @@ module mmc_tb_fabric
         fail("mem_req_valid or mem_req_data changed before mem_req_ready");
     if (mem_req_valid === 1'b1 && mem_req_ready && !core_quiet()) begin
       check_request(mem_req_data);
+      sector_requested_at[64'(mem_req_data[47:0])] = cycle;
       outstanding.push_back('{mem_req_data[55:48], mem_req_data[47:0],
                               cycle + 64'($urandom_range(fill_delay_max, fill_delay_min))});
       fabric_requests++;
@@ -154,7 +170,7 @@ module mmc_tb_fabric
     if (!offering && !core_low_history[0] && !core_quiet()) begin
       if (foreign_fill_queue.size() > 0)
         offer_foreign(foreign_fill_queue.pop_front(), 200);
-      else if (!fill_hold)
+      else if (!fill_hold || fill_pass.size() > 0)
         offer_genuine();
     end
 

@@ -84,6 +84,11 @@ package mmc_tb_pkg;
   int window_responses = 0;
   bit latency_on = 1'b0;
   int worst_latency = 0;
+  longint unsigned last_acceptance_at [PORTS] = '{default: 0};
+  longint unsigned last_response_at [PORTS] = '{default: 0};
+  longint unsigned sector_requested_at [longint unsigned];
+  int wake_cases = 0;
+  int wake_same_cycle_banks = 0;
 
   // Commits that the bench has issued but not yet seen answered
   bit commit_open [SLOTS] = '{default: 1'b0};
@@ -150,6 +155,7 @@ package mmc_tb_pkg;
     inflight[port * 16384 + int'(tag)] = expect_lookup(request);
     inflight_count[port]++;
     accepted_count[port]++;
+    last_acceptance_at[port] = cycle;
   endfunction
 
   function automatic void record_response(int port, logic [RESPONSE_BITS-1:0] data);
@@ -164,6 +170,7 @@ package mmc_tb_pkg;
       fail($sformatf("port %0d tag %0d slot %0d triangle 0x%08h micro 0x%06h: state %0d, expected one of %04b",
                      port, data[15:2], entry.slot, entry.triangle, entry.micro, data[1:0], entry.allowed));
     latency = int'(cycle - entry.accepted_at) - 1;
+    last_response_at[port] = cycle;
     if (latency_on && latency > worst_latency)
       worst_latency = latency;
     release_sectors(entry);
@@ -217,6 +224,7 @@ package mmc_tb_pkg;
   int fill_delay_min = 2;
   int fill_delay_max = 30;
   bit fill_hold = 1'b0;
+  logic [SECTOR_ADDRESS_BITS-1:0] fill_pass [$];
   bit fill_in_order = 1'b0;
   bit stale_fill_in_reset = 1'b0;
   bit stale_fill_after_reset = 1'b0;
@@ -425,6 +433,7 @@ package mmc_tb_pkg;
     // the tables and leaves the aimed lines out of the cache.
     localparam int AIMED_SLOT = 1;
     localparam int WARM_SLOT = 2;
+    localparam int FILLERS = 19;
     static slot_t aimed_slot;
     static slot_t warm_slot;
 
@@ -844,6 +853,8 @@ package mmc_tb_pkg;
         end
       end
       fill_in_order = 1'b0;
+      wake_timing(slot, base + 46'd600);
+      release_scope(slot, base + 46'd800);
       fill_delay_min = 5;
       fill_delay_max = 80;
 
@@ -867,6 +878,215 @@ package mmc_tb_pkg;
       wait_lookups("random special lines", 20000);
 
       deep_response_queues(base + 46'h100_0000);
+    endtask
+
+    // Wake-up timing of a victim waiter
+    // Four lines claim every way of one set, and a fifth line V waits for a victim. One fill is let through, and V's
+    // request is swept across it, so that V reaches the extract stage before, in and after the cycle in which the fill
+    // writes its second word. The fill's waiter A replays first and releases its way, and V, woken by the fill, must
+    // replay right behind it and claim that way at the extract stage in the cycle after A's. The bench sees A's
+    // response and V's sector request, and takes the distance from extract to each from a lone hit and a lone miss.
+    static task automatic wake_timing(slot_t slot, logic [LINE_BITS-1:0] region);
+      logic [LINE_BITS-1:0] line;
+      logic [LINE_BITS-1:0] lone;
+      logic [SECTOR_ADDRESS_BITS-1:0] sector;
+      longint unsigned accepted;
+      longint signed to_request;
+      longint signed to_response;
+      longint signed expected;
+      longint signed measured;
+      longint signed entry;
+      int responses_before;
+      int same_cycle;
+
+      fill_in_order = 1'b1;
+      fill_delay_min = 1;
+      fill_delay_max = 1;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        line = region + (LINE_BITS'(3'(bank) ^ line_bank(region)) << 16);
+        lone = line + 46'd64;
+        if (line_bank(line) != 3'(bank) || line_bank(lone) != 3'(bank))
+          fail("wake-timing line outside its bank");
+
+        // Lone miss and lone hit, both from port 0
+        lookup_alone(0, 0, special_triangle(slot, lone, 0), 0);
+        sector = {lone, 2'd0};
+        to_request = longint'(sector_requested_at[64'(sector)]) - longint'(last_acceptance_at[0]);
+        lookup_alone(0, 0, special_triangle(slot, lone, 1), 0);
+        to_response = longint'(last_response_at[0]) - longint'(last_acceptance_at[0]);
+
+        same_cycle = 0;
+        for (int offset = -8; offset <= 10; offset++) begin
+          line = line + 46'h8_0000;
+          fill_hold = 1'b1;
+          for (int j = 0; j < 4; j++)
+            request(0, 0, special_triangle(slot, line + LINE_BITS'(j << 12), 0), 0);
+          tick(30);
+          if (fabric_outstanding != 4)
+            fail($sformatf("wake timing in bank %0d: %0d of 4 sectors requested", bank, fabric_outstanding));
+          responses_before = response_count[0];
+
+          // The fill of the first line through, and V's request offset cycles after it
+          if (offset < 0) begin
+            request(0, 0, special_triangle(slot, line + LINE_BITS'(4 << 12), 0), 0);
+            tick(-offset);
+            fill_pass.push_back({line, 2'd0});
+          end else begin
+            fill_pass.push_back({line, 2'd0});
+            tick(offset);
+            request(0, 0, special_triangle(slot, line + LINE_BITS'(4 << 12), 0), 0);
+          end
+          sector = {line + LINE_BITS'(4 << 12), 2'd0};
+          for (int k = 0; k < 60 && !sector_requested_at.exists(64'(sector)); k++)
+            tick(1);
+          if (!sector_requested_at.exists(64'(sector)))
+            fail($sformatf("wake timing in bank %0d, offset %0d: V's sector not requested in 60 cycles", bank, offset));
+          if (response_count[0] != responses_before + 1)
+            fail($sformatf("wake timing in bank %0d, offset %0d: %0d responses before V's request, expected 1",
+                           bank, offset, response_count[0] - responses_before));
+
+          // A extracts in cycle c + 3 for a fill whose second word is written in cycle c. V claims the way at
+          // extract in c + 4, or in its own extract cycle if that comes later. A level-0 access without contention
+          // issues its read 4 cycles and reaches extract 6 cycles after its request is taken.
+          accepted = last_acceptance_at[0];
+          entry = longint'(accepted) + 6 - (longint'(last_response_at[0]) - to_response + 3);
+          expected = longint'(last_response_at[0]) - to_response + 7;
+          if (longint'(accepted) + 6 > expected)
+            expected = longint'(accepted) + 6;
+          expected = expected + to_request - 6;
+          measured = longint'(sector_requested_at[64'(sector)]);
+          if (measured != expected)
+            fail($sformatf("wake timing in bank %0d: V reached extract %0d cycles after the fill's second word and requested its sector at cycle %0d, expected %0d",
+                           bank, entry, measured, expected));
+          if (entry == 0)
+            same_cycle++;
+          wake_cases++;
+
+          fill_hold = 1'b0;
+          wait_lookups($sformatf("wake timing in bank %0d, offset %0d", bank, offset), 4000);
+        end
+        if (same_cycle == 0)
+          fail($sformatf("wake timing in bank %0d: no offset put V into the pool in the cycle of the fill's second word", bank));
+        wake_same_cycle_banks++;
+      end
+      fill_in_order = 1'b0;
+      $display("wake timing: %0d cases, V entering the pool as the fill completes in %0d of %0d banks", wake_cases,
+               wake_same_cycle_banks, BANKS);
+    endtask
+
+    // A release wakes the victim waiters of its own set only
+    // Set T has four claimed ways and a victim waiter W, which waits in the last pool slot: 19 state reads that miss
+    // in a set F hold the other slots while W enters, and their fills then let them go. W stays for the whole sweep.
+    // In each step lookup A misses in set S, its fill is let through, and A replays in c + 1 and releases its entry
+    // at extract in c + 3. A hit H in the same bank is swept across the fill on the other port. A replay of W woken by
+    // that release would take the read in c + 4, so H must read exactly when the fill words and A's replay leave it
+    // free. Every level-0 lookup here holds one of the bank's eight level-1 entries while it waits.
+    static task automatic release_scope(slot_t slot, logic [LINE_BITS-1:0] region);
+      logic [LINE_BITS-1:0] line;
+      logic [LINE_BITS-1:0] claimed;
+      logic [LINE_BITS-1:0] filler;
+      logic [LINE_BITS-1:0] lone;
+      logic [31:0] filler_triangle [BANKS][FILLERS];
+      longint signed to_response [PORTS];
+      longint signed fill_done;
+      longint signed issue;
+      longint signed expected;
+      int responses_before [PORTS];
+      int probed;
+
+      // Every filler's index and descriptor is written before the first of their lines is cached
+      aim_slots(region + 46'h200_0008, region + 46'h200_0020, region, 46'h300_0000);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        filler = region + (LINE_BITS'(3'(bank) ^ line_bank(region)) << 16) + 46'd24;
+        for (int n = 0; n < FILLERS; n++)
+          filler_triangle[bank][n] = aim_lookup(FILLERS * bank + n, {filler, 7'd0} + 53'(32 * (n % 2)) + 53'($urandom_range(31)));
+      end
+      fill_in_order = 1'b1;
+      fill_delay_min = 1;
+      fill_delay_max = 1;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        line = region + (LINE_BITS'(3'(bank) ^ line_bank(region)) << 16);
+        claimed = line + 46'd16;
+        filler = line + 46'd24;
+        lone = line + 46'd64;
+        if (line_bank(line) != 3'(bank) || line_bank(claimed) != 3'(bank) || line_bank(filler) != 3'(bank)
+            || line_bank(lone) != 3'(bank))
+          fail("release-scope line outside its bank");
+
+        // Lone hits on both ports, and the fillers' index and descriptor lines
+        lookup_alone(1, 0, special_triangle(slot, lone, 0), 0);
+        for (int port = 0; port < PORTS; port++) begin
+          lookup_alone(port, 0, special_triangle(slot, lone, 1 + port), 0);
+          to_response[port] = longint'(last_response_at[port]) - longint'(last_acceptance_at[port]);
+        end
+        for (int n = 0; n < FILLERS; n++)
+          request(n % 2, WARM_SLOT, filler_triangle[bank][n], 0);
+        wait_lookups($sformatf("release scope in bank %0d, warm-up", bank), 4000);
+
+        // T's four ways claimed, the fillers waiting on two sectors of F, and W in the last slot
+        fill_hold = 1'b1;
+        for (int j = 0; j < 4; j++)
+          request(0, 0, special_triangle(slot, claimed + LINE_BITS'(j << 12), 0), 0);
+        for (int n = 0; n < FILLERS; n++)
+          request(n % 2, AIMED_SLOT, filler_triangle[bank][n], 0);
+        tick(80);
+        if (fabric_outstanding != 6)
+          fail($sformatf("release scope in bank %0d: %0d of 6 sectors requested", bank, fabric_outstanding));
+        request(0, 0, special_triangle(slot, claimed + LINE_BITS'(4 << 12), 0), 0);
+        tick(30);
+        fill_pass.push_back({filler, 2'd0});
+        fill_pass.push_back({filler, 2'd1});
+        for (int k = 0; k < 200 && lookups_open() != 5; k++)
+          tick(1);
+        if (lookups_open() != 5 || fabric_outstanding != 4)
+          fail($sformatf("release scope in bank %0d: %0d lookups and %0d fills open, expected T's and W's", bank,
+                         lookups_open(), fabric_outstanding));
+
+        probed = 0;
+        for (int offset = -2; offset <= 12; offset++) begin
+          line = line + 46'h8_0000;
+          request(0, 0, special_triangle(slot, line, 0), 0);
+          tick(30);
+          if (fabric_outstanding != 5)
+            fail($sformatf("release scope in bank %0d: A's sector not requested", bank));
+          for (int port = 0; port < PORTS; port++)
+            responses_before[port] = response_count[port];
+
+          // A's fill through, and H offset cycles after it
+          if (offset < 0) begin
+            request(1, 0, special_triangle(slot, lone, 3), 0);
+            tick(-offset);
+            fill_pass.push_back({line, 2'd0});
+          end else begin
+            fill_pass.push_back({line, 2'd0});
+            tick(offset);
+            request(1, 0, special_triangle(slot, lone, 3), 0);
+          end
+          for (int k = 0; k < 60 && (response_count[0] == responses_before[0] || response_count[1] == responses_before[1]); k++)
+            tick(1);
+          if (response_count[0] != responses_before[0] + 1 || response_count[1] != responses_before[1] + 1)
+            fail($sformatf("release scope in bank %0d, offset %0d: %0d and %0d responses, expected one on each port",
+                           bank, offset, response_count[0] - responses_before[0], response_count[1] - responses_before[1]));
+
+          // The fill's second word is written in c and A extracts in c + 3. H issues its read 4 cycles after its
+          // request is taken, unless the fill words or A's replay in c + 1 take that cycle, and then in c + 2.
+          fill_done = longint'(last_response_at[0]) - to_response[0] + 3;
+          issue = longint'(last_acceptance_at[1]) + 4;
+          expected = longint'(last_acceptance_at[1]) + to_response[1];
+          if (issue >= fill_done - 1 && issue <= fill_done + 1)
+            expected = expected + fill_done + 2 - issue;
+          if (longint'(last_response_at[1]) != expected)
+            fail($sformatf("release scope in bank %0d: a hit due to issue %0d cycles after the fill's second word answered at cycle %0d, expected %0d",
+                           bank, issue - fill_done, last_response_at[1], expected));
+          if (issue == fill_done + 4)
+            probed++;
+        end
+        if (probed == 0)
+          fail($sformatf("release scope in bank %0d: no offset put the hit on the cycle after the release", bank));
+        fill_hold = 1'b0;
+        wait_lookups($sformatf("release scope in bank %0d", bank), 4000);
+      end
+      fill_in_order = 1'b0;
     endtask
 
     // Deep response queues in every bank
