@@ -69,6 +69,16 @@ PYTHON
 # Job
 # Where the reference holds x (reads past the end of an array, say), any value of the netlist passes
 # there, since synthesis may give any. Otherwise the netlist must agree whatever an x would hold.
+# In the bank that x comes only from 5-bit indices into arrays of 24: the pool's slot_access at the
+# replay slot, its linked and slot_entry at the extract slot, and the stored words of the 24-entry
+# response queue. The tracker's entry arrays are padded to 32 entries that read 0, so they give none.
+# Each of those indices comes from a priority pick over 24 slots or a counter that wraps at 23. The
+# extract slot is not reset, but it is read only for a valid replay, which loads it first. The
+# testbench assertions pool_replay_slot_in_range, pool_extract_slot_in_range and
+# queue_read_index_in_range check in every run that no read at 24 to 31 is used. They held in all
+# ten top bench runs of the bank's sign-off run tests-bank-wake and in seeds 1 to 3 of the bank
+# bench (tb/simulate.sh bank), and each fails on its patch in tests/cases (tb/run_cases.sh). An x
+# found anywhere else needs an assertion of its own before it may pass here.
 golden_x=free
 if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$folder/reference/findings.txt"; then
   golden_x=dont_care
