@@ -1,14 +1,13 @@
-# Top round 1: LVT on the two thinnest setup paths at SS, then hold at FF
+# Top round 1: LVT on the setup paths under 20 ps at SS, then hold at FF
 
 puts [worst_paths 10]
 
-# Request port 1 into the request stage's head flag
-foreach name {rebuffer105 _46841_ _46842_ _46843_} {
-  swap_vt $name L
-}
-
-# AXI4-Lite reset synchronizer into the slots' held data, through the write strobe's buffers
-foreach name {_37182_ _37183_ rebuffer11273 rebuffer11274 _37401_} {
+# On the development copy of the base these were the request port 1 path into the request
+# stage's head flag and the AXI4-Lite reset synchronizer's paths into the slots' held data,
+# through the write strobe's buffers (9 gates).
+set gates [rvt_gates_on_late_paths 20 100]
+puts "eco: LVT for [llength $gates] gates: [lsort $gates]"
+foreach name $gates {
   swap_vt $name L
 }
 

@@ -1,14 +1,12 @@
-# Bank round 1: LVT on the two worst setup paths at SS, then hold at FF
+# Bank round 1: LVT on the setup paths under 45 ps at SS, then hold at FF
 
 puts [worst_paths 10]
 
-# From the lookup's extract slot into the pool's ready bits
-foreach name {_23351_ _23370_ _25182_ _25184_ _36041_ _36043_ _36044_ remap7007} {
-  swap_vt $name L
-}
-
-# From the pool's ready bits into the input stage's lookup access
-foreach name {rebuffer7034 rebuffer1346 rebuffer7112 _28317_ _28323_ _28324_ _28325_} {
+# On the development copy of the base these were the two worst paths, from the lookup's
+# extract slot into the pool's ready bits and from there into the input stage (15 gates).
+set gates [rvt_gates_on_late_paths 45 100]
+puts "eco: LVT for [llength $gates] gates: [lsort $gates]"
+foreach name $gates {
   swap_vt $name L
 }
 

@@ -63,6 +63,29 @@ proc placement_snapshot {} {
   return $snapshot
 }
 
+# RVT gates on the setup paths at SS under a slack, from the worst ends on. Frozen cells
+# (dont-touch), gates already in a faster flavour and the hold buffers that repair put in
+# (hold*) are left out, since a faster hold buffer only takes back its hold margin.
+proc rvt_gates_on_late_paths {slack_limit end_count} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count $end_count -endpoint_path_count 1 -slack_max $slack_limit] {
+    foreach point [get_property $path_end points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      set cut [string last / $pin_name]
+      if {$cut < 0} {
+        continue
+      }
+      set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [vt_of [[$inst getMaster] getName]] ne "R" || [string match hold* [$inst getName]]} {
+        continue
+      }
+      dict set names [$inst getName] 1
+    }
+  }
+  return [dict keys $names]
+}
+
 # Named changes
 proc resize {name master_name} {
   set inst [find_inst $name]
