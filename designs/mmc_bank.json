@@ -23,7 +23,6 @@
       "tb/mmc_tb_fabric.sv",
       "tb/mmc_tb_requester.sv",
       "tb/mmc_tb.sv",
-      "tb/mmc_index_checks.sv",
       "tb/models/*.sv"
     ],
     "inc": [],

@@ -12,6 +12,8 @@ threads=${THREADS:-4}
 mkdir -p "$folder"
 
 # Sources in the design description's order, with the RTL taken from RTL_ROOT
+# The index checks are bound into the bank's modules, which the sign-off bench may not do, so they
+# join both benches here.
 sources=$(python3 - "$root" "$bench" <<'PYTHON'
 import glob
 import json
@@ -22,7 +24,7 @@ root, bench = sys.argv[1:]
 design = json.load(open("designs/mmc.json"))
 files = [os.path.join(root, pattern) for pattern in design["files"]]
 if bench == "top":
-    files += design["bench"]["files"] + ["tb/cells/icg_cell_model.sv"]
+    files += design["bench"]["files"] + ["tb/cells/icg_cell_model.sv", "tb/mmc_index_checks.sv"]
 else:
     files = [f for f in files if "/top/" not in f and not f.endswith("/mmc.sv")]
     files += ["tb/models/*.sv", "tb/cells/icg_cell_model.sv", "tb/mmc_index_checks.sv", "tb/bank/mmc_bank_tb.sv"]
