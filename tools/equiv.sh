@@ -75,10 +75,11 @@ PYTHON
 # Each of those indices comes from a priority pick over 24 slots or a counter that wraps at 23. The
 # extract slot is not reset, but it is read only for a valid replay, which loads it first. The
 # testbench assertions pool_replay_slot_in_range, pool_extract_slot_in_range and
-# queue_read_index_in_range check in every run that no read at 24 to 31 is used. They held in all
-# ten top bench runs of the bank's sign-off run tests-bank-wake and in seeds 1 to 3 of the bank
-# bench (tb/simulate.sh bank), and each fails on its patch in tests/cases (tb/run_cases.sh). An x
-# found anywhere else needs an assertion of its own before it may pass here.
+# queue_read_index_in_range check in every run that no read at 24 to 31 is used. They are bound
+# into the bank only by tb/simulate.sh, not in the sign-off bench, and held in its ten top bench
+# runs (top-final) and bank bench seeds 1 to 3 (bank-final), and each fails on its patch in
+# tests/cases (tb/run_cases.sh). An x found anywhere else needs an assertion of its own before it
+# may pass here.
 golden_x=free
 if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$folder/reference/findings.txt"; then
   golden_x=dont_care
