@@ -4,7 +4,6 @@ source flow/eco/setup.tcl
 source flow/eco/changes.tcl
 set round $::env(ECO_ROUND)
 set round_name round$round
-set units [[ord::get_db_block] getDbUnitsPerMicron]
 
 # Timing of the start
 # The start's own parasitics are read, since extraction here would drop the router's patches
@@ -76,6 +75,9 @@ detailed_route \
   -top_routing_layer $top_layer \
   -output_drc $build/reports/$round_name.drc.rpt \
   -verbose 1
+if {[file size $build/reports/$round_name.drc.rpt] > 0} {
+  error "$round_name: the router left violations, listed in $build/reports/$round_name.drc.rpt"
+}
 set antennas [check_antennas -report_file $build/reports/$round_name.antenna.rpt]
 puts "eco: $antennas antenna violations"
 
