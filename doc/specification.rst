@@ -207,11 +207,15 @@ and access V to a fifth line of the set finds no victim. V reaches the extract s
 enters slot 4 in cycle c, in which the fill of the entry in slot 0 writes its second word.
 Both are ready in c + 1. Slot 0 replays in c + 1, hits, and releases its entry at extract in
 c + 3. V replays in c + 2, finds that way unclaimed at extract in c + 4 and claims it. Were V
-not woken on entry, only the release would wake it, and it would claim the way in c + 6.
-The testbench's misses run measures this in every bank from the ports, with V's request swept
-so that it enters the pool before, with and after the fill's second word. The same run checks
-that a release wakes no victim waiter of another set, with a hit timed to read in c + 4, the
-cycle that such a waiter's replay would take.
+not woken on entry, only the release would wake it, and it would claim the way in c + 6. Had
+the waiters sat in slots 1 to 4 and V in slot 0, V would replay first in c + 1 and find every
+way still claimed at extract in c + 3. The waiter then replays in c + 2 and its release at
+extract in c + 4 wakes V again, so V claims the way in c + 7.
+
+The testbench's misses run measures both orders in every bank from the ports, with V's request
+swept so that it enters the pool before, with and after the fill's second word. The same run
+checks that a release wakes no victim waiter of another set, with a hit timed to read in the
+cycle after the release, which such a waiter's replay would take.
 
 Flow control
 ============

@@ -132,8 +132,10 @@ module mmc_tb_fabric
     if (offering && mem_fill_ready === 1'b1) begin
       if (core_quiet())
         fail("fill accepted during the core reset");
-      if (offering_genuine)
+      if (offering_genuine) begin
         fills_taken++;
+        fill_taken_at[64'(offered_sector)] = cycle;
+      end
       else
         stale_fills_taken++;
       offering = 1'b0;

@@ -87,6 +87,7 @@ package mmc_tb_pkg;
   longint unsigned last_acceptance_at [PORTS] = '{default: 0};
   longint unsigned last_response_at [PORTS] = '{default: 0};
   longint unsigned sector_requested_at [longint unsigned];
+  longint unsigned fill_taken_at [longint unsigned];
   int wake_cases = 0;
   int wake_same_cycle_banks = 0;
 
@@ -881,21 +882,25 @@ package mmc_tb_pkg;
     endtask
 
     // Wake-up timing of a victim waiter
-    // Four lines claim every way of one set, and a fifth line V waits for a victim. One fill is let through, and V's
-    // request is swept across it, so that V reaches the extract stage before, in and after the cycle in which the fill
-    // writes its second word. The fill's waiter A replays first and releases its way, and V, woken by the fill, must
-    // replay right behind it and claim that way at the extract stage in the cycle after A's. The bench sees A's
-    // response and V's sector request, and takes the distance from extract to each from a lone hit and a lone miss.
+    // Four lines claim every way of one set, and a fifth line V waits for a victim. The fill of the first line is let
+    // through, and V's request is swept across it, so that V reaches the extract stage before, in and after the cycle c
+    // in which the fill writes its second word. The fill's waiter A replays and releases its way at extract. In the
+    // first pass V enters the pool behind A and replays right behind it, so it claims the way in c + 4. In the second
+    // a miss G in another set holds pool slot 0 while the four lines enter and leaves it before V comes, so V replays
+    // ahead of A, finds every way still claimed, and only A's release in c + 4 wakes it again: it claims the way in
+    // c + 7. The bench sees A's response, V's sector request and the fill's handshake, and takes the distance from
+    // extract to each port from a lone hit and a lone miss.
     static task automatic wake_timing(slot_t slot, logic [LINE_BITS-1:0] region);
       logic [LINE_BITS-1:0] line;
       logic [LINE_BITS-1:0] lone;
       logic [SECTOR_ADDRESS_BITS-1:0] sector;
-      longint unsigned accepted;
       longint signed to_request;
       longint signed to_response;
-      longint signed expected;
-      longint signed measured;
-      longint signed entry;
+      longint signed fill_to_done;
+      longint signed fill_done;
+      longint signed extract;
+      longint signed claim;
+      longint signed replay;
       int responses_before;
       int same_cycle;
 
@@ -905,7 +910,7 @@ package mmc_tb_pkg;
       for (int bank = 0; bank < BANKS; bank++) begin
         line = region + (LINE_BITS'(3'(bank) ^ line_bank(region)) << 16);
         lone = line + 46'd64;
-        if (line_bank(line) != 3'(bank) || line_bank(lone) != 3'(bank))
+        if (line_bank(line) != 3'(bank) || line_bank(line + 46'd8) != 3'(bank) || line_bank(lone) != 3'(bank))
           fail("wake-timing line outside its bank");
 
         // Lone miss and lone hit, both from port 0
@@ -915,62 +920,83 @@ package mmc_tb_pkg;
         lookup_alone(0, 0, special_triangle(slot, lone, 1), 0);
         to_response = longint'(last_response_at[0]) - longint'(last_acceptance_at[0]);
 
-        same_cycle = 0;
-        for (int offset = -8; offset <= 10; offset++) begin
-          line = line + 46'h8_0000;
-          fill_hold = 1'b1;
-          for (int j = 0; j < 4; j++)
-            request(0, 0, special_triangle(slot, line + LINE_BITS'(j << 12), 0), 0);
-          tick(30);
-          if (fabric_outstanding != 4)
-            fail($sformatf("wake timing in bank %0d: %0d of 4 sectors requested", bank, fabric_outstanding));
-          responses_before = response_count[0];
+        fill_to_done = -1;
+        for (int ahead = 0; ahead < 2; ahead++) begin
+          same_cycle = 0;
+          for (int offset = -8; offset <= 10; offset++) begin
+            line = line + 46'h8_0000;
+            fill_hold = 1'b1;
+            if (ahead == 1)
+              request(0, 0, special_triangle(slot, line + 46'd8, 0), 0);
+            for (int j = 0; j < 4; j++)
+              request(0, 0, special_triangle(slot, line + LINE_BITS'(j << 12), 0), 0);
+            tick(30);
+            if (ahead == 1) begin
+              fill_pass.push_back({line + 46'd8, 2'd0});
+              tick(30);
+            end
+            if (fabric_outstanding != 4 || lookups_open() != 4)
+              fail($sformatf("wake timing in bank %0d: %0d of 4 sectors requested and %0d lookups open", bank,
+                             fabric_outstanding, lookups_open()));
+            responses_before = response_count[0];
 
-          // The fill of the first line through, and V's request offset cycles after it
-          if (offset < 0) begin
-            request(0, 0, special_triangle(slot, line + LINE_BITS'(4 << 12), 0), 0);
-            tick(-offset);
-            fill_pass.push_back({line, 2'd0});
-          end else begin
-            fill_pass.push_back({line, 2'd0});
-            tick(offset);
-            request(0, 0, special_triangle(slot, line + LINE_BITS'(4 << 12), 0), 0);
+            // The fill of the first line through, and V's request offset cycles after it
+            if (offset < 0) begin
+              request(0, 0, special_triangle(slot, line + LINE_BITS'(4 << 12), 0), 0);
+              tick(-offset);
+              fill_pass.push_back({line, 2'd0});
+            end else begin
+              fill_pass.push_back({line, 2'd0});
+              tick(offset);
+              request(0, 0, special_triangle(slot, line + LINE_BITS'(4 << 12), 0), 0);
+            end
+            sector = {line + LINE_BITS'(4 << 12), 2'd0};
+            for (int k = 0; k < 60 && !sector_requested_at.exists(64'(sector)); k++)
+              tick(1);
+            if (!sector_requested_at.exists(64'(sector)))
+              fail($sformatf("wake timing in bank %0d, offset %0d: V's sector not requested in 60 cycles", bank, offset));
+            if (response_count[0] != responses_before + 1)
+              fail($sformatf("wake timing in bank %0d, offset %0d: %0d responses before V's request, expected 1",
+                             bank, offset, response_count[0] - responses_before));
+
+            // A level-0 access without contention issues its read 4 cycles and reaches extract 6 cycles after its
+            // request is taken. The first pass finds c from A's extract in c + 3, and the fill path's latency with it.
+            extract = longint'(last_acceptance_at[0]) + 6;
+            if (ahead == 0) begin
+              fill_done = longint'(last_response_at[0]) - to_response + 3;
+              if (fill_to_done < 0)
+                fill_to_done = fill_done - longint'(fill_taken_at[64'({line, 2'd0})]);
+              if (fill_done - longint'(fill_taken_at[64'({line, 2'd0})]) != fill_to_done)
+                fail($sformatf("wake timing in bank %0d: fill written %0d cycles after its handshake, before %0d", bank,
+                               fill_done - longint'(fill_taken_at[64'({line, 2'd0})]), fill_to_done));
+              replay = fill_done + 1;
+              claim = (extract > fill_done + 4) ? extract : fill_done + 4;
+            end else begin
+              fill_done = longint'(fill_taken_at[64'({line, 2'd0})]) + fill_to_done;
+              replay = (extract <= fill_done) ? fill_done + 2 : fill_done + 1;
+              claim = (extract <= fill_done) ? fill_done + 7 : (extract > fill_done + 4) ? extract : fill_done + 4;
+            end
+            if (longint'(last_response_at[0]) != replay + 2 + to_response - 6)
+              fail($sformatf("wake timing in bank %0d, pass %0d: A answered at cycle %0d, expected a replay in %0d cycles after the fill's second word, with V reaching extract %0d cycles after it",
+                             bank, ahead, last_response_at[0], replay - fill_done, extract - fill_done));
+            if (longint'(sector_requested_at[64'(sector)]) != claim + to_request - 6)
+              fail($sformatf("wake timing in bank %0d, pass %0d: V reached extract %0d cycles after the fill's second word and requested its sector at cycle %0d, expected %0d",
+                             bank, ahead, extract - fill_done, sector_requested_at[64'(sector)], claim + to_request - 6));
+            if (extract == fill_done)
+              same_cycle++;
+            wake_cases++;
+
+            fill_hold = 1'b0;
+            wait_lookups($sformatf("wake timing in bank %0d, offset %0d", bank, offset), 4000);
           end
-          sector = {line + LINE_BITS'(4 << 12), 2'd0};
-          for (int k = 0; k < 60 && !sector_requested_at.exists(64'(sector)); k++)
-            tick(1);
-          if (!sector_requested_at.exists(64'(sector)))
-            fail($sformatf("wake timing in bank %0d, offset %0d: V's sector not requested in 60 cycles", bank, offset));
-          if (response_count[0] != responses_before + 1)
-            fail($sformatf("wake timing in bank %0d, offset %0d: %0d responses before V's request, expected 1",
-                           bank, offset, response_count[0] - responses_before));
-
-          // A extracts in cycle c + 3 for a fill whose second word is written in cycle c. V claims the way at
-          // extract in c + 4, or in its own extract cycle if that comes later. A level-0 access without contention
-          // issues its read 4 cycles and reaches extract 6 cycles after its request is taken.
-          accepted = last_acceptance_at[0];
-          entry = longint'(accepted) + 6 - (longint'(last_response_at[0]) - to_response + 3);
-          expected = longint'(last_response_at[0]) - to_response + 7;
-          if (longint'(accepted) + 6 > expected)
-            expected = longint'(accepted) + 6;
-          expected = expected + to_request - 6;
-          measured = longint'(sector_requested_at[64'(sector)]);
-          if (measured != expected)
-            fail($sformatf("wake timing in bank %0d: V reached extract %0d cycles after the fill's second word and requested its sector at cycle %0d, expected %0d",
-                           bank, entry, measured, expected));
-          if (entry == 0)
-            same_cycle++;
-          wake_cases++;
-
-          fill_hold = 1'b0;
-          wait_lookups($sformatf("wake timing in bank %0d, offset %0d", bank, offset), 4000);
+          if (same_cycle == 0)
+            fail($sformatf("wake timing in bank %0d, pass %0d: no offset put V into the pool in the cycle of the fill's second word",
+                           bank, ahead));
+          wake_same_cycle_banks++;
         end
-        if (same_cycle == 0)
-          fail($sformatf("wake timing in bank %0d: no offset put V into the pool in the cycle of the fill's second word", bank));
-        wake_same_cycle_banks++;
       end
       fill_in_order = 1'b0;
-      $display("wake timing: %0d cases, V entering the pool as the fill completes in %0d of %0d banks", wake_cases,
+      $display("wake timing: %0d cases, V entering the pool as the fill completes in %0d passes of %0d banks", wake_cases,
                wake_same_cycle_banks, BANKS);
     endtask
 

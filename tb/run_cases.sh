@@ -14,6 +14,7 @@ index_pool_replay_slot_past_end      rtl/bank/mmc_bank_pool.sv    top,bank    po
 index_pool_extract_slot_past_end     rtl/bank/mmc_bank_lookup.sv  top,bank    pool_extract_slot_in_range
 index_queue_read_past_end            rtl/bank/mmc_bank_queue.sv   top,bank    queue_read_index_in_range
 pool_fill_wake_on_entry_lost         rtl/bank/mmc_bank_pool.sv    top         wake timing in bank
+pool_release_wake_lost               rtl/bank/mmc_bank_pool.sv    top         wake timing in bank
 pool_release_wake_last_slot_any_set  rtl/bank/mmc_bank_pool.sv    top         release scope in bank
 "
 
