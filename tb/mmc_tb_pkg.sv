@@ -1020,10 +1020,11 @@ package mmc_tb_pkg;
       int responses_before [PORTS];
       int probed;
 
-      // Every filler's index and descriptor is written before the first of their lines is cached
+      // Every filler's index and descriptor is written before the first of their lines is cached. The fillers' line
+      // lies above every line that this run reads as special indices, because it is never written.
       aim_slots(region + 46'h200_0008, region + 46'h200_0020, region, 46'h300_0000);
       for (int bank = 0; bank < BANKS; bank++) begin
-        filler = region + (LINE_BITS'(3'(bank) ^ line_bank(region)) << 16) + 46'd24;
+        filler = region + (LINE_BITS'(3'(bank) ^ line_bank(region)) << 16) + 46'hf8_0018;
         for (int n = 0; n < FILLERS; n++)
           filler_triangle[bank][n] = aim_lookup(FILLERS * bank + n, {filler, 7'd0} + 53'(32 * (n % 2)) + 53'($urandom_range(31)));
       end
@@ -1033,7 +1034,7 @@ package mmc_tb_pkg;
       for (int bank = 0; bank < BANKS; bank++) begin
         line = region + (LINE_BITS'(3'(bank) ^ line_bank(region)) << 16);
         claimed = line + 46'd16;
-        filler = line + 46'd24;
+        filler = line + 46'hf8_0018;
         lone = line + 46'd64;
         if (line_bank(line) != 3'(bank) || line_bank(claimed) != 3'(bank) || line_bank(filler) != 3'(bank)
             || line_bank(lone) != 3'(bank))
