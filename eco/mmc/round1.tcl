@@ -5,7 +5,7 @@ puts [worst_paths 10]
 # On the development copy of the base these were the request port 1 path into the request
 # stage's head flag and the AXI4-Lite reset synchronizer's paths into the slots' held data,
 # through the write strobe's buffers (9 gates).
-set gates [rvt_gates_on_late_paths 20 100]
+set gates [gates_on_late_paths R 20 100]
 puts "eco: LVT for [llength $gates] gates: [lsort $gates]"
 foreach name $gates {
   swap_vt $name L

@@ -4,7 +4,7 @@ puts [worst_paths 10]
 
 # On the development copy of the base these were the two worst paths, from the lookup's
 # extract slot into the pool's ready bits and from there into the input stage (15 gates).
-set gates [rvt_gates_on_late_paths 45 100]
+set gates [gates_on_late_paths R 45 100]
 puts "eco: LVT for [llength $gates] gates: [lsort $gates]"
 foreach name $gates {
   swap_vt $name L

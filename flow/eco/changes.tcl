@@ -63,10 +63,10 @@ proc placement_snapshot {} {
   return $snapshot
 }
 
-# RVT gates on the setup paths at SS under a slack, from the worst ends on. Frozen cells
-# (dont-touch), gates already in a faster flavour and the hold buffers that repair put in
-# (hold*) are left out, since a faster hold buffer only takes back its hold margin.
-proc rvt_gates_on_late_paths {slack_limit end_count} {
+# Gates of one flavour (R, L) on the setup paths at SS under a slack, from the worst ends
+# on. Frozen cells (dont-touch) and the hold buffers that repair put in (hold*) are left
+# out, since a faster hold buffer only takes back its hold margin.
+proc gates_on_late_paths {flavour slack_limit end_count} {
   set block [ord::get_db_block]
   set names [dict create]
   foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count $end_count -endpoint_path_count 1 -slack_max $slack_limit] {
@@ -77,7 +77,7 @@ proc rvt_gates_on_late_paths {slack_limit end_count} {
         continue
       }
       set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
-      if {$inst eq "NULL" || [$inst isDoNotTouch] || [vt_of [[$inst getMaster] getName]] ne "R" || [string match hold* [$inst getName]]} {
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [vt_of [[$inst getMaster] getName]] ne $flavour || [string match hold* [$inst getName]]} {
         continue
       }
       dict set names [$inst getName] 1
