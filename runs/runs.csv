@@ -20,3 +20,9 @@ bank-9,mmc_bank,"synthesis, 22,488 cells, 8,874 flops; reset synchronizer at the
 top-10,mmc,"synthesis, 27,998 cells, 10,079 flops; offer registers; bank-7 views",placed,-131.8,-7552.0,-3.9,not run,not run,7195.7,69.7,473,top-routed.rst
 top-11,mmc,"same as top-10; wires estimated on M6 and M7, repeaters every 150 um, port buffers, scan pins under the columns",placed,73.0,0.0,15.9,0,not run,8252.0,70.2,0,top-routed.rst
 top-12,mmc,"synthesis, 27,837 cells, 10,080 flops; reset change; bank-9 views; clock trees and routing",final,12.9,0.0,9.0,0,0,8544.4,70.3,1,top-routed.rst
+eco-bank-1,mmc_bank_1g,"bank-9 netlist from a copy of the routed base; ECO round 1, 15 gates swapped to LVT",final,44.8,0.0,8.9,not measured,0,5404.9,63.8,0,eco.rst
+eco-top-1,mmc_1g,"top-12 netlist from a copy of the routed base, eco-bank-1 views; ECO round 1, 9 gates swapped to LVT",final,22.3,0.0,9.0,not measured,0,8544.4,70.3,0,eco.rst
+eco-top-2,mmc_1g,"same as eco-top-1; ECO round 2 found no path under 15 ps and changed nothing",final,22.3,0.0,9.0,not measured,0,8544.4,70.3,0,eco.rst
+eco-trial-bank-1,mmc_bank_1g,"copy of the base rebuilt with the grid and SRAM-grid via fixes; ECO round 1, 1 gate swapped to LVT",final,38.4,0.0,7.2,not measured,0,5443.5,64.0,0,eco.rst
+eco-trial-top-1,mmc_1g,"copy of the rebuilt base, eco-trial-bank-1 views; ECO round 1, 11 gates swapped to LVT",final,9.4,0.0,8.9,not measured,0,8644.6,70.3,2,eco.rst
+eco-trial-top-2,mmc_1g,"same as eco-trial-top-1; ECO round 2, 32 gates swapped to SLVT",final,23.7,0.0,8.9,not measured,0,8644.6,70.3,0,eco.rst

@@ -1,0 +1,152 @@
+Timing ECO to 1.0 GHz
+=====================
+
+The 1.0 GHz revision is the routed base with a few cells changed, level by level. Its
+levels are ``mmc_bank_1g`` and ``mmc_1g`` in ``signoff/``, with the base's limits at the
+new periods and a ``[frozen]`` table that holds logic, ports, pins, outline and clock tree
+against the base's final DEF. The base was synthesized, placed, clocked and repaired against
+1000 ps from the start, so both levels met 1.0 GHz before any round, and the rounds below
+buy margin on the thinnest paths rather than mend misses.
+
+The stage
+---------
+
+``make eco-bank`` and ``make eco-top`` run the rounds in ``eco/mmc_bank/`` and ``eco/mmc/``
+in their order. Round 1 starts from the base's ``final.odb`` and its own SPEF, and each later
+round from the one before.
+
+A round script first reads the worst paths at SS (setup) and FF (hold). It then makes its
+changes by name with the procedures of ``flow/eco/changes.tcl`` (``resize``, ``swap_vt``,
+``add_buffer``, ``remove_buffer``, ``move``), and ends with hold repair of the ends under
+2 ps. The rounds so far take their names from the paths they read
+(``gates_on_late_paths``): every gate of one flavour on a setup path at SS under the
+round's slack, with registers, the clock tree and hold buffers left out. We chose that over a
+typed list because the rebuilt base has other repair buffers (``remap7007`` is gone from it,
+for example), and the change list still names every cell.
+
+======  ========  ==============================================================
+level   round     changes
+======  ========  ==============================================================
+bank    1         LVT for the RVT gates of setup paths under 45 ps
+top     1         LVT for the RVT gates of setup paths under 20 ps
+top     2         SLVT for the LVT gates of setup paths still under 15 ps
+======  ========  ==============================================================
+
+Clock nets and their cells, every register and the macros are set dont-touch before the
+script runs, so neither the script nor the repair can reach the tree or the scan chains.
+``flow/eco/round.tcl`` then legalizes only the changed cells, routes their nets again, stops
+on any violation the router leaves, places the base's fill, extracts, and writes
+``roundN.{odb,def,v,spef}`` with a change list, ``roundN.changes.txt``.
+
+After each round three checks run, and any of them stops the stage:
+
+* timing at 1000 ps in both modes, setup at SS and hold at FF. Hold under 0 fails every
+  round, and setup under 0 fails the last one.
+* ``scripts/eco_changes.py`` counts the instances changed against the base's DEF, each
+  once, whether added, removed, resized, swapped in Vt or moved. Instances are all cells of
+  the level except fill, decap and tap cells, which every round places again. The SRAMs count,
+  and so do the eight banks at the top. The total since the base may not pass 4%, no
+  clock-tree cell, register or macro may change, and SLVT must stay within 25% of the cells.
+* A proof that the round's netlist equals the base's ``final.v``, register by register and
+  with scan as it stands (``tools/README.rst``).
+
+The last round becomes ``final.{odb,def,v,spef}`` in ``build/layout/mmc_bank_1g`` and
+``build/layout/mmc_1g``, and the GDS is written by the base's scripts. The bank's Liberty
+views (SS, TT and FF, a session each), LEF, netlist and SPEF follow in ``views/``, and the
+top's rounds are timed with them.
+
+Each check refuses its own bad input in ``tests/cases/``, and ``make eco-bank`` runs all
+three every time:
+
+======================================  ===========================================  =========================
+case                                    bad input                                    result (run ``eco-bank-1``)
+======================================  ===========================================  =========================
+``eco_changes_inverters_resized.sed``   every RVT INVx1 of the round's DEF resized   2,756 of 29,419, over 4%
+``eco_equiv_gate_swapped.sed``          the round's first AND2 turned into an OR2    not equivalent
+``eco_hold_buffers_removed.tcl``        hold buffers of the worst hold paths out     hold -1.7 ps at FF
+======================================  ===========================================  =========================
+
+Rounds on the development copy
+------------------------------
+
+The figures below come from a copy of the base (``bank-9`` and ``top-12``) taken before the
+base was rebuilt with the grid and SRAM-grid via fixes. Runs ``eco-bank-1``, ``eco-top-1``
+and ``eco-top-2`` were made by ``make eco-top`` with ``ECO_BANK_BASE`` and ``ECO_TOP_BASE``
+pointed at the copy, and run ``eco-base`` timed the copy itself with the stage's timing
+script. The timing is the flow's own, on its extraction at 1000 ps, and the top is timed with
+the revision's bank views.
+
+Bank round 1 swapped the RVT gates of the two worst paths to LVT: eight on the path from the
+lookup's extract slot into the pool's ready bits, and seven from the pool's ready bits into
+the input stage. The bank met 1.0 GHz without it, so its purpose here is to prove the stage on
+a small change. Top round 1 took the request port 1 path into ``u_request1.head_fresh``
+(13.3 ps) and the AXI4-Lite reset synchronizer's paths into the slots' held data (18.2 ps).
+Top round 2 found no path under 15 ps and changed nothing. No end fell under the hold margin,
+so no round added a hold buffer.
+
+==========  =====  ==============  ===============  ============  ============  =======  ==========  ==========  ==============
+level       round  func setup SS   shift setup SS   func hold FF  shift hold    changed  cumulative  equivalent  run
+                   WNS / TNS (ps)  WNS / TNS (ps)   WNS / TNS     FF WNS / TNS
+==========  =====  ==============  ===============  ============  ============  =======  ==========  ==========  ==============
+mmc_bank    base   40.0 / 0.0      4474.8 / 0.0     8.9 / 0.0     8.9 / 0.0                          (frozen)    ``eco-base``
+mmc_bank    1      44.8 / 0.0      4474.8 / 0.0     8.9 / 0.0     8.9 / 0.0     15       15 (0.05%)  yes         ``eco-bank-1``
+mmc         base   13.3 / 0.0      4121.5 / 0.0     9.0 / 0.0     9.0 / 0.0                          (frozen)    ``eco-base``
+mmc         1      22.3 / 0.0      4121.5 / 0.0     9.0 / 0.0     9.0 / 0.0     9        9 (0.02%)   yes         ``eco-top-1``
+mmc         2      22.3 / 0.0      4121.5 / 0.0     9.0 / 0.0     9.0 / 0.0     0        9 (0.02%)   yes         ``eco-top-2``
+==========  =====  ==============  ===============  ============  ============  =======  ==========  ==========  ==============
+
+The limits are 1,177 of 29,419 instances in the bank and 2,125 of 53,117 at the top. At
+960 MHz the top's worst setup in the stage figures went from +36.6 to +52.4 ps, and no end
+is left under 42 ps there.
+
+Trial on the rebuilt base
+-------------------------
+
+The base was rebuilt while the stage was written, with other repair buffers and a top that
+reads -0.6 ps at 1000 ps. A trial of ``make eco-top`` on a copy of it (runs
+``eco-trial-base``, ``eco-trial-bank-1``, ``eco-trial-top-1`` and ``eco-trial-top-2``)
+passed every check, and is what showed the need for top round 2. Round 1 of the top left
++9.4 ps on the request port 0 path into ``u_request0.head_fresh``, whose gates were LVT already
+and whose six hold buffers stay, and round 2 took it to +23.7 ps. The bank's worst paths there
+are input port paths through hold buffers, so its round swapped one gate (``rebuffer2670``).
+
+==========  =====  ==============  ===============  ============  ============  =======  ==========  ==========  ====================
+level       round  func setup SS   shift setup SS   func hold FF  shift hold    changed  cumulative  equivalent  run
+                   WNS / TNS (ps)  WNS / TNS (ps)   WNS / TNS     FF WNS / TNS
+==========  =====  ==============  ===============  ============  ============  =======  ==========  ==========  ====================
+mmc_bank    base   38.4 / 0.0      4468.4 / 0.0     7.2 / 0.0     7.2 / 0.0                          (frozen)    ``eco-trial-base``
+mmc_bank    1      38.4 / 0.0      4468.4 / 0.0     7.2 / 0.0     7.2 / 0.0     1        1 (0.00%)   yes         ``eco-trial-bank-1``
+mmc         base   -0.6 / -0.6     4117.3 / 0.0     8.9 / 0.0     8.9 / 0.0                          (frozen)    ``eco-trial-base``
+mmc         1      9.4 / 0.0       4117.2 / 0.0     8.9 / 0.0     8.9 / 0.0     11       11 (0.02%)  yes         ``eco-trial-top-1``
+mmc         2      23.7 / 0.0      4117.2 / 0.0     8.9 / 0.0     8.9 / 0.0     32       42 (0.09%)  yes         ``eco-trial-top-2``
+==========  =====  ==============  ===============  ============  ============  =======  ==========  ==========  ====================
+
+Gate ``rebuffer100`` went to LVT in round 1 and to SLVT in round 2, so it counts once. SLVT
+holds 32 of the top's 49,262 cells.
+
+Sign-off of the revision's bank
+-------------------------------
+
+The sign-off command's slack check passes on the base bank at 1.0 GHz (run
+``eco-bank-base``, ``--only slack``), with setup +55.6 ps at SS and hold +8.7 ps at FF. On
+the bank of ``eco-bank-1`` every check that was run passes:
+
+===================  ================================================  ===========================
+run                  checks                                            result
+===================  ================================================  ===========================
+``eco-bank-final``   timing (8 checks), frozen, equiv, structure       setup +61.9 ps at SS, hold
+                                                                       +8.7 ps at FF, both modes
+``eco-bank-layout``  placement, routing, macros, grid (antenna N/A)    pass
+``eco-bank-decks``   drc, lvs                                          pass
+===================  ================================================  ===========================
+
+The frozen check finds the same 15 cells resized and 52 nets with new wires.
+
+Not run
+-------
+
+* The rounds on the final base, once its rebuild ends. ``make eco-top`` runs the whole stage
+  there, and the change lists are committed next to their scripts once it has.
+* Any sign-off check of ``mmc_1g``, the revision's flat timing through the banks, and the
+  bank's power and drop.
+* The lock check, since the revision's limits files are not in the lock yet.
