@@ -79,7 +79,7 @@ signoff: signoff-bank signoff-top own-checks
 signoff-bank: build/synth/mmc_bank/mmc_bank.v $(BANK_DIR)/final.def $(BANK_DIR)/final.gds
 	signoff run signoff/mmc_bank.toml -j $(THREADS)
 
-signoff-top: signoff-bank build/synth/mmc/mmc.v $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+signoff-top: signoff-bank build/synth/mmc/mmc.v $(TOP_DIR)/final.def $(TOP_DIR)/final.gds signoff/mmc.bumps.toml
 	signoff run signoff/mmc.toml -j $(THREADS)
 
 # Protocol models

@@ -127,14 +127,49 @@ requests and responses            west edge, centred on the spine, towards the
 memory fabric                     east edge, centred on the spine
 AXI4-Lite, clocks, resets, scan   south edge, around the middle channel
 routing                           M1 to M7 inside the block, M8 and M9 for the power grid
-supply                            a regular array of points on M9, the block drawing
-                                  about 450 mW
+supply                            bump pads on M9 straps of both rails, the block
+                                  drawing about 517 mW (section Power)
 ================================  ====================================================
 
-The static IR drop inside the block is held to 3% per rail (1% in each bank, 2% at the top),
-so the chip's grid above M9 must be budgeted apart from it. The request and response ports
-take 40% of the period outside the block, which assumes that the intersection units sit next
-to its west edge.
+The request and response ports take 40% of the period outside the block, which assumes that
+the intersection units sit next to its west edge.
+
+Power
+=====
+
+The block draws about 517 mW at the sustained workload and 960 MHz (TT, run lead-top-ir3 of
+the top's sign-off power and drop checks), of which the eight banks take 497 mW. The chip feeds it through
+flip-chip bumps above M9, and the block places its M9 straps under them. The static drop
+from the bump pads down to every cell is held to 3% per rail inside the block, 1% in each
+bank and 2% in the top's grid. The package, the bumps and the chip's own grid above the
+pads are budgeted apart from it.
+
+=====================  ==============================================================
+item                   requirement on the chip
+=====================  ==============================================================
+bump array             a checkerboard of both rails, 43.2 um between bumps of one rail
+                       in both directions, 30.5 um between neighbouring bumps
+VSS bumps              on a lattice through the block's centre (339.066, 169.533 um
+                       from its lower-left corner), 105 bumps
+VDD bumps              at the centres between four VSS bumps, 128 bumps
+bump pad               16 x 16 um on the Pad layer, joined by V9 cuts along its whole
+                       width to every M9 strap of its rail that passes under it
+=====================  ==============================================================
+
+We chose the array from what a chip gives a block of this density, before measuring the
+drop with it. At about 2.3 W/mm2 the block needs some 3.5 A/mm2 at 0.63 V. A fine-pitch
+micro-bump array of about 30 um between neighbours carries that at 6 mA a bump on average,
+far below a micro-bump's current rating, and 43.2 um is a whole number of the block's
+5.4 um strap pitch. A pad of about half the distance between neighbouring bumps is usual,
+and 16 um leaves 14.5 um between pads of opposite rails. Each pad reaches the block only
+through the M9 straps under it, so the block's M9 runs at 7.2 um a rail, 2.0 um wide,
+with a VSS strap under the centre of every VSS bump. A VSS pad then covers three VSS
+straps and a VDD pad two VDD straps.
+
+The sign-off configuration takes the pads as feed points every 2 um along each strap that
+a pad covers. ``scripts/bump_sources.py`` writes them from the routed top into
+``signoff/mmc.bumps.toml``, and fails if a pad has no strap of its rail under it. Both
+revisions use the same array.
 
 Hand-off views
 ==============

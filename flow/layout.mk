@@ -169,3 +169,7 @@ bank-check-case: $(BANK_DIR)/place.odb
 	sed -f tests/cases/mmc_bank_pin_on_west_edge.sed $(BANK_DIR)/place.def > $(BANK_DIR)/pin_on_west_edge.def
 	! python3 scripts/check_floorplan.py mmc_bank $(BANK_DIR)/pin_on_west_edge.def > $(BANK_DIR)/pin_on_west_edge.txt
 	grep 'acc_in_valid is on the west edge' $(BANK_DIR)/pin_on_west_edge.txt
+
+# Feed points of the chip's bump pads on the top's M9 straps, for the drop analysis at sign-off
+signoff/mmc.bumps.toml: $(TOP_DIR)/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< $@
