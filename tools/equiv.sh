@@ -76,10 +76,11 @@ PYTHON
 # extract slot is not reset, but it is read only for a valid replay, which loads it first. The
 # testbench assertions pool_replay_slot_in_range, pool_extract_slot_in_range and
 # queue_read_index_in_range check in every run that no read at 24 to 31 is used. They are bound
-# into the bank only by tb/simulate.sh, not in the sign-off bench, and held in its ten top bench
-# runs (top-final) and bank bench seeds 1 to 3 (bank-final), and each fails on its patch in
-# tests/cases (tb/run_cases.sh). An x found anywhere else needs an assertion of its own before it
-# may pass here.
+# into the bank only by tb/simulate.sh, not in the sign-off bench, and held at commit 0664f92 in
+# its ten top bench runs (build/tests/top-final) and bank bench seeds 1 to 3
+# (build/tests/bank-final). Each fails on its patch in tests/cases (tb/run_cases.sh, run
+# build/tests/cases-final). A read of the bank's RTL after constant folding shows no other x. An x
+# found anywhere else needs an assertion of its own before it may pass here.
 golden_x=free
 if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$folder/reference/findings.txt"; then
   golden_x=dont_care
