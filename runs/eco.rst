@@ -124,6 +124,11 @@ mmc         2      23.7 / 0.0      4117.2 / 0.0     8.9 / 0.0     8.9 / 0.0     
 Gate ``rebuffer100`` went to LVT in round 1 and to SLVT in round 2, so it counts once. SLVT
 holds 32 of the top's 49,262 cells.
 
+We also timed the trial's revision flat, with both levels' netlists and parasitics, by a copy
+of ``flow/mmc/flat.tcl`` pointed at the trial's folders (run ``eco-trial-flat``, functional
+mode at 1000 ps). Setup is +24.7 ps at SS, with +36.9 ps on the crossbar forward path and
++36.1 ps on the grant loop, and hold is +7.3 ps at FF.
+
 Sign-off of the revision's bank
 -------------------------------
 
@@ -147,6 +152,6 @@ Not run
 
 * The rounds on the final base, once its rebuild ends. ``make eco-top`` runs the whole stage
   there, and the change lists are committed next to their scripts once it has.
-* Any sign-off check of ``mmc_1g``, the revision's flat timing through the banks, and the
-  bank's power and drop.
+* Any sign-off check of ``mmc_1g``, a make target for the revision's flat timing, the flat
+  timing of the shift mode, and the bank's power and drop.
 * The lock check, since the revision's limits files are not in the lock yet.
