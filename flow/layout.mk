@@ -23,7 +23,7 @@ define layout_stage
 	@grep -h -E '^(floorplan|place|placed|scan|views|clock|tree|cts|global|route|final|gds): ' $(2) || true
 endef
 
-.PHONY: bank-floorplan bank-place bank-placed bank-cts bank-global bank-routed bank-final bank-views bank-picture top-floorplan top-place top-placed top-cts top-global top-routed top-final top-picture top-flat layout-pictures bank-check top-check bank-check-case
+.PHONY: top-flat-1g bank-floorplan bank-place bank-placed bank-cts bank-global bank-routed bank-final bank-views bank-picture top-floorplan top-place top-placed top-cts top-global top-routed top-final top-picture top-flat layout-pictures bank-check top-check bank-check-case
 
 bank-floorplan: $(BANK_DIR)/floorplan.odb
 bank-place: $(BANK_DIR)/place.odb
@@ -128,8 +128,20 @@ top-flat: $(foreach run,$(FLAT_RUNS),$(TOP_DIR)/flat/$(run).txt)
 
 $(TOP_DIR)/flat/%.txt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(BANK_DIR)/final.v $(BANK_DIR)/final.spef flow/mmc/flat.tcl
 	@mkdir -p $(@D)
-	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) $(STA) flow/mmc/flat.tcl \
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) $(PNR) flow/mmc/flat.tcl \
 	  > $(TOP_DIR)/flat/$*.log 2>&1 || { tail -20 $(TOP_DIR)/flat/$*.log; exit 1; }
+	@grep -h '^flat ' $@
+
+# Flat timing of the 1.0 GHz revision, from its ECO folders
+REVISION_TOP_DIR ?= $(LAYOUT_DIR)/mmc_1g
+REVISION_BANK_DIR ?= $(LAYOUT_DIR)/mmc_bank_1g
+
+top-flat-1g: $(foreach run,$(FLAT_RUNS),$(REVISION_TOP_DIR)/flat/$(run).txt)
+
+$(REVISION_TOP_DIR)/flat/%.txt: $(REVISION_TOP_DIR)/final.v $(REVISION_TOP_DIR)/final.spef $(REVISION_BANK_DIR)/final.v $(REVISION_BANK_DIR)/final.spef flow/mmc/flat.tcl
+	@mkdir -p $(@D)
+	FLAT_TOP_DIR=$(REVISION_TOP_DIR) FLAT_BANK_DIR=$(REVISION_BANK_DIR) FLAT_MODE=$(word 1,$(subst _, ,$*)) \
+	  FLAT_CORNER=$(word 2,$(subst _, ,$*)) $(PNR) flow/mmc/flat.tcl > $(REVISION_TOP_DIR)/flat/$*.log 2>&1 || { tail -20 $(REVISION_TOP_DIR)/flat/$*.log; exit 1; }
 	@grep -h '^flat ' $@
 
 # Pictures are drawn by OpenROAD itself from the DEF of each level's last stage

@@ -4,6 +4,10 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set build build/layout/mmc
 set bank_build build/layout/mmc_bank
+if {[info exists ::env(FLAT_TOP_DIR)]} {
+  set build $::env(FLAT_TOP_DIR)
+  set bank_build $::env(FLAT_BANK_DIR)
+}
 set out $build/flat/${mode}_$corner.txt
 file mkdir $build/flat
 
@@ -84,8 +88,8 @@ foreach {name path_options} $crossbar_paths {
   }
 }
 
-# Functional slack at the signed-off 960 MHz as well
-if {$mode eq "func"} {
+# Functional slack at the base's signed-off 960 MHz as well
+if {$mode eq "func" && ![info exists ::env(FLAT_TOP_DIR)]} {
   set ::env(CLOCK_PERIOD_PS) 1041.665
   read_sdc constraints/mmc.$mode.sdc
   set_propagated_clock [all_clocks]
