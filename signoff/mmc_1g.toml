@@ -27,7 +27,10 @@ sdc = ["constraints/mmc.shift.sdc"]
 # Power
 # The chip feeds the block through its bump pads (integration notes, section Power), whose
 # feed points on the M9 straps are generated into the included file, as in the base. Each
-# bank draws the power of its own run.
+# bank draws the power of its own run. The workload runs at the revision's period, since
+# the bench's default is the base's.
+[power]
+workload = "test=workload +period_ns=1.0"
 
 # Hardened bank, placed eight times
 [[macro]]

@@ -22,6 +22,11 @@ vars = { CLOCK_PERIOD_PS = "1000" }
 name = "shift"
 sdc = ["constraints/mmc_bank.shift.sdc"]
 
+# Power
+# The workload runs at the revision's period, since the bench's default is the base's.
+[power]
+workload = "test=workload +period_ns=1.0"
+
 # Port budgets
 # Every bank port is registered at its pin, and the top spends most of the crossbar cycle on wire, arbiter and mux,
 # so 70% of the period lies outside the bank on both sides.
