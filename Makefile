@@ -6,7 +6,7 @@ include tools/tools.mk
 -include flow/eco.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: ci model synth-bank synth-top bench mutants early early-bank early-top equiv-bank check-floorplan layout-bank signoff signoff-bank signoff-top FORCE
+.PHONY: signoff-bank-1g signoff-top-1g index-checks bench-cases ci model synth-bank synth-top bench mutants early early-bank early-top equiv-bank check-floorplan layout-bank signoff signoff-bank signoff-top FORCE
 
 # Sources, in the order that the design descriptions give
 # A pattern that matches nothing is passed on as it stands, so that the tool reading it fails.
@@ -74,13 +74,29 @@ equiv-bank: $(BANK_PLACED_DEF) build/synth/mmc_bank/mmc_bank.v
 check-floorplan: bank-check bank-check-case
 
 # Sign-off of every level from its final layout, the bank first
-signoff: signoff-bank signoff-top own-checks
+signoff: signoff-bank signoff-top signoff-bank-1g signoff-top-1g own-checks bench-cases
 
 signoff-bank: build/synth/mmc_bank/mmc_bank.v $(BANK_DIR)/final.def $(BANK_DIR)/final.gds
 	signoff run signoff/mmc_bank.toml -j $(THREADS)
 
 signoff-top: signoff-bank build/synth/mmc/mmc.v $(TOP_DIR)/final.def $(TOP_DIR)/final.gds signoff/mmc.bumps.toml
 	signoff run signoff/mmc.toml -j $(THREADS)
+
+# Index checks bound into the bank, which the sign-off command's bench may not hold, on both benches
+index-checks:
+	tb/simulate.sh top build/tests/index-top
+	tb/simulate.sh bank build/tests/index-bank . 1 2 3
+
+# Bad inputs that the benches must refuse, each on a patched copy of the RTL
+bench-cases:
+	tb/run_cases.sh build/tests/cases
+
+# The 1.0 GHz revision, from the ECO rounds on the signed-off base
+signoff-bank-1g: signoff-bank eco-bank
+	signoff run signoff/mmc_bank_1g.toml -j $(THREADS)
+
+signoff-top-1g: signoff-top signoff-bank-1g eco-top signoff/mmc.bumps.toml
+	signoff run signoff/mmc_1g.toml -j $(THREADS)
 
 # Protocol models
 ifeq ($(wildcard protocol/model.mk),)
@@ -90,7 +106,7 @@ endif
 
 # Continuous integration
 # Every step runs, whatever failed before it, and the last line counts them.
-CI_STEPS := bench layout-bank equiv-bank early check-floorplan
+CI_STEPS := bench index-checks layout-bank equiv-bank early check-floorplan
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \
