@@ -139,7 +139,7 @@ exactly one fill per request, with the request's {bank, entry} as its id, in any
 after any delay. The block may withhold ``mem_fill_ready``, and the fabric then holds valid,
 id and data.
 
-The block asks for at most MISS_ENTRIES (16) sectors per bank at a time, with entries 0 to
+The block asks for at most MISS_ENTRIES (24) sectors per bank at a time, with entries 0 to
 MISS_ENTRIES - 1, and never has two requests in flight for one sector. It never writes
 memory. A fill whose id names an entry that is not live is accepted and dropped.
 
@@ -417,8 +417,8 @@ at aux[2:0], other bits 0.
      - four chains, stitched by the flow
 
 After reset the top holds, for each bank, INPUT_DEPTH (4) input credits, LEVEL1_DEPTH (8) and
-LEVEL2_DEPTH (8) output credits, RESPONSE_DEPTH (16) response credits, POOL_DEPTH (16) pool
-credits, MISS_ENTRIES (16) tracker credits and FILL_DEPTH (2) fill credits. The bank holds
+LEVEL2_DEPTH (8) output credits, RESPONSE_DEPTH (24) response credits, POOL_DEPTH (24) pool
+credits, MISS_ENTRIES (24) tracker credits and FILL_DEPTH (2) fill credits. The bank holds
 HOLD_DEPTH (2) credits per level for ``acc_out``, MERGE_DEPTH (4) for ``rsp`` and MISS_DEPTH
 (2) for ``miss``. A grant takes every credit that the access may need, as listed in the
 specification, section Flow control, and the bank returns each one when the resource frees or
