@@ -76,7 +76,18 @@ while {1} {
   incr removed
 }
 puts "route: $removed AXI delay stages taken out"
+
+# Outputs on clk are held 30 ps later than the top's own timing asks. Flat timing through
+# the banks counts the port budgets from the mean arrival over every register of the
+# block, which at FF lies some 15 ps after the top's own registers, and a port path shares
+# too little of the clock tree with that reference to earn the 11 ps of pessimism removal
+# that the top's own timing gives it (mem_req_data[24] read -0.3 ps flat and +25.4 ps
+# alone). The constraints are read again once hold is repaired.
+set_output_delay {*}[at_mean_arrival clk] -min -30 \
+  [get_ports {req0_ready req1_ready rsp0_valid rsp0_data rsp1_valid rsp1_data mem_req_valid mem_req_data mem_fill_ready scan_out}]
 repair_timing -hold -hold_margin 8
+read_sdc_checked $sdc
+set_propagated_clock [all_clocks]
 detailed_placement
 global_route -end_incremental
 global_connect
