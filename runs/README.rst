@@ -1,9 +1,9 @@
 Layout runs
 ===========
 
-Each row of ``runs.csv`` is one pass of the layout flow at eight threads, on the
-netlist that synthesis gave at the time, against the signed-off constraints at the
-flow's period of 1000 ps. The last figure counts the endpoints with less than 42 ps of
+Each row of ``runs.csv`` is one pass of the layout flow (at eight threads up to top-12, at
+four since bank-10), on the netlist that synthesis gave at the time, against the signed-off
+constraints at the flow's period of 1000 ps. The last figure counts the endpoints with less than 42 ps of
 slack at 960 MHz.
 
 Rows at the stage ``placed`` end at placement (``make bank-placed`` or ``make
@@ -22,6 +22,10 @@ router's count.
    :file: runs.csv
    :header-rows: 1
 
+Rows whose name starts with ``eco-`` are rounds of the 1.0 GHz revision's timing ECO
+(``make eco-top``), timed by the stage at 1000 ps; ``not read`` marks a figure that the
+stage does not report.
+
 The records below explain the runs that decided something.
 
 * ``bank-standin.rst``: the bank's floorplan, grid and scan scripts, brought up on a
@@ -33,8 +37,10 @@ The records below explain the runs that decided something.
 * ``bank-route.rst``: the bank's clock tree, routing and first sign-off runs.
 * ``top-routed.rst``: the top's repeaters and scan pins, its clock trees, routing,
   GDS, flat timing through the banks and first sign-off run.
-* ``top-ir.rst``: the cause of the top's static drop into the banks and a grid drawn
-  for it, measured on the floorplan only.
+* ``top-ir.rst``: the cause of the top's static drop into the banks, the grid over the
+  banks and the chip's bump pads that closed it, and the bank's SRAM bar vias.
+* ``eco.rst``: the timing ECO stage of the 1.0 GHz revision, its checks and its rounds,
+  and flat timing of both revisions.
 
 The pictures show each level after its last placement stage: the bank
 (``mmc_bank_placed.png``, SRAMs in green, the hatched strips kept at low density for

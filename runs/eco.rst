@@ -66,6 +66,61 @@ case                                    bad input                               
 ``eco_hold_buffers_removed.tcl``        hold buffers of the worst hold paths out     hold -1.7 ps at FF
 ======================================  ===========================================  =========================
 
+Rounds on the signed-off base
+-----------------------------
+
+These are the rounds of the revision, run by ``make eco-top`` on the base that sign-off
+passed (the bank of run ``mmc_bank`` at 4423219 and the top of commit 40390fd). Timing is the
+stage's own, on its extraction at 1000 ps, with the top timed on the revision's bank views.
+
+The bank met 1.0 GHz before any round, and round 1 found one gate under 45 ps on its worst
+paths (``rebuffer2670``, on an input port path through hold buffers), which went to LVT. The
+top's base read -0.8 ps. Round 1 put LVT on the 11 RVT gates of its paths under 20 ps
+(+9.3 ps), and round 2 SLVT on the 32 LVT gates of the paths still under 15 ps, among them
+the request port's path into ``u_request0.head_fresh`` and the grant loop (+23.6 ps).
+
+Round 3 answers flat timing, which the stage's own timing does not see. Flat timing
+through the banks counts the port budgets from the mean arrival over all registers of the
+block, which at SS lies some 20 ps earlier than the top's own registers, and read
+``mem_req_valid`` 5.9 ps short at 1000 ps. Its path runs from the core reset synchronizer
+over five LVT gates and the hold buffers that the base's route stage adds at the outputs for
+flat timing at FF. Those five gates went to SLVT, and hold at the outputs was repaired again
+to the base's margin, which needed no buffer.
+
+==========  =====  ==============  ===============  ============  ============  =======  ==========  ==========
+level       round  func setup SS   shift setup SS   func hold FF  shift hold    changed  cumulative  equivalent
+                   WNS / TNS (ps)  WNS / TNS (ps)   WNS / TNS     FF WNS / TNS
+==========  =====  ==============  ===============  ============  ============  =======  ==========  ==========
+mmc_bank    base   38.4 / 0.0      4468.4 / 0.0     7.2 / 0.0     7.2 / 0.0                          (frozen)
+mmc_bank    1      38.4 / 0.0      4468.4 / 0.0     7.2 / 0.0     7.2 / 0.0     1        1 (0.00%)   yes
+mmc         base   -0.8 / -0.8     4117.3 / 0.0     8.8 / 0.0     8.8 / 0.0                          (frozen)
+mmc         1      9.3 / 0.0       4117.1 / 0.0     8.8 / 0.0     8.8 / 0.0     11       11 (0.02%)  yes
+mmc         2      23.6 / 0.0      4117.1 / 0.0     8.8 / 0.0     8.8 / 0.0     32       42 (0.08%)  yes
+mmc         3      23.6 / 0.0      4117.1 / 0.0     8.8 / 0.0     8.8 / 0.0     5        47 (0.10%)  yes
+==========  =====  ==============  ===============  ============  ============  =======  ==========  ==========
+
+The base rows are the flow's final reports of the base. The limits are 1,198 of 29,961
+instances in the bank and 1,977 of 49,428 at the top. SLVT holds 37 of the top's cells
+(0.07%) and none of the bank's. Each proof is the equivalence checker's verdict EQUIVALENT
+on the round's netlist against the base's ``final.v``.
+
+Flat timing of each revision (``make top-flat`` and ``make top-flat-1g``, both levels'
+netlists and parasitics, functional mode at 1000 ps):
+
+=====================================  ==============  ==============  ==============
+flat timing                            base, SS        1.0 GHz, SS     1.0 GHz, FF
+=====================================  ==============  ==============  ==============
+func setup WNS                         -6.7 ps         +18.5 ps        +210.1 ps
+func setup WNS at 960 MHz              +12.9 ps
+func hold WNS                          +28.9 ps        +28.9 ps        +7.2 ps
+shift setup WNS                        +4117.3 ps      +4117.2 ps      +4411.1 ps
+shift hold WNS                         +28.9 ps        +28.9 ps        +7.2 ps
+crossbar forward path, setup           +36.2 ps        +36.1 ps        +443.5 ps
+grant loop, setup                      +23.1 ps        +35.6 ps        +415.3 ps
+=====================================  ==============  ==============  ==============
+
+The base's hold at FF is +7.2 ps in both modes.
+
 Rounds on the development copy
 ------------------------------
 
@@ -150,8 +205,5 @@ The frozen check finds the same 15 cells resized and 52 nets with new wires.
 Not run
 -------
 
-* The rounds on the final base, once its rebuild ends. ``make eco-top`` runs the whole stage
-  there, and the change lists are committed next to their scripts once it has.
-* Any sign-off check of ``mmc_1g``, a make target for the revision's flat timing, the flat
-  timing of the shift mode, and the bank's power and drop.
-* The lock check, since the revision's limits files are not in the lock yet.
+* Flat timing is not part of the stage's checks, which time the top on the bank's views;
+  ``make top-flat-1g`` is run after it.

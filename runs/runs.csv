@@ -26,3 +26,9 @@ eco-top-2,mmc_1g,"same as eco-top-1; ECO round 2 found no path under 15 ps and c
 eco-trial-bank-1,mmc_bank_1g,"copy of the base rebuilt with the grid and SRAM-grid via fixes; ECO round 1, 1 gate swapped to LVT",final,38.4,0.0,7.2,not measured,0,5443.5,64.0,0,eco.rst
 eco-trial-top-1,mmc_1g,"copy of the rebuilt base, eco-trial-bank-1 views; ECO round 1, 11 gates swapped to LVT",final,9.4,0.0,8.9,not measured,0,8644.6,70.3,2,eco.rst
 eco-trial-top-2,mmc_1g,"same as eco-trial-top-1; ECO round 2, 32 gates swapped to SLVT",final,23.7,0.0,8.9,not measured,0,8644.6,70.3,0,eco.rst
+bank-10,mmc_bank,"synthesis, 22,488 cells, 8,874 flops; M4-M5 vias on the SRAM bars of one cut and 72 nm of M4",final,38.4,0.0,7.2,0,0,5443.5,64.0,0,top-ir.rst
+top-13,mmc,"synthesis, 27,700 cells, 10,080 flops; bank-10 views; grid over the banks with M9 of 2.0 um at 7.2 um a rail; outputs held 30 ps for flat timing",final,-0.8,-0.8,8.8,0,0,8657.4,70.3,2,top-ir.rst
+eco-bank-10-1,mmc_bank_1g,"bank-10 netlist; ECO round 1, 1 gate swapped to LVT",final,38.4,0.0,7.2,not measured,0,5443.5,64.0,not read,eco.rst
+eco-top-13-1,mmc_1g,"top-13 netlist, eco-bank-10-1 views; ECO round 1, 11 gates swapped to LVT",final,9.3,0.0,8.8,not measured,0,not read,70.3,not read,eco.rst
+eco-top-13-2,mmc_1g,"same; ECO round 2, 32 gates swapped to SLVT",final,23.6,0.0,8.8,not measured,0,not read,70.3,not read,eco.rst
+eco-top-13-3,mmc_1g,"same; ECO round 3, 5 gates on the reset's path into mem_req_valid swapped to SLVT",final,23.6,0.0,8.8,not measured,0,not read,70.3,not read,eco.rst

@@ -210,3 +210,25 @@ netlist that sign-off compared was synthesized again from the same RTL after the
 layout had started (28,166 cells against the layout's 27,837), and the equivalence of
 the final netlist with it passes. The flat runs take the fast corner's cell
 views with the banks' single extraction, as the bank's own flow does.
+
+Crossbar margin after closure
+-----------------------------
+
+The crossbar's two paths at SS against 1000 ps, flat through the banks, before and after
+the closure of the base and the 1.0 GHz ECO (``make top-flat``, ``make top-flat-1g``):
+
+=============================  ==============  ================  =================
+path                           top-12          base, 40390fd     1.0 GHz revision
+=============================  ==============  ================  =================
+crossbar forward path          +34.2 ps        +36.2 ps          +36.1 ps
+grant loop                     +24.3 ps        +23.1 ps          +35.6 ps
+=============================  ==============  ================  =================
+
+The grant loop gained 12.5 ps from the ECO's SLVT swaps on its gates (``runs/eco.rst``).
+The forward path still spends about 157 ps from the bank's pin to its input register, on
+a port buffer and three hold buffers, because the bank's constraints give every input an
+earliest arrival of 0 ps. A budget taken from the top's shortest real path to a bank pin
+would remove most of those buffers, but the specification's limits for the bank hold the
+earliest input arrival to at most 0% of the period (``input_pct`` of 0.0), so sign-off
+refuses any larger minimum input delay. We left the constraints at 0 ps and did not
+change the end flops, since the paths meet 1.0 GHz flat with 36 ps to spare.
