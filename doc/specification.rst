@@ -115,7 +115,7 @@ fill distribution      fills from the east edge along the spine to the bank that
                        register stage per column
 =====================  =============================================================================
 
-Bank (``mmc_bank``, estimate 26,000 cells at 16 miss entries):
+Bank (``mmc_bank``, estimate 26,000 cells):
 
 =====================  =============================================================================
 unit                   function
@@ -132,9 +132,37 @@ output queues          level-1 accesses, level-2 accesses and responses, kept ap
 shadow copies          DESC_BASE, DATA_BASE, enable and index size of every slot
 =====================  =============================================================================
 
-MISS_ENTRIES sets the size of the partition and its sectors in flight. It is 16 in the
-package and may be set once, after the first synthesis, to the value from 8 to 24 whose cell
-count lies nearest 26,000.
+MISS_ENTRIES sets the size of the partition and its sectors in flight. It was set once,
+after the first synthesis, to the value from 8 to 24 whose cell count lies nearest 26,000.
+That synthesis gave 18,894 cells at 16 entries and 20,409 at 24, so MISS_ENTRIES is 24, and
+POOL_DEPTH and RESPONSE_DEPTH are 24 with it, since an entry is only live while an access
+waits in the pool.
+
+The plan's figures and the design's differ as follows. Nothing was padded or cut to meet
+them.
+
+============  ============  ===========================  ============================================
+level         plan          measured                     reason
+============  ============  ===========================  ============================================
+bank          26,000        22,488 cells in synthesis,   even at 24 entries the tracker, pool and
+                            8,874 of them registers;     queues take fewer cells than the estimate;
+                            29,953 placed                placement adds the port buffers and the
+                                                         hold buffers of the SRAM inputs
+top           19,000        27,700 cells in synthesis,   the plan had two holding registers per bank
+                            10,080 of them registers;    source, and the design has a queue of two
+                            49,420 placed                entries per level and an offer register
+                                                         beside each of the ten sources, which keep
+                                                         the crossbar cycle to wire, arbiter and
+                                                         mux; placement adds the spine's repeaters,
+                                                         the clock trees and the hold buffers of
+                                                         the scan hops and ports
+all levels    about         289,044 placed               the two above, with the banks counted
+              227,000                                    eight times; 207,604 in synthesis
+============  ============  ===========================  ============================================
+
+The synthesis figures are from the base's last synthesis, and the placed figures are
+counted in the routed base's DEF (layout runs bank-10 and top-13) without fill, decap and
+tap cells and without macros, as sign-off counts them.
 
 Miss handling
 -------------
@@ -234,9 +262,9 @@ credit                      held by                count     taken by
 input queue entry           top arbiter            4         every grant
 level-1 output entry        top arbiter            8         level 0
 level-2 output entry        top arbiter            8         level 1
-response entry              top arbiter            16        every grant
-pool slot                   top arbiter            16        every grant
-tracker entry               top arbiter            16        every grant
+response entry              top arbiter            24        every grant
+pool slot                   top arbiter            24        every grant
+tracker entry               top arbiter            24        every grant
 fill queue entry            top fill distribution  2         every fill sent to the bank
 holding queue, each level   bank                   2         every access sent out
 merge queue entry           bank                   4         every response sent out
@@ -257,8 +285,8 @@ the pool slot and the tracker entry. A merge returns the tracker entry. An early
 special index, a bad format or level) returns the next-level entry, and a next access returns
 the response entry. The input entry returns when the access leaves the input queue. An
 access that waits in the pool keeps its output and response credits, so a replay never
-stalls. With 16 response credits and 16 pool slots every pool slot can be waiting at once,
-and each output queue lets half of them wait at one level.
+stalls. With 24 response credits and 24 pool slots every pool slot can be waiting at once,
+and each output queue lets a third of them wait at one level.
 
 Deadlock freedom
 ----------------
