@@ -2,19 +2,19 @@ name,figure,value
 mmc,bench_hit_latency_cycles,19
 mmc,bench_lookups_per_cycle,2
 mmc,bench_lookups_per_cycle_random,1.526
-mmc,cell_area_um2,8544.4
+mmc,cell_area_um2,8657.43
 mmc,core_area_um2,65840.1
 mmc,die_area_um2,229932
 mmc,excepted_endpoints,20
 mmc,exceptions,6
-mmc,hold_slack_ns,0.009179
+mmc,hold_slack_ns,0.007704
 mmc,max_delays_ns,11.0417
 mmc,period_ns,1.04167
-mmc,power_mw,515.146
-mmc,setup_slack_ns,0.040681
-mmc,synth_cells,28166
+mmc,power_mw,516.841
+mmc,setup_slack_ns,0.0243
+mmc,synth_cells,27692
 mmc,timed_endpoints,48518
-mmc,wire_length_um,1.37824e+06
+mmc,wire_length_um,1.35725e+06
 mmc_bank,bench_hit_latency_cycles,19
 mmc_bank,bench_lookups_per_cycle,2
 mmc_bank,bench_lookups_per_cycle_random,1.526
