@@ -115,7 +115,8 @@ result, and every fix is part of the specification.
      - medium
      - The grid is sized for about 450 mW until the workload gives the activity.
      - sign-off power and static IR drop at both levels, from the activity of bench run
-       workload
+       workload: 517 mW, drop 1.58% at the top and 0.72% in the bank (runs mmc and
+       mmc_bank)
    * - S1
      - A micromap is rebuilt in memory while its old sectors are valid in the cache.
        Nothing can invalidate them, so lookups keep returning the old states.

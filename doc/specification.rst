@@ -608,15 +608,16 @@ Power
 =====
 
 The partition's grid runs M1 and M2 rails with M5 and M6 straps, and its supply pins are its
-M6 straps. The top adds M7, M8 and M9 and is fed from a regular array of points on M9 that
-stands for the chip's grid. The static IR-drop limit of 3% per rail is shared as 1% inside a
+M6 straps. The top adds M7, M8 and M9, with a pair of both rails on M7 every 5.4 um and an M8
+strap over every partition strap, and is fed by the chip's bump pads on its M9 straps
+(integration notes, section Power). The static IR-drop limit of 3% per rail is shared as 1% inside a
 bank and 2% at the top, 6.3 mV and 12.6 mV at 0.63 V, since the drops of the two levels add.
 
 The macros take 6 mW per data SRAM and 2 mW per tag SRAM, 32 mW a bank and 256 mW in all. The
 clock on some 40,000 scan flops adds about 50 mW at 1.0 GHz, and the logic adds the rest. We
-size the grid for about 450 mW (714 mA at 0.63 V, about 2 W/mm2 over the die) until the
-sustained workload gives the activity. At that figure a bank draws about 55 mW, most of it
-in its macros.
+sized the grid for about 450 mW (714 mA at 0.63 V, about 2 W/mm2 over the die) until the
+sustained workload gave the activity. The workload then gave 517 mW at 960 MHz, 62 mW in each
+bank (sign-off run ``mmc`` at 40390fd), and the grid over the banks is sized for that.
 
 Vt use and the ECO
 ==================
