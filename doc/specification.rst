@@ -144,11 +144,11 @@ them.
 ============  ============  ===========================  ============================================
 level         plan          measured                     reason
 ============  ============  ===========================  ============================================
-bank          26,000        22,488 cells in synthesis,   even at 24 entries the tracker, pool and
+bank          26,000        22,480 cells in synthesis,   even at 24 entries the tracker, pool and
                             8,874 of them registers;     queues take fewer cells than the estimate;
                             29,953 placed                placement adds the port buffers and the
                                                          hold buffers of the SRAM inputs
-top           19,000        27,700 cells in synthesis,   the plan had two holding registers per bank
+top           19,000        27,692 cells in synthesis,   the plan had two holding registers per bank
                             10,080 of them registers;    source, and the design has a queue of two
                             49,420 placed                entries per level and an offer register
                                                          beside each of the ten sources, which keep
@@ -157,12 +157,12 @@ top           19,000        27,700 cells in synthesis,   the plan had two holdin
                                                          the clock trees and the hold buffers of
                                                          the scan hops and ports
 all levels    about         289,044 placed               the two above, with the banks counted
-              227,000                                    eight times; 207,604 in synthesis
+              227,000                                    eight times; 207,532 in synthesis
 ============  ============  ===========================  ============================================
 
-The synthesis figures are from the base's last synthesis, and the placed figures are
-counted in the routed base's DEF (layout runs bank-10 and top-13) without fill, decap and
-tap cells and without macros, as sign-off counts them.
+The synthesis figures are the sign-off runs' (``mmc_bank`` and ``mmc``), and the placed figures
+are counted in the routed base's DEF (layout runs bank-10 and top-13). Both leave out
+macros, and the placed ones also fill, decap and tap cells, as sign-off counts them.
 
 Miss handling
 -------------
