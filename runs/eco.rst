@@ -121,6 +121,15 @@ grant loop, setup                      +23.1 ps        +35.6 ps        +415.3 ps
 
 The base's hold at FF is +7.2 ps in both modes.
 
+Sign-off of the revision
+------------------------
+
+Both levels of the revision pass whole sign-off runs at 1.0 GHz (``runs/signoff.rst``):
+``mmc_bank_1g`` with 29 checks (setup +39.9 ps at SS, hold +7.4 ps at FF, 63.3 mW, drop
+0.74%) and ``mmc_1g`` with 30 checks on the revision's bank views (setup +6.7 ps at SS,
+hold +7.7 ps at FF, 527.4 mW, drop 1.61% and 1.37%). The frozen check finds no change to
+logic, ports, pins, pin order, outline or clock tree against the base in either.
+
 Rounds on the development copy
 ------------------------------
 
@@ -184,8 +193,8 @@ of ``flow/mmc/flat.tcl`` pointed at the trial's folders (run ``eco-trial-flat``,
 mode at 1000 ps). Setup is +24.7 ps at SS, with +36.9 ps on the crossbar forward path and
 +36.1 ps on the grant loop, and hold is +7.3 ps at FF.
 
-Sign-off of the revision's bank
--------------------------------
+Sign-off of the revision's bank on the development copy
+-------------------------------------------------------
 
 The sign-off command's slack check passes on the base bank at 1.0 GHz (run
 ``eco-bank-base``, ``--only slack``), with setup +55.6 ps at SS and hold +8.7 ps at FF. On

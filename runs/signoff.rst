@@ -1,0 +1,89 @@
+Sign-off runs
+=============
+
+Short excerpts of the sign-off command's reports of each level, from the whole runs that
+wrote ``runs/signoff.csv`` (``--record``). Each excerpt gives the verdict line and the
+closest items. The full reports stay in ``build/signoff/LEVEL/report.json``.
+
+Base, 960 MHz
+-------------
+
+Bank, run ``mmc_bank``, at 4423219 and again at caa2a84 with the same recorded figures,
+since the bank's inputs did not change between them::
+
+    SIGNOFF PASS mmc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup/func/SS   0.051139 ns (at least 0), cfg_data[77] to config_desc_base[27]$_DFF_P_/D
+    hold/func/FF    0.007409 ns (at least 0), u_tracker.tag_value[13]$_DFF_P_/QN to
+                    u_tracker.g_entry[15].line_tag[19]$_DFF_P_/SI
+    port_skew/func/SS/clk  0.020757 ns (at most 0.052084)
+    slew/func/TT    41.043 ps (at most 60)
+    power total     62.07 mW on the run test=workload, mode func, corner TT
+    drop            0.72% (at most 1)
+    drc             3 of 3 items passed; the deck ran on 39 of the die's 192 windows
+
+Top, run ``mmc`` at 40390fd::
+
+    SIGNOFF PASS mmc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    setup/func/SS   0.0243 ns (at least 0), g_destination[0].u_port.descriptor_room$_SDFF_PP1_/QN
+                    to g_source[7].u_hold.offer_data[81]$_DFF_P_/D
+    hold/func/FF    0.007704 ns (at least 0), u_translate1.admitted[42]$_DFF_P_/QN to
+                    g_merge[2].u_queue.u_queue.g_entry[3].value[8]$_DFF_P_/SI
+    port_skew/func/SS/clk  0.022451 ns (at most 0.052084)
+    slew/func/TT    49.119 ps (at most 60)
+    power total     516.8 mW on the run test=workload, mode func, corner TT
+    drop/VDD        1.5784 % (at most 2), 11 mV at u_bank1 (254.394, 62.37)
+    drop/VSS        1.3451 % (at most 2), 9.42 mV at u_bank0 (85.05, 62.37)
+    drc             3 of 3 items passed, 3678 s; the deck ran on 463 of the die's 2312 windows
+    levels          1 of 1 items passed
+    mutants         survivor 25: u_bank3.u_reset_sync.stage[0] stuck at 1
+
+Revision, 1.0 GHz
+-----------------
+
+Bank, run ``mmc_bank_1g`` at 2bc6bfd::
+
+    SIGNOFF PASS mmc_bank_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    setup/func/SS   0.039889 ns (at least 0), cfg_data[77] to config_desc_base[27]$_DFF_P_/D
+    hold/func/FF    0.007409 ns (at least 0), u_tracker.tag_value[13]$_DFF_P_/QN to
+                    u_tracker.g_entry[15].line_tag[19]$_DFF_P_/SI
+    power total     63.29 mW, workload at 1.0 ns
+    drop            0.74% (at most 1)
+    frozen          logic, ports, pins, pin order, outline and clock tree against the base's DEF
+
+Top, run ``mmc_1g`` at caa2a84, timed on the revision's bank views::
+
+    SIGNOFF PASS mmc_1g: 30 passed; not applicable: antenna, rebuilt, faults, record
+    setup/func/SS   0.006659 ns (at least 0), g_destination[4].u_port.state_room$_SDFF_PP1_/QN
+                    to g_source[3].u_hold.offer_data[90]$_DFF_P_/D
+    hold/func/FF    0.007692 ns (at least 0), u_translate1.admitted[42]$_DFF_P_/QN to
+                    g_merge[2].u_queue.u_queue.g_entry[3].value[8]$_DFF_P_/SI
+    power total     527.4 mW, workload at 1.0 ns
+    drop/VDD        1.6096 % (at most 2), 11.3 mV at u_bank1 (254.394, 62.37)
+    drop/VSS        1.3716 % (at most 2), 9.6 mV at u_bank0 (85.05, 62.37)
+    frozen          logic, ports, pins, pin_order, outline, clock_tree: 0 changes each
+    mutants         29 of 30 and 20 of 20 caught
+
+Clean checkout
+--------------
+
+``make signoff`` ran once from a clean clone at 8c20b88, the commit before the grid over
+the banks, the bank's SRAM bar vias and the ECO stage, in 122 minutes at four threads. It
+rebuilt both levels from synthesis, so its top was made on the views of a bank built in
+the same run::
+
+    SIGNOFF PASS mmc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  electrical   port_buffers: 2 ports meet logic with no buffer or pad between:
+                       axil_araddr[2], axil_araddr[3]
+    FAIL  slack        setup/func/SS: -0.010305 ns, g_source[3].u_hold.offer_state[2]$_SDFF_PP0_/QN
+                       to g_source[1].u_hold.offer_data[34]$_DFF_P_/D; 9 of 24101 endpoints miss
+    OPEN  ir           drop/VDD 8.003 %, drop/VSS 11.21 % (the grid of that commit)
+    OPEN  drc          rule/M4.W.3: 20057 markers (the SRAM bar vias of that commit)
+    SIGNOFF FAIL mmc (not signed off): 25 passed; failed: slack, electrical, record; open: ir, drc
+
+The bank matched its record. The top did not: its netlist and layout came from the freshly
+built bank's views, and came out 10.3 ps short at SS on one offer-register path, with two
+AXI address inputs left without a port buffer. The recorded top of that time had passed
+both. The runs above were made on the layouts in the build folder, each rebuilt by ``make``
+from the commits named; ``make signoff`` has not run end to end from a clean checkout since.
+
+RELEASE
