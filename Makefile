@@ -37,10 +37,17 @@ build/synth/mmc_bank/inputs.sha256: STAMPED = $(BANK_SOURCES) constraints/mmc_ba
 build/synth/mmc_bank/mmc_bank.v: build/synth/mmc_bank/inputs.sha256
 	$(call synthesize,mmc_bank,$(@D),constraints/mmc_bank.func.sdc,,,$(BANK_SOURCES))
 
-# The top takes the bank as a black box, with the bank's slow view once the flow has written one.
-build/synth/mmc/inputs.sha256: STAMPED = $(TOP_SOURCES) $(wildcard $(BANK_VIEW_SLOW)) constraints/mmc.func.sdc tools/synth.tcl
+# The top takes the bank as a black box timed by the routed bank's slow view, so a clean
+# build and an incremental one synthesize the same top.
+build/synth/mmc/inputs.sha256: STAMPED = $(TOP_SOURCES) $(BANK_VIEW_SLOW) constraints/mmc.func.sdc tools/synth.tcl
+build/synth/mmc/inputs.sha256: $(BANK_VIEW_SLOW)
 build/synth/mmc/mmc.v: build/synth/mmc/inputs.sha256
-	$(call synthesize,mmc,$(@D),constraints/mmc.func.sdc,mmc_bank,$(wildcard $(BANK_VIEW_SLOW)),$(TOP_SOURCES))
+	$(call synthesize,mmc,$(@D),constraints/mmc.func.sdc,mmc_bank,$(BANK_VIEW_SLOW),$(TOP_SOURCES))
+
+# The early constraint check of the top needs no routed bank: a black box without timing.
+build/synth/mmc-early/inputs.sha256: STAMPED = $(TOP_SOURCES) constraints/mmc.func.sdc tools/synth.tcl
+build/synth/mmc-early/mmc.v: build/synth/mmc-early/inputs.sha256
+	$(call synthesize,mmc,$(@D),constraints/mmc.func.sdc,mmc_bank,,$(TOP_SOURCES))
 
 # Testbench on the RTL
 # Every bench run passes, so CI also measures coverage and draws mutants.
@@ -63,8 +70,8 @@ early: early-bank early-top
 early-bank: $(BANK_PLACED_DEF)
 	signoff run signoff/mmc_bank.toml --early $(BANK_PLACED_DEF) --out build/signoff/early-bank -j $(THREADS)
 
-early-top: build/synth/mmc/mmc.v
-	signoff run signoff/mmc.toml --early build/synth/mmc/mmc.v --out build/signoff/early-top -j $(THREADS)
+early-top: build/synth/mmc-early/mmc.v
+	signoff run signoff/mmc.toml --early build/synth/mmc-early/mmc.v --out build/signoff/early-top -j $(THREADS)
 
 # Equivalence of the placed bank with its RTL
 equiv-bank: $(BANK_PLACED_DEF) build/synth/mmc_bank/mmc_bank.v
