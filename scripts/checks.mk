@@ -10,7 +10,9 @@ OWN_CHECKS := scan-shift-bank scan-shift-top scan-shift-case xcheck xcheck-case 
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Every check runs, whatever failed before it, and the last line counts them.
-own-checks:
+# The checks read both levels' final layouts, which a parallel make builds first.
+own-checks: $(CHECK_BANK_DIR)/final.v $(CHECK_BANK_DIR)/final.def $(CHECK_BANK_DIR)/views/mmc_bank.lef \
+            $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/final.def
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  start=$$(date +%s); \

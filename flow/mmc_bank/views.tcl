@@ -9,9 +9,10 @@ source flow/lib/kit.tcl
 read_spef $build/final.spef
 
 # A driving cell on the clock port would be counted into every arc of the view
-# (25 ps), so the view is written from a copy of the constraints without them.
+# (25 ps), so the view is written from a copy of the constraints without them, one copy a
+# corner, since the corners may run side by side.
 file mkdir $build/views
-set view_sdc $build/views/$design.views.sdc
+set view_sdc $build/views/${design}_$corner.views.sdc
 set source [open $sdc]
 set copy [open $view_sdc w]
 foreach line [split [read $source] "\n"] {
