@@ -66,24 +66,40 @@ Top, run ``mmc_1g`` at caa2a84, timed on the revision's bank views::
 Clean checkout
 --------------
 
-``make signoff`` ran once from a clean clone at 8c20b88, the commit before the grid over
-the banks, the bank's SRAM bar vias and the ECO stage, in 122 minutes at four threads. It
-rebuilt both levels from synthesis, so its top was made on the views of a bank built in
-the same run::
+``make -j3 signoff THREADS=4`` ran from a clean clone at a10d201. It rebuilt both levels of
+both revisions from synthesis, ECO rounds included, signed off the four levels in order and
+ran the own checks and the benches' bad-input cases. Every figure that ``runs/signoff.csv``
+records came out the same at every level. Lock reads N/A in these runs because the clone had
+no copy of the specification's lock beside it; ``signoff lock`` passes in the project::
 
-    SIGNOFF PASS mmc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    FAIL  electrical   port_buffers: 2 ports meet logic with no buffer or pad between:
-                       axil_araddr[2], axil_araddr[3]
-    FAIL  slack        setup/func/SS: -0.010305 ns, g_source[3].u_hold.offer_state[2]$_SDFF_PP0_/QN
-                       to g_source[1].u_hold.offer_data[34]$_DFF_P_/D; 9 of 24101 endpoints miss
-    OPEN  ir           drop/VDD 8.003 %, drop/VSS 11.21 % (the grid of that commit)
-    OPEN  drc          rule/M4.W.3: 20057 markers (the SRAM bar vias of that commit)
-    SIGNOFF FAIL mmc (not signed off): 25 passed; failed: slack, electrical, record; open: ir, drc
+    SIGNOFF PASS mmc_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mmc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mmc_bank_1g: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mmc_1g: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    own-checks: all 8 passed
 
-The bank matched its record. The top did not: its netlist and layout came from the freshly
-built bank's views, and came out 10.3 ps short at SS on one offer-register path, with two
-AXI address inputs left without a port buffer. The recorded top of that time had passed
-both. The runs above were made on the layouts in the build folder, each rebuilt by ``make``
-from the commits named; ``make signoff`` has not run end to end from a clean checkout since.
+The same build's flat timing (``flow/mmc/flat.tcl`` in each mode and corner, as ``make
+top-flat`` and ``make top-flat-1g`` run it) repeated the figures of ``runs/eco.rst``: base
++12.9 ps setup at 960 MHz (SS) and +7.2 ps hold (FF), revision +18.5 ps and +7.2 ps at 1.0 GHz,
+crossbar forward path +36.2 and +36.1 ps, grant loop +23.1 and +35.6 ps. ``make handoff``
+then wrote the views of both revisions from it in 169 s.
 
-RELEASE
+The clean run before it, at 8c20b88 (before the grid over the banks, the SRAM bar vias and
+the ECO stage), had synthesized the top without the bank's timing view, since the view did
+not exist yet when make read its inputs. That top missed setup by 10.3 ps at SS on an offer
+register path and left two AXI address inputs without a port buffer. The build now makes the
+top's synthesis wait for the routed bank's slow view.
+
+Release
+-------
+
+The ``--release`` runs at a10d201, each with its own ``--out``, on the layouts of the clean
+build. The banks' runs were made in the clean clone (lock N/A, as above), and the tops' in a
+checkout beside the lock::
+
+    SIGNOFF PASS mmc_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mmc_bank_1g: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mmc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS mmc_1g: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each run's figures equal those recorded in ``runs/signoff.csv``.
