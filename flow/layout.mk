@@ -121,28 +121,37 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/top_only.gds $(BANK_DIR)/final.gds flow/lib/mer
 	python3 flow/lib/merge_blocks.py --gds $< --blocks $(BANK_DIR)/final.gds --out $@ >> $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 	@grep -h '^merge: ' $(TOP_DIR)/gds.log
 
-# Flat timing of the routed top through every bank, one session for each mode and corner
+# Flat timing of the routed top through every bank, one session for each mode and corner.
+# The functional mode is also timed at each revision's sign-off period, 960 MHz for the base
+# and 1.0 GHz for the revision.
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+FLAT_BASE_PERIOD := 1041.665
+FLAT_REVISION_PERIOD := 1000
+
+# One session: $(call flat_session,TOP_DIR,BANK_DIR,BANK_NETLIST,PERIOD,RUN,RESULT)
+# The old result goes first, so a session that fails leaves none for the check to read.
+define flat_session
+	@mkdir -p $(dir $(6))
+	@rm -f $(6)
+	FLAT_TOP_DIR=$(1) FLAT_BANK_DIR=$(2) FLAT_BANK_NETLIST=$(3) FLAT_PERIOD_PS=$(4) \
+	  FLAT_MODE=$(word 1,$(subst _, ,$(5))) FLAT_CORNER=$(word 2,$(subst _, ,$(5))) FLAT_OUT=$(6) \
+	  $(PNR) flow/mmc/flat.tcl > $(basename $(6)).log 2>&1 || { tail -20 $(basename $(6)).log; exit 1; }
+	@grep -h '^flat ' $(6)
+endef
 
 top-flat: $(foreach run,$(FLAT_RUNS),$(TOP_DIR)/flat/$(run).txt)
 
 $(TOP_DIR)/flat/%.txt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(BANK_DIR)/final.v $(BANK_DIR)/final.spef flow/mmc/flat.tcl
-	@mkdir -p $(@D)
-	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) $(PNR) flow/mmc/flat.tcl \
-	  > $(TOP_DIR)/flat/$*.log 2>&1 || { tail -20 $(TOP_DIR)/flat/$*.log; exit 1; }
-	@grep -h '^flat ' $@
+	$(call flat_session,$(TOP_DIR),$(BANK_DIR),$(BANK_DIR)/final.v,$(FLAT_BASE_PERIOD),$*,$@)
 
-# Flat timing of the 1.0 GHz revision, from its ECO folders
+# The 1.0 GHz revision, from its ECO folders
 REVISION_TOP_DIR ?= $(LAYOUT_DIR)/mmc_1g
 REVISION_BANK_DIR ?= $(LAYOUT_DIR)/mmc_bank_1g
 
 top-flat-1g: $(foreach run,$(FLAT_RUNS),$(REVISION_TOP_DIR)/flat/$(run).txt)
 
 $(REVISION_TOP_DIR)/flat/%.txt: $(REVISION_TOP_DIR)/final.v $(REVISION_TOP_DIR)/final.spef $(REVISION_BANK_DIR)/final.v $(REVISION_BANK_DIR)/final.spef flow/mmc/flat.tcl
-	@mkdir -p $(@D)
-	FLAT_TOP_DIR=$(REVISION_TOP_DIR) FLAT_BANK_DIR=$(REVISION_BANK_DIR) FLAT_MODE=$(word 1,$(subst _, ,$*)) \
-	  FLAT_CORNER=$(word 2,$(subst _, ,$*)) $(PNR) flow/mmc/flat.tcl > $(REVISION_TOP_DIR)/flat/$*.log 2>&1 || { tail -20 $(REVISION_TOP_DIR)/flat/$*.log; exit 1; }
-	@grep -h '^flat ' $@
+	$(call flat_session,$(REVISION_TOP_DIR),$(REVISION_BANK_DIR),$(REVISION_BANK_DIR)/final.v,$(FLAT_REVISION_PERIOD),$*,$@)
 
 # Pictures are drawn by OpenROAD itself from the DEF of each level's last stage
 PICTURE_WIDTH ?= 1200

@@ -3,13 +3,13 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set build build/layout/mmc
-set bank_build build/layout/mmc_bank
 if {[info exists ::env(FLAT_TOP_DIR)]} {
   set build $::env(FLAT_TOP_DIR)
+}
+set bank_build build/layout/mmc_bank
+if {[info exists ::env(FLAT_BANK_DIR)]} {
   set bank_build $::env(FLAT_BANK_DIR)
 }
-set out $build/flat/${mode}_$corner.txt
-file mkdir $build/flat
 
 # Cells and SRAMs of the corner
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -26,7 +26,11 @@ foreach memory {fakeram_256x128 fakeram_32x46} {
 }
 
 # Both levels' final netlists, and each bank's parasitics under its instance
-read_verilog $bank_build/final.v
+set bank_netlist $bank_build/final.v
+if {[info exists ::env(FLAT_BANK_NETLIST)]} {
+  set bank_netlist $::env(FLAT_BANK_NETLIST)
+}
+read_verilog $bank_netlist
 read_verilog $build/final.v
 link_design mmc
 read_spef $build/final.spef
@@ -45,7 +49,14 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 
-set report [open $out w]
+# The figures go to a new file that replaces the result only at the end, so a session
+# that stops early leaves no result behind.
+set out $build/flat/${mode}_$corner.txt
+if {[info exists ::env(FLAT_OUT)]} {
+  set out $::env(FLAT_OUT)
+}
+file mkdir [file dirname $out]
+set report [open $out.new w]
 proc figure {line} {
   global report
   puts $line
@@ -76,7 +87,7 @@ if {$mode ne "func"} {
 }
 foreach {name path_options} $crossbar_paths {
   foreach {delay kind} {max setup min hold} {
-    set path_file $build/flat/${mode}_${corner}_path.txt
+    set path_file [file rootname $out]_path.txt
     report_checks -path_delay $delay {*}$path_options -format full_clock_expanded -fields {cap slew fanout} -digits 1 > $path_file
     set text [read [set file [open $path_file]]]
     close $file
@@ -88,14 +99,21 @@ foreach {name path_options} $crossbar_paths {
   }
 }
 
-# Functional slack at the base's signed-off 960 MHz as well
-if {$mode eq "func" && ![info exists ::env(FLAT_TOP_DIR)]} {
-  set ::env(CLOCK_PERIOD_PS) 1041.665
+# Functional slack at the revision's sign-off period as well, which for the base is 960 MHz
+set signoff_period $::env(FLAT_PERIOD_PS)
+if {$mode eq "func" && $signoff_period != 1000} {
+  set ::env(CLOCK_PERIOD_PS) $signoff_period
   read_sdc constraints/mmc.$mode.sdc
   set_propagated_clock [all_clocks]
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
-  figure [format "flat %s %s at 960 MHz: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $mode $corner \
-    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+  figure [format "flat %s %s at %.0f MHz: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $mode $corner \
+    [expr {1e6 / $signoff_period}] [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 }
+
+# Figures for the check, at the clock period now read
+figure [format "flat %s %s judged at %.3f ps: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $mode $corner \
+  [get_property [get_clocks clk] period] [worst_slack -max] [total_negative_slack -max] \
+  [worst_slack -min] [total_negative_slack -min]]
 close $report
+file rename -force $out.new $out
