@@ -5,14 +5,19 @@ CHECKS_DIR := build/checks
 CHECK_BANK_DIR ?= build/layout/mmc_bank
 CHECK_TOP_DIR ?= build/layout/mmc
 MEMORY_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_32x46.sv
-OWN_CHECKS := scan-shift-bank scan-shift-top scan-shift-case xcheck xcheck-case targets-bank targets-top targets-case
+OWN_CHECKS := scan-shift-bank scan-shift-top scan-shift-case xcheck xcheck-case targets-bank targets-top targets-case \
+  flat-timing flat-timing-1g flat-timing-case
 
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Every check runs, whatever failed before it, and the last line counts them.
-# The checks read both levels' final layouts, which a parallel make builds first.
+# The checks read both levels' final layouts, and flat timing those of the revision too,
+# which a parallel make builds first.
 own-checks: $(CHECK_BANK_DIR)/final.v $(CHECK_BANK_DIR)/final.def $(CHECK_BANK_DIR)/views/mmc_bank.lef \
-            $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/final.def
+            $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/final.def \
+            $(BANK_DIR)/final.spef $(TOP_DIR)/final.spef \
+            $(REVISION_BANK_DIR)/final.v $(REVISION_BANK_DIR)/final.spef \
+            $(REVISION_TOP_DIR)/final.v $(REVISION_TOP_DIR)/final.spef
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  start=$$(date +%s); \
@@ -76,3 +81,27 @@ targets-case:
 	! python3 scripts/check_targets.py mmc $(CHECKS_DIR)/targets/bank_moved_east.def \
 	  --lef $(CHECK_BANK_DIR)/views/mmc_bank.lef > $(CHECKS_DIR)/targets/bank_moved_east.txt
 	grep 'channel between u_bank2 and u_bank3' $(CHECKS_DIR)/targets/bank_moved_east.txt
+
+# Flat timing through the banks, each revision at its sign-off period
+# The sessions run with -k and the check then reads what they left, so that a session that
+# failed shows in the verdict as a missing result. Both levels' final layouts are built
+# first, so that two of these checks under make -j never build one layout side by side.
+flat-timing: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(BANK_DIR)/final.v $(BANK_DIR)/final.spef
+	@$(MAKE) --no-print-directory -k top-flat || echo "flat: a session of mmc failed"
+	python3 scripts/check_flat.py mmc $(TOP_DIR)/flat --period $(FLAT_BASE_PERIOD)
+
+flat-timing-1g: $(REVISION_TOP_DIR)/final.v $(REVISION_TOP_DIR)/final.spef $(REVISION_BANK_DIR)/final.v $(REVISION_BANK_DIR)/final.spef
+	@$(MAKE) --no-print-directory -k top-flat-1g || echo "flat: a session of mmc_1g failed"
+	python3 scripts/check_flat.py mmc_1g $(REVISION_TOP_DIR)/flat --period $(FLAT_REVISION_PERIOD)
+
+# The check must refuse a bank whose fill data registers take their ports straight to D, past
+# the port buffers and hold buffers, as a bank input budget too kind at FF would leave them
+FLAT_CASE_DIR := $(CHECKS_DIR)/flat/fill_unbuffered
+
+flat-timing-case: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(BANK_DIR)/final.v $(BANK_DIR)/final.spef
+	@mkdir -p $(FLAT_CASE_DIR)
+	sed -f tests/cases/flat_fill_registers_unbuffered.sed $(BANK_DIR)/final.v > $(FLAT_CASE_DIR)/mmc_bank.v
+	! cmp -s $(BANK_DIR)/final.v $(FLAT_CASE_DIR)/mmc_bank.v
+	$(call flat_session,$(TOP_DIR),$(BANK_DIR),$(FLAT_CASE_DIR)/mmc_bank.v,$(FLAT_BASE_PERIOD),func_FF,$(FLAT_CASE_DIR)/func_FF.txt)
+	! python3 scripts/check_flat.py mmc $(FLAT_CASE_DIR) --period $(FLAT_BASE_PERIOD) --runs func_FF > $(FLAT_CASE_DIR)/verdict.txt
+	grep '^FLAT FAIL mmc: hold -[0-9.]* ps at func FF' $(FLAT_CASE_DIR)/verdict.txt
