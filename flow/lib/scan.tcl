@@ -184,3 +184,205 @@ proc stitch_scan_chains {clock_port scan_in scan_out {asynchronous_ports {}} {ba
   }
   return $lengths
 }
+
+
+# The driver behind a net, through the buffers and inverter pairs that repair inserts:
+# its kind (port, cell or none), the port's name or the cell, and the input pin that
+# the walk entered last, which is NULL where the driver is right on the net
+proc scan_source {net} {
+  set entered "NULL"
+  for {set step 0} {$step < 32} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $entered]
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list none NULL $entered]
+    }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return [list cell $driver $entered]
+    }
+    set entered [$driver findITerm A]
+    set net [$entered getNet]
+  }
+  error "no driver found behind net [$net getName]"
+}
+
+proc is_scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# The flop whose scan input is on a net, if any
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
+# Chains ordered by clock leaf
+# Once the tree stands, the chains are stitched again so that each hop stays on one
+# leaf net where it can. Two flops on one leaf see almost no skew, so the hop meets
+# hold with the flop's own clock-to-output, while a hop onto a later leaf, often behind
+# a clock gate, needs hold buffers. Leaves are taken in a serpentine over bands of the
+# core by their centres, and each leaf's flops by nearest neighbour. Each chain keeps
+# its first and last flop, which stitching by location put near its ports, so that the
+# ports' paths stay short. The chains keep their count and equal lengths, and none ends
+# on a synchronizer's first stage.
+proc restitch_by_clock_leaf {clock_port scan_in scan_out {asynchronous_ports {}} {band 20.0}} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+
+  # Chain heads and tails as they stand
+  set heads [dict create]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst] || [clock_root $inst] ne $clock_port} {
+      continue
+    }
+    set input_net [[$inst findITerm SI] getNet]
+    lassign [scan_source $input_net] kind source
+    if {$kind eq "port" && [lsearch -exact $scan_in $source] >= 0} {
+      dict set heads $source $input_net
+    } elseif {$kind ne "cell" || ![is_scan_flop $source]} {
+      error "scan flop [$inst getName] is on no chain of $clock_port"
+    }
+    lappend members $inst
+  }
+  set tails {}
+  set ends {}
+  foreach port_in $scan_in port_out $scan_out {
+    if {![dict exists $heads $port_in]} {
+      error "no chain starts at $port_in"
+    }
+    lassign [scan_source [[$block findBTerm $port_out] getNet]] kind last entered
+    if {$kind ne "cell" || ![is_scan_flop $last] || $entered eq "NULL"} {
+      error "no scan flop ahead of $port_out"
+    }
+    lappend tails $entered
+    set first [scan_load [dict get $heads $port_in]]
+    if {$first eq "NULL"} {
+      error "no scan flop right behind $port_in"
+    }
+    lappend ends [list $first $last]
+  }
+  set kept [dict create]
+  foreach pair $ends {
+    foreach inst $pair {
+      dict set kept [$inst getName] 1
+    }
+  }
+
+  set leaves [dict create]
+  foreach inst $members {
+    if {[dict exists $kept [$inst getName]]} {
+      continue
+    }
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set leaf_order {}
+  dict for {leaf insts} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+    set x [expr {$x / [llength $insts]}]
+    set y [expr {$y / [llength $insts]}]
+    set row [expr {int($y / ($band * $units))}]
+    lappend leaf_order [list $row [expr {$row % 2 ? -$x : $x}] $leaf]
+  }
+  set leaf_order [lsort -real -index 1 $leaf_order]
+  set leaf_order [lsort -integer -index 0 $leaf_order]
+
+  set order {}
+  set last_x 0
+  set last_y 0
+  foreach entry $leaf_order {
+    set left [dict get $leaves [lindex $entry 2]]
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance 1e30
+      set index 0
+      foreach inst $left {
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $last_x) + abs($inst_y - $last_y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $index
+        }
+        incr index
+      }
+      set inst [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend order $inst
+      lassign [$inst getLocation] last_x last_y
+    }
+  }
+
+  # Old hops off, with any repair buffers that served them alone
+  set freed {}
+  set head_nets [dict values $heads]
+  foreach iterm [concat $tails [lmap inst $members {$inst findITerm SI}]] {
+    if {[lsearch -exact $head_nets [$iterm getNet]] < 0} {
+      lappend freed [$iterm getNet]
+    }
+    $iterm disconnect
+  }
+  while {[llength $freed] > 0} {
+    set net [lindex $freed 0]
+    set freed [lrange $freed 1 end]
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && $driver ne "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      set input_net [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      lappend freed $input_net
+    }
+  }
+
+  set chain_count [llength $scan_in]
+  set total [llength $order]
+  set lengths {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    lassign [lindex $ends $chain] first_flop last_flop
+    set chain_members [concat [list $first_flop] [lrange $order $first $last] [list $last_flop]]
+    set last_input [[[lindex $chain_members end] findITerm D] getNet]
+    if {[lsearch -exact $asynchronous_ports [driving_port $last_input]] >= 0} {
+      set chain_members [linsert [lrange $chain_members 0 end-1] end-1 [lindex $chain_members end]]
+    }
+    set net [dict get $heads [lindex $scan_in $chain]]
+    foreach inst $chain_members {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    [lindex $tails $chain] connect $net
+    lappend lengths [llength $chain_members]
+  }
+  return [list $lengths [dict size $leaves] [llength $members]]
+}

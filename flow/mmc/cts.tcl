@@ -213,6 +213,14 @@ while {1} {
 }
 puts "clock: $axi_stages AXI delay stages"
 global_connect
+
+# Chains again, by clock leaf
+source flow/lib/pins.tcl
+source flow/lib/scan.tcl
+lassign [restitch_by_clock_leaf clk {scan_in[16] scan_in[17] scan_in[18]} {scan_out[16] scan_out[17] scan_out[18]} {rst_n axi_rst_n}] \
+  core_lengths core_leaves
+lassign [restitch_by_clock_leaf axi_clk {scan_in[19]} {scan_out[19]} {rst_n axi_rst_n}] axi_lengths axi_leaves
+puts "scan: clk chains of [join $core_lengths {, }] flops over $core_leaves clock leaves, axi_clk chain of $axi_lengths flops over $axi_leaves"
 report_corners tree
 
 # Port budgets from the mean arrival
@@ -229,7 +237,7 @@ repair_timing -setup -setup_margin 0
 # The 10 ps to spare cover the few ps by which flat timing reads hold at the bank
 # boundary worse than the bank's views do.
 unset_dont_use {BUFx2_* BUFx3_* BUFx4_*}
-repair_timing -hold -hold_margin 10
+repair_hold cts 10
 detailed_placement
 global_connect
 

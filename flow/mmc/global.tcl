@@ -37,7 +37,7 @@ with_output_to_variable limits {
 puts "global: [regexp -all {VIOLATED} $limits] pins over the slew, load or fanout limits on the routes"
 repair_timing -setup -setup_margin 0
 unset_dont_use {BUFx2_* BUFx3_* BUFx4_*}
-repair_timing -hold -hold_margin 10
+repair_hold global 10
 
 global_route -start_incremental
 detailed_placement

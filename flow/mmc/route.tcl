@@ -85,7 +85,7 @@ puts "route: $removed AXI delay stages taken out"
 # alone). The constraints are read again once hold is repaired.
 set_output_delay {*}[at_mean_arrival clk] -min -30 \
   [get_ports {req0_ready req1_ready rsp0_valid rsp0_data rsp1_valid rsp1_data mem_req_valid mem_req_data mem_fill_ready scan_out}]
-repair_timing -hold -hold_margin 8
+repair_hold route 8
 read_sdc_checked $sdc
 set_propagated_clock [all_clocks]
 detailed_placement

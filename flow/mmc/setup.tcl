@@ -7,6 +7,7 @@ file mkdir $build
 
 source flow/lib/report.tcl
 source flow/lib/checks.tcl
+source flow/lib/hold.tcl
 
 if {[info exists ::env(TOP_NETLIST)]} {
   set netlist $::env(TOP_NETLIST)

@@ -148,13 +148,22 @@ foreach entry $sram_clocks {
 }
 detailed_placement
 global_connect
+
+# Chains again, by clock leaf
+source flow/lib/pins.tcl
+source flow/lib/scan.tcl
+lassign [restitch_by_clock_leaf clk [port_bits scan_in*] [port_bits scan_out*] rst_n] lengths leaf_count
+puts "scan: chains of [join $lengths {, }] flops over $leaf_count clock leaves"
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  error "scan chains are not of equal length"
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Port budgets from the mean arrival
 # With the tree in place, a port path also carries the derates between the mean
-# register and its own (about 35 ps at SS), and an input path needs about 40 ps of
-# hold buffers, since its minimum delay outside is 0. The aims grow by that much.
+# register and its own (about 35 ps at SS), and an input path whose earliest arrival
+# outside is small still needs hold buffers. The aims grow by that much.
 set ::clock_tree_built 1
 read_sdc_checked $sdc
 aim_port_paths 120 120
@@ -171,7 +180,7 @@ repair_timing -setup -setup_margin 0
 # ps worse in flat timing at the top.
 read_sdc_checked $sdc
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 10
+repair_hold cts 10
 detailed_placement
 global_connect
 

@@ -25,7 +25,7 @@ global_route -congestion_report_file $build/reports/global.congestion.rpt -verbo
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_hold global 10
 
 # A hold buffer at the far end of an SRAM write-data net, which reaches all four data
 # SRAMs, left the net's driver over the slew limit, so slew and load are repaired again.

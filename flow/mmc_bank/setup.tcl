@@ -11,6 +11,7 @@ file mkdir $build
 
 source flow/lib/report.tcl
 source flow/lib/checks.tcl
+source flow/lib/hold.tcl
 
 if {[info exists ::env(BANK_NETLIST)]} {
   set netlist $::env(BANK_NETLIST)
