@@ -23,7 +23,7 @@ define layout_stage
 	@grep -h -E '^(floorplan|place|placed|scan|views|clock|tree|cts|global|route|final|gds): ' $(2) || true
 endef
 
-.PHONY: top-flat-1g bank-floorplan bank-place bank-placed bank-cts bank-global bank-routed bank-final bank-views bank-picture top-floorplan top-place top-placed top-cts top-global top-routed top-final top-picture top-flat layout-pictures bank-check top-check bank-check-case
+.PHONY: port-budgets hold-buffers top-flat-1g bank-floorplan bank-place bank-placed bank-cts bank-global bank-routed bank-final bank-views bank-picture top-floorplan top-place top-placed top-cts top-global top-routed top-final top-picture top-flat layout-pictures bank-check top-check bank-check-case
 
 bank-floorplan: $(BANK_DIR)/floorplan.odb
 bank-place: $(BANK_DIR)/place.odb
@@ -194,3 +194,26 @@ bank-check-case: $(BANK_DIR)/place.odb
 # Feed points of the chip's bump pads on the top's M9 straps, for the drop analysis at sign-off
 signoff/mmc.bumps.toml: $(TOP_DIR)/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< $@
+
+# Bank port budgets from hold at FF, flat through the routed top and at the bank alone
+BUDGET_DIR := $(TOP_DIR)/budgets
+BUDGET_RUNS := bank_func bank_shift flat_func flat_shift
+
+port-budgets: $(foreach run,$(BUDGET_RUNS),$(BUDGET_DIR)/$(run).txt) scripts/port_budgets.py
+	python3 scripts/port_budgets.py --bank $(BUDGET_DIR)/bank_func.txt $(BUDGET_DIR)/bank_shift.txt \
+	  --flat $(BUDGET_DIR)/flat_func.txt $(BUDGET_DIR)/flat_shift.txt | tee $(BUDGET_DIR)/budgets.txt
+
+$(BUDGET_DIR)/%.txt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(BANK_DIR)/final.v $(BANK_DIR)/final.spef flow/mmc/port_slack.tcl
+	@mkdir -p $(@D)
+	PORT_SLACK_LEVEL=$(word 1,$(subst _, ,$*)) PORT_SLACK_MODE=$(word 2,$(subst _, ,$*)) PORT_SLACK_OUT=$@ \
+	  $(PNR) flow/mmc/port_slack.tcl > $(BUDGET_DIR)/$*.log 2>&1 || { tail -20 $(BUDGET_DIR)/$*.log; exit 1; }
+
+# Hold buffers by role at both levels, from the cells that each hold repair inserted, and the
+# block's figure with the bank counted eight times
+HOLD_REPORT := $(TOP_DIR)/reports/hold_buffers.txt
+
+hold-buffers: $(BANK_DIR)/final.def $(TOP_DIR)/final.def scripts/hold_buffers.py
+	python3 scripts/hold_buffers.py mmc_bank $(BANK_DIR)/final.def --inserted $(BANK_DIR)/reports/*.hold_cells.txt > $(HOLD_REPORT)
+	python3 scripts/hold_buffers.py mmc $(TOP_DIR)/final.def --inserted $(TOP_DIR)/reports/*.hold_cells.txt \
+	  --bank-cells $$(sed -n 's/^mmc_bank: .*, \([0-9]*\) hold cells in .*/\1/p' $(HOLD_REPORT)) >> $(HOLD_REPORT)
+	@cat $(HOLD_REPORT)

@@ -22,18 +22,79 @@ sdc = ["constraints/mmc_bank.shift.sdc"]
 
 # Port budgets
 # Every bank port is registered at its pin, and the top spends most of the crossbar cycle on wire, arbiter and mux,
-# so 70% of the period lies outside the bank on both sides.
+# so 70% of the period lies outside the bank on both sides. The earliest arrivals and the outputs' hold
+# requirements are the SDC's, per interface, the same in both modes.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_pct = [0.0, 70.0]
-output_pct = [0.0, 70.0]
+input_ns = [0.055, 0.729]
+output_ns = [0.020, 0.729]
+
+[[timing.port]]
+name = ["rsp_credit", "cfg_*"]
+modes = ["func"]
+input_ns = [0.04, 0.729]
+
+[[timing.port]]
+name = ["miss_credit"]
+modes = ["func"]
+input_ns = [0.02, 0.729]
+
+[[timing.port]]
+name = ["fill_valid", "fill_entry*", "fill_data*"]
+modes = ["func"]
+input_ns = [0.005, 0.729]
+
+[[timing.port]]
+name = ["acc_out_credit_*", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.729]
+
+[[timing.port]]
+name = ["fill_credit"]
+modes = ["func"]
+output_ns = [0.01, 0.729]
+
+[[timing.port]]
+name = ["acc_in_free_*", "acc_out_valid", "acc_out_bank*", "acc_out_data*", "rsp_valid", "rsp_data*", "miss_valid", "miss_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.729]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+input_ns = [0.055, 5.0]
+output_ns = [0.020, 5.0]
+
+[[timing.port]]
+name = ["rsp_credit", "cfg_*"]
+modes = ["shift"]
+input_ns = [0.04, 5.0]
+
+[[timing.port]]
+name = ["miss_credit"]
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+
+[[timing.port]]
+name = ["fill_valid", "fill_entry*", "fill_data*"]
+modes = ["shift"]
+input_ns = [0.005, 5.0]
+
+[[timing.port]]
+name = ["acc_out_credit_*", "scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["fill_credit"]
+modes = ["shift"]
+output_ns = [0.01, 5.0]
+
+[[timing.port]]
+name = ["acc_in_free_*", "acc_out_valid", "acc_out_bank*", "acc_out_data*", "rsp_valid", "rsp_data*", "miss_valid", "miss_data*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["*"]
