@@ -2,9 +2,9 @@
 
 puts [worst_paths 10]
 
-# On the development copy of the base these were the request port 1 path into the request
-# stage's head flag and the AXI4-Lite reset synchronizer's paths into the slots' held data,
-# through the write strobe's buffers (9 gates).
+# On the base no setup path lies under 20 ps at SS, so the round changes nothing; on the
+# base of release 1.0 these were the request port 1 path into the request stage's head flag
+# and the AXI4-Lite reset synchronizer's paths into the slots' held data (11 gates).
 set gates [gates_on_late_paths R 20 100]
 puts "eco: LVT for [llength $gates] gates: [lsort $gates]"
 foreach name $gates {

@@ -2,9 +2,9 @@
 
 puts [worst_paths 10]
 
-# Round 1 leaves some paths whose gates are LVT already, such as the request ports' paths
-# through their hold buffers into the head flags. SLVT is the next step, well within the
-# specification's 25% of cells.
+# SLVT is the next step for paths whose gates are LVT already, well within the
+# specification's 25% of cells. On the base no path is left under 15 ps, so the round
+# changes nothing; on the base of release 1.0 it took 32 gates of the request ports' paths.
 set gates [gates_on_late_paths L 15 100]
 puts "eco: SLVT for [llength $gates] gates: [lsort $gates]"
 foreach name $gates {

@@ -2,8 +2,8 @@
 
 puts [worst_paths 10]
 
-# On the development copy of the base these were the two worst paths, from the lookup's
-# extract slot into the pool's ready bits and from there into the input stage (15 gates).
+# On the base these were the output stage's acc_out_data registers into their ports and the
+# lookup's extract slot into the pool's ready bits, between 34 and 45 ps (40 gates).
 set gates [gates_on_late_paths R 45 100]
 puts "eco: LVT for [llength $gates] gates: [lsort $gates]"
 foreach name $gates {
