@@ -5,8 +5,9 @@ Design review
 The plan was reviewed by reviewers who had no part in it and had only the requirements and
 the plan. They worked concrete cases through it step by step, recomputed its budgets and
 reported only faults that they could show. Findings R1 to R12 come from the review before any
-design work, and S1 to S5 from a second review of the plan as fixed. The table keeps the
-result, and every fix is part of the specification.
+design work, and S1 to S5 from a second review of the plan as fixed. H1 to H5 are failing
+cases of the hold recovery of release 1.1. The table keeps the result, and every fix is part
+of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +158,45 @@ result, and every fix is part of the specification.
      - high
      - mem_fill_ready is 0 during the core reset, and the fabric withdraws a pending fill.
      - bench run core_reset (a fill offered during and in the first cycle after the reset)
+   * - H1
+     - Flat timing through the banks was printed but not judged, so ``make signoff`` passed
+       a block whose banks and top each met hold alone while a bank input raced its
+       register flat, as a bank whose fill data registers take their ports straight to D
+       does (hold -17.1 ps at FF).
+     - high
+     - Flat timing of both revisions, both modes, setup at SS and hold at FF, is an own
+       check of ``make signoff`` and fails on any negative slack or missing result.
+     - own checks flat-timing, flat-timing-1g and the case flat-timing-case
+   * - H2
+     - A bank's earliest input arrival taken from nominal clock arrivals leaves out the
+       derates on the top's and the bank's clock branches below the clock port, which flat
+       timing keeps (about 25 ps at FF), so a budget kinder by that much passes the bank
+       and fails flat.
+     - high
+     - The budgets are read from flat hold at FF through every bank pin against the bank
+       alone, which carries those derates, less a guard of 15 ps (specification, section
+       Bank port budgets).
+     - ``make port-budgets`` on the rebuilt block, flat timing check
+   * - H3
+     - A bank budget given as a share of the period grows ten times at the 10 ns shift
+       clock, while the kit's scan flops keep their hold check on D in the shift mode, so
+       shift-mode hold at FF would be judged against an earliest arrival that no path has.
+     - medium
+     - The earliest arrivals are given in ps, the same in both modes' constraints and port
+       entries.
+     - sign-off slack of mmc_bank and mmc_bank_1g in the shift mode, flat timing shift FF
+   * - H4
+     - The kit's delay cells give more FF delay per cell than BUFx2 but cost more SS delay
+       per ps of FF hold (2.10 against 1.88 for HB4xp67 and BUFx2 at 10 ps slew and 1 fF),
+       so hold repair with them can take a near-critical path under its setup target.
+     - medium
+     - Hold repair takes the delay cells but keeps 7 ps of setup slack at 1000 ps on every
+       path it pads, no less than the top's sign-off margin at 1.0 GHz.
+     - sign-off setup at SS of all four levels, flat timing at SS
+   * - H5
+     - Hold buffers counted by name miss those that a repair or an ECO inserts under another
+       name, and chains counted per end count shared cells twice.
+     - low
+     - Each hold repair lists the cells that it inserts, and the count takes every cell
+       once, by the pins that its chain ends on, with the block as eight banks and the top.
+     - ``make hold-buffers``, figures in the run record of the hold recovery

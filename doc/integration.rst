@@ -137,7 +137,7 @@ the intersection units sit next to its west edge.
 Power
 =====
 
-The block draws about 517 mW at the sustained workload and 960 MHz (TT, run lead-top-ir3 of
+The block draws about 517 mW at the sustained workload and 960 MHz (TT, run ir-top-3 of
 the top's sign-off power and drop checks), of which the eight banks take 497 mW. The chip feeds it through
 flip-chip bumps above M9, and the block places its M9 straps under them. The static drop
 from the bump pads down to every cell is held to 3% per rail inside the block, 1% in each

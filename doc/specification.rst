@@ -415,6 +415,64 @@ inside the grant loop, which would then total 66 + 234 + 60 + 234 + 120 + 234 + 
 196 ps of slack and the forward path 305 ps. At 960 MHz each path gains about 40 ps. Flat
 timing across the hierarchy after routing is what proves these figures.
 
+Bank port budgets
+-----------------
+
+Every bank port is registered at its pin, so each side of a port path has the other's cycle
+to spare, and the latest arrival of an input and the required time of an output leave the
+top 70% of the period. The earliest arrival of an input matters as much. A bank whose inputs
+may change right at its registers' mean clock arrival needs hold buffers ahead of every input
+register, and there are eight banks. The earliest arrivals, and the hold requirement of the
+outputs, are therefore taken from the routed block rather than set to 0.
+
+We time hold at FF in both modes twice. Flat through the routed top, we read the worst hold
+slack through every pin of every bank. At the bank alone, with an earliest arrival of 0 at
+every port, we read the worst hold slack at that port. Both read the same paths inside the
+bank, so their difference is the earliest arrival that makes the bank alone see what the
+block sees: the derated early arrival at the pin less the late clock arrival at the port
+register, counted from the mean register arrival. The top's register trees and the banks'
+trunk split at the clock port, so flat timing removes no clock pessimism below it. At FF the
+5% derates on the two clock paths (about 240 ps to the top's registers and 270 ps to the
+banks') come to about 25 ps against some 11 ps inside a bank, and the difference carries that
+too, as well as the few ps by which hold inside a bank reads worse flat than alone. For an
+output the difference is the hold requirement that the outside relaxes.
+
+Each interface takes the worst difference over its pins, the eight banks and both modes, less
+a guard of 15 ps for the clock trees of a rebuild (the top balances its register trees to the
+banks' within 12 ps at SS), rounded down to 5 ps. Where that is below 0 the budget stays at 0.
+At the crossbar, response and miss outputs that leaves the top to pad its side of the path,
+since the top times the bank's outputs from the bank's own timing view and its hold repair
+sees the early clock-to-output. Both modes take the same values in ps, since the scan flops
+keep their hold check on D in the shift mode as well, and a share of the period would grow
+ten times at the 10 ns shift clock. scan_in stays at 0 because banks 0 to 3 take it straight
+from the top's ports. The bank's own hold repair still keeps 10 ps in hand at every end.
+
+The differences below were read on the routed layouts of release 1.0 (``make port-budgets``
+at commit a10d201), and again on the rebuilt block with these budgets, where every interface
+kept its budget and the guard.
+
+=================  =====================================  ===========  ==========  ======
+interface          ports                                  release 1.0  rebuilt     budget
+=================  =====================================  ===========  ==========  ======
+crossbar input     acc_in_valid, acc_in_data              72.3         78.9        55
+configuration      cfg_valid, cfg_data, cfg_flush         58.8         79.6        40
+response credit    rsp_credit                             55.8         67.5        40
+miss credit        miss_credit                            39.9         68.7        20
+fill               fill_valid, fill_entry, fill_data      24.2         23.9        5
+crossbar credit    acc_out_credit_level1, _level2         14.5         23.6        0
+scan input         scan_in                                21.0         16.3        0
+scan output        scan_out                               35.3         39.0        20
+fill credit        fill_credit                            27.9         27.1        10
+crossbar free      acc_in_free_*                          16.5         11.6        0
+response           rsp_valid, rsp_data                    6.0          -0.2        0
+miss               miss_valid, miss_data                  10.0         -3.3        0
+crossbar output    acc_out_valid, acc_out_bank, _data     -19.0        -21.8       0
+=================  =====================================  ===========  ==========  ======
+
+The first seven rows are inputs, with the earliest arrival in ps after the mean register
+arrival, and the rest outputs, with the hold requirement that the outside relaxes. Flat
+timing through the banks, which ``make signoff`` runs as a check, is what proves the budgets.
+
 SRAM read cycle
 ---------------
 

@@ -22,6 +22,9 @@ router's count.
    :file: runs.csv
    :header-rows: 1
 
+Rows whose name starts with ``ir-`` are the sign-off command's power and drop checks alone
+(``--only power,ir``) on a top with a trial grid, and their figures are in ``top-ir.rst``.
+
 Rows whose name starts with ``eco-`` are rounds of the 1.0 GHz revision's timing ECO
 (``make eco-top``), timed by the stage at 1000 ps; ``not read`` marks a figure that the
 stage does not report.

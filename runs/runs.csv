@@ -32,3 +32,6 @@ eco-bank-10-1,mmc_bank_1g,"bank-10 netlist; ECO round 1, 1 gate swapped to LVT",
 eco-top-13-1,mmc_1g,"top-13 netlist, eco-bank-10-1 views; ECO round 1, 11 gates swapped to LVT",final,9.3,0.0,8.8,not measured,0,not read,70.3,not read,eco.rst
 eco-top-13-2,mmc_1g,"same; ECO round 2, 32 gates swapped to SLVT",final,23.6,0.0,8.8,not measured,0,not read,70.3,not read,eco.rst
 eco-top-13-3,mmc_1g,"same; ECO round 3, 5 gates on the reset's path into mem_req_valid swapped to SLVT",final,23.6,0.0,8.8,not measured,0,not read,70.3,not read,eco.rst
+ir-top-1,mmc,"routed top-12 with a trial grid: M7 pairs every 5.4 um, M8 0.76 um, M9 1.6 um at 7.2 um, pads; power and drop checks alone",drop,not read,not read,not read,not read,not read,not read,not read,not read,top-ir.rst
+ir-top-2,mmc,"same as ir-top-1 with the VDD strap over the middle of the bank straps",drop,not read,not read,not read,not read,not read,not read,not read,not read,top-ir.rst
+ir-top-3,mmc,"top-13 with M8 0.96 um and M9 2.0 um; power and drop checks alone",drop,not read,not read,not read,not read,not read,not read,not read,not read,top-ir.rst

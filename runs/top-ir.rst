@@ -43,10 +43,10 @@ grid                                                   VDD         VSS         r
 =====================================================  ==========  ==========  ==============
 before: M7 at 10.8 um a rail, M9 1.6 um at 21.6 um,    8.0%        11.2%       mmc (d3e1bf8)
 single-point bumps
-pairs every 5.4 um, first offset, M8 0.76 um,          2.74%       1.91%       lead-top-ir
+pairs every 5.4 um, first offset, M8 0.76 um,          2.74%       1.91%       ir-top-1
 M9 1.6 um at 7.2 um, pads
-same, VDD strap over the middle of the bank straps     1.94%       1.53%       lead-top-ir2
-same, M8 0.96 um and M9 2.0 um, rebuilt top            1.58%       1.35%       lead-top-ir3
+same, VDD strap over the middle of the bank straps     1.94%       1.53%       ir-top-2
+same, M8 0.96 um and M9 2.0 um, rebuilt top            1.58%       1.35%       ir-top-3
 =====================================================  ==========  ==========  ==============
 
 In the second run the worst VDD point, the middle of bank 1's straps, was 2.25 to 2.6 um

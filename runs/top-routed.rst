@@ -4,7 +4,7 @@ Top from placement to GDS
 The top was taken from placement through the clock tree, routing to M7, fill and a
 GDS with the eight bank layouts merged in, on the netlist of the reset change (27,837
 cells, 10,080 flops) and the bank-9 views. Every stage ran at eight threads on
-laypnr's OpenROAD commands. The figures are at SS against 1000 ps unless a line says
+OpenROAD's commands in the router. The figures are at SS against 1000 ps unless a line says
 otherwise.
 
 Repeaters on the spine
@@ -227,8 +227,9 @@ grant loop                     +24.3 ps        +23.1 ps          +35.6 ps
 The grant loop gained 12.5 ps from the ECO's SLVT swaps on its gates (``runs/eco.rst``).
 The forward path still spends about 157 ps from the bank's pin to its input register, on
 a port buffer and three hold buffers, because the bank's constraints give every input an
-earliest arrival of 0 ps. A budget taken from the top's shortest real path to a bank pin
-would remove most of those buffers, but the specification's limits for the bank hold the
-earliest input arrival to at most 0% of the period (``input_pct`` of 0.0), so sign-off
-refuses any larger minimum input delay. We left the constraints at 0 ps and did not
-change the end flops, since the paths meet 1.0 GHz flat with 36 ps to spare.
+earliest arrival of 0 ps. This record said that the specification's limits held that
+arrival to 0% of the period. They don't: the bank's limits in the specification carry no
+port entry, since a partition's port budgets are the project's own, and the 0.0 was the
+first value of ``input_pct`` in the bank's own port entry. We did not change the end flops,
+since the paths meet 1.0 GHz flat with 36 ps to spare. Release 1.1 derives the bank's
+earliest arrivals from flat hold at FF (``runs/hold-recovery.rst``).
