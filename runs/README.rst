@@ -44,6 +44,8 @@ The records below explain the runs that decided something.
   banks and the chip's bump pads that closed it, and the bank's SRAM bar vias.
 * ``eco.rst``: the timing ECO stage of the 1.0 GHz revision, its checks and its rounds,
   and flat timing of both revisions.
+* ``hold-recovery.rst``: where release 1.0's hold buffers sat, the scan, port budget and
+  delay cell fixes of release 1.1, and the counts before and after.
 
 The pictures show each level after its last placement stage: the bank
 (``mmc_bank_placed.png``, SRAMs in green, the hatched strips kept at low density for

@@ -214,5 +214,30 @@ The frozen check finds the same 15 cells resized and 52 nets with new wires.
 Not run
 -------
 
-* Flat timing is not part of the stage's checks, which time the top on the bank's views;
-  ``make top-flat-1g`` is run after it.
+* Flat timing is not part of the stage's checks, which time the top on the bank's views.
+  The own check flat-timing-1g times the revision flat once the rounds are done, and
+  ``make signoff`` runs it.
+
+Rounds on the base of release 1.1
+---------------------------------
+
+The rebuilt base (layout runs bank-11 and top-14, ``runs/hold-recovery.rst``) starts with
+more setup slack at 1000 ps than release 1.0's, so the rounds ran again with the same rules
+and changed less. The top's round 3 of release 1.0 named five gates of the old base's reset
+path, which the rebuilt top names otherwise, and was dropped, since no path of the new top
+asks for it (flat setup at 1.0 GHz +18.8 ps at SS).
+
+=====  =====  ================  ==================  ========  =======  ==========
+level  round  changes           setup SS WNS / TNS  hold FF   changed  cumulative
+=====  =====  ================  ==================  ========  =======  ==========
+bank   base                     +34.3 / 0.0 ps      +10.2 ps
+bank   1      40 gates to LVT   +42.0 / 0.0 ps      +10.2 ps  40       40 (0.15%)
+top    base                     +30.9 / 0.0 ps      +10.3 ps
+top    1      none under 20 ps  +30.9 / 0.0 ps      +10.3 ps  0        0
+top    2      none under 15 ps  +30.9 / 0.0 ps      +10.3 ps  0        0
+=====  =====  ================  ==================  ========  =======  ==========
+
+Each round's netlist is proven equivalent to its base's, and the ECO case that takes out every
+hold buffer of the bank now reads hold -18.1 ps at FF (the worst hold paths of the rebuilt bank
+carry no buffer, so taking out those on the 200 worst paths, as before, left hold at +3.2 ps).
+

@@ -35,3 +35,8 @@ eco-top-13-3,mmc_1g,"same; ECO round 3, 5 gates on the reset's path into mem_req
 ir-top-1,mmc,"routed top-12 with a trial grid: M7 pairs every 5.4 um, M8 0.76 um, M9 1.6 um at 7.2 um, pads; power and drop checks alone",drop,not read,not read,not read,not read,not read,not read,not read,not read,top-ir.rst
 ir-top-2,mmc,"same as ir-top-1 with the VDD strap over the middle of the bank straps",drop,not read,not read,not read,not read,not read,not read,not read,not read,top-ir.rst
 ir-top-3,mmc,"top-13 with M8 0.96 um and M9 2.0 um; power and drop checks alone",drop,not read,not read,not read,not read,not read,not read,not read,not read,top-ir.rst
+bank-11,mmc_bank,"synthesis, 22,488 cells, 8,874 flops; scan chains by clock leaf, port budgets from flat hold, delay cells in hold repair; clean clone at 5cda9d2",final,34.3,0.0,10.2,0,0,5181.5,62.5,0,hold-recovery.rst
+top-14,mmc,"synthesis, 27,873 cells, 10,080 flops; bank-11 views; scan chains by clock leaf, delay cells in hold repair; clean clone at 5cda9d2",final,30.9,0.0,10.3,0,0,8564.3,70.3,0,hold-recovery.rst
+eco-bank-11-1,mmc_bank_1g,"bank-11 netlist; ECO round 1, 40 gates swapped to LVT",final,42.0,0.0,10.2,not measured,0,not read,not read,not read,eco.rst
+eco-top-14-1,mmc_1g,"top-14 netlist, eco-bank-11-1 views; ECO round 1 found no path under 20 ps and changed nothing",final,30.9,0.0,10.3,not measured,0,not read,70.3,not read,eco.rst
+eco-top-14-2,mmc_1g,"same; ECO round 2 found no path under 15 ps and changed nothing",final,30.9,0.0,10.3,not measured,0,not read,70.3,not read,eco.rst
