@@ -146,23 +146,24 @@ level         plan          measured                     reason
 ============  ============  ===========================  ============================================
 bank          26,000        22,480 cells in synthesis,   even at 24 entries the tracker, pool and
                             8,874 of them registers;     queues take fewer cells than the estimate;
-                            29,953 placed                placement adds the port buffers and the
+                            26,712 placed                placement adds the port buffers and the
                                                          hold buffers of the SRAM inputs
 top           19,000        27,692 cells in synthesis,   the plan had two holding registers per bank
                             10,080 of them registers;    source, and the design has a queue of two
-                            49,420 placed                entries per level and an offer register
+                            48,660 placed                entries per level and an offer register
                                                          beside each of the ten sources, which keep
                                                          the crossbar cycle to wire, arbiter and
                                                          mux; placement adds the spine's repeaters,
                                                          the clock trees and the hold buffers of
-                                                         the scan hops and ports
-all levels    about         289,044 placed               the two above, with the banks counted
+                                                         the ports and of the banks' outputs
+all levels    about         262,356 placed               the two above, with the banks counted
               227,000                                    eight times; 207,532 in synthesis
 ============  ============  ===========================  ============================================
 
-The synthesis figures are the sign-off runs' (``mmc_bank`` and ``mmc``), and the placed figures
-are counted in the routed base's DEF (layout runs bank-10 and top-13). Both leave out
-macros, and the placed ones also fill, decap and tap cells, as sign-off counts them.
+The synthesis figures are the sign-off runs' of release 1.0 (``mmc_bank`` and ``mmc``), and
+the placed figures are counted in the routed base's DEF of release 1.1 (layout runs bank-11
+and top-14 at 5cda9d2; 29,953 and 49,420 in release 1.0). Both leave out macros, and the
+placed ones also fill, decap and tap cells, as sign-off counts them.
 
 Miss handling
 -------------

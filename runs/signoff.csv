@@ -34,32 +34,32 @@ mmc_1g,wire_length_um,1.35727e+06
 mmc_bank,bench_hit_latency_cycles,19
 mmc_bank,bench_lookups_per_cycle,2
 mmc_bank,bench_lookups_per_cycle_random,1.526
-mmc_bank,cell_area_um2,5443.52
+mmc_bank,cell_area_um2,5181.45
 mmc_bank,core_area_um2,17819.8
 mmc_bank,die_area_um2,18199.9
 mmc_bank,excepted_endpoints,8
 mmc_bank,exceptions,6
-mmc_bank,hold_slack_ns,0.007409
+mmc_bank,hold_slack_ns,0.010277
 mmc_bank,max_delays_ns,11.0417
 mmc_bank,period_ns,1.04167
-mmc_bank,power_mw,62.0735
-mmc_bank,setup_slack_ns,0.051139
+mmc_bank,power_mw,61.9485
+mmc_bank,setup_slack_ns,0.062578
 mmc_bank,synth_cells,22480
 mmc_bank,timed_endpoints,37530
-mmc_bank,wire_length_um,272591
+mmc_bank,wire_length_um,281479
 mmc_bank_1g,bench_hit_latency_cycles,19
 mmc_bank_1g,bench_lookups_per_cycle,2
 mmc_bank_1g,bench_lookups_per_cycle_random,1.526
-mmc_bank_1g,cell_area_um2,5443.52
+mmc_bank_1g,cell_area_um2,5181.45
 mmc_bank_1g,core_area_um2,17819.8
 mmc_bank_1g,die_area_um2,18199.9
 mmc_bank_1g,excepted_endpoints,8
 mmc_bank_1g,exceptions,6
-mmc_bank_1g,hold_slack_ns,0.007409
+mmc_bank_1g,hold_slack_ns,0.010277
 mmc_bank_1g,max_delays_ns,11
 mmc_bank_1g,period_ns,1
-mmc_bank_1g,power_mw,63.2928
-mmc_bank_1g,setup_slack_ns,0.039889
+mmc_bank_1g,power_mw,63.1634
+mmc_bank_1g,setup_slack_ns,0.052873
 mmc_bank_1g,synth_cells,22480
 mmc_bank_1g,timed_endpoints,37530
-mmc_bank_1g,wire_length_um,272591
+mmc_bank_1g,wire_length_um,281477

@@ -103,3 +103,44 @@ checkout beside the lock::
     SIGNOFF PASS mmc_1g: 31 passed; not applicable: antenna, rebuilt, faults
 
 Each run's figures equal those recorded in ``runs/signoff.csv``.
+
+Release 1.1 candidate
+---------------------
+
+A clean clone at 5cda9d2 (beside the specification's lock) rebuilt both levels with the hold
+recovery of ``runs/hold-recovery.rst`` and ran the ECO rounds. The banks' whole runs with
+``--record`` passed and wrote their rows of ``runs/signoff.csv``::
+
+    SIGNOFF PASS mmc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup/func/SS   0.062578 ns (at least 0), scan_in[1] to u_tracker.g_entry[14].line_sector[1]$_DFF_P_/SI
+    hold/func/FF    0.010277 ns (at least 0), acc_in_free_level1[1]$_SDFF_PP0_/QN to access[80]$_DFF_P_/SI
+    power total     61.95 mW (62.07 in release 1.0)
+    drop/VDD        0.72286 % (at most 1), drop/VSS 0.505 %
+    drc             0 violations on 39 of 192 windows
+    mutants         29 of 30 and 20 of 20 caught
+
+    SIGNOFF PASS mmc_bank_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    setup/func/SS   0.052873 ns, hold/func/FF 0.010277 ns
+    power total     63.16 mW (63.29 in release 1.0)
+    drop/VDD        0.73957 %
+
+In the same clone ``make own-checks`` passed all 11 checks, among them flat timing (base
++37.8 ps setup at 960 MHz at SS and +10.2 ps hold at FF, revision +18.8 ps and +10.2 ps at
+1.0 GHz, crossbar forward path +66.1 ps and grant loop +34.0 ps at 1000 ps) and its case
+(hold -17.1 ps at FF), and ``make bench-cases`` refused every case.
+
+The tops' whole runs (``mmc`` and ``mmc_1g``) had not finished when the session ended, so
+they are not recorded and the rows of ``runs/signoff.csv`` for the tops are still release
+1.0's. Every check of theirs that had finished had passed, the timing checks among them, whose
+reports read setup +61.9 ps (960 MHz) and +21.4 ps (1.0 GHz) at SS and hold +10.3 ps at FF.
+The first ``mmc_1g`` run was stopped by the machine running out of memory while five runs
+shared it, and was started again alone with the top's.
+
+DRC beyond the sampled windows
+------------------------------
+
+Each drc run checks a fifth of the die's windows. On the release 1.1 candidate's bank the
+record run and the extra runs ``--only drc --seed 1`` to ``--seed 4`` (each with its own
+``--out``) checked 39 windows each, 102 of the 192 windows together, with no marker outside
+the rules that stock blocks also break. More seeds on the bank and at least four on the top
+are still to run.
