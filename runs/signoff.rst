@@ -129,12 +129,15 @@ In the same clone ``make own-checks`` passed all 11 checks, among them flat timi
 1.0 GHz, crossbar forward path +66.1 ps and grant loop +34.0 ps at 1000 ps) and its case
 (hold -17.1 ps at FF), and ``make bench-cases`` refused every case.
 
-The tops' whole runs (``mmc`` and ``mmc_1g``) had not finished when the session ended, so
-they are not recorded and the rows of ``runs/signoff.csv`` for the tops are still release
-1.0's. Every check of theirs that had finished had passed, the timing checks among them, whose
-reports read setup +61.9 ps (960 MHz) and +21.4 ps (1.0 GHz) at SS and hold +10.3 ps at FF.
-The first ``mmc_1g`` run was stopped by the machine running out of memory while five runs
-shared it, and was started again alone with the top's.
+The tops' whole runs (``mmc`` and ``mmc_1g``) were stopped while their drc was in the first tenth of its
+first windows, since the 463 windows would have run past the time this work had to land. So
+they are not recorded, and the rows of ``runs/signoff.csv`` for the tops are still release
+1.0's. Every check of theirs that had finished had passed: all but drc, mutants and the checks
+that read the whole run at ``mmc``, and routing and frozen as well at ``mmc_1g``. Their
+timing reports read setup +61.9 ps (960 MHz) and +21.4 ps (1.0 GHz) at SS and hold +10.3 ps
+at FF, and their drop logs 1.57% VDD and 1.34% VSS (960 MHz) and 1.60% and 1.37% (1.0 GHz).
+The first ``mmc_1g`` run had been stopped by the machine running out of memory while five
+runs shared it.
 
 DRC beyond the sampled windows
 ------------------------------
