@@ -130,7 +130,7 @@ In the same clone ``make own-checks`` passed all 11 checks, among them flat timi
 (hold -17.1 ps at FF), and ``make bench-cases`` refused every case.
 
 The tops' whole runs (``mmc`` and ``mmc_1g``) were stopped while their drc was in the first tenth of its
-first windows, since the 463 windows would have run past the time this work had to land. So
+windows, since the 463 windows would have run past the time this work had to land. So
 they are not recorded, and the rows of ``runs/signoff.csv`` for the tops are still release
 1.0's. Every check of theirs that had finished had passed: all but drc, mutants and the checks
 that read the whole run at ``mmc``, and routing and frozen as well at ``mmc_1g``. Their
