@@ -143,7 +143,9 @@ DRC beyond the sampled windows
 ------------------------------
 
 Each drc run checks a fifth of the die's windows. On the release 1.1 candidate's bank the
-record run and the extra runs ``--only drc --seed 1`` to ``--seed 4`` (each with its own
-``--out``) checked 39 windows each, 102 of the 192 windows together, with no marker outside
-the rules that stock blocks also break. More seeds on the bank and at least four on the top
-are still to run.
+record run and the extra runs ``--only drc`` with seeds 1 to 12 and 14 (each with its own
+``--out``, one or two threads each) checked 39 windows each, 123 of the 192 windows together,
+read from each window's clip. None found a marker outside the rules that stock blocks also
+break (28,085 to 30,801 such markers a run, not judged). The draws repeat windows more often
+than a uniform draw would, so covering the rest of the bank needs more seeds, and the top
+still needs at least four.
