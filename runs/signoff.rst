@@ -139,6 +139,22 @@ at FF, and their drop logs 1.57% VDD and 1.34% VSS (960 MHz) and 1.60% and 1.37%
 The first ``mmc_1g`` run had been stopped by the machine running out of memory while five
 runs shared it.
 
+Release 1.1 runs
+----------------
+
+The ``--release`` runs of the candidate, each with its own ``--out``, in the clean clone at
+5cda9d2 beside the specification's lock. The banks' runs compared their figures with the rows
+that their record runs had written (the check ``record``, 18 of 18 items)::
+
+    SIGNOFF PASS mmc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    setup/func/SS   0.062578 ns, hold/func/FF 0.010277 ns, power 61.95 mW
+    drop/VDD        0.72286 % (at most 1), 5.06 mV at g_way[1].u_tag.u_macro (63.557, 67.44)
+    mutants         29 of 30 (96.7 %, at least 85) and 20 of 20 caught
+
+    SIGNOFF PASS mmc_bank_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    setup/func/SS   0.052873 ns, hold/func/FF 0.010277 ns, power 63.16 mW
+    drop/VDD        0.73957 % (at most 1)
+
 DRC beyond the sampled windows
 ------------------------------
 
