@@ -1,11 +1,15 @@
-# Top round 1: LVT on the setup paths under 20 ps at SS, then hold at FF
+# Top round 1: LVT on the setup paths under 40 ps at SS, then hold at FF
 
 puts [worst_paths 10]
 
-# On the base no setup path lies under 20 ps at SS, so the round changes nothing; on the
-# base of release 1.0 these were the request port 1 path into the request stage's head flag
-# and the AXI4-Lite reset synchronizer's paths into the slots' held data (11 gates).
-set gates [gates_on_late_paths R 20 100]
+# The round's own timing reads the top's paths about 12 ps kinder than sign-off does (33.2
+# against 21.4 ps on the worst crossbar grant path, from the destination ports' room flags
+# into the sources' offer data), so the limit stands 40 ps, which takes the paths that
+# sign-off reads under about 28 ps. At 20 ps the round met no path on this base, and a
+# revision whose top is the base's layout unchanged leaves its frozen check nothing to compare.
+# On the base of release 1.0 the round took the request port 1 path into the request
+# stage's head flag and the AXI4-Lite reset synchronizer's paths into the slots' held data.
+set gates [gates_on_late_paths R 40 100]
 puts "eco: LVT for [llength $gates] gates: [lsort $gates]"
 foreach name $gates {
   swap_vt $name L
