@@ -233,11 +233,23 @@ level  round  changes           setup SS WNS / TNS  hold FF   changed  cumulativ
 bank   base                     +34.3 / 0.0 ps      +10.2 ps
 bank   1      40 gates to LVT   +42.0 / 0.0 ps      +10.2 ps  40       40 (0.15%)
 top    base                     +30.9 / 0.0 ps      +10.3 ps
-top    1      none under 20 ps  +30.9 / 0.0 ps      +10.3 ps  0        0
-top    2      none under 15 ps  +30.9 / 0.0 ps      +10.3 ps  0        0
+top    1      5 gates to LVT    +30.9 / 0.0 ps      +10.3 ps  5        5 (0.01%)
+top    2      none under 15 ps  +30.9 / 0.0 ps      +10.3 ps  0        5 (0.01%)
 =====  =====  ================  ==================  ========  =======  ==========
 
 Each round's netlist is proven equivalent to its base's, and the ECO case that takes out every
 hold buffer of the bank now reads hold -18.1 ps at FF (the worst hold paths of the rebuilt bank
 carry no buffer, so taking out those on the 200 worst paths, as before, left hold at +3.2 ps).
 
+
+The top's first round had a limit of 20 ps, like release 1.0's, and met no path, so at
+5cda9d2 the revision's top was the base's layout unchanged. Sign-off's frozen check refused
+that (``frozen.start is the final layout itself``, ``runs/signoff.rst``). The round's own
+timing reads the top about 12 ps kinder than sign-off does: the worst crossbar grant path, from
+``g_destination[7].u_port.descriptor_room`` to ``g_source[0].u_hold.offer_data[56]``, reads
++33.2 ps in the round and +21.4 ps at sign-off, where the same path leads at 1.0 GHz. The round's
+limit is now 40 ps (d09588e), which takes the paths that sign-off reads under about 28 ps. It
+swaps 5 RVT gates (``eco/mmc/round1.changes.txt``) and leaves the round's worst path, which
+carries only LVT gates, at +30.9 ps. Two hold delay cells (67 ps at SS) sit on that grant path,
+which hold repair put ahead of the offer register's D pin. Flat timing at 1.0 GHz
+stays at +18.8 ps setup and +10.2 ps hold.

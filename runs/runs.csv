@@ -40,3 +40,5 @@ top-14,mmc,"synthesis, 27,873 cells, 10,080 flops; bank-11 views; scan chains by
 eco-bank-11-1,mmc_bank_1g,"bank-11 netlist; ECO round 1, 40 gates swapped to LVT",final,42.0,0.0,10.2,not measured,0,not read,not read,not read,eco.rst
 eco-top-14-1,mmc_1g,"top-14 netlist, eco-bank-11-1 views; ECO round 1 found no path under 20 ps and changed nothing",final,30.9,0.0,10.3,not measured,0,not read,70.3,not read,eco.rst
 eco-top-14-2,mmc_1g,"same; ECO round 2 found no path under 15 ps and changed nothing",final,30.9,0.0,10.3,not measured,0,not read,70.3,not read,eco.rst
+eco-top-15-1,mmc_1g,"top-14 netlist, eco-bank-11-1 views; ECO round 1 at a 40 ps limit on sign-off's reading, 5 gates to LVT; clean clone at d09588e",final,30.9,0.0,10.3,not measured,0,not read,70.3,not read,eco.rst
+eco-top-15-2,mmc_1g,"same; ECO round 2 found no path under 15 ps and changed nothing",final,30.9,0.0,10.3,not measured,0,not read,70.3,not read,eco.rst

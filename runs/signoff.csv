@@ -2,19 +2,19 @@ name,figure,value
 mmc,bench_hit_latency_cycles,19
 mmc,bench_lookups_per_cycle,2
 mmc,bench_lookups_per_cycle_random,1.526
-mmc,cell_area_um2,8657.43
+mmc,cell_area_um2,8564.26
 mmc,core_area_um2,65840.1
 mmc,die_area_um2,229932
 mmc,excepted_endpoints,20
 mmc,exceptions,6
-mmc,hold_slack_ns,0.007704
+mmc,hold_slack_ns,0.010255
 mmc,max_delays_ns,11.0417
 mmc,period_ns,1.04167
-mmc,power_mw,516.841
-mmc,setup_slack_ns,0.0243
-mmc,synth_cells,27692
+mmc,power_mw,515.572
+mmc,setup_slack_ns,0.061863
+mmc,synth_cells,27865
 mmc,timed_endpoints,48518
-mmc,wire_length_um,1.35725e+06
+mmc,wire_length_um,1.36175e+06
 mmc_1g,bench_hit_latency_cycles,19
 mmc_1g,bench_lookups_per_cycle,2
 mmc_1g,bench_lookups_per_cycle_random,1.526

@@ -129,15 +129,35 @@ In the same clone ``make own-checks`` passed all 11 checks, among them flat timi
 1.0 GHz, crossbar forward path +66.1 ps and grant loop +34.0 ps at 1000 ps) and its case
 (hold -17.1 ps at FF), and ``make bench-cases`` refused every case.
 
-The tops' whole runs (``mmc`` and ``mmc_1g``) were stopped while their drc was in the first tenth of its
-windows, since the 463 windows would have run past the time this work had to land. So
-they are not recorded, and the rows of ``runs/signoff.csv`` for the tops are still release
-1.0's. Every check of theirs that had finished had passed: all but drc, mutants and the checks
-that read the whole run at ``mmc``, and routing and frozen as well at ``mmc_1g``. Their
-timing reports read setup +61.9 ps (960 MHz) and +21.4 ps (1.0 GHz) at SS and hold +10.3 ps
-at FF, and their drop logs 1.57% VDD and 1.34% VSS (960 MHz) and 1.60% and 1.37% (1.0 GHz).
-The first ``mmc_1g`` run had been stopped by the machine running out of memory while five
-runs shared it.
+The base top's whole run with ``--record``, in the same clone at 5cda9d2, passed and wrote
+its rows. Its drc took 8,447 s of the run at 5 threads, most of its time::
+
+    SIGNOFF PASS mmc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    setup/func/SS   0.061863 ns (at least 0), g_destination[7].u_port.descriptor_room$_SDFF_PP1_/QN
+                    to g_source[0].u_hold.offer_data[56]$_DFF_P_/D
+    hold/func/FF    0.010255 ns (at least 0), g_source[1].u_hold.offer_state[4]$_SDFF_PP0_/QN to
+                    g_source[1].u_hold.credit_hint[0]$_SDFF_PP0_/SI
+    port_skew/func/SS/clk  0.011689 ns (at most 0.052084), 0 of 663 port registers over
+    power total     515.6 mW on the run test=workload, mode func, corner TT (516.8 in release 1.0)
+    drop/VDD        1.5751 % (at most 2), drop/VSS 1.3424 %
+    drc             0 violations on 463 of 2312 windows
+    mutants         29 of 30 and 20 of 20 caught
+
+The revision's top failed at 5cda9d2 on one check, with every other check passed (setup
++21.4 ps at 1.0 GHz at SS, hold +10.3 ps at FF, 526.1 mW, drop 1.60% and 1.37%)::
+
+    ERROR frozen       0 of 1 items passed, 28 s
+            error run: frozen.start is the final layout itself
+    SIGNOFF FAIL mmc_1g (not signed off): 29 passed; failed: frozen
+
+Neither top round had met a path under its limit, so the revision's top was the base's
+layout byte for byte, and the frozen check has nothing to compare. Its rows are not kept.
+Commit d09588e sets the first top round's limit on sign-off's reading (``runs/eco.rst``), so
+that it takes 5 gates to LVT. The rebuilt revision top passes the frozen check alone (6 of 6
+items) and flat timing at 1.0 GHz (+18.8 ps setup at SS, +10.2 ps hold at FF). A clean build at
+d09588e gave the same DEF and parasitics as 5cda9d2 for the bank, the bank's revision and the
+base top, and the same GDS but for the structures' dates (compared as layouts), so their
+records at 5cda9d2 stand for d09588e.
 
 Release 1.1 runs
 ----------------
