@@ -178,10 +178,25 @@ that their record runs had written (the check ``record``, 18 of 18 items)::
 DRC beyond the sampled windows
 ------------------------------
 
-Each drc run checks a fifth of the die's windows. On the release 1.1 candidate's bank the
-record run and the extra runs ``--only drc`` with seeds 1 to 12 and 14 (each with its own
-``--out``, one or two threads each) checked 39 windows each, 123 of the 192 windows together,
-read from each window's clip. None found a marker outside the rules that stock blocks also
-break (28,085 to 30,801 such markers a run, not judged). The draws repeat windows more often
-than a uniform draw would, so covering the rest of the bank needs more seeds, and the top
-still needs at least four.
+Each drc run checks about a fifth of the die's windows, which the report gives only as a
+count. ``scripts/drc_windows.py`` places each window that a run left (``drc/windowN.gds``) on
+the die's grid by its V5 cuts, and counts the union over runs. For the bank it also maps the
+top's windows into the eight placed copies, through their placements in the top's DEF, and
+counts a bank window when a top window covers at least half of it.
+
+All runs were made on the release 1.1 candidate's layouts, each with its own ``--out``, and
+none found a judged marker. The markers in the rules that stock blocks also break are not
+judged.
+
+==============================  ======================  ============  ====================
+runs                            windows each            judged        stock-rule markers
+==============================  ======================  ============  ====================
+bank: record run, seeds 1-18    39 of 192               0             28,085 to 30,838
+top: record run, seed 1         463 of 2,312            0             453,713 and 459,709
+==============================  ======================  ============  ====================
+
+Together the bank's own 19 runs checked 131 of its 192 windows. The draws are not uniform: of
+the 61 windows never drawn, 53 lie at least half over the four data SRAMs, whose layouts are black boxes
+here. With the two top runs mapped in, 191 of the 192 bank windows were checked, all but the
+window in column 1, row 3, which lies over a data SRAM. The two top runs checked 721 of the
+top's 2,312 windows. Two more top seeds are still to run.
