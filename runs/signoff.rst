@@ -159,6 +159,23 @@ d09588e gave the same DEF and parasitics as 5cda9d2 for the bank, the bank's rev
 base top, and the same GDS but for the structures' dates (compared as layouts), so their
 records at 5cda9d2 stand for d09588e.
 
+The revision top's whole run with ``--record`` at d09588e passed and wrote its rows::
+
+    SIGNOFF PASS mmc_1g: 30 passed; not applicable: antenna, rebuilt, faults, record
+    setup/func/SS   0.021448 ns (at least 0), g_destination[7].u_port.descriptor_room$_SDFF_PP1_/QN
+                    to g_source[0].u_hold.offer_data[56]$_DFF_P_/D
+    hold/func/FF    0.010255 ns (at least 0)
+    power total     526.1 mW, workload at 1.0 ns (527.4 in release 1.0)
+    drop/VDD        1.6061 % (at most 2), drop/VSS 1.3687 %
+    frozen          logic, ports, pins, pin_order, outline, clock_tree: 0 changes each;
+                    5 cells resized, 19 nets routed again
+    drc             0 violations on 463 of 2312 windows
+    mutants         29 of 30 and 20 of 20 caught
+
+The five swapped gates lie on paths that the round reads under 40 ps. None of them is on
+sign-off's worst path, which carries only LVT gates and two hold delay cells, so its slack
+is unchanged.
+
 Release 1.1 runs
 ----------------
 
