@@ -209,11 +209,11 @@ judged.
 runs                            windows each            judged        stock-rule markers
 ==============================  ======================  ============  ====================
 bank: record run, seeds 1-18    39 of 192               0             28,085 to 30,838
-top: record run, seed 1         463 of 2,312            0             453,713 and 459,709
+top: record run, seeds 1-2      463 of 2,312            0             427,354 to 459,709
 ==============================  ======================  ============  ====================
 
 Together the bank's own 19 runs checked 131 of its 192 windows. The draws are not uniform: of
 the 61 windows never drawn, 53 lie at least half over the four data SRAMs, whose layouts are black boxes
-here. With the two top runs mapped in, 191 of the 192 bank windows were checked, all but the
-window in column 1, row 3, which lies over a data SRAM. The two top runs checked 721 of the
-top's 2,312 windows. Two more top seeds are still to run.
+here. With the three top runs mapped in, every one of the 192 bank windows was checked at
+least once. The three top runs checked 917 of the top's 2,312 windows. Two more top seeds are
+still to run.
