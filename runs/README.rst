@@ -47,7 +47,9 @@ The records below explain the runs that decided something.
 * ``hold-recovery.rst``: where release 1.0's hold buffers sat, the scan, port budget and
   delay cell fixes of release 1.1, and the counts before and after.
 
-The pictures show each level after its last placement stage: the bank
+The pictures are drawn from release 1.1's layouts (the clean build at 5cda9d2, which the
+build at d09588e repeated) by the layout flow's picture targets. They show each level after
+its last placement stage: the bank
 (``mmc_bank_placed.png``, SRAMs in green, the hatched strips kept at low density for
 hold buffers) and the top (``mmc_placed.png``, the spine's cells between the eight
 banks). ``mmc_bank_routed.png`` shows the routed bank on M3, M4 and M6, and
