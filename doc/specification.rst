@@ -148,7 +148,7 @@ bank          26,000        22,480 cells in synthesis,   even at 24 entries the 
                             8,874 of them registers;     queues take fewer cells than the estimate;
                             26,712 placed                placement adds the port buffers and the
                                                          hold buffers of the SRAM inputs
-top           19,000        27,692 cells in synthesis,   the plan had two holding registers per bank
+top           19,000        27,865 cells in synthesis,   the plan had two holding registers per bank
                             10,080 of them registers;    source, and the design has a queue of two
                             48,660 placed                entries per level and an offer register
                                                          beside each of the ten sources, which keep
@@ -157,7 +157,7 @@ top           19,000        27,692 cells in synthesis,   the plan had two holdin
                                                          the clock trees and the hold buffers of
                                                          the ports and of the banks' outputs
 all levels    about         262,356 placed               the two above, with the banks counted
-              227,000                                    eight times; 207,532 in synthesis
+              227,000                                    eight times; 207,705 in synthesis
 ============  ============  ===========================  ============================================
 
 The synthesis figures are the sign-off runs' of release 1.0 (``mmc_bank`` and ``mmc``), and
