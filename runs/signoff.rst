@@ -179,18 +179,40 @@ is unchanged.
 Release 1.1 runs
 ----------------
 
-The ``--release`` runs of the candidate, each with its own ``--out``, in the clean clone at
-5cda9d2 beside the specification's lock. The banks' runs compared their figures with the rows
-that their record runs had written (the check ``record``, 18 of 18 items)::
+The ``--release`` runs of release 1.1, each with its own ``--out``, in the clean clone of the
+5cda9d2 build beside the specification's lock, checked out at 370ff6d (which changes no build
+input of d09588e, so the layouts are d09588e's). Each run compared its figures with the rows
+of ``runs/signoff.csv`` that the record runs wrote (the check ``record``, 18 of 18 items), and
+the tops' check ``levels`` read the banks' release reports. The tops ran side by side at 7
+threads each, in about 100 minutes each, their drc taking 6,028 and 6,011 s of it; the banks ran
+after them at 4 threads each::
 
     SIGNOFF PASS mmc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     setup/func/SS   0.062578 ns, hold/func/FF 0.010277 ns, power 61.95 mW
-    drop/VDD        0.72286 % (at most 1), 5.06 mV at g_way[1].u_tag.u_macro (63.557, 67.44)
+    drop/VDD        0.72286 % (at most 1)
     mutants         29 of 30 (96.7 %, at least 85) and 20 of 20 caught
 
     SIGNOFF PASS mmc_bank_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
     setup/func/SS   0.052873 ns, hold/func/FF 0.010277 ns, power 63.16 mW
     drop/VDD        0.73957 % (at most 1)
+
+    SIGNOFF PASS mmc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    lock            0 of 17 locked files are missing or changed
+    setup/func/SS   0.061863 ns, hold/func/FF 0.010255 ns, power 515.57 mW
+    drop/VDD        1.5751 % (at most 2)
+    drc             0 violations on 463 of 2312 windows
+    levels          build/signoff/release-mmc_bank/report.json says PASS
+
+    SIGNOFF PASS mmc_1g: 31 passed; not applicable: antenna, rebuilt, faults
+    setup/func/SS   0.021448 ns, hold/func/FF 0.010255 ns, power 526.13 mW
+    drop/VDD        1.6061 % (at most 2)
+    frozen          logic, ports, pins, pin_order, outline, clock_tree: 0 changes each;
+                    5 cells resized, 19 nets routed again
+    levels          build/signoff/release-mmc_bank_1g/report.json says PASS
+
+The banks' release runs at 5cda9d2, before d09588e, had passed with the same figures. After
+the runs ``make handoff THREADS=1`` wrote the views of both revisions from the same layouts in
+212 s (12 and 12 views of the base's bank and top, 14 and 16 of the revision's).
 
 DRC beyond the sampled windows
 ------------------------------
