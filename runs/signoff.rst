@@ -223,7 +223,7 @@ the die's grid by its V5 cuts, and counts the union over runs. For the bank it a
 top's windows into the eight placed copies, through their placements in the top's DEF, and
 counts a bank window when a top window covers at least half of it.
 
-All runs were made on the release 1.1 candidate's layouts, each with its own ``--out``, and
+All runs were made on release 1.1's layouts, each with its own ``--out``, and
 none found a judged marker. The markers in the rules that stock blocks also break are not
 judged.
 
@@ -231,11 +231,14 @@ judged.
 runs                            windows each            judged        stock-rule markers
 ==============================  ======================  ============  ====================
 bank: record run, seeds 1-18    39 of 192               0             28,085 to 30,838
-top: record run, seeds 1-2      463 of 2,312            0             427,354 to 459,709
+top: record run, seeds 1-4      463 of 2,312            0             426,697 to 459,709
 ==============================  ======================  ============  ====================
 
 Together the bank's own 19 runs checked 131 of its 192 windows. The draws are not uniform: of
 the 61 windows never drawn, 53 lie at least half over the four data SRAMs, whose layouts are black boxes
-here. With the three top runs mapped in, every one of the 192 bank windows was checked at
-least once. The three top runs checked 917 of the top's 2,312 windows. Two more top seeds are
-still to run.
+here. With the top's five runs mapped in, every one of the 192 bank windows was checked at
+least once. The top's five runs checked 1,225 of its 2,312 windows: 561 of the 680 in the ten
+window rows across the spine (rows 12 to 21 of 34), where the top's own cells lie, and 664 of
+the 1,632 over the banks. Seeds 3 and 4 ran at 7 threads in 4,231 and 5,157 s, each with its
+own ``--out``, and the counts come from ``scripts/drc_windows.py`` over the five runs' window
+layouts.
