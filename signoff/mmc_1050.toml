@@ -1,0 +1,87 @@
+# Top level, 1,050 MHz revision: the routed 1.0 GHz top after further timing ECO rounds, frozen since the base, with the revision's bank
+include = ["signoff/mmc_1050.limits.toml", "signoff/mmc.bumps.toml"]
+design = "designs/mmc.json"
+patience = 3
+
+[vars]
+layout = "build/layout/mmc_1050"
+base = "build/layout/mmc"
+stage = "final"
+bank = "build/layout/mmc_bank_1050"
+
+[files]
+synth = "build/synth/mmc/mmc.v"
+def = "$layout/$stage.def"
+gds = "$layout/$stage.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mmc.func.sdc"]
+vars = { CLOCK_PERIOD_PS = "952.381" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mmc.shift.sdc"]
+
+# Power
+# The chip feeds the block through its bump pads (integration notes, section Power), whose
+# feed points on the M9 straps are generated into the included file, as in the base. Each
+# bank draws the power of its own run. The workload runs at the revision's period, since
+# the bench's default is the base's.
+[power]
+workload = "test=workload +period_ns=0.952381"
+
+# Hardened bank, placed eight times
+[[macro]]
+name = "mmc_bank"
+lef = "$bank/views/mmc_bank.lef"
+gds = "$bank/final.gds"
+lib = { slow = "$bank/views/mmc_bank_SS.lib", typical = "$bank/views/mmc_bank_TT.lib", fast = "$bank/views/mmc_bank_FF.lib" }
+
+# SRAM macros inside the banks
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.sv"]
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, cleared with the pin and released through three synchronizer flops before any logic reads it"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+modes = ["func"]
+reason = "AXI4-Lite reset, cleared with the pin and released through two synchronizer flops before any logic reads it"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "the slot registers are 32-bit words, so the two low byte-address bits are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the AXI4-Lite slave answers only OKAY (00) and SLVERR (10), so the low bit of each response is always 0"
+
+# Scan
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the top's own chains after global placement"
+
+# Frozen since the base
+# As in the bank: the rounds may change sizes, Vt, data buffers and places, and nothing else.
+# The banks are macros here, which the count of changed instances allows no change to.
+[frozen]
+start = "$base/final.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
