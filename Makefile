@@ -105,6 +105,17 @@ signoff-bank-1g: signoff-bank eco-bank
 signoff-top-1g: signoff-top signoff-bank-1g eco-top signoff/mmc.bumps.toml
 	signoff run signoff/mmc_1g.toml -j $(THREADS)
 
+# The 1,050 MHz revision, from further ECO rounds on the 1.0 GHz revision, signed off on its own
+# until both of its levels pass (design review S5)
+.PHONY: signoff-1050 signoff-bank-1050 signoff-top-1050
+signoff-1050: signoff-bank-1050 signoff-top-1050 flat-timing-1050
+
+signoff-bank-1050: eco-bank-1050
+	signoff run signoff/mmc_bank_1050.toml -j $(THREADS)
+
+signoff-top-1050: signoff-bank-1050 eco-top-1050 signoff/mmc.bumps.toml
+	signoff run signoff/mmc_1050.toml -j $(THREADS)
+
 # Protocol models
 ifeq ($(wildcard protocol/model.mk),)
 model:

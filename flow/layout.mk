@@ -153,6 +153,17 @@ top-flat-1g: $(foreach run,$(FLAT_RUNS),$(REVISION_TOP_DIR)/flat/$(run).txt)
 $(REVISION_TOP_DIR)/flat/%.txt: $(REVISION_TOP_DIR)/final.v $(REVISION_TOP_DIR)/final.spef $(REVISION_BANK_DIR)/final.v $(REVISION_BANK_DIR)/final.spef flow/mmc/flat.tcl
 	$(call flat_session,$(REVISION_TOP_DIR),$(REVISION_BANK_DIR),$(REVISION_BANK_DIR)/final.v,$(FLAT_REVISION_PERIOD),$*,$@)
 
+# The 1,050 MHz revision, from its ECO folders, timed at 952.381 ps
+FLAT_1050_PERIOD := 952.381
+REVISION_1050_TOP_DIR ?= $(LAYOUT_DIR)/mmc_1050
+REVISION_1050_BANK_DIR ?= $(LAYOUT_DIR)/mmc_bank_1050
+
+.PHONY: top-flat-1050
+top-flat-1050: $(foreach run,$(FLAT_RUNS),$(REVISION_1050_TOP_DIR)/flat/$(run).txt)
+
+$(REVISION_1050_TOP_DIR)/flat/%.txt: $(REVISION_1050_TOP_DIR)/final.v $(REVISION_1050_TOP_DIR)/final.spef $(REVISION_1050_BANK_DIR)/final.v $(REVISION_1050_BANK_DIR)/final.spef flow/mmc/flat.tcl
+	$(call flat_session,$(REVISION_1050_TOP_DIR),$(REVISION_1050_BANK_DIR),$(REVISION_1050_BANK_DIR)/final.v,$(FLAT_1050_PERIOD),$*,$@)
+
 # Pictures are drawn by OpenROAD itself from the DEF of each level's last stage
 PICTURE_WIDTH ?= 1200
 MEMORY_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef

@@ -94,6 +94,12 @@ flat-timing-1g: $(REVISION_TOP_DIR)/final.v $(REVISION_TOP_DIR)/final.spef $(REV
 	@$(MAKE) --no-print-directory -k top-flat-1g || echo "flat: a session of mmc_1g failed"
 	python3 scripts/check_flat.py mmc_1g $(REVISION_TOP_DIR)/flat --period $(FLAT_REVISION_PERIOD)
 
+# The 1,050 MHz revision, in make signoff-1050 until both of its levels pass sign-off
+.PHONY: flat-timing-1050
+flat-timing-1050: $(REVISION_1050_TOP_DIR)/final.v $(REVISION_1050_TOP_DIR)/final.spef $(REVISION_1050_BANK_DIR)/final.v $(REVISION_1050_BANK_DIR)/final.spef
+	@$(MAKE) --no-print-directory -k top-flat-1050 || echo "flat: a session of mmc_1050 failed"
+	python3 scripts/check_flat.py mmc_1050 $(REVISION_1050_TOP_DIR)/flat --period $(FLAT_1050_PERIOD)
+
 # The check must refuse a bank whose fill data registers take their ports straight to D, past
 # the port buffers and hold buffers, as a bank input budget too kind at FF would leave them
 FLAT_CASE_DIR := $(CHECKS_DIR)/flat/fill_unbuffered

@@ -86,6 +86,51 @@ proc gates_on_late_paths {flavour slack_limit end_count} {
   return [dict keys $names]
 }
 
+# Hold cells (hold*) in the chain right ahead of an end's data pin, on the setup paths at SS
+# under a slack, where the end's hold at FF keeps a margin without them: {end {cells} hold_ps
+# cells_ps}. Those cells delay every path into the pin, the late ones too, and only that pin.
+proc hold_cells_on_late_paths {slack_limit end_count hold_margin} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count $end_count -endpoint_path_count 1 -slack_max $slack_limit] {
+    set end_pin [get_property $path_end pin]
+    set end_name [get_full_name $end_pin]
+    set points [get_property $path_end points]
+    set chain {}
+    for {set at [expr {[llength $points] - 2}]} {$at >= 1} {incr at -2} {
+      if {![regexp {^(hold\d+)/Y$} [get_full_name [get_property [lindex $points $at] pin]] -> cell]} {
+        break
+      }
+      if {[llength [get_pins -of_objects [get_nets -of_objects [get_pins $cell/Y]] -filter "direction == input"]] != 1} {
+        break
+      }
+      lappend chain $cell
+    }
+    if {![llength $chain]} {
+      continue
+    }
+    set hold_end [lindex [find_timing_paths -path_delay min -corner FF -to $end_pin -group_path_count 1] 0]
+    if {$hold_end eq ""} {
+      continue
+    }
+    set hold [get_property $hold_end slack]
+    set arrivals [dict create]
+    foreach point [get_property $hold_end points] {
+      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    set delay 0.0
+    foreach cell $chain {
+      if {![dict exists $arrivals $cell/Y] || ![dict exists $arrivals $cell/A]} {
+        error "hold_cells_on_late_paths: the hold path into $end_name does not pass $cell"
+      }
+      set delay [expr {$delay + [dict get $arrivals $cell/Y] - [dict get $arrivals $cell/A]}]
+    }
+    if {$hold - $delay >= $hold_margin} {
+      lappend found [list $end_name $chain $hold $delay]
+    }
+  }
+  return $found
+}
+
 # Named changes
 proc resize {name master_name} {
   set inst [find_inst $name]

@@ -10,7 +10,7 @@ set round_name round$round
 # from the database that the round writes.
 read_spef $::env(ECO_START_SPEF)
 read_mode repair
-puts [format "eco: %s starts at setup WNS %.1f ps (SS), hold WNS %.1f ps (FF)" $round_name \
+puts [format "eco: %s starts at %s ps at setup WNS %.1f ps (SS), hold WNS %.1f ps (FF)" $round_name $eco_period \
   [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
 
 # Worst paths, which the round's script reads first
@@ -35,8 +35,11 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -start_incremental
 set round_snapshot [placement_snapshot]
 
+# Each revision keeps its rounds in a folder of its own, eco/mmc_bank and eco/mmc for 1.0 GHz
 if {[info exists ::env(ECO_SCRIPT)]} {
   source $::env(ECO_SCRIPT)
+} elseif {[info exists ::env(ECO_ROUNDS)]} {
+  source $::env(ECO_ROUNDS)/$round_name.tcl
 } else {
   source eco/$design/$round_name.tcl
 }
@@ -93,12 +96,17 @@ write_db $build/$round_name.odb
 write_def $build/$round_name.def
 write_verilog $build/$round_name.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$round_name.spef
-read_spef $build/$round_name.spef
-read_mode repair
-puts [format "eco: %s ends at setup WNS %.1f ps (SS), hold WNS %.1f ps (FF)" $round_name \
-  [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
+# With ECO_EXTRACTION=outside the round's parasitics and timing come from OpenROAD after the
+# round (flow/eco/extract.tcl and reading.tcl), as for the 1,050 MHz rounds.
+set extraction_outside [expr {[info exists ::env(ECO_EXTRACTION)] && $::env(ECO_EXTRACTION) eq "outside"}]
+if {!$extraction_outside} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$round_name.spef
+  read_spef $build/$round_name.spef
+  read_mode repair
+  puts [format "eco: %s ends at %s ps at setup WNS %.1f ps (SS), hold WNS %.1f ps (FF)" $round_name $eco_period \
+    [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
+}
 
 # Change list
 set list [open $build/$round_name.changes.txt w]
@@ -111,4 +119,6 @@ close $list
 puts "eco: $round_name changed [llength $changes] instances and routed [llength $nets] nets again"
 
 # Figures as the base's stages give them, last since they read the constraints at 960 MHz too
-report_stage $round_name
+if {!$extraction_outside} {
+  report_stage $round_name
+}

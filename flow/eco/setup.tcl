@@ -23,7 +23,14 @@ if {$design eq "mmc_bank"} {
   set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 }
 set sdc [dict get $sdc_files func]
-set ::env(CLOCK_PERIOD_PS) 1000
+
+# The stage's period comes from make: 1000 ps for the 1.0 GHz rounds, 952.381 ps for the
+# 1,050 MHz ones.
+if {![info exists ::env(ECO_PERIOD_PS)]} {
+  set ::env(ECO_PERIOD_PS) 1000
+}
+set ::env(CLOCK_PERIOD_PS) $::env(ECO_PERIOD_PS)
+set eco_period $::env(ECO_PERIOD_PS)
 
 # Database and views
 read_db $::env(ECO_START)
@@ -42,7 +49,7 @@ source flow/lib/corner_figures.tcl
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRH* DHL* DLL* SDFL* ICG*}
 
-# Constraints of one mode, at sign-off's 1000 ps
+# Constraints of one mode, at the stage's period
 proc read_mode {mode} {
   global sdc_files
   if {$mode eq "repair"} {

@@ -1,4 +1,4 @@
-# Timing of an ECO round in one mode: setup at SS and hold at FF, at 1.0 GHz
+# Timing of an ECO round in one mode: setup at SS and hold at FF, at the stage's period
 
 set mode $::env(ECO_MODE)
 source flow/eco/setup.tcl
@@ -6,7 +6,7 @@ set name [file rootname [file tail $::env(ECO_START)]]
 read_spef [file rootname $::env(ECO_START)].spef
 read_mode $mode
 
-set line [format "%s %s: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps TNS %.1f ps at FF" $name $mode \
+set line [format "%s %s at %s ps: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps TNS %.1f ps at FF" $name $mode $eco_period \
   [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] \
   [worst_slack -min -corner FF] [total_negative_slack -min -corner FF]]
 puts "timing: $line"
