@@ -11,6 +11,11 @@ With --top and --top-runs, windows of the top's runs count for the bank too: eac
 bank copy that it overlaps, through the copy's placement in the top's DEF, and a bank
 window counts as checked when a top window covers at least half of it.
 
+With --changed BASE_DEF DEF, the windows that hold an instance changed by the ECO rounds
+(added, resized, swapped, moved or removed, as scripts/eco_changes.py counts them, placed by
+the instance's origin in the DEF that has it) are listed too, with those that the runs
+checked. That is a record of what the sampled drc saw of the rounds' changes, not a target.
+
 Run with a Python that has the klayout module. Any window that can't be placed, or a run
 without window layouts, makes the exit status 1.
 """
@@ -102,6 +107,8 @@ def main():
     parser.add_argument("--top", nargs=6, metavar=("DEF", "MASTER", "W", "H", "NX", "NY"),
                         help="the top's DEF, the bank's master, and the top's die and grid")
     parser.add_argument("--top-runs", nargs="+", default=[], metavar="RUN")
+    parser.add_argument("--changed", nargs=2, metavar=("BASE_DEF", "DEF"),
+                        help="list the windows that hold instances changed since the base")
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
     if bool(args.top) != bool(args.top_runs):
@@ -142,6 +149,38 @@ def main():
         print(f"together: {len(union)} of {total} windows")
     missing = sorted(set((i, j) for i in range(args.grid[0]) for j in range(args.grid[1])) - union)
     print("not checked (column, row):", " ".join(f"{i},{j}" for i, j in missing) if missing else "none")
+    if args.changed:
+        changed_windows(args.changed[0], args.changed[1], args.die, args.grid, union)
+
+
+def changed_windows(base_def, round_def, die, grid, checked):
+    """Print the windows that hold instances changed since the base, and those checked."""
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from eco_changes import Layout, changes
+    base, current = Layout(base_def), Layout(round_def)
+    units = {}
+    for path in (base_def, round_def):
+        with open(path) as layout:
+            for line in layout:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    units[path] = float(line.split()[3])
+                    break
+        if path not in units:
+            raise SystemExit(f"drc_windows: no UNITS line in {path}")
+    tile_w, tile_h = die[0] / grid[0], die[1] / grid[1]
+    found = changes(base, current)
+    tiles = {}
+    for name, (kind, _) in sorted(found.items()):
+        layout, path = (base, base_def) if kind == "removed" else (current, round_def)
+        _, x, y, _ = layout.cells[name]
+        tile = (min(grid[0] - 1, int(x / units[path] // tile_w)), min(grid[1] - 1, int(y / units[path] // tile_h)))
+        tiles.setdefault(tile, []).append(name)
+    seen = sorted(tile for tile in tiles if tile in checked)
+    print(f"changed since the base: {len(found)} instances in {len(tiles)} windows; "
+          f"{len(seen)} of these windows checked, holding {sum(len(tiles[t]) for t in seen)} of the instances")
+    print("changed and checked (column, row):", " ".join(f"{i},{j}" for i, j in seen) if seen else "none")
+    unseen = sorted(set(tiles) - set(seen))
+    print("changed, not checked (column, row):", " ".join(f"{i},{j}" for i, j in unseen) if unseen else "none")
 
 
 if __name__ == "__main__":
