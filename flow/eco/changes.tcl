@@ -92,7 +92,7 @@ proc gates_on_late_paths {flavour slack_limit end_count} {
 proc hold_cells_on_late_paths {slack_limit end_count hold_margin} {
   set found {}
   foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count $end_count -endpoint_path_count 1 -slack_max $slack_limit] {
-    set end_pin [get_property $path_end pin]
+    set end_pin [get_property $path_end endpoint]
     set end_name [get_full_name $end_pin]
     set points [get_property $path_end points]
     set chain {}
