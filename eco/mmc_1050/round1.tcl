@@ -16,7 +16,7 @@ foreach entry $chains {
   lassign $entry end cells hold delay
   puts [format "eco: %s: hold %.1f ps at FF, %s take %.1f ps of it" $end $hold $cells $delay]
   foreach cell $cells {
-    remove_buffer $cell
+    remove_hold_cell $cell
     incr count
   }
 }

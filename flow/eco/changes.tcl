@@ -131,6 +131,46 @@ proc hold_cells_on_late_paths {slack_limit end_count hold_margin} {
   return $found
 }
 
+# Hold cells (hold*) anywhere on the setup paths at SS under a slack, each taken out where the
+# worst hold at FF through it, less its own delay there, keeps a margin. Each cell is judged on
+# the timing left by those taken out before it, so two cells ahead of one end don't spend its
+# margin twice. Returns {cell hold_ps cell_ps} of the cells taken out.
+proc remove_hold_cells_on_late_paths {slack_limit end_count hold_margin} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count $end_count -endpoint_path_count 1 -slack_max $slack_limit] {
+    foreach point [get_property $path_end points] {
+      if {[regexp {^(hold\d+)/Y$} [get_full_name [get_property $point pin]] -> cell] && $cell ni $candidates} {
+        lappend candidates $cell
+      }
+    }
+  }
+  set removed {}
+  foreach cell $candidates {
+    if {[$block findInst $cell] eq "NULL"} {
+      continue
+    }
+    set hold_end [lindex [find_timing_paths -path_delay min -corner FF -through [get_pins $cell/Y] -group_path_count 1] 0]
+    if {$hold_end eq ""} {
+      continue
+    }
+    set arrivals [dict create]
+    foreach point [get_property $hold_end points] {
+      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    if {![dict exists $arrivals $cell/Y] || ![dict exists $arrivals $cell/A]} {
+      continue
+    }
+    set hold [get_property $hold_end slack]
+    set delay [expr {[dict get $arrivals $cell/Y] - [dict get $arrivals $cell/A]}]
+    if {$hold - $delay >= $hold_margin} {
+      remove_hold_cell $cell
+      lappend removed [list $cell $hold $delay]
+    }
+  }
+  return $removed
+}
+
 # Named changes
 proc resize {name master_name} {
   set inst [find_inst $name]
@@ -167,6 +207,49 @@ proc remove_buffer {name} {
     error "$name can't be removed"
   }
   lappend eco_joined_nets {*}$net_names
+}
+
+# A hold cell (a delay cell or buffer that hold repair put in), which the timer's buffer
+# removal refuses ahead of a held register, taken out by hand: its loads join its input net,
+# and that net is noted for routing again.
+proc remove_hold_cell {name} {
+  global eco_joined_nets
+  set inst [find_inst $name]
+  set master [[$inst getMaster] getName]
+  if {![string match hold* $name] || !([string match HB* $master] || [string match BUF* $master])} {
+    error "$name ($master) is not a hold cell"
+  }
+  set input [$inst findITerm A]
+  set output [$inst findITerm Y]
+  set in_net [$input getNet]
+  set out_net [$output getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} {
+    error "$name is not between two nets of cells"
+  }
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  # A held register's data pin moves to the input net with its hold lifted for that edit
+  # alone; the register itself is not changed.
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $in_net
+    $load setDoNotTouch $held
+  }
+  $input disconnect
+  $output disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    error "$name can't be removed"
+  }
+  lappend eco_joined_nets [$in_net getName]
 }
 
 proc move {name dx dy} {
