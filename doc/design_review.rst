@@ -7,7 +7,9 @@ the plan. They worked concrete cases through it step by step, recomputed its bud
 reported only faults that they could show. Findings R1 to R12 come from the review before any
 design work, and S1 to S5 from a second review of the plan as fixed. H1 to H5 are failing
 cases of the hold recovery of release 1.1. The table keeps the result, and every fix is part
-of the specification.
+of the specification. A review of the release 1.2 plan (a 1,050 MHz revision by timing ECO)
+gave a second set of rows S1 to S5, in a table of their own below; they are cited as
+"release 1.2 review, S1" and so on.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +202,67 @@ of the specification.
      - Each hold repair lists the cells that it inserts, and the count takes every cell
        once, by the pins that its chain ends on, with the block as eight banks and the top.
      - ``make hold-buffers``, figures in the run record of the hold recovery
+
+Release 1.2 plan review
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - The ECO stage set the period to 1000 ps whatever make passed, so a 1,050 MHz round
+       would pick its gates and pass its last setup check at 1000 ps, and sign-off at
+       952.381 ps would then read the top near -24.8 ps.
+     - high
+     - The stage takes its period from make (``ECO_PERIOD_PS``): 1000 ps by default and for
+       the 1.0 GHz rounds, 952.381 ps for the 1,050 MHz rounds and their checks. Every
+       line that the stage and the rounds' timing print names the period.
+     - ``make eco-bank-1050`` and ``make eco-top-1050`` (reports ``roundN.MODE.CORNER.txt``
+       at 952.381 ps), sign-off of mmc_bank_1050 and mmc_1050
+   * - S2
+     - One folder served as both the rounds' start and the frozen reference: started from
+       the 1.0 GHz folders, the count drops the 1.0 GHz changes and the proof is against
+       the 1.0 GHz netlist; started from the base, round 1 doesn't start from the 1.0 GHz
+       layout.
+     - high
+     - The 1,050 MHz round 1 starts from the 1.0 GHz final database, with parasitics
+       extracted afresh from its DEF; the count, the proof, the bad-input cases and
+       sign-off's ``[frozen]`` start read the base's final DEF and netlist.
+     - ``eco-1050-changes-case`` (a change list at exactly 4% from the 1.0 GHz revision and
+       over it from the base), each round's count and proof, ``[frozen]`` in sign-off
+   * - S3
+     - The round list was every ``eco/LEVEL/round*.tcl``, and the level name picked the
+       proof's top module, the SDC and the top layer, so a 1,050 MHz round in ``eco/mmc``
+       would have become the last round of the released 1.0 GHz top.
+     - high
+     - Each revision has its own rounds folder (``eco/mmc_bank``, ``eco/mmc`` for 1.0 GHz;
+       ``eco/mmc_bank_1050``, ``eco/mmc_1050``), and the level name stays mmc_bank or mmc.
+     - ``make eco-top-1050``, which compares the 1.0 GHz top's DEF and SPEF before and after
+       the new rounds
+   * - S4
+     - Every likely cause of the stage's 12 ps kinder reading lived in a file that the
+       released builds read, so a fix there would rebuild the base or the 1.0 GHz rounds,
+       whose top round at 40 ps would take other gates on a corrected timer.
+     - high
+     - The causes were traced (``runs/eco-correlation.rst``): the stage's extraction without
+       the cut layers' resistance and with its own extractor, and its timer's reading of
+       port delays with a reference register. The 1,050 MHz rounds extract and time in
+       OpenROAD, which reads sign-off within 0.01 ps on both levels' 20 worst endpoints in
+       both modes; the 1.0 GHz rounds keep the stage's own, and their rebuilt final DEF,
+       SPEF and netlist equal release 1.1's.
+     - ``make eco-correlation``, the rebuild compared in ``runs/eco-correlation.rst`` and
+       ``runs/eco.rst``
+   * - S5
+     - With six levels in ``make signoff``, a 1,050 MHz miss left as listed would end that
+       level OPEN and take the one-command sign-off away from the unchanged released
+       revisions.
+     - medium
+     - The 1,050 MHz levels are signed off in ``make signoff-1050`` until both pass, and
+       join ``make signoff`` only then; a listed miss stays with that revision.
+     - ``make signoff-1050``
