@@ -15,10 +15,17 @@ HANDOFF_1G_TOP ?= build/layout/mmc_1g
 HANDOFF_1G_BANK_ECO ?= eco/mmc_bank
 HANDOFF_1G_TOP_ECO ?= eco/mmc
 HANDOFF_1G_PERIOD := 1000
+# The 1,050 MHz revision comes from further rounds on the 1.0 GHz revision; its rounds are its
+# own, and the 1.0 GHz rounds before them are in the 1.0 GHz revision's hand-off.
+HANDOFF_1050_BANK ?= build/layout/mmc_bank_1050
+HANDOFF_1050_TOP ?= build/layout/mmc_1050
+HANDOFF_1050_BANK_ECO ?= eco/mmc_bank_1050
+HANDOFF_1050_TOP_ECO ?= eco/mmc_1050
+HANDOFF_1050_PERIOD := 952.381
 
-.PHONY: handoff handoff-base handoff-1g handoff-case
+.PHONY: handoff handoff-base handoff-1g handoff-1050 handoff-case
 
-handoff: handoff-base handoff-1g
+handoff: handoff-base handoff-1g handoff-1050
 
 # Views of one level: $(call handoff_level,REVISION,LEVEL,LAYOUT,PERIOD_PS,BLOCK_MODEL)
 # The views name the layout by its whole path, so make compares dates but never reruns
@@ -108,6 +115,10 @@ $(eval $(call handoff_level,base,mmc_bank,$(HANDOFF_BASE_BANK),$(HANDOFF_BASE_PE
 $(eval $(call handoff_level,base,mmc,$(HANDOFF_BASE_TOP),$(HANDOFF_BASE_PERIOD),$(HANDOFF_DIR)/base/mmc_bank/mmc_bank_%.lib))
 $(eval $(call handoff_level,1g,mmc_bank,$(HANDOFF_1G_BANK),$(HANDOFF_1G_PERIOD),))
 $(eval $(call handoff_level,1g,mmc,$(HANDOFF_1G_TOP),$(HANDOFF_1G_PERIOD),$(HANDOFF_DIR)/1g/mmc_bank/mmc_bank_%.lib))
+$(eval $(call handoff_eco,1050,mmc_bank,$(HANDOFF_1050_BANK),$(HANDOFF_1050_BANK_ECO)))
+$(eval $(call handoff_eco,1050,mmc,$(HANDOFF_1050_TOP),$(HANDOFF_1050_TOP_ECO)))
+$(eval $(call handoff_level,1050,mmc_bank,$(HANDOFF_1050_BANK),$(HANDOFF_1050_PERIOD),))
+$(eval $(call handoff_level,1050,mmc,$(HANDOFF_1050_TOP),$(HANDOFF_1050_PERIOD),$(HANDOFF_DIR)/1050/mmc_bank/mmc_bank_%.lib))
 
 $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
@@ -129,6 +140,7 @@ endef
 
 $(eval $(call handoff_revision,base))
 $(eval $(call handoff_revision,1g))
+$(eval $(call handoff_revision,1050))
 
 # An SDC that fixes its own period would give the 1.0 GHz revision the base's clock,
 # so both the copy and the timing model must refuse it.

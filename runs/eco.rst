@@ -253,3 +253,83 @@ swaps 5 RVT gates (``eco/mmc/round1.changes.txt``) and leaves the round's worst 
 carries only LVT gates, at +30.9 ps. Two hold delay cells (67 ps at SS) sit on that grant path,
 which hold repair put ahead of the offer register's D pin. Flat timing at 1.0 GHz
 stays at +18.8 ps setup and +10.2 ps hold.
+
+The 1,050 MHz revision
+======================
+
+The third revision runs the block at 1,050 MHz, a period of 952.381 ps, on further rounds
+from the 1.0 GHz revision's final layouts (the plan's section Release 1.2 plan). Its levels
+are ``mmc_bank_1050`` and ``mmc_1050`` in ``signoff/``, with the project's limits written
+from the specification's figures at 952.381 ps, and its rounds are in ``eco/mmc_bank_1050``
+and ``eco/mmc_1050`` (``make eco-bank-1050``, ``make eco-top-1050``).
+
+What differs from the 1.0 GHz stage
+-----------------------------------
+
+* The period comes from make: ``ECO_PERIOD_PS`` is 952.381 for these rounds and 1000 by
+  default, and every timing line names it.
+* Round 1 starts from the 1.0 GHz revision's ``final.odb``, with parasitics extracted
+  afresh from its DEF (``start.spef``). The change count, the proof and the bad-input cases
+  read the base's ``final.def`` and ``final.v``, so the count includes the 1.0 GHz changes
+  (bank 40, top 5), and so does sign-off's ``[frozen]`` start.
+* Parasitics come from OpenROAD's extractor (``flow/eco/extract.tcl``) and timing from
+  OpenROAD's timer, one mode and corner a session, setup at SS and hold at FF
+  (``flow/eco/reading.tcl``); ``runs/eco-correlation.rst`` gives why and how closely they
+  read sign-off (0.01 ps on the 20 worst endpoints of both levels and modes). The round's
+  own edits still run in the stage, on that SPEF.
+* ``make eco-top-1050`` checks the 1.0 GHz top's ``final.def`` and ``final.spef`` by SHA-256
+  before and after the new rounds.
+* Bad inputs: ``eco-1050-changes-case`` writes the bank's final DEF with just enough more
+  inverters resized that the changes are exactly 4% counted from the 1.0 GHz revision
+  (1,068 of 26,712), and the count refuses it from the base (1,108, over 4%);
+  ``eco-1050-hold-case`` takes out of the 1.0 GHz bank every hold cell that the timer's
+  buffer removal will take, and the rounds' timing refuses it (hold -17.5 ps, TNS -352.5 ps
+  at FF).
+
+Paths at 952.381 ps before round 1
+----------------------------------
+
+Read from the 1.0 GHz final layouts as sign-off reads them:
+
+* Bank: setup +13.7 ps at SS (func), its worst ends the tracker's sector flags, the
+  lookup's extract word and the pool's ready flags; hold +10.3 ps at FF in both modes. No
+  class misses, so the bank's round changes nothing.
+* Top: setup -24.7 ps, TNS -547.6 ps at SS on 71 ends. 70 are the sources' ``offer_data``
+  registers behind the crossbar grant loop (destination room flags and source offer state,
+  through arbitration, into the offer data multiplexers); the other is
+  ``u_translate1.offer_index[2]``, through the translator's adder (-3.6 ps). No request
+  port, bank output or SRAM path misses. On most of the grant-loop paths one or two hold
+  cells (HB1xp67, or BUFx2) stand right ahead of the register's data pin, 30 to 37 ps each
+  at SS, while those ends keep 55 to 77 ps of hold at FF: on the worst path,
+  ``hold42879`` and ``hold42806`` ahead of ``g_source[0].u_hold.offer_data[56]``, 26.1 ps at
+  FF together, with hold +57.9 ps at FF.
+
+Rounds
+------
+
+* Bank round 1: none.
+* Top round 1 (``hold_cells_on_late_paths``): for each end under 10 ps at SS, the chain of
+  hold cells right ahead of its data pin, each driving only the next, comes out where the
+  end keeps at least 25 ps of hold at FF without it (the session leaves the scan enable
+  free, so both modes count). 195 cells off 124 ends (``remove_hold_cell``, by hand, since
+  the timer's buffer removal refuses a cell ahead of a held register).
+* Top round 2: 11 hold cells further up the late paths (``remove_hold_cells_on_late_paths``,
+  each judged on the worst hold at FF through it, less its own delay, after those taken
+  before it), then the gates of the setup paths still under 10 ps at SS to SLVT (64 LVT
+  gates; no RVT gate was left on them).
+
+==========  =====  ==============  ===============  ============  ============  =======  ===========  ==========
+level       round  func setup SS   shift setup SS   func hold FF  shift hold    changed  cumulative   equivalent
+                   WNS / TNS (ps)  WNS / TNS (ps)   WNS (ps)      FF WNS (ps)            since base
+==========  =====  ==============  ===============  ============  ============  =======  ===========  ==========
+mmc_bank    start  13.7 / 0.0      4482.9 / 0.0     10.3          10.3                   40 (0.15%)
+mmc_bank    1      13.7 / 0.0      4482.9 / 0.0     10.3          10.3          0        40 (0.15%)   yes
+mmc         start  -24.7 / -547.6  4138.4 / 0.0     10.3          10.3                   5 (0.01%)
+mmc         1      -15.8 / -42.9   4138.4 / 0.0     10.3          10.3          195      200 (0.41%)  yes
+mmc         2      10.4 / 0.0      4138.4 / 0.0     10.3          10.3          75       275 (0.57%)  yes
+==========  =====  ==============  ===============  ============  ============  =======  ===========  ==========
+
+The limits are 1,068 of the bank's 26,712 instances and 1,946 of the top's 48,660. SLVT
+holds 64 of the top's 48,454 cells after round 2 (0.1%) and none of the bank's. The top's
+worst ends after round 2 are grant-loop ``offer_data`` registers at +10.4 to +11.6 ps. The
+runs: a working checkout at d0848fd, whose base and 1.0 GHz layouts equal release 1.1's.
