@@ -80,14 +80,20 @@ equiv-bank: $(BANK_PLACED_DEF) build/synth/mmc_bank/mmc_bank.v
 # Floorplan and scan targets of the placed bank, and the check's refusal of a misplaced pin
 check-floorplan: bank-check bank-check-case
 
-# Sign-off of every level from its final layout, the bank first
+# Sign-off of every level from its final layout, each revision's bank before its top, whose
+# check of the levels reads the bank's report. SIGNOFF_THREADS sets the sign-off command's
+# threads apart from the layout flow's, whose results hold at a fixed THREADS. The base's and
+# the 1.0 GHz revision's tops are signed off side by side, two tops being as many as the
+# machine's memory holds at once.
+SIGNOFF_THREADS ?= $(THREADS)
+
 signoff: signoff-bank signoff-top signoff-bank-1g signoff-top-1g own-checks bench-cases
 
 signoff-bank: build/synth/mmc_bank/mmc_bank.v $(BANK_DIR)/final.def $(BANK_DIR)/final.gds
-	signoff run signoff/mmc_bank.toml -j $(THREADS)
+	signoff run signoff/mmc_bank.toml -j $(SIGNOFF_THREADS)
 
 signoff-top: signoff-bank build/synth/mmc/mmc.v $(TOP_DIR)/final.def $(TOP_DIR)/final.gds signoff/mmc.bumps.toml
-	signoff run signoff/mmc.toml -j $(THREADS)
+	signoff run signoff/mmc.toml -j $(SIGNOFF_THREADS)
 
 # Index checks bound into the bank, which the sign-off command's bench may not hold, on both benches
 index-checks:
@@ -100,21 +106,23 @@ bench-cases:
 
 # The 1.0 GHz revision, from the ECO rounds on the signed-off base
 signoff-bank-1g: signoff-bank eco-bank
-	signoff run signoff/mmc_bank_1g.toml -j $(THREADS)
+	signoff run signoff/mmc_bank_1g.toml -j $(SIGNOFF_THREADS)
 
-signoff-top-1g: signoff-top signoff-bank-1g eco-top signoff/mmc.bumps.toml
-	signoff run signoff/mmc_1g.toml -j $(THREADS)
+signoff-top-1g: signoff-bank-1g eco-top signoff/mmc.bumps.toml
+	signoff run signoff/mmc_1g.toml -j $(SIGNOFF_THREADS)
 
 # The 1,050 MHz revision, from further ECO rounds on the 1.0 GHz revision, signed off on its own
-# until both of its levels pass (design review S5)
+# until both of its levels pass whole runs, and only then part of make signoff (design review,
+# release 1.2 plan review, S5). The top's run starts once the bank's has ended, since its check
+# of the levels reads the bank's report.
 .PHONY: signoff-1050 signoff-bank-1050 signoff-top-1050
 signoff-1050: signoff-bank-1050 signoff-top-1050 flat-timing-1050
 
 signoff-bank-1050: eco-bank-1050
-	signoff run signoff/mmc_bank_1050.toml -j $(THREADS)
+	signoff run signoff/mmc_bank_1050.toml -j $(SIGNOFF_THREADS)
 
 signoff-top-1050: signoff-bank-1050 eco-top-1050 signoff/mmc.bumps.toml
-	signoff run signoff/mmc_1050.toml -j $(THREADS)
+	signoff run signoff/mmc_1050.toml -j $(SIGNOFF_THREADS)
 
 # Protocol models
 ifeq ($(wildcard protocol/model.mk),)

@@ -288,13 +288,17 @@ $(eval $(call eco_final_1050,$(ECO_TOP_1050_DIR),$(ECO_TOP_1050_LAST)))
 
 eco-top-1050-rounds: $(foreach round,$(ECO_TOP_1050_ROUNDS),$(ECO_TOP_1050_DIR)/round$(round).checked)
 
-# The 1.0 GHz top's DEF must come out of the new rounds as it went in
-eco-top-1050: eco-bank-1050
-	@mkdir -p $(ECO_TOP_1050_DIR)
-	$(MAKE) --no-print-directory $(ECO_TOP_DIR)/final.def
-	sha256sum $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.spef > $(ECO_TOP_1050_DIR)/1g_before.sha256
-	$(MAKE) --no-print-directory eco-top-1050-rounds $(ECO_TOP_1050_DIR)/final.gds
-	sha256sum -c $(ECO_TOP_1050_DIR)/1g_before.sha256 | tee $(ECO_TOP_1050_DIR)/1g_after.txt
+# The 1.0 GHz top's DEF and parasitics must come out of the new rounds as they went in: their
+# hashes are taken before round 1 and checked after the last round.
+$(ECO_TOP_1050_DIR)/1g_before.sha256: $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.spef
+	@mkdir -p $(@D)
+	sha256sum $^ > $@
+
+$(ECO_TOP_1050_DIR)/round1.odb: $(ECO_TOP_1050_DIR)/1g_before.sha256
+
+eco-top-1050: eco-bank-1050 eco-top-1050-rounds $(ECO_TOP_1050_DIR)/final.gds
+	sha256sum -c $(ECO_TOP_1050_DIR)/1g_before.sha256 > $(ECO_TOP_1050_DIR)/1g_after.txt; \
+	  status=$$?; cat $(ECO_TOP_1050_DIR)/1g_after.txt; exit $$status
 
 $(ECO_TOP_1050_DIR)/top_only.gds: $(ECO_TOP_1050_DIR)/final.def $(ECO_BANK_1050_DIR)/views/mmc_bank.lef flow/lib/gds.py
 	python3 flow/lib/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -94,7 +94,7 @@ flat-timing-1g: $(REVISION_TOP_DIR)/final.v $(REVISION_TOP_DIR)/final.spef $(REV
 	@$(MAKE) --no-print-directory -k top-flat-1g || echo "flat: a session of mmc_1g failed"
 	python3 scripts/check_flat.py mmc_1g $(REVISION_TOP_DIR)/flat --period $(FLAT_REVISION_PERIOD)
 
-# The 1,050 MHz revision, in make signoff-1050 until both of its levels pass sign-off
+# The 1,050 MHz revision at 952.381 ps, in make signoff-1050 until that revision joins make signoff
 .PHONY: flat-timing-1050
 flat-timing-1050: $(REVISION_1050_TOP_DIR)/final.v $(REVISION_1050_TOP_DIR)/final.spef $(REVISION_1050_BANK_DIR)/final.v $(REVISION_1050_BANK_DIR)/final.spef
 	@$(MAKE) --no-print-directory -k top-flat-1050 || echo "flat: a session of mmc_1050 failed"
