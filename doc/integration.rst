@@ -4,8 +4,9 @@ Micromap array block cache: integration notes
 
 The block is a hard macro of 678.132 x 339.066 um, one per streaming multiprocessor. It talks
 to the two ray-triangle intersection units on its west edge, to the memory fabric on its east
-edge, and to the configuration bus on its south edge. It comes in two revisions with the same
-outline, pins and function, one at 960 MHz and one at 1.0 GHz. These notes list what the chip
+edge, and to the configuration bus on its south edge. It comes in revisions with the same
+outline, pins and function: one at 960 MHz and one at 1.0 GHz, released, and one at 1,050 MHz
+in release 1.2, which is not made yet. These notes list what the chip
 must provide, what it gets, and how it uses the hand-off views of each revision. The ports
 and every rule seen at them are in the interface specification.
 
@@ -22,20 +23,23 @@ revision    ``clk``                 made from
 ==========  ======================  ====================================================
 ``base``    960 MHz (1041.665 ps)   the layout flow of both levels
 ``1g``      1.0 GHz (1000 ps)       timing ECO rounds on the base's routed databases
+``1050``    1,050 MHz (952.381 ps)  further timing ECO rounds on the 1g revision's
+                                    routed databases, counted against the base
 ==========  ======================  ====================================================
 
 The memory fabric runs at an eighth of the memory's pin rate, so the base serves stacks at
-7.68 Gb/s and the 1g revision serves the 8.0 Gb/s bin. The ECO keeps the base's RTL,
+7.68 Gb/s, the 1g revision the 8.0 Gb/s bin and the 1050 revision the 8.4 Gb/s bin. The ECO keeps the base's RTL,
 outline, pins, SRAM placement, clock trees and scan chains. It only resizes cells, swaps
 their threshold voltage, adds buffers and moves cells, on at most 4% of each level's
-instances over all its rounds. The outline and pins are therefore the same in both revisions,
+instances over all its rounds since the base. The outline and pins are therefore the same in every revision,
 but the database, GDS, netlist, parasitics and timing models differ, and a chip must take all
 its views of the block from one revision. The README gives the sign-off status of each.
 
 Clocks
 ======
 
-``clk`` runs at 960 MHz in the base revision and at 1.0 GHz in the 1g revision. ``axi_clk``
+``clk`` runs at 960 MHz in the base revision, at 1.0 GHz in the 1g revision and at 1,050 MHz
+in the 1050 revision. ``axi_clk``
 must come from the same source at half the rate, with its rising edges aligned with every
 other rising edge of ``clk``. The block times the two clocks together and has no
 synchronizer between them, so the chip must deliver them with aligned edges at the block's
@@ -174,8 +178,8 @@ revisions use the same array.
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both revisions, and ``make handoff-base`` or ``make
-handoff-1g`` those of one, into ``build/handoff/REVISION/LEVEL/`` for the top (``mmc``) and
+``make handoff`` writes the views of all three revisions, and ``make handoff-base``, ``make
+handoff-1g`` or ``make handoff-1050`` those of one, into ``build/handoff/REVISION/LEVEL/`` for the top (``mmc``) and
 the bank (``mmc_bank``). They are written from each level's final layout and from the
 constraints in ``constraints/``. The layouts are read as they stand and never rebuilt for a
 hand-off, so the views belong to the databases that sign-off judged. A revision whose
@@ -197,8 +201,9 @@ file                         content
 ``LEVEL.func.sdc``           the constraints of the functional mode, with the revision's
                              ``clk`` period written in
 ``LEVEL.shift.sdc``          the constraints of the scan shift mode, with the clocks at 10 ns
-``eco/round*``               for the 1g revision, the level's ECO scripts and change lists,
-                             as run
+``eco/round*``               for the 1g and 1050 revisions, the level's own ECO scripts and
+                             change lists, as run (the 1050 revision's rounds follow the 1g
+                             revision's, which its hand-off does not repeat)
 ``manifest.txt``             the sha256 of every file and the files that it comes from
 ===========================  ===============================================================
 

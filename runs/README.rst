@@ -25,9 +25,11 @@ router's count.
 Rows whose name starts with ``ir-`` are the sign-off command's power and drop checks alone
 (``--only power,ir``) on a top with a trial grid, and their figures are in ``top-ir.rst``.
 
-Rows whose name starts with ``eco-`` are rounds of the 1.0 GHz revision's timing ECO
-(``make eco-top``), timed by the stage at 1000 ps; ``not read`` marks a figure that the
-stage does not report.
+Rows whose name starts with ``eco-`` are rounds of the revisions' timing ECO: those of the
+1.0 GHz revision (``make eco-top``) timed by the stage at 1000 ps, and those whose name holds
+``1050`` (``make eco-top-1050``) timed in OpenROAD at 952.381 ps, setup at SS and hold at FF in
+the functional mode; ``not read`` marks a figure that the stage does not report. A record
+``eco-correlation.rst`` gives how the two readings differ from sign-off's.
 
 The records below explain the runs that decided something.
 
@@ -42,10 +44,12 @@ The records below explain the runs that decided something.
   GDS, flat timing through the banks and first sign-off run.
 * ``top-ir.rst``: the cause of the top's static drop into the banks, the grid over the
   banks and the chip's bump pads that closed it, and the bank's SRAM bar vias.
-* ``eco.rst``: the timing ECO stage of the 1.0 GHz revision, its checks and its rounds,
-  and flat timing of both revisions.
+* ``eco.rst``: the timing ECO stage of the 1.0 GHz and 1,050 MHz revisions, their checks
+  and their rounds, and flat timing of the revisions.
 * ``hold-recovery.rst``: where release 1.0's hold buffers sat, the scan, port budget and
   delay cell fixes of release 1.1, and the counts before and after.
+* ``eco-correlation.rst``: why the ECO stage read the 1.0 GHz top 12 ps kinder than
+  sign-off, and the OpenROAD extraction and timing that the 1,050 MHz rounds read instead.
 
 The pictures are drawn from release 1.1's layouts (the clean build at 5cda9d2, which the
 build at d09588e repeated) by the layout flow's picture targets. They show each level after

@@ -42,3 +42,6 @@ eco-top-14-1,mmc_1g,"top-14 netlist, eco-bank-11-1 views; ECO round 1 found no p
 eco-top-14-2,mmc_1g,"same; ECO round 2 found no path under 15 ps and changed nothing",final,30.9,0.0,10.3,not measured,0,not read,70.3,not read,eco.rst
 eco-top-15-1,mmc_1g,"top-14 netlist, eco-bank-11-1 views; ECO round 1 at a 40 ps limit on sign-off's reading, 5 gates to LVT; clean clone at d09588e",final,30.9,0.0,10.3,not measured,0,not read,70.3,not read,eco.rst
 eco-top-15-2,mmc_1g,"same; ECO round 2 found no path under 15 ps and changed nothing",final,30.9,0.0,10.3,not measured,0,not read,70.3,not read,eco.rst
+eco-bank-1050-1,mmc_bank_1050,"eco-bank-11-1 netlist (the 1.0 GHz bank); ECO round 1 at 952.381 ps, timed in OpenROAD, changed nothing; working checkout at d0848fd",final,13.7,0.0,10.3,not measured,0,not read,not read,not read,eco.rst
+eco-top-1050-1,mmc_1050,"eco-top-15-1 netlist (the 1.0 GHz top), eco-bank-1050-1 views; ECO round 1 at 952.381 ps, 195 hold cells taken off late crossbar ends; working checkout at d0848fd",final,-15.8,-42.9,10.3,not measured,0,not read,not read,not read,eco.rst
+eco-top-1050-2,mmc_1050,"same; ECO round 2, 11 more hold cells out and 64 gates to SLVT; working checkout at d0848fd",final,10.4,0.0,10.3,not measured,0,not read,not read,not read,eco.rst
