@@ -36,17 +36,17 @@ Causes, one at a time
 Each line is one reading of the func mode, setup at SS, against sign-off's; "widest" is the
 largest gap among the joined worst endpoints of both (20 each).
 
-=====================================================  ======================  ======================
-reading                                                top, widest gap         bank, widest gap
-=====================================================  ======================  ======================
-A. the stage as released: its timer, its own SPEF      18.25 ps, 31 of 53 over  30.17 ps, 34 of 35 over
-B. the stage's timer on sign-off's own SPEF            0.41 ps, 0 over         25.97 ps, every output
-C. OpenROAD's timer on the stage extractor's SPEF,     not run                 15.33 ps, 26 of 28 over
+=====================================================  ========================  ========================
+reading                                                top, widest gap           bank, widest gap
+=====================================================  ========================  ========================
+A. the stage as released: its timer, its own SPEF      18.25 ps, 31 of 53 over   30.17 ps, 34 of 35 over
+B. the stage's timer on sign-off's own SPEF            0.41 ps, 0 over           25.97 ps, every output
+C. OpenROAD's timer on the stage extractor's SPEF,     not run                   15.33 ps, 26 of 28 over
    with the cut layers' resistance set
-D. OpenROAD's extractor from the DEF with the cut      0.01 ps, 0 of 80 over   0.01 ps, 0 of 80 over
-   resistances, OpenROAD's timer one corner a          (both modes, setup SS,  (both modes, setup SS,
-   session                                             hold FF)                hold FF)
-=====================================================  ======================  ======================
+D. OpenROAD's extractor from the DEF with the cut      0.01 ps, 0 of 80 over     0.01 ps, 0 of 80 over
+   resistances, OpenROAD's timer one corner a          (both modes, setup SS,    (both modes, setup SS,
+   session                                             hold FF)                  hold FF)
+=====================================================  ========================  ========================
 
 What they show:
 
@@ -110,3 +110,12 @@ Reading A, the stage as released, func mode, setup at SS (top, then bank):
 
 .. literalinclude:: eco-correlation-a.txt
    :language: text
+
+On the 1,050 MHz rounds
+-----------------------
+
+The same comparison on the rounds' last readings at 952.381 ps (``reports/round2.*.txt`` of
+the top and ``reports/round1.*.txt`` of the bank, a working checkout at d0848fd) against the
+sign-off runs of ``mmc_1050`` and ``mmc_bank_1050`` with ``--record`` on those layouts: 80
+endpoints at each level (setup at SS and hold at FF, both modes), widest gap 0.01 ps at each,
+no fault. Sign-off reads the top's setup at +10.442 ps at SS, where the round read +10.44 ps.

@@ -47,6 +47,22 @@ mmc_bank,setup_slack_ns,0.062578
 mmc_bank,synth_cells,22480
 mmc_bank,timed_endpoints,37530
 mmc_bank,wire_length_um,281479
+mmc_bank_1050,bench_hit_latency_cycles,19
+mmc_bank_1050,bench_lookups_per_cycle,2
+mmc_bank_1050,bench_lookups_per_cycle_random,1.526
+mmc_bank_1050,cell_area_um2,5181.45
+mmc_bank_1050,core_area_um2,17819.8
+mmc_bank_1050,die_area_um2,18199.9
+mmc_bank_1050,excepted_endpoints,8
+mmc_bank_1050,exceptions,6
+mmc_bank_1050,hold_slack_ns,0.010277
+mmc_bank_1050,max_delays_ns,10.9524
+mmc_bank_1050,period_ns,0.952381
+mmc_bank_1050,power_mw,64.6821
+mmc_bank_1050,setup_slack_ns,0.013748
+mmc_bank_1050,synth_cells,22480
+mmc_bank_1050,timed_endpoints,37530
+mmc_bank_1050,wire_length_um,281477
 mmc_bank_1g,bench_hit_latency_cycles,19
 mmc_bank_1g,bench_lookups_per_cycle,2
 mmc_bank_1g,bench_lookups_per_cycle_random,1.526

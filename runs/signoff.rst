@@ -242,3 +242,93 @@ window rows across the spine (rows 12 to 21 of 34), where the top's own cells li
 the 1,632 over the banks. Seeds 3 and 4 ran at 7 threads in 4,231 and 5,157 s, each with its
 own ``--out``, and the counts come from ``scripts/drc_windows.py`` over the five runs' window
 layouts.
+
+Release 1.1 as one command
+--------------------------
+
+``make -j3 signoff THREADS=4`` in a clean clone of c50d51a (which changes no build input of
+release 1.1) beside the specification's lock, with an empty build folder, started at 11:26.
+Both levels and both revisions were built from synthesis by 11:48 (the bank's GDS at 11:31,
+the base top's at 11:45, the 1.0 GHz top's at 11:48), and their ``final.def``, ``final.spef``
+and ``final.v`` have the same SHA-256 as release 1.1's, all twelve files. The own checks
+passed (``own-checks: all 11 passed``, flat timing among them, with the same figures as the
+README's), every case of ``make bench-cases`` was refused (9 of 9), and the sign-off runs, at
+four threads each, ended::
+
+    SIGNOFF PASS mmc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    setup 0.062578 ns, hold 0.010277 ns, power 61.95 mW, drop 0.7229 %   (11:31 to 12:24)
+
+    SIGNOFF PASS mmc_bank_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    setup 0.052873 ns, hold 0.010277 ns, power 63.16 mW, drop 0.7396 %  (12:24 to 13:26)
+
+    SIGNOFF PASS mmc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    setup 0.061863 ns, hold 0.010255 ns, power 515.57 mW, drop 1.5751 %  (12:24 to 15:21,
+    drc 10,603 s)
+
+    FLAT PASS mmc: worst setup +37.8 ps at func SS (1041.665 ps), worst hold +10.2 ps at func FF
+    FLAT PASS mmc_1g: worst setup +18.8 ps at func SS (1000 ps), worst hold +10.2 ps at func FF
+
+Each run's ``record`` check compared its figures with ``runs/signoff.csv`` and passed, and
+every figure equals the README's. The fourth run, ``mmc_1g``, began at 15:21, after the
+base top's, and had not ended when this session had to stop: by 17:03 it had passed 27
+checks (every one but ``drc``, ``levels``, ``goals``, ``faults`` and ``record``, with
+setup 0.021448 ns at SS and hold 0.010255 ns at FF, as the README gives) and its drc had
+checked 237 of its 463 windows. So ``make signoff`` at release 1.1 has not yet ended as one
+command; the run stops with the session.
+
+At four threads the sign-off command's drc makes most of a top's run (the base top's took
+nearly three hours here, beside the other runs), and the make file then ran the revision's top
+only after the base top's. ``make signoff`` now gives the sign-off command its own thread count
+(``SIGNOFF_THREADS``; the layouts stay at ``THREADS``, whose results they repeat) and signs off
+the two tops side by side.
+
+The 1,050 MHz revision
+----------------------
+
+Runs in a working checkout at d0848fd, whose base and 1.0 GHz layouts equal release 1.1's,
+each with its own ``--out``, at four threads. The bank's whole run with ``--record`` wrote its
+rows::
+
+    SIGNOFF PASS mmc_bank_1050: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    setup/func/SS   0.013748 ns, g_way[1].u_tag.u_macro/rd_out[20] to u_lookup.extract_word[23]
+    hold/func/FF    0.010277 ns, acc_in_free_level1[1] to access[80] (scan input)
+    power           64.68 mW on test=workload +period_ns=0.952381, corner TT
+    drop/VDD        0.76043 % (at most 1); drop/VSS 0.53114 %
+    frozen          logic, ports, pins, pin_order, outline, clock_tree: 0 changes each;
+                    40 cells resized, 100 nets routed again
+    mutants         29 of 30 (96.7 %, at least 85) and 20 of 20 caught
+
+A first whole run of the bank, without ``--record``, had passed every check but ``record``, as
+its rows did not exist yet.
+
+The top's whole run with ``--record`` began while the bank's was still running, and failed on
+that alone::
+
+    SIGNOFF FAIL mmc_1050 (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+    levels          fail mmc_bank: no run of its own has judged this GDS
+    setup/func/SS   0.010442 ns, g_destination[3].u_port.state_room to g_source[2].u_hold.offer_data[38]
+    hold/func/FF    0.010255 ns
+    frozen          logic, ports, pins, pin_order, outline, clock_tree: 0 changes each;
+                    206 cells removed, 69 resized, 559 nets routed again
+    drc             0 judged markers on 463 of 2312 windows
+    mutants         29 of 30 (96.7 %) and 20 of 20 caught
+
+A run empties its folder first, so when the top's run looked for the bank's report there was
+none. Run alone after the bank's had ended, ``--only levels`` passes (``levels 1 of 1 items
+passed``). Without a passing ``levels`` the top's power and drop leave the banks out (21.85 mW,
+0.781 %), so the rows that this run wrote were taken out of ``runs/signoff.csv`` again. A run of
+``levels``, ``power`` and ``ir`` alone on the same layouts, with its own ``--out``, gives the
+top's figures with each bank counted at the 64.68 mW of its own run::
+
+    SIGNOFF PARTIAL mmc_1050 (not signed off): 3 passed
+    levels          build/signoff/mmc_bank_1050/report.json says PASS
+    power           539.3 mW on test=workload +period_ns=0.952381, mode func, corner TT
+    drop/VDD        1.6447 % (at most 2), 11.5 mV at u_bank1; drop/VSS 1.4017 %
+
+A whole run of the top that passes is still to come.
+
+The rounds' changes and the drc windows (``scripts/drc_windows.py --changed``): the bank's
+40 changed instances lie in 7 of its 192 windows, 2 of which the bank's run checked (12
+instances); the top's 275 lie in 46 of its 2,312
+windows, 40 of which the top's run checked (261 instances). That is a record of what the
+sampled deck saw of the rounds' changes, not a target.
