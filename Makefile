@@ -82,18 +82,20 @@ check-floorplan: bank-check bank-check-case
 
 # Sign-off of every level from its final layout, each revision's bank before its top, whose
 # check of the levels reads the bank's report. SIGNOFF_THREADS sets the sign-off command's
-# threads apart from the layout flow's, whose results hold at a fixed THREADS. The base's and
-# the 1.0 GHz revision's tops are signed off side by side, two tops being as many as the
-# machine's memory holds at once.
+# threads apart from the layout flow's, whose results hold at a fixed THREADS, and
+# SIGNOFF_FLAGS passes flags to every level's run (--release for a release). Two tops are
+# signed off side by side at most, as many as the machine's memory holds at once: the base's
+# and the 1.0 GHz revision's, then the 1,050 MHz revision's once the base's has ended.
 SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 
-signoff: signoff-bank signoff-top signoff-bank-1g signoff-top-1g own-checks bench-cases
+signoff: signoff-bank signoff-top signoff-bank-1g signoff-top-1g signoff-bank-1050 signoff-top-1050 own-checks bench-cases
 
 signoff-bank: build/synth/mmc_bank/mmc_bank.v $(BANK_DIR)/final.def $(BANK_DIR)/final.gds
-	signoff run signoff/mmc_bank.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/mmc_bank.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
 signoff-top: signoff-bank build/synth/mmc/mmc.v $(TOP_DIR)/final.def $(TOP_DIR)/final.gds signoff/mmc.bumps.toml
-	signoff run signoff/mmc.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/mmc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
 # Index checks bound into the bank, which the sign-off command's bench may not hold, on both benches
 index-checks:
@@ -106,23 +108,22 @@ bench-cases:
 
 # The 1.0 GHz revision, from the ECO rounds on the signed-off base
 signoff-bank-1g: signoff-bank eco-bank
-	signoff run signoff/mmc_bank_1g.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/mmc_bank_1g.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
 signoff-top-1g: signoff-bank-1g eco-top signoff/mmc.bumps.toml
-	signoff run signoff/mmc_1g.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/mmc_1g.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
-# The 1,050 MHz revision, from further ECO rounds on the 1.0 GHz revision, signed off on its own
-# until both of its levels pass whole runs, and only then part of make signoff (design review,
-# release 1.2 plan review, S5). The top's run starts once the bank's has ended, since its check
-# of the levels reads the bank's report.
+# The 1,050 MHz revision, from further ECO rounds on the 1.0 GHz revision. make signoff-1050
+# signs off its two levels and its flat timing alone; make signoff holds them with the other
+# revisions (design review, release 1.2 plan review, S5).
 .PHONY: signoff-1050 signoff-bank-1050 signoff-top-1050
 signoff-1050: signoff-bank-1050 signoff-top-1050 flat-timing-1050
 
 signoff-bank-1050: eco-bank-1050
-	signoff run signoff/mmc_bank_1050.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/mmc_bank_1050.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
-signoff-top-1050: signoff-bank-1050 eco-top-1050 signoff/mmc.bumps.toml
-	signoff run signoff/mmc_1050.toml -j $(SIGNOFF_THREADS)
+signoff-top-1050: signoff-bank-1050 eco-top-1050 signoff/mmc.bumps.toml | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-top)
+	signoff run signoff/mmc_1050.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
 # Protocol models
 ifeq ($(wildcard protocol/model.mk),)

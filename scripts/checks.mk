@@ -6,18 +6,20 @@ CHECK_BANK_DIR ?= build/layout/mmc_bank
 CHECK_TOP_DIR ?= build/layout/mmc
 MEMORY_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_32x46.sv
 OWN_CHECKS := scan-shift-bank scan-shift-top scan-shift-case xcheck xcheck-case targets-bank targets-top targets-case \
-  flat-timing flat-timing-1g flat-timing-case
+  flat-timing flat-timing-1g flat-timing-1050 flat-timing-case
 
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Every check runs, whatever failed before it, and the last line counts them.
-# The checks read both levels' final layouts, and flat timing those of the revision too,
+# The checks read both levels' final layouts, and flat timing those of the revisions too,
 # which a parallel make builds first.
 own-checks: $(CHECK_BANK_DIR)/final.v $(CHECK_BANK_DIR)/final.def $(CHECK_BANK_DIR)/views/mmc_bank.lef \
             $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/final.def \
             $(BANK_DIR)/final.spef $(TOP_DIR)/final.spef \
             $(REVISION_BANK_DIR)/final.v $(REVISION_BANK_DIR)/final.spef \
-            $(REVISION_TOP_DIR)/final.v $(REVISION_TOP_DIR)/final.spef
+            $(REVISION_TOP_DIR)/final.v $(REVISION_TOP_DIR)/final.spef \
+            $(REVISION_1050_BANK_DIR)/final.v $(REVISION_1050_BANK_DIR)/final.spef \
+            $(REVISION_1050_TOP_DIR)/final.v $(REVISION_1050_TOP_DIR)/final.spef
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  start=$$(date +%s); \
@@ -94,7 +96,7 @@ flat-timing-1g: $(REVISION_TOP_DIR)/final.v $(REVISION_TOP_DIR)/final.spef $(REV
 	@$(MAKE) --no-print-directory -k top-flat-1g || echo "flat: a session of mmc_1g failed"
 	python3 scripts/check_flat.py mmc_1g $(REVISION_TOP_DIR)/flat --period $(FLAT_REVISION_PERIOD)
 
-# The 1,050 MHz revision at 952.381 ps, in make signoff-1050 until that revision joins make signoff
+# The 1,050 MHz revision at 952.381 ps
 .PHONY: flat-timing-1050
 flat-timing-1050: $(REVISION_1050_TOP_DIR)/final.v $(REVISION_1050_TOP_DIR)/final.spef $(REVISION_1050_BANK_DIR)/final.v $(REVISION_1050_BANK_DIR)/final.spef
 	@$(MAKE) --no-print-directory -k top-flat-1050 || echo "flat: a session of mmc_1050 failed"
