@@ -357,3 +357,15 @@ eco-correlation-case: $(CORRELATION_DIR)/mmc_bank/final.func.SS.txt
 	  > $(CORRELATION_DIR)/mmc_bank/kinder.txt
 	grep -q 'over 2 ps' $(CORRELATION_DIR)/mmc_bank/kinder.txt
 	tail -1 $(CORRELATION_DIR)/mmc_bank/kinder.txt
+
+# Maps of the instances changed since the base in the 1,050 MHz revision's levels, for runs/
+.PHONY: eco-1050-maps
+eco-1050-maps: runs/mmc_1050_changes.png runs/mmc_bank_1050_changes.png
+
+runs/mmc_1050_changes.png: $(ECO_TOP_BASE)/final.def $(ECO_TOP_1050_DIR)/final.def flow/eco/change_map.py
+	python3 flow/eco/change_map.py $(ECO_TOP_BASE)/final.def $(ECO_TOP_1050_DIR)/final.def \
+	  --lef $(ECO_BANK_BASE)/views/mmc_bank.lef --title "mmc_1050 since the base" --out $@
+
+runs/mmc_bank_1050_changes.png: $(ECO_BANK_BASE)/final.def $(ECO_BANK_1050_DIR)/final.def flow/eco/change_map.py
+	python3 flow/eco/change_map.py $(ECO_BANK_BASE)/final.def $(ECO_BANK_1050_DIR)/final.def \
+	  --lef $(MEMORY_LEFS) --width 900 --title "mmc_bank_1050 since the base" --out $@
