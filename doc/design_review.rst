@@ -264,5 +264,9 @@ Release 1.2 plan review
        revisions.
      - medium
      - The 1,050 MHz levels are signed off in ``make signoff-1050`` until both pass, and
-       join ``make signoff`` only then; a listed miss stays with that revision.
-     - ``make signoff-1050``
+       join ``make signoff`` only then; a listed miss stays with that revision. Both passed
+       (``mmc_bank_1050`` a whole run; ``mmc_1050`` every check, ``levels`` in a run of its
+       own after the bank's), and from 16c9937 ``make signoff`` holds all six levels, the
+       1,050 MHz top after the base top.
+     - ``make signoff-1050``; ``make signoff`` from a clean checkout (``runs/signoff.rst``,
+       section Release 1.2 as one command)

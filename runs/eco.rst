@@ -333,3 +333,14 @@ The limits are 1,068 of the bank's 26,712 instances and 1,946 of the top's 48,66
 holds 64 of the top's 48,454 cells after round 2 (0.1%) and none of the bank's. The top's
 worst ends after round 2 are grant-loop ``offer_data`` registers at +10.4 to +11.6 ps. The
 runs: a working checkout at d0848fd, whose base and 1.0 GHz layouts equal release 1.1's.
+
+Where the changes lie, drawn by ``make eco-1050-maps`` (``flow/eco/change_map.py``, from the
+base's and the revision's final DEF of the same working checkout): at the top the 206 hold
+cells taken out stand at the spine's north and south edges, next to the bank pins, most of
+them by the three western columns of banks, and the 69 swaps (64 to SLVT in round 2,
+5 of the 1.0 GHz round) sit around the crossbar in the spine's centre. The bank's 40 are the
+1.0 GHz round's swaps, in the lookup logic between the SRAM columns.
+
+.. image:: mmc_1050_changes.png
+
+.. image:: mmc_bank_1050_changes.png

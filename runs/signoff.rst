@@ -325,7 +325,17 @@ top's figures with each bank counted at the 64.68 mW of its own run::
     power           539.3 mW on test=workload +period_ns=0.952381, mode func, corner TT
     drop/VDD        1.6447 % (at most 2), 11.5 mV at u_bank1; drop/VSS 1.4017 %
 
-A whole run of the top that passes is still to come.
+At 5664324, with the bank's report in place, a run of the top's figure checks with
+``--record`` (its own ``--out``, 14 threads) wrote the top's rows, the power counting each bank
+at the 64.68 mW of its own run::
+
+    SIGNOFF PARTIAL mmc_1050 (not signed off): 15 passed; not applicable: record
+    groups          design, bench, size, placement, routing, timing, power, levels, record
+    record          16 figures were written to runs/signoff.csv, not compared
+    figures         setup_slack_ns=0.010442 hold_slack_ns=0.010255 power_mw=539.3
+                    wire_length_um=1.3614e+06 timed_endpoints=48518 excepted_endpoints=20
+
+A whole run of the top is part of the clean-checkout ``make signoff`` below.
 
 The rounds' changes and the drc windows (``scripts/drc_windows.py --changed``): the bank's
 40 changed instances lie in 7 of its 192 windows, 2 of which the bank's run checked (12
