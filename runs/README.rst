@@ -59,3 +59,9 @@ hold buffers) and the top (``mmc_placed.png``, the spine's cells between the eig
 banks). ``mmc_bank_routed.png`` shows the routed bank on M3, M4 and M6, and
 ``mmc_routed.png`` the routed top on M6 and M7, with the scan wires of the bank chains
 crossing the bottom row.
+
+``mmc_1050_changes.png`` and ``mmc_bank_1050_changes.png`` map the instances that the ECO
+rounds changed since the base in the 1,050 MHz revision's levels (red: taken out, at their
+place in the base; blue: Vt swaps), over the die with the banks or SRAMs outlined and every
+logic cell as a grey dot. ``make eco-1050-maps`` draws them (``flow/eco/change_map.py``) from
+the working checkout at d0848fd, whose final DEFs the clean build at 7977b82 repeated.
