@@ -342,3 +342,66 @@ The rounds' changes and the drc windows (``scripts/drc_windows.py --changed``): 
 instances); the top's 275 lie in 46 of its 2,312
 windows, 40 of which the top's run checked (261 instances). That is a record of what the
 sampled deck saw of the rounds' changes, not a target.
+
+Release 1.2 as one command
+--------------------------
+
+``make -j3 signoff THREADS=4 SIGNOFF_THREADS=7 SIGNOFF_FLAGS=--release`` in a clean clone of
+7977b82 beside the specification's lock, with an empty build folder, started at 17:51. It
+builds all six levels from synthesis, ECO rounds included, and signs off each with the release
+bars, so its verdict lines are also the ``--release`` runs of all six levels on one commit.
+The layouts were built by 18:55 (the bank's GDS at 17:53, the base top's at 18:10, the
+1.0 GHz top's at 18:14, the 1,050 MHz bank's at 18:05 and top's at 18:55, its rounds sharing
+the machine with three sign-off runs). All eighteen ``final.def``, ``final.spef`` and
+``final.v`` files equal those of the working build that the 1,050 MHz figures came from, and
+so release 1.1's for the four released levels; the two 1,050 MHz SPEF files differ from them
+only in the extractor's ``*DATE`` line. ``make eco-top-1050`` found the 1.0 GHz top's DEF and
+SPEF as they were before its rounds. The own checks passed (``own-checks: all 12 passed``,
+flat timing of the three revisions among them) and every case of ``make bench-cases`` was
+refused (9 of 9)::
+
+    FLAT PASS mmc: worst setup +37.8 ps at func SS (1041.665 ps), worst hold +10.2 ps at func FF (1041.665 ps)
+    FLAT PASS mmc_1g: worst setup +18.8 ps at func SS (1000 ps), worst hold +10.2 ps at func FF (1000 ps)
+    FLAT PASS mmc_1050: worst setup +8.8 ps at func SS (952.381 ps), worst hold +10.3 ps at func FF (952.381 ps)
+
+The sign-off runs, each comparing its figures with ``runs/signoff.csv`` (``record``, 18 of 18
+items) and each top's ``levels`` reading its bank's release report::
+
+    SIGNOFF PASS mmc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    setup 0.062578 ns, hold 0.010277 ns, 61.95 mW, drop 0.72286 %        (17:54 to 18:18)
+
+    SIGNOFF PASS mmc_bank_1050: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    setup 0.013748 ns, hold 0.010277 ns, 64.68 mW, drop 0.76043 %        (18:05 to 18:37)
+
+    SIGNOFF PASS mmc_bank_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    setup 0.052873 ns, hold 0.010277 ns, 63.16 mW, drop 0.73957 %        (18:19 to 18:54)
+
+    SIGNOFF PASS mmc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    setup 0.061863 ns, hold 0.010255 ns, 515.57 mW, drop 1.5751 %        (18:18 to 20:02,
+    drc 6,221 s, 0 judged markers on 463 of 2,312 windows)
+
+    SIGNOFF PASS mmc_1g: 31 passed; not applicable: antenna, rebuilt, faults
+    setup 0.021448 ns, hold 0.010255 ns, 526.13 mW, drop 1.6061 %        (18:55 to 20:30,
+    drc 5,702 s, 0 judged markers on 463 of 2,312 windows)
+
+    SIGNOFF PASS mmc_1050: 31 passed; not applicable: antenna, rebuilt, faults
+    setup 0.010442 ns, hold 0.010255 ns, 539.30 mW, drop 1.6447 %        (20:02 to 21:26,
+    drc 5,030 s, 0 judged markers on 463 of 2,312 windows)
+    frozen          logic, ports, pins, pin_order, outline, clock_tree: 0 changes each;
+                    206 cells removed, 69 resized, 559 nets routed again
+    levels          build/signoff/mmc_bank_1050/report.json says PASS
+
+``make signoff`` ended with exit status 0 at 21:26, 3 h 36 min after it began (``/usr/bin/time``:
+3:35:35 wall clock, 16.9 GB largest process). The 1,050 MHz bank's run began before the base
+top's, as soon as its rounds were built, so from 18:18 to 18:37 three sign-off runs shared the
+machine; the two tops ran side by side from 18:55 to 20:02 and the 1,050 MHz top after
+the base top's, as the make file orders them. Its drc checked the same windows as the working
+checkout's run (``scripts/drc_windows.py --changed``): 40 of the 46 windows that hold the
+top's changes since the base, and 2 of the 7 that hold the bank's.
+
+A further drc run of the 1,050 MHz top, ``--only drc --seed 1`` with its own ``--out`` at 7
+threads on the working build's layouts (which the clean build repeated), checked 463 other
+draws of windows in 3,697 s and found no judged marker (``drc 3 of 3 items passed``). With the
+clean build's run it covers 721 of the 2,312 windows and 44 of the 46 that hold the top's
+changes since the base (273 of the 275 instances); windows (13, 14) and (16, 14), each holding
+one removed hold cell, were in neither draw.
