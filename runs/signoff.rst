@@ -399,9 +399,9 @@ the base top's, as the make file orders them. Its drc checked the same windows a
 checkout's run (``scripts/drc_windows.py --changed``): 40 of the 46 windows that hold the
 top's changes since the base, and 2 of the 7 that hold the bank's.
 
-A further drc run of the 1,050 MHz top, ``--only drc --seed 1`` with its own ``--out`` at 7
-threads on the working build's layouts (which the clean build repeated), checked 463 other
-draws of windows in 3,697 s and found no judged marker (``drc 3 of 3 items passed``). With the
-clean build's run it covers 721 of the 2,312 windows and 44 of the 46 that hold the top's
-changes since the base (273 of the 275 instances); windows (13, 14) and (16, 14), each holding
-one removed hold cell, were in neither draw.
+Two further drc runs of the 1,050 MHz top, ``--only drc --seed 1`` at 7 threads and ``--seed
+2`` at 10 threads, each with its own ``--out`` and on the working build's layouts (which the
+clean build repeated), drew 463 windows each and found no judged marker (``drc 3 of 3 items
+passed``, in 3,697 and 2,336 s). With the clean build's run, the three draws covered 917 of
+the 2,312 windows and 45 of the 46 that hold the top's changes since the base (274 of the 275
+instances); window (16, 14), holding one removed hold cell, was in none of them.
