@@ -44,6 +44,33 @@ build/synth/mmc/inputs.sha256: $(BANK_VIEW_SLOW)
 build/synth/mmc/mmc.v: build/synth/mmc/inputs.sha256
 	$(call synthesize,mmc,$(@D),constraints/mmc.func.sdc,mmc_bank,$(BANK_VIEW_SLOW),$(TOP_SOURCES))
 
+# The released top's netlist
+# rtl/ holds the changes made since release 1.2, so the released top, its 1.0 GHz rounds and
+# its 1,050 MHz rounds are built from the synthesis of release 1.2's RTL, committed as a
+# generated file (released/mmc_1_2.v). make released-netlist writes it again from the RTL of
+# the release's commit, which the checkout's history must hold, with the SDC of that commit,
+# and released-netlist-check compares the committed file with such a synthesis.
+RELEASED_COMMIT := 7977b82
+RELEASED_NETLIST := released/mmc_1_2.v
+RELEASED_DIR := build/released
+RELEASED_SOURCES = $(shell cd $(RELEASED_DIR)/source && python3 -c 'import glob, json; print(" ".join("$(RELEASED_DIR)/source/" + f for p in json.load(open("designs/mmc.json"))["files"] for f in (sorted(glob.glob(p)) or [p])))')
+
+.PHONY: released-netlist released-netlist-check released-synthesis
+$(RELEASED_DIR)/source: FORCE
+	rm -rf $(RELEASED_DIR)
+	mkdir -p $@
+	git archive $(RELEASED_COMMIT) rtl designs constraints | tar -x -C $@
+
+# The sources are listed once the release's files are out, as make expands a recipe first
+released-synthesis: $(RELEASED_DIR)/source $(BANK_VIEW_SLOW)
+	$(call synthesize,mmc,$(RELEASED_DIR)/synth,$(RELEASED_DIR)/source/constraints/mmc.func.sdc,mmc_bank,$(BANK_VIEW_SLOW),$(RELEASED_SOURCES))
+
+released-netlist: released-synthesis
+	python3 scripts/released_netlist.py $(RELEASED_DIR)/synth/mmc.v $(RELEASED_NETLIST) --release 1.2 --commit $(RELEASED_COMMIT)
+
+released-netlist-check: released-synthesis
+	python3 scripts/released_netlist.py $(RELEASED_DIR)/synth/mmc.v $(RELEASED_NETLIST) --release 1.2 --commit $(RELEASED_COMMIT) --check
+
 # The early constraint check of the top needs no routed bank: a black box without timing.
 build/synth/mmc-early/inputs.sha256: STAMPED = $(TOP_SOURCES) constraints/mmc.func.sdc tools/synth.tcl
 build/synth/mmc-early/mmc.v: build/synth/mmc-early/inputs.sha256

@@ -6,7 +6,8 @@ TOP_DIR := $(LAYOUT_DIR)/mmc
 
 BANK_NETLIST ?= build/synth/mmc_bank/mmc_bank.v
 BANK_SDC ?= constraints/mmc_bank.func.sdc
-TOP_NETLIST ?= build/synth/mmc/mmc.v
+# The released top is built from release 1.2's synthesis (Makefile, released netlist)
+TOP_NETLIST ?= released/mmc_1_2.v
 TOP_SDC ?= constraints/mmc.func.sdc
 
 LAYOUT_LIBRARY := $(wildcard flow/lib/*.tcl)
