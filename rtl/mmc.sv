@@ -125,6 +125,7 @@ module mmc
   logic [SLOTS-1:0] older_waiting;
   logic [SLOTS-1:0] slot_enable;
   logic [SLOTS-1:0] slot_index_size;
+  logic [SLOTS-1:0] slot_two_state;
   logic [SLOTS-1:0][ADDRESS_BITS-1:2] slot_index_base;
   logic [SLOTS-1:0][TRIANGLE_BITS-1:0] slot_triangle_offset;
 
@@ -178,6 +179,7 @@ module mmc
     .slot_room(slot_room),
     .slot_enable(slot_enable),
     .slot_index_size(slot_index_size),
+    .slot_two_state(slot_two_state),
     .slot_index_base(slot_index_base),
     .slot_triangle_offset(slot_triangle_offset),
     .cfg_valid(cfg_valid),
@@ -399,6 +401,7 @@ module mmc
     .answer_valid(answer_valid[0]),
     .answer_data(answer_data[0]),
     .answer_take(answer_take[0]),
+    .slot_two_state(slot_two_state),
     .rsp_valid(rsp0_valid),
     .rsp_data(rsp0_data),
     .leave_valid(leave_valid[0]),
@@ -415,6 +418,7 @@ module mmc
     .answer_valid(answer_valid[1]),
     .answer_data(answer_data[1]),
     .answer_take(answer_take[1]),
+    .slot_two_state(slot_two_state),
     .rsp_valid(rsp1_valid),
     .rsp_data(rsp1_data),
     .leave_valid(leave_valid[1]),

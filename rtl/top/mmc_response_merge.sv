@@ -1,7 +1,8 @@
 // Response merge of one port.
 // A round-robin pick takes one response a cycle from the eight bank queues and the disabled-slot answers, and it
 // passes a register at the centre of the spine and one at the west edge. The slot of each response that leaves is
-// reported, so that the slot's count of lookups in flight can fall.
+// reported, so that the slot's count of lookups in flight can fall. Where that slot's two-state option is committed,
+// the state leaves with its bit 1 cleared.
 module mmc_response_merge
   import mmc_pkg::*;
 (
@@ -17,6 +18,9 @@ module mmc_response_merge
   input  logic [REQUEST_TAG_BITS+1:0] answer_data,
   output logic answer_take,
 
+  // Committed two-state option of each slot
+  input  logic [SLOTS-1:0] slot_two_state,
+
   // Port
   output logic rsp_valid,
   output logic [RESPONSE_BITS-1:0] rsp_data,
@@ -31,6 +35,7 @@ module mmc_response_merge
   logic [17:0] centre_data;
   logic west_valid;
   logic [17:0] west_data;
+  logic west_two_state;
 
   // Pick
   assign candidate = {answer_valid, bank_ready};
@@ -71,7 +76,9 @@ module mmc_response_merge
   end
 
   assign rsp_valid = west_valid && core_alive;
-  assign rsp_data = west_data[15:0];
+  // A slot with the two-state option returns each state with bit 1 cleared.
+  assign west_two_state = slot_two_state[west_data[17:16]];
+  assign rsp_data = {west_data[15:2], west_data[1] && !west_two_state, west_data[0]};
   assign leave_valid = west_valid;
   assign leave_slot = west_data[17:16];
 

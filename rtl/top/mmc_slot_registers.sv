@@ -3,7 +3,8 @@
 // for the done level. A base or offset write goes to the staging registers at once. A control write becomes a
 // waiting commit, which holds the slot's new admissions (every slot's for a flush) until its lookups have drained,
 // then loads the committed registers, broadcasts the slot to the banks and raises done, unless the command is
-// withdrawn first.
+// withdrawn first. The two-state option is committed with the rest of CONTROL but stays in this domain, since
+// the response merges apply it and the banks' shadow copies do not hold it.
 module mmc_slot_registers
   import mmc_pkg::*;
 (
@@ -32,6 +33,7 @@ module mmc_slot_registers
   output logic [SLOTS-1:0] slot_room,
   output logic [SLOTS-1:0] slot_enable,
   output logic [SLOTS-1:0] slot_index_size,
+  output logic [SLOTS-1:0] slot_two_state,
   output logic [SLOTS-1:0][ADDRESS_BITS-1:2] slot_index_base,
   output logic [SLOTS-1:0][TRIANGLE_BITS-1:0] slot_triangle_offset,
 
@@ -65,6 +67,7 @@ module mmc_slot_registers
   logic [1:0] pending_slot;
   logic pending_enable;
   logic pending_index_size;
+  logic pending_two_state;
   logic pending_flush;
   logic drained;
   logic commit;
@@ -133,12 +136,13 @@ module mmc_slot_registers
     logic committed_load;
     logic enable;
     logic index_size;
+    logic two_state;
     logic [ADDRESS_BITS-1:2] committed_index_base;
     logic [TRIANGLE_BITS-1:0] committed_triangle_offset;
 
     for (genvar w = 0; w < 8; w++) begin : g_word
       if (w == 3) begin : g_control
-        assign staged[s][w] = {30'd0, index_size, enable};
+        assign staged[s][w] = {28'd0, two_state, 1'b0, index_size, enable};
       end else begin : g_stored
         localparam int WIDTH = (w % 2 == 1) ? HIGH_BITS : 32;
 
@@ -176,11 +180,13 @@ module mmc_slot_registers
       if (reset) begin
         enable <= 1'b0;
         index_size <= 1'b0;
+        two_state <= 1'b0;
         committed_index_base <= '0;
         committed_triangle_offset <= '0;
       end else begin
         enable <= pending_enable;
         index_size <= pending_index_size;
+        two_state <= pending_two_state;
         committed_index_base <= {staged[s][1][HIGH_BITS-1:0], staged[s][0][31:2]};
         committed_triangle_offset <= staged[s][2];
       end
@@ -188,6 +194,7 @@ module mmc_slot_registers
 
     assign slot_enable[s] = enable;
     assign slot_index_size[s] = index_size;
+    assign slot_two_state[s] = two_state;
     assign slot_index_base[s] = committed_index_base;
     assign slot_triangle_offset[s] = committed_triangle_offset;
   end
@@ -264,6 +271,7 @@ module mmc_slot_registers
       pending_slot <= command_slot;
       pending_enable <= held_strobe[0] ? held_data[0] : slot_enable[command_slot];
       pending_index_size <= held_strobe[0] ? held_data[1] : slot_index_size[command_slot];
+      pending_two_state <= held_strobe[0] ? held_data[3] : slot_two_state[command_slot];
       pending_flush <= held_strobe[0] && held_data[2];
     end
   end
