@@ -3,7 +3,8 @@ design = "designs/mmc.json"
 patience = 3
 
 [vars]
-layout = "build/layout/mmc"
+layout = "build/change/mmc"
+released = "build/layout/mmc"
 stage = "final"
 bank = "build/layout/mmc_bank"
 
@@ -73,3 +74,10 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the top's own chains after global placement"
+
+# Release 1.3: the two-state option, added by functional ECO on the released layout
+# The released layout is the start, so every cell it holds keeps its place and its logic; the
+# change's own cells and the pins it reconnects are the only exceptions.
+[frozen]
+start = "$released/final.def"
+keep = ["placement", "ports", "pins", "pin_order", "outline", "logic", "clock_tree"]

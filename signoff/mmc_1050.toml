@@ -1,11 +1,11 @@
-# Top level, 1,050 MHz revision: the routed 1.0 GHz top after further timing ECO rounds, frozen since the base, with the revision's bank
+# Top level, 1,050 MHz revision: the routed 1.0 GHz top after further timing ECO rounds and the release 1.3 change, with the revision's bank
 include = ["signoff/mmc_1050.limits.toml", "signoff/mmc.bumps.toml"]
 design = "designs/mmc.json"
 patience = 3
 
 [vars]
-layout = "build/layout/mmc_1050"
-base = "build/layout/mmc"
+layout = "build/change/mmc_1050"
+released = "build/layout/mmc_1050"
 stage = "final"
 bank = "build/layout/mmc_bank_1050"
 
@@ -79,9 +79,9 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the top's own chains after global placement"
 
-# Frozen since the base
-# As in the bank: the rounds may change sizes, Vt, data buffers and places, and nothing else.
-# The banks are macros here, which the count of changed instances allows no change to.
+# Release 1.3: the two-state option, added by functional ECO on the released layout
+# The released layout is the start, so every cell it holds keeps its place and its logic; the
+# change's own cells and the pins it reconnects are the only exceptions.
 [frozen]
-start = "$base/final.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+start = "$released/final.def"
+keep = ["placement", "ports", "pins", "pin_order", "outline", "logic", "clock_tree"]

@@ -1,11 +1,11 @@
-# Top level, 1.0 GHz revision: the routed base top after the timing ECO rounds, with the revision's bank
+# Top level, 1.0 GHz revision: the routed base top after the timing ECO rounds and the release 1.3 change, with the revision's bank
 include = ["signoff/mmc_1g.limits.toml", "signoff/mmc.bumps.toml"]
 design = "designs/mmc.json"
 patience = 3
 
 [vars]
-layout = "build/layout/mmc_1g"
-base = "build/layout/mmc"
+layout = "build/change/mmc_1g"
+released = "build/layout/mmc_1g"
 stage = "final"
 bank = "build/layout/mmc_bank_1g"
 
@@ -79,9 +79,9 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the top's own chains after global placement"
 
-# Frozen since the base
-# As in the bank: the rounds may change sizes, Vt, data buffers and places, and nothing else.
-# The banks are macros here, which the count of changed instances allows no change to.
+# Release 1.3: the two-state option, added by functional ECO on the released layout
+# The released layout is the start, so every cell it holds keeps its place and its logic; the
+# change's own cells and the pins it reconnects are the only exceptions.
 [frozen]
-start = "$base/final.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+start = "$released/final.def"
+keep = ["placement", "ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
