@@ -121,7 +121,9 @@ signoff: signoff-bank signoff-top signoff-bank-1g signoff-top-1g signoff-bank-10
 signoff-bank: build/synth/mmc_bank/mmc_bank.v $(BANK_DIR)/final.def $(BANK_DIR)/final.gds
 	signoff run signoff/mmc_bank.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
-signoff-top: signoff-bank build/synth/mmc/mmc.v $(TOP_DIR)/final.def $(TOP_DIR)/final.gds signoff/mmc.bumps.toml
+# Each top is its released layout with the release 1.3 change, judged against the synthesis of
+# the changed RTL.
+signoff-top: signoff-bank build/synth/mmc/mmc.v change-top signoff/mmc.bumps.toml
 	signoff run signoff/mmc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
 # Index checks bound into the bank, which the sign-off command's bench may not hold, on both benches
@@ -137,7 +139,7 @@ bench-cases:
 signoff-bank-1g: signoff-bank eco-bank
 	signoff run signoff/mmc_bank_1g.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
-signoff-top-1g: signoff-bank-1g eco-top signoff/mmc.bumps.toml
+signoff-top-1g: signoff-bank-1g build/synth/mmc/mmc.v change-top-1g signoff/mmc.bumps.toml
 	signoff run signoff/mmc_1g.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
 # The 1,050 MHz revision, from further ECO rounds on the 1.0 GHz revision. make signoff-1050
@@ -149,7 +151,7 @@ signoff-1050: signoff-bank-1050 signoff-top-1050 flat-timing-1050
 signoff-bank-1050: eco-bank-1050
 	signoff run signoff/mmc_bank_1050.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
-signoff-top-1050: signoff-bank-1050 eco-top-1050 signoff/mmc.bumps.toml | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-top)
+signoff-top-1050: signoff-bank-1050 build/synth/mmc/mmc.v change-top-1050 signoff/mmc.bumps.toml | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-top)
 	signoff run signoff/mmc_1050.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
 # Protocol models

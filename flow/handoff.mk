@@ -5,20 +5,21 @@ HANDOFF_CORNERS := SS TT FF
 comma := ,
 
 # Revisions
+# Each revision's top is its released layout with the release 1.3 change (flow/change.mk).
 # The base is the layout signed off at 960 MHz. The 1.0 GHz revision comes from the timing
 # ECO rounds on the base's routed databases, with each level's round scripts and change lists.
 HANDOFF_BASE_BANK ?= build/layout/mmc_bank
-HANDOFF_BASE_TOP ?= build/layout/mmc
+HANDOFF_BASE_TOP ?= build/change/mmc
 HANDOFF_BASE_PERIOD := 1041.665
 HANDOFF_1G_BANK ?= build/layout/mmc_bank_1g
-HANDOFF_1G_TOP ?= build/layout/mmc_1g
+HANDOFF_1G_TOP ?= build/change/mmc_1g
 HANDOFF_1G_BANK_ECO ?= eco/mmc_bank
 HANDOFF_1G_TOP_ECO ?= eco/mmc
 HANDOFF_1G_PERIOD := 1000
 # The 1,050 MHz revision comes from further rounds on the 1.0 GHz revision; its rounds are its
 # own, and the 1.0 GHz rounds before them are in the 1.0 GHz revision's hand-off.
 HANDOFF_1050_BANK ?= build/layout/mmc_bank_1050
-HANDOFF_1050_TOP ?= build/layout/mmc_1050
+HANDOFF_1050_TOP ?= build/change/mmc_1050
 HANDOFF_1050_BANK_ECO ?= eco/mmc_bank_1050
 HANDOFF_1050_TOP_ECO ?= eco/mmc_1050
 HANDOFF_1050_PERIOD := 952.381
