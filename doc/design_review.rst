@@ -270,3 +270,63 @@ Release 1.2 plan review
        1,050 MHz top after the base top.
      - ``make signoff-1050``; ``make signoff`` from a clean checkout (``runs/signoff.rst``,
        section Release 1.2 as one command)
+
+Release 1.3 plan review
+-----------------------
+
+The release 1.3 plan adds the two-state option of each array slot to the three signed-off tops
+by a functional ECO on their routed databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - With the change made in ``rtl/``, the make file would synthesise the base top from it,
+       so a clean ``make signoff`` would lay out a new base, and release 1.2's base final DEF,
+       the ``[frozen]`` start, could not be built.
+     - high
+     - Release 1.2's synthesised top is committed as a generated file
+       (``released/mmc_1_2.v``, from the RTL at 7977b82), and the released top, its 1.0 GHz
+       rounds and its 1,050 MHz rounds are built from it. ``rtl/`` holds the changed RTL,
+       which ``files.synth`` and the ``rtl`` check read.
+     - ``make released-netlist-check``; the own check ``released-layouts``, which compares
+       the six released levels' final DEF, SPEF and netlist with release 1.2's digests
+   * - F2
+     - The released rounds cannot both stay as released and be proved against the changed
+       base. Left on the old base they lack the new flip-flops, and replayed on the new base
+       they choose other gates from their own timing, so the change would be applied twice.
+     - high
+     - The rounds stay as released, counted and proved against release 1.2's base. The change
+       stage runs last, once, on each revision's final database, each changed top's
+       ``[frozen]`` start is its own release 1.2 final DEF, and the stage's timing fixes
+       count on top of the released rounds' changes.
+     - ``make change``; ``frozen`` in each top's sign-off
+   * - F3
+     - Five flip-flops added to one chain would break the scan-shift check, which expects the
+       top's ``clk`` flip-flops cut into equal chains within one flip-flop.
+     - medium
+     - The new flip-flops are spread over the top's three ``clk`` chains, which stay balanced
+       within one, and the scan test shifts through them at their new lengths.
+     - own check ``scan-shift-top`` on the changed base top
+   * - F4
+     - A patch found by comparing the released netlist (48,660 instances with repeaters,
+       hold cells, clock tree and scan) with a fresh synthesis would cover thousands of
+       cells and remove start cells, so ``placement`` would fail.
+     - high
+     - The patch is a scripted list of added cells and pin reconnections, written from the
+       RTL difference and named in the released netlist. ``equiv`` against the synthesis of
+       the changed RTL proves it.
+     - ``equiv`` and ``rtl`` in each top's sign-off
+   * - F5
+     - Leaving ``logic`` and ``clock_tree`` out of ``[frozen]`` and comparing the clock tree
+       in an own script would repeat a sign-off check.
+     - medium
+     - Both stay kept, with ``placement``, and the change's cells and pins are listed under
+       ``except`` with the reason. No own script compares what ``frozen`` judges.
+     - ``frozen`` in each top's sign-off
