@@ -116,6 +116,18 @@ values are those of the request's slot (see Registers).
 #. Format 1 gives state 1 if bit p of the byte is 1, else 0. Format 2 gives bits p + 1 and p
    of the byte as the state.
 
+Two-state option
+----------------
+
+While the slot's ``two_state`` bit (CONTROL bit 3) is 1, the state that the rules above give
+is returned with its bit 1 cleared, so 2 is returned as 0 and 3 as 1. This holds for every
+response of the slot, whatever gave the state: a state read from memory, a special index -1 to
+-4, any other negative index, a bad format or level, or a disabled slot, which then answers 1.
+The option changes only the returned state. The slot reads the same memory as without it, and
+a disabled slot still reads none. The lookup of the specification's example answers 1 either
+way, and a triangle whose index is -3 answers 0 instead of 2.
+
+
 The specification, section Function, works one lookup through with concrete addresses. A
 lookup reads at most one 16-byte word at each level, and reads nothing but those words.
 
@@ -175,7 +187,9 @@ bit    field           meaning                                                re
 1      ``index_size``  0 for 16-bit indices, 1 for 32-bit                     0
 2      ``flush``       write 1 to clear the whole cache with this commit,     0
                        reads 0
-31:3   reserved        reads 0, writes ignored                                0
+3      ``two_state``   1 to answer every lookup of the slot with state bit    0
+                       1 cleared (see Two-state option)
+31:4   reserved        reads 0, writes ignored                                0
 =====  ==============  =====================================================  =====
 
 Bits [31:21] of the HI words read 0 and ignore writes. Addresses 0x80 to 0xFF are unmapped:
@@ -183,10 +197,12 @@ writes are ignored and reads return 0, both with OKAY. The reset values are set 
 reset, and the AXI reset leaves them alone.
 
 Writes to the base and offset words go to staging registers, and reads of those words return
-the staged value. Reads of CONTROL return the committed ``enable`` and ``index_size``. Every
-write to CONTROL commits the slot, whatever its byte strobes. A byte whose ``wstrb`` bit is 0
-is left unchanged in every register, so a CONTROL write with ``wstrb[0]`` = 0 commits the
-staged words and keeps the committed ``enable`` and ``index_size``, without a flush.
+the staged value. Reads of CONTROL return the committed ``enable``, ``index_size`` and
+``two_state``, so a slot committed with CONTROL = 0xB reads 0xB and one written with 0xD (a
+flush) reads 0x9. Every write to CONTROL commits the slot, whatever its byte strobes. A byte
+whose ``wstrb`` bit is 0 is left unchanged in every register, so a CONTROL write with
+``wstrb[0]`` = 0 commits the staged words and keeps the committed ``enable``, ``index_size``
+and ``two_state``, without a flush.
 
 Commit
 ------
@@ -198,6 +214,10 @@ it, while the other port goes on with requests for other slots. The commit waits
 slot has no lookup in flight, takes effect, and only then is the write's B response (OKAY)
 sent. Every lookup uses either the old or the new values of its slot as a whole. A lookup
 taken after the B response uses the new values, and one taken before it may use either.
+``two_state`` is one of these values, so a response has its state bit 1 cleared exactly when
+the values that its lookup used have ``two_state`` set. In particular a lookup taken before
+the CONTROL write was issued is answered under the old ``two_state``, even when its response
+is the slot's last one before the commit.
 
 A commit can wait as long as the fabric withholds ``mem_req_ready``, because a lookup in
 flight may need a sector.
@@ -247,7 +267,7 @@ responses of the two ports                independent, one per cycle on each
 request for a slot whose commit waits     held at its port, later requests of that port wait
                                           behind it
 request during a flush                    held on both ports until the flush has committed
-request for a disabled slot               state 3, no memory read
+request for a disabled slot               state 3 (1 with ``two_state``), no memory read
 two CONTROL writes                        the second is taken after the first's B response
 read of a base word after a write         the staged value
 AXI read and write pending together       write first, one transaction at a time
@@ -313,7 +333,7 @@ it at its next edge, long before the core leaves reset.
      - not affected
    * - first cycle after
      - ``req*_ready`` rises within 8 ``clk`` cycles after ``rst_n`` rises, every slot is
-       disabled, so lookups answer state 3 without memory reads
+       disabled with ``two_state`` 0, so lookups answer state 3 without memory reads
      - an AXI transaction is served normally, staging registers read as they were
 
 A commit that took effect at or before the edge at which the AXI reset takes effect stands,
@@ -410,7 +430,8 @@ at aux[2:0], other bits 0.
      - ``cfg_valid``, ``cfg_data[107:0]``, ``cfg_flush``
      - top to bank
      - shadow write of one slot {slot, enable, index_size, DESC_BASE, DATA_BASE}, and
-       the flush, which clears every sector-valid bit
+       the flush, which clears every sector-valid bit. ``two_state`` is not sent, and a
+       bank's ``rsp_data`` carries the state before the option is applied
    * - test
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out

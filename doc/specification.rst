@@ -37,7 +37,10 @@ micro-triangle (transparent or opaque) and format 2 stores two bits (the four st
 index values -1 to -4 are the special indices of the Vulkan opacity-micromap extension
 (VK_EXT_opacity_micromap, chapter "Opacity micromap") and answer states 0 to 3 without
 levels 1 and 2. A disabled slot, any other negative index, an unknown format or a level above
-12 answers state 3 (unknown opaque). The full rules are in the interface specification,
+12 answers state 3 (unknown opaque). A slot can also be set to answer in two states (CONTROL
+bit 3, ``two_state``). Every response of that slot then has its state bit 1 cleared, so
+unknown transparent is returned as transparent and unknown opaque as opaque, the same folding
+as the extension's forced two-state mode. The full rules are in the interface specification,
 section Lookup function.
 
 Example
@@ -102,14 +105,15 @@ request ports          west-edge input register and skid buffer per port, admiss
 translation            at the spine centre, forms A0 and its bank (53-bit add), answers a disabled
                        slot at once
 slot registers         four slots and their staging registers in the ``clk`` domain, commit and
-                       flush control, lookups in flight counted per slot
+                       flush control, lookups in flight counted per slot, the two-state bits
 AXI4-Lite slave        in the ``axi_clk`` domain, carries transactions to the slot registers
 crossbar               ten sources (two translation outputs, eight banks) to eight banks, a
                        round-robin arbiter, a 96-bit mux, the credit counters and room flags
                        per bank
 holding queues         two per bank source (level 1 and level 2) and the source's offer
                        registers, beside the source's pins
-response merge         per port at the spine centre, one merge queue per bank, then the west edge
+response merge         per port at the spine centre, one merge queue per bank, then the west edge,
+                       where each slot's two-state option is applied
 miss merge             bank miss streams merged towards the east edge into one request stream
 fill distribution      fills from the east edge along the spine to the bank that the id names, one
                        register stage per column
@@ -352,6 +356,30 @@ every sector-valid bit in every bank (``cfg_flush``) and commits the slot. Becau
 tracker entry has a waiting lookup, no fill can land after the clear. The flush is how
 software makes the cache forget a rebuilt micromap (finding S1). A commit waits as long
 as the fabric withholds ``mem_req_ready`` from a miss that a lookup in flight needs.
+
+Two-state option
+----------------
+
+Each slot's ``two_state`` bit sits in the slot registers beside ``enable``, in the ``clk``
+domain. A CONTROL write loads a pending copy with the other control bits, or the committed
+value when ``wstrb[0]`` is 0, and the commit moves it into the committed register in the same
+cycle as the rest of the slot. The banks need only the final state, so the shadow write does
+not carry the bit, and the banks' extract stages and responses are the same with and without
+the option.
+
+We apply the option where a response leaves the block. The west-edge register of each port's
+response merge holds the leaving response with its slot, and ``rspN_data`` takes state bit 1
+from that register gated by the committed ``two_state`` of the same slot. That adds a 4:1
+select and a gate after the register but no register stage, so the latency stays 19 cycles.
+The path from the slot register to the port is timed against the port's 40% output budget.
+
+The committed bit changes only at a commit, and a commit waits until the slot has no lookup in
+flight. A lookup counts as in flight until its response has left the west-edge register, so
+the slot's last response on each port still leaves under the old bit, and every lookup taken
+after the commit is answered under the new one. The Commit rule of the interface
+specification therefore holds for ``two_state`` without a copy of the bit travelling with the
+lookup. A core reset clears the bit with the other slot registers, and an AXI reset leaves it
+alone.
 
 Pipeline and latency
 ====================
