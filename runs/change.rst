@@ -2,7 +2,7 @@ Release 1.3: the two-state option by functional ECO
 ===================================================
 
 The specification added a two-state option to each array slot after release 1.2 was signed
-off (CONTROL bit 3, interface specification, section Slot registers). Release 1.3 carries it
+off (CONTROL bit 3, interface specification, sections Registers and Two-state option). Release 1.3 carries it
 into the three signed-off tops (base, 1.0 GHz and 1,050 MHz) by a functional ECO on their
 routed databases. Every cell of the released layouts keeps its place, only the change's cells
 are added and their nets routed, and the banks are not touched.
