@@ -183,6 +183,14 @@ $(CHANGE_DIR)/mmc_1g/flat/%.txt: $(CHANGE_DIR)/mmc_1g/final.v $(CHANGE_DIR)/mmc_
 $(CHANGE_DIR)/mmc_1050/flat/%.txt: $(CHANGE_DIR)/mmc_1050/final.v $(CHANGE_DIR)/mmc_1050/final.spef $(REVISION_1050_BANK_DIR)/final.v $(REVISION_1050_BANK_DIR)/final.spef flow/mmc/flat.tcl
 	$(call flat_session,$(CHANGE_DIR)/mmc_1050,$(REVISION_1050_BANK_DIR),$(REVISION_1050_BANK_DIR)/final.v,$(FLAT_1050_PERIOD),$*,$@)
 
+# Maps of the change's cells in each top, against the top as released
+.PHONY: change-maps
+change-maps: $(foreach top,$(CHANGED_TOPS),runs/$(top)_two_state.png)
+
+runs/%_two_state.png: $(LAYOUT_DIR)/%/final.def $(CHANGE_DIR)/%/final.def flow/eco/change_map.py
+	python3 flow/eco/change_map.py $(LAYOUT_DIR)/$*/final.def $(CHANGE_DIR)/$*/final.def --added \
+	  --lef $(BANK_DIR)/views/mmc_bank.lef --title "$* two-state change" --out $@
+
 # Pictures are drawn by OpenROAD itself from the DEF of each level's last stage
 PICTURE_WIDTH ?= 1200
 MEMORY_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_32x46.lef

@@ -5,6 +5,7 @@ Reads the base's final DEF and a revision's final DEF, and writes a PNG: the die
 bank blocks outlined, every logic cell of the revision as a grey dot, and each changed
 instance as a coloured square (red: taken out, shown where the base had it; blue: Vt swap;
 green: resized; orange: moved). The counts of each kind are printed and drawn in the legend.
+With --added, instances that the revision adds are drawn too (magenta), as a functional ECO has.
 """
 
 import argparse
@@ -24,6 +25,7 @@ COLOURS = {
     "resized": (20, 160, 40),
     "moved": (240, 140, 0),
 }
+ADDED_COLOUR = (200, 0, 200)
 
 
 def read_def(path):
@@ -64,7 +66,7 @@ def block_sizes(lefs):
     return sizes
 
 
-def classify(base, final):
+def classify(base, final, allow_added=False):
     changes = {}
     for name, (master, x, y, orient) in base.items():
         if name not in final:
@@ -77,8 +79,11 @@ def classify(base, final):
         elif (new_x, new_y, new_orient) != (x, y, orient):
             changes[name] = ("moved", new_x, new_y)
     added = [name for name in final if name not in base]
-    if added:
-        sys.exit(f"change_map: {len(added)} instances were added, which the map does not draw")
+    if added and not allow_added:
+        sys.exit(f"change_map: {len(added)} instances were added, which the map draws only with --added")
+    for name in added:
+        master, x, y, orient = final[name]
+        changes[name] = ("added", x, y)
     return changes
 
 
@@ -146,13 +151,15 @@ def main():
     parser.add_argument("--title", default="")
     parser.add_argument("--width", type=int, default=1400)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--added", action="store_true", help="draw the instances that the revision adds")
     args = parser.parse_args()
+    colours = dict(COLOURS, added=ADDED_COLOUR) if args.added else COLOURS
 
     units, die, base = read_def(args.base)
     final_units, final_die, final = read_def(args.final)
     if (final_units, final_die) != (units, die):
         sys.exit("change_map: the two DEFs differ in units or die")
-    changes = classify(base, final)
+    changes = classify(base, final, args.added)
     sizes = block_sizes(args.lef)
 
     die_w, die_h = die[2] - die[0], die[3] - die[1]
@@ -175,24 +182,25 @@ def main():
             canvas.box(x0, y0, x1, y1, (120, 120, 120))
         else:
             canvas.dot(*pixel(x, y), (200, 200, 200))
-    counts = {kind: 0 for kind in COLOURS}
+    counts = {kind: 0 for kind in colours}
     for name, (kind, x, y) in sorted(changes.items()):
         counts[kind] += 1
         px, py = pixel(x, y)
-        canvas.box(px - 2, py - 2, px + 2, py + 2, COLOURS[kind], True)
+        size = 4 if kind == "added" else 2
+        canvas.box(px - size, py - size, px + size, py + size, colours[kind], True)
 
     x = margin
     y = height - legend + 12
     if args.title:
         canvas.text(x, y, args.title, (0, 0, 0))
         x += 8 * (len(args.title) + 2)
-    for kind, colour in COLOURS.items():
+    for kind, colour in colours.items():
         canvas.box(x, y, x + 9, y + 9, colour, True)
         label = f"{kind} {counts[kind]}"
         canvas.text(x + 14, y, label, (0, 0, 0))
         x += 14 + 8 * (len(label) + 2)
     canvas.png(args.out)
-    print("change_map: " + ", ".join(f"{kind} {counts[kind]}" for kind in COLOURS)
+    print("change_map: " + ", ".join(f"{kind} {counts[kind]}" for kind in colours)
           + f", {len(changes)} changed of {len(base)}; {args.out}")
 
 
