@@ -41,7 +41,8 @@
       "+test=chain",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=two_state"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,6 +6,7 @@ package mmc_model_pkg;
   typedef struct packed {
     logic enable;
     logic index_size;
+    logic two_state;
     logic [ADDRESS_BITS-1:0] index_base;
     logic [31:0] triangle_offset;
     logic [ADDRESS_BITS-1:0] desc_base;
@@ -95,7 +96,8 @@ package mmc_model_pkg;
     return {slot.index_base[ADDRESS_BITS-1:2], 2'b00} + {index, 1'b0};
   endfunction
 
-  function automatic lookup_t lookup(slot_t slot, logic [31:0] triangle, logic [MICRO_BITS-1:0] micro);
+  // The lookup function before the two-state option
+  function automatic lookup_t four_state_lookup(slot_t slot, logic [31:0] triangle, logic [MICRO_BITS-1:0] micro);
     lookup_t result;
     logic [ADDRESS_BITS-1:0] address;
     logic [31:0] value;
@@ -160,6 +162,15 @@ package mmc_model_pkg;
     return result;
   endfunction
 
+  // Two-state option, on every answer
+  function automatic lookup_t lookup(slot_t slot, logic [31:0] triangle, logic [MICRO_BITS-1:0] micro);
+    lookup_t result;
+    result = four_state_lookup(slot, triangle, micro);
+    if (slot.two_state)
+      result.state[1] = 1'b0;
+    return result;
+  endfunction
+
   // Slot registers
   // Word 3 of a slot is CONTROL and has no staging copy.
   logic [31:0] staged_word [SLOTS][8];
@@ -173,10 +184,11 @@ package mmc_model_pkg;
     end
   endfunction
 
-  function automatic slot_t staged_slot(int s, logic enable, logic index_size);
+  function automatic slot_t staged_slot(int s, logic enable, logic index_size, logic two_state);
     slot_t slot;
     slot.enable = enable;
     slot.index_size = index_size;
+    slot.two_state = two_state;
     slot.index_base = {staged_word[s][1][20:0], staged_word[s][0]};
     slot.triangle_offset = staged_word[s][2];
     slot.desc_base = {staged_word[s][5][20:0], staged_word[s][4]};
@@ -192,7 +204,7 @@ package mmc_model_pkg;
     s = int'(address[6:5]);
     w = int'(address[4:2]);
     if (w == 3)
-      return {30'd0, committed[s].index_size, committed[s].enable};
+      return {28'd0, committed[s].two_state, 1'b0, committed[s].index_size, committed[s].enable};
     return staged_word[s][w];
   endfunction
 
@@ -201,8 +213,8 @@ package mmc_model_pkg;
     int s;
     s = int'(address[6:5]);
     if (!strobe[0])
-      return staged_slot(s, committed[s].enable, committed[s].index_size);
-    return staged_slot(s, data[0], data[1]);
+      return staged_slot(s, committed[s].enable, committed[s].index_size, committed[s].two_state);
+    return staged_slot(s, data[0], data[1], data[3]);
   endfunction
 
   function automatic bit is_control(logic [7:0] address);

@@ -86,6 +86,7 @@ package mmc_tb_pkg;
   int worst_latency = 0;
   longint unsigned last_acceptance_at [PORTS] = '{default: 0};
   longint unsigned last_response_at [PORTS] = '{default: 0};
+  longint unsigned slot_response_at [PORTS][SLOTS] = '{default: '{default: 0}};
   longint unsigned sector_requested_at [longint unsigned];
   longint unsigned fill_taken_at [longint unsigned];
   int wake_cases = 0;
@@ -172,6 +173,7 @@ package mmc_tb_pkg;
                      port, data[15:2], entry.slot, entry.triangle, entry.micro, data[1:0], entry.allowed));
     latency = int'(cycle - entry.accepted_at) - 1;
     last_response_at[port] = cycle;
+    slot_response_at[port][entry.slot] = cycle;
     if (latency_on && latency > worst_latency)
       worst_latency = latency;
     release_sectors(entry);
@@ -282,8 +284,8 @@ package mmc_tb_pkg;
       end
     endtask
 
-    static task automatic write_register(logic [7:0] address, logic [31:0] data);
-      post_write(address, data, 4'hf, 2'($urandom_range(3)), 1'b0);
+    static task automatic write_register(logic [7:0] address, logic [31:0] data, logic [3:0] strobe = 4'hf);
+      post_write(address, data, strobe, 2'($urandom_range(3)), 1'b0);
       wait_registers($sformatf("write to 0x%02h", address), 4000);
     endtask
 
@@ -306,7 +308,7 @@ package mmc_tb_pkg;
     endfunction
 
     static function automatic logic [31:0] control_word(slot_t slot, bit flush);
-      return {29'd0, flush, slot.index_size, slot.enable};
+      return {28'd0, slot.two_state, flush, slot.index_size, slot.enable};
     endfunction
 
     static function automatic void post_slot(int s, slot_t slot, bit flush);
@@ -349,10 +351,11 @@ package mmc_tb_pkg;
 
     static function automatic slot_t make_slot(bit enable, bit index_size, logic [ADDRESS_BITS-1:0] index_base,
                                                logic [31:0] triangle_offset, logic [ADDRESS_BITS-1:0] desc_base,
-                                               logic [ADDRESS_BITS-1:0] data_base);
+                                               logic [ADDRESS_BITS-1:0] data_base, bit two_state = 1'b0);
       slot_t slot;
       slot.enable = enable;
       slot.index_size = index_size;
+      slot.two_state = two_state;
       slot.index_base = index_base;
       slot.triangle_offset = triangle_offset;
       slot.desc_base = desc_base;
@@ -425,7 +428,8 @@ package mmc_tb_pkg;
     endfunction
 
     static function automatic slot_t random_slot(bit index_size);
-      return make_slot(1'b1, index_size, random_address(), $urandom(), random_address(), random_address());
+      return make_slot(1'b1, index_size, random_address(), $urandom(), random_address(), random_address(),
+                       1'($urandom_range(1)));
     endfunction
 
     // Aimed lookups
@@ -531,10 +535,20 @@ package mmc_tb_pkg;
     endtask
 
     // Model checks
-    static task automatic expect_model(string what, lookup_t result, logic [1:0] state, int accesses);
-      if (result.state != state || int'(result.accesses) != accesses)
-        fail($sformatf("model check %s: state %0d after %0d accesses, expected %0d after %0d", what, result.state,
-                       result.accesses, state, accesses));
+    // Each case runs in a four-state slot and again in a two-state one, which answers 2 as 0 and 3 as 1.
+    static task automatic expect_model(string what, slot_t slot, logic [31:0] triangle, logic [MICRO_BITS-1:0] micro,
+                                       logic [1:0] state, int accesses);
+      lookup_t result;
+      logic [1:0] expected;
+      for (int two_state = 0; two_state < 2; two_state++) begin
+        slot.two_state = 1'(two_state);
+        expected = (two_state == 1 && state >= 2'd2) ? state - 2'd2 : state;
+        result = lookup(slot, triangle, micro);
+        if (result.state != expected || int'(result.accesses) != accesses)
+          fail($sformatf("model check %s%s: state %0d after %0d accesses, expected %0d after %0d", what,
+                         two_state == 1 ? " in a two-state slot" : "", result.state, result.accesses, expected,
+                         accesses));
+      end
     endtask
 
     static task automatic check_model();
@@ -544,52 +558,52 @@ package mmc_tb_pkg;
 
       clear_memory(64'h1234_5678);
       slot = make_slot(1'b1, 1'b1, 53'h0_1000_0003, 32'hffff_fff0, 53'h0_2000_0007, 53'h0_3000_0000);
-      expect_model("disabled slot", lookup(make_slot(1'b0, 1'b1, 0, 0, 0, 0), 0, 0), STATE_UNKNOWN_OPAQUE, 0);
+      expect_model("disabled slot", make_slot(1'b0, 1'b1, 0, 0, 0, 0), 0, 0, STATE_UNKNOWN_OPAQUE, 0);
 
       // Special indices, 32 and 16 bits
       for (int k = 1; k <= 4; k++) begin
         write_bytes(53'h0_1000_0000 + 53'(4 * k), 64'(-k), 4);
-        expect_model($sformatf("index -%0d", k), lookup(slot, 32'(k + 16), 0), 2'(k - 1), 1);
+        expect_model($sformatf("index -%0d", k), slot, 32'(k + 16), 0, 2'(k - 1), 1);
       end
       write_bytes(53'h0_1000_0000 + 53'd20, 64'(-5), 4);
-      expect_model("index -5", lookup(slot, 32'd21, 0), STATE_UNKNOWN_OPAQUE, 1);
+      expect_model("index -5", slot, 32'd21, 0, STATE_UNKNOWN_OPAQUE, 1);
       write_bytes(53'h0_1000_0000 + 53'd24, 64'h8000_0000, 4);
-      expect_model("index 0x80000000", lookup(slot, 32'd22, 0), STATE_UNKNOWN_OPAQUE, 1);
+      expect_model("index 0x80000000", slot, 32'd22, 0, STATE_UNKNOWN_OPAQUE, 1);
       slot.index_size = 1'b0;
       write_bytes(53'h0_1000_0000 + 53'd32, 64'hfffe, 2);
-      expect_model("16-bit index -2", lookup(slot, 32'd32, 0), STATE_OPAQUE, 1);
+      expect_model("16-bit index -2", slot, 32'd32, 0, STATE_OPAQUE, 1);
       write_bytes(53'h0_1000_0000 + 53'd34, 64'h8000, 2);
-      expect_model("16-bit index 0x8000", lookup(slot, 32'd33, 0), STATE_UNKNOWN_OPAQUE, 1);
+      expect_model("16-bit index 0x8000", slot, 32'd33, 0, STATE_UNKNOWN_OPAQUE, 1);
 
       // Descriptor fields and the state bit
       write_bytes(53'h0_1000_0000 + 53'd36, 64'h7fff, 2);
       write_bytes(53'h0_2000_0000 + 53'h7fff * 8, {16'd1, 16'd2, 32'h10}, 8);
       write_byte(53'h0_3000_0011, 8'h80);
-      expect_model("2-state level 2 bit 7", lookup(slot, 32'd34, 24'hff_ff1f), STATE_OPAQUE, 3);
+      expect_model("2-state level 2 bit 7", slot, 32'd34, 24'hff_ff1f, STATE_OPAQUE, 3);
       write_byte(53'h0_3000_0011, 8'h7f);
-      expect_model("2-state level 2 bit 7 clear", lookup(slot, 32'd34, 24'h00_001f), STATE_TRANSPARENT, 3);
+      expect_model("2-state level 2 bit 7 clear", slot, 32'd34, 24'h00_001f, STATE_TRANSPARENT, 3);
       write_bytes(53'h0_2000_0000 + 53'h7fff * 8, {16'd2, 16'd3, 32'h10}, 8);
       write_byte(53'h0_3000_001f, 8'h80);
-      expect_model("4-state level 3 bits 7:6", lookup(slot, 32'd34, 24'h00_003f), STATE_UNKNOWN_TRANSPARENT, 3);
+      expect_model("4-state level 3 bits 7:6", slot, 32'd34, 24'h00_003f, STATE_UNKNOWN_TRANSPARENT, 3);
       write_bytes(53'h0_2000_0000 + 53'h7fff * 8, {16'd2, 16'd0, 32'h10}, 8);
       write_byte(53'h0_3000_0010, 8'h03);
-      expect_model("4-state level 0", lookup(slot, 32'd34, 24'hff_ffff), STATE_UNKNOWN_OPAQUE, 3);
+      expect_model("4-state level 0", slot, 32'd34, 24'hff_ffff, STATE_UNKNOWN_OPAQUE, 3);
       write_bytes(53'h0_2000_0000 + 53'h7fff * 8, {16'd1, 16'd12, 32'h10}, 8);
       write_byte(53'h0_3000_0010 + 53'h1f_ffff, 8'h80);
-      expect_model("2-state level 12", lookup(slot, 32'd34, 24'hff_ffff), STATE_OPAQUE, 3);
+      expect_model("2-state level 12", slot, 32'd34, 24'hff_ffff, STATE_OPAQUE, 3);
       write_bytes(53'h0_2000_0000 + 53'h7fff * 8, {16'd1, 16'd13, 32'h10}, 8);
-      expect_model("level 13", lookup(slot, 32'd34, 0), STATE_UNKNOWN_OPAQUE, 2);
+      expect_model("level 13", slot, 32'd34, 0, STATE_UNKNOWN_OPAQUE, 2);
       write_bytes(53'h0_2000_0000 + 53'h7fff * 8, {16'd3, 16'd1, 32'h10}, 8);
-      expect_model("format 3", lookup(slot, 32'd34, 0), STATE_UNKNOWN_OPAQUE, 2);
+      expect_model("format 3", slot, 32'd34, 0, STATE_UNKNOWN_OPAQUE, 2);
       write_bytes(53'h0_2000_0000 + 53'h7fff * 8, {16'd0, 16'd1, 32'h10}, 8);
-      expect_model("format 0", lookup(slot, 32'd34, 0), STATE_UNKNOWN_OPAQUE, 2);
+      expect_model("format 0", slot, 32'd34, 0, STATE_UNKNOWN_OPAQUE, 2);
 
       // Arithmetic modulo 2^53 and 2^32
       wide = make_slot(1'b1, 1'b1, 53'h1f_ffff_ffff_fff8, 32'hffff_fffe, 53'h1f_ffff_ffff_fff8, 53'h1f_ffff_ffff_ff00);
       write_bytes(53'h0, 64'd2, 4);
       write_bytes(53'h8, {16'd1, 16'd0, 32'h111}, 8);
       write_byte(53'h11, 8'h01);
-      expect_model("addresses wrap", lookup(wide, 32'd4, 0), STATE_OPAQUE, 3);
+      expect_model("addresses wrap", wide, 32'd4, 0, STATE_OPAQUE, 3);
       if (index_address(wide, 32'd4) != 53'h0)
         fail("model check: index address does not wrap");
 
@@ -606,10 +620,21 @@ package mmc_tb_pkg;
       if (value != 32'h0034_0078)
         fail("model check: write strobes");
       value = register_read(8'h2c);
-      if (value != 32'h3)
-        fail("model check: CONTROL reads enable and index_size only");
+      if (value != 32'hb)
+        fail("model check: CONTROL reads enable, index_size and two_state only");
       if (register_read(8'h90) != 0 || committed[1].index_base != 53'h1f_ffff_0034_0078)
         fail("model check: unmapped read or commit");
+
+      // CONTROL strobes and the two-state bit
+      register_write(8'h2c, 32'h0000_0004, 4'b1110);
+      if (register_read(8'h2c) != 32'hb)
+        fail("model check: a CONTROL write with wstrb[0] = 0 changes the control bits");
+      register_write(8'h2c, 32'hffff_fff7, 4'hf);
+      if (register_read(8'h2c) != 32'h3 || committed[1].two_state)
+        fail("model check: CONTROL bit 3 written as 0");
+      register_write(8'h2c, 32'h0000_000d, 4'h1);
+      if (register_read(8'h2c) != 32'h9 || !committed[1].two_state)
+        fail("model check: CONTROL 0xd reads back other than 0x9");
       reset_registers();
       clear_memory(64'($urandom()) << 32 | 64'($urandom()));
     endtask
@@ -1331,6 +1356,8 @@ package mmc_tb_pkg;
       old_slot = make_slot(1'b1, 1'b1, random_address(), $urandom(), 53'h1_0000_0000, random_address());
       new_slot = make_slot(1'b1, 1'b0, random_address(), $urandom(), 53'h2_4000_0000, random_address());
       new_slot.triangle_offset = old_slot.triangle_offset;
+      old_slot.two_state = 1'($urandom_range(1));
+      new_slot.two_state = !old_slot.two_state;
       populate(old_slot, 512, 128, 4096);
       populate(new_slot, 512, 128, 4096);
       other = random_slot(1'b1);
@@ -1657,6 +1684,7 @@ package mmc_tb_pkg;
 
       old_slot = random_slot(1'b1);
       new_slot = random_slot(1'b0);
+      new_slot.two_state = !old_slot.two_state;
       populate(old_slot, 1024, 256, 8192);
       populate(new_slot, 1024, 256, 8192);
       configure_slot(0, old_slot, 1'b0);
@@ -1687,7 +1715,7 @@ package mmc_tb_pkg;
       post_read(slot_address(0, 3), 2'd2);
       fabric_ready_percent = 100;
       wait_registers("first reads after the AXI reset", 400);
-      if (last_read_data != {30'd0, old_slot.index_size, old_slot.enable})
+      if (last_read_data != control_word(old_slot, 1'b0))
         fail($sformatf("CONTROL reads 0x%08h after the AXI reset cancelled its commit", last_read_data));
       wait_lookups("lookups held by the cancelled commit", 40000);
 
@@ -1813,6 +1841,247 @@ package mmc_tb_pkg;
         end
     endtask
 
+    // Two-state option
+    // Triangles 0 to 15 of a slot give every kind of answer: 0 to 6 end at the index (-1 to -4, -5, the most negative
+    // index and another negative one), 7 to 12 read state bytes of known value in both formats, and 13 to 15 end at
+    // the descriptor (formats 0 and 3, level 13).
+    static function automatic logic [1:0] path_state(int k);
+      case (k)
+        0, 1, 2, 3: return 2'(k);
+        7, 12: return STATE_TRANSPARENT;
+        8, 11: return STATE_OPAQUE;
+        9: return STATE_UNKNOWN_TRANSPARENT;
+        default: return STATE_UNKNOWN_OPAQUE;
+      endcase
+    endfunction
+
+    static function automatic int path_accesses(int k);
+      if (k < 7)
+        return 1;
+      return k < 13 ? 3 : 2;
+    endfunction
+
+    static task automatic write_paths(slot_t slot);
+      logic [31:0] value;
+      for (int k = 0; k < 16; k++) begin
+        case (k)
+          0, 1, 2, 3: value = -(k + 1);
+          4: value = -5;
+          5: value = slot.index_size ? 32'h8000_0000 : 32'hffff_8000;
+          6: value = slot.index_size ? -32'd70000 : -32'd300;
+          default: value = k;
+        endcase
+        write_index(slot, 32'(k) + slot.triangle_offset, value);
+      end
+      for (int k = 7; k < 13; k++) begin
+        write_descriptor(slot, k, 32'(16 * k), 16'd0, (k < 11) ? FORMAT_4_STATE : FORMAT_2_STATE);
+        write_byte(slot.data_base + 53'(16 * k), {6'($urandom()), path_state(k)});
+      end
+      write_descriptor(slot, 13, $urandom(), 16'd3, 16'd0);
+      write_descriptor(slot, 14, $urandom(), 16'd1, 16'd3);
+      write_descriptor(slot, 15, $urandom(), 16'd13, FORMAT_4_STATE);
+      for (int k = 0; k < 16; k++) begin
+        expect_model($sformatf("path %0d of a slot with %0d-bit indices", k, slot.index_size ? 32 : 16), slot, 32'(k),
+                     MICRO_BITS'($urandom()), path_state(k), path_accesses(k));
+        slot.enable = 1'b0;
+        expect_model($sformatf("path %0d of a disabled slot", k), slot, 32'(k), MICRO_BITS'($urandom()),
+                     STATE_UNKNOWN_OPAQUE, 0);
+        slot.enable = 1'b1;
+      end
+    endtask
+
+    static task automatic expect_control(int s, logic [31:0] value, string what);
+      logic [31:0] data;
+      read_register(slot_address(s, 3), data);
+      if (data != value)
+        fail($sformatf("CONTROL of slot %0d reads 0x%08h %s, expected 0x%08h", s, data, what, value));
+    endtask
+
+    static task automatic request_paths(int slot, int rounds);
+      for (int n = 0; n < rounds; n++)
+        for (int k = 0; k < 16; k++)
+          for (int port = 0; port < PORTS; port++)
+            request(port, slot, 32'(k), MICRO_BITS'($urandom()));
+    endtask
+
+    static task automatic run_two_state();
+      logic [LINE_BITS-1:0] base;
+      slot_t wide;
+      slot_t narrow;
+      slot_t off;
+      slot_t plain;
+      slot_t next;
+      logic [31:0] data;
+      int requests_before;
+      int behind;
+
+      // Reset value
+      for (int s = 0; s < SLOTS; s++)
+        expect_control(s, 32'd0, "after the power-on reset");
+
+      // Slot 0 two-state with 32-bit indices, slot 1 two-state with 16-bit ones, slot 2 disabled and two-state, slot 3
+      // four-state on slot 0's tables. Slot 3's eight first index words share one sector.
+      base = LINE_BITS'({$urandom(), $urandom()});
+      wide = make_slot(1'b1, 1'b1, {base, 7'd0} | 53'd1, $urandom() & ~32'd7, {base + 46'h1000, 7'd0} | 53'd3,
+                       random_address(), 1'b1);
+      narrow = make_slot(1'b1, 1'b0, {base + 46'h2000, 7'd0} | 53'd2, $urandom(), {base + 46'h3000, 7'd0},
+                         random_address(), 1'b1);
+      off = wide;
+      off.enable = 1'b0;
+      plain = wide;
+      plain.two_state = 1'b0;
+      write_paths(wide);
+      write_paths(narrow);
+      configure_slot(0, wide, 1'b0);
+      configure_slot(1, narrow, 1'b0);
+      configure_slot(2, off, 1'b0);
+      configure_slot(3, plain, 1'b0);
+
+      // Read-back, reserved bits ignored
+      expect_control(0, 32'hb, "after 0xb");
+      expect_control(1, 32'h9, "after 0x9");
+      expect_control(2, 32'ha, "after 0xa");
+      expect_control(3, 32'h3, "after 0x3");
+      write_register(slot_address(0, 3), {28'($urandom()), 4'hb});
+      expect_control(0, 32'hb, "after a write with reserved bits set");
+
+      // Every kind of answer on both ports, first missing and then hitting
+      for (int s = 0; s < SLOTS; s++)
+        request_paths(s, 1);
+      wait_lookups("every kind of answer, missing", 8000);
+      for (int n = 0; n < 600; n++)
+        for (int port = 0; port < PORTS; port++)
+          request(port, $urandom_range(SLOTS - 1), $urandom_range(15), MICRO_BITS'($urandom()));
+      wait_lookups("every kind of answer, mixed slots", 8000);
+
+      // CONTROL writes with wstrb[0] = 0 keep the control bits and make no flush
+      requests_before = fabric_requests;
+      write_register(slot_address(0, 3), 32'hffff_ff04, 4'b1110);
+      expect_control(0, 32'hb, "after a write of 0x04 with wstrb[0] = 0");
+      post_write(slot_address(3, 3), 32'hffff_ffff, 4'b1110, 2'($urandom_range(3)), 1'b0);
+      wait_registers("CONTROL written without wstrb[0]", 4000);
+      expect_control(3, 32'h3, "after a write of 0xff with wstrb[0] = 0");
+      request_paths(0, 1);
+      request_paths(3, 1);
+      wait_lookups("after CONTROL writes without wstrb[0]", 4000);
+      if (fabric_requests != requests_before)
+        fail("a CONTROL write with wstrb[0] = 0 flushed the cache");
+
+      // Bit 3 written alone through wstrb[0]
+      post_write(slot_address(1, 3), 32'h0000_0001, 4'b0001, 2'($urandom_range(3)), 1'b0);
+      request_paths(1, 1);
+      wait_registers("slot 1 made four-state", 4000);
+      expect_control(1, 32'h1, "after 0x1 through wstrb[0] alone");
+      request_paths(1, 1);
+      wait_lookups("slot 1 four-state", 4000);
+      write_register(slot_address(1, 3), 32'h5a5a_5a09, 4'b0001);
+      expect_control(1, 32'h9, "after 0x09 through wstrb[0] alone");
+      request_paths(1, 1);
+      wait_lookups("slot 1 two-state again", 4000);
+
+      // Flush with the bit set
+      request_paths(3, 1);
+      wait_lookups("slot 3 before its flush", 4000);
+      plain.two_state = 1'b1;
+      write_register(slot_address(3, 3), control_word(plain, 1'b1));
+      expect_control(3, 32'hb, "after a flush with two_state");
+      requests_before = fabric_requests;
+      request_paths(3, 1);
+      wait_lookups("slot 3 after its flush", 4000);
+      if (fabric_requests == requests_before)
+        fail("lookups after a flush with two_state found their lines still valid");
+
+      // Flush with the bit cleared while every slot is in use
+      plain.two_state = 1'b0;
+      for (int n = 0; n < 300; n++)
+        for (int port = 0; port < PORTS; port++)
+          request(port, $urandom_range(SLOTS - 1), $urandom_range(15), MICRO_BITS'($urandom()));
+      tick(100);
+      write_register(slot_address(3, 3), control_word(plain, 1'b1));
+      wait_lookups("flush of slot 3 in mid-traffic", 8000);
+      expect_control(3, 32'h3, "after a flush without two_state");
+
+      // A commit right behind the slot's last response on each port
+      // After a flush, slot 3's lookups that end at an index of -3, -4 or a bad index all wait for one index sector,
+      // and the fill answers them on both ports together. The commit is then pending, and it takes effect just after
+      // the last of those responses has left: each must keep the old rule, and the lookups held behind the commit,
+      // which read the same and other sectors, take the new one once the B response is in.
+      fill_delay_min = 10;
+      fill_delay_max = 40;
+      for (int pass = 0; pass < 4; pass++) begin
+        configure_slot(2, off, 1'b1);
+        fill_hold = 1'b1;
+        for (int n = 0; n < 8; n++)
+          for (int port = 0; port < PORTS; port++)
+            request(port, 3, 32'(2 + $urandom_range(4)), MICRO_BITS'($urandom()));
+        wait_accepted($sformatf("lookups ahead of two-state commit %0d", pass), 4000);
+        tick(30);
+        if (fabric_outstanding != 1)
+          fail($sformatf("two-state commit %0d: %0d sectors requested, expected slot 3's index sector", pass,
+                         fabric_outstanding));
+
+        next = plain;
+        next.two_state = !plain.two_state;
+        post_write(slot_address(3, 3), control_word(next, 1'b0), 4'hf, 2'($urandom_range(3)), 1'b0);
+        tick(100);
+        if (writes_done == writes_posted)
+          fail($sformatf("two-state commit %0d finished while lookups of its slot waited for a fill", pass));
+        for (int n = 0; n < 16; n++)
+          for (int port = 0; port < PORTS; port++)
+            request(port, 3, (n % 4 == 3) ? 32'(13 + $urandom_range(2)) : 32'(2 + $urandom_range(4)),
+                    MICRO_BITS'($urandom()));
+        fill_hold = 1'b0;
+        wait_registers($sformatf("two-state commit %0d", pass), 4000);
+        behind = queued_requests(0) + queued_requests(1) + int'(request_held[0]) + int'(request_held[1]);
+        $display("two-state commit %0d: B response at cycle %0d, slot 3's last responses on the ports at %0d and %0d, %0d lookups behind it still to be taken",
+                 pass, cycle, slot_response_at[0][3], slot_response_at[1][3], behind);
+        if (behind == 0)
+          fail($sformatf("two-state commit %0d: every lookup behind it was taken before its B response", pass));
+        wait_lookups($sformatf("lookups behind two-state commit %0d", pass), 4000);
+        plain = next;
+      end
+      expect_control(3, 32'h3, "after four two-state commits");
+
+      // Core reset with the bit set in every slot: the first lookup finds slot 0 disabled and four-state
+      configure_slot(3, wide, 1'b0);
+      for (int s = 0; s < SLOTS; s++)
+        expect_control(s, (s == 2) ? 32'ha : (s == 1) ? 32'h9 : 32'hb, "before the core reset");
+      first_triangle = $urandom_range(15);
+      pulse_resets(1'b1, 1'b0, 16, 0, 0);
+      wait_lookups("first lookup after the core reset", 400);
+      for (int s = 0; s < SLOTS; s++)
+        expect_control(s, 32'd0, "after the core reset");
+      request_paths(0, 1);
+      wait_lookups("lookups after the core reset", 4000);
+
+      // AXI reset keeps the bits
+      configure_slot(0, wide, 1'b0);
+      configure_slot(2, off, 1'b0);
+      pulse_resets(1'b0, 1'b1, 0, 8, -1);
+      expect_control(0, 32'hb, "after the AXI reset");
+      expect_control(2, 32'ha, "after the AXI reset");
+      request_paths(0, 1);
+      request_paths(2, 1);
+      wait_lookups("lookups after the AXI reset", 4000);
+
+      // Random CONTROL words and strobes while every slot is in use
+      configure_slot(1, narrow, 1'b0);
+      configure_slot(3, plain, 1'b0);
+      for (int n = 0; n < 40; n++) begin
+        for (int k = 0; k < 24; k++)
+          request(k % 2, $urandom_range(SLOTS - 1), $urandom_range(15), MICRO_BITS'($urandom()));
+        data = $urandom();
+        if ($urandom_range(3) != 0)
+          data[2] = 1'b0;
+        post_write(slot_address($urandom_range(SLOTS - 1), 3), data, 4'($urandom()), 2'($urandom_range(3)), 1'b0);
+        tick($urandom_range(30));
+      end
+      wait_registers("random CONTROL writes", 20000);
+      wait_lookups("random CONTROL writes", 20000);
+      for (int s = 0; s < SLOTS; s++)
+        read_register(slot_address(s, 3), data);
+    endtask
+
     // Run selection
     static task automatic run(string name);
       check_model();
@@ -1830,6 +2099,7 @@ package mmc_tb_pkg;
         "core_reset": begin watchdog_cycles = 80000; run_core_reset(); end
         "axi_reset": begin watchdog_cycles = 80000; run_axi_reset(); end
         "reset_min": begin watchdog_cycles = 250000; run_reset_min(); end
+        "two_state": begin watchdog_cycles = 80000; run_two_state(); end
         default: fail($sformatf("unknown run %s", name));
       endcase
 
