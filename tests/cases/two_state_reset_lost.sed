@@ -1,0 +1,1 @@
+/two_state <= 1'b0;/d
