@@ -4,9 +4,8 @@ Micromap array block cache: integration notes
 
 The block is a hard macro of 678.132 x 339.066 um, one per streaming multiprocessor. It talks
 to the two ray-triangle intersection units on its west edge, to the memory fabric on its east
-edge, and to the configuration bus on its south edge. It comes in revisions with the same
-outline, pins and function: one at 960 MHz and one at 1.0 GHz, released, and one at 1,050 MHz
-in release 1.2, which is not made yet. These notes list what the chip
+edge, and to the configuration bus on its south edge. It comes in three revisions with the
+same outline, pins and function, at 960 MHz, 1.0 GHz and 1,050 MHz. These notes list what the chip
 must provide, what it gets, and how it uses the hand-off views of each revision. The ports
 and every rule seen at them are in the interface specification.
 
@@ -88,6 +87,22 @@ The block has at most 24 sectors in flight per bank, 192 in all, one for each mi
 entry (MISS_ENTRIES, 24 in the RTL's package), and never asks twice for a sector that is in
 flight. Both channels take 50% of the ``clk`` period outside the block, and every block
 output is driven from a register.
+
+Changes in release 1.3
+======================
+
+Release 1.3 adds the two-state option of each array slot to all three revisions. Setting
+CONTROL bit 3 of a slot makes every response of that slot return its state with bit 1
+cleared, so the units see only transparent (0) and opaque (1). The bit is written and read
+back with ``enable`` and ``index_size``, is 0 after a core reset, and takes effect at the
+slot's commit like them. A driver that never sets it sees the block of release 1.2.
+
+No port was added, removed or moved, and the abstract's pins are those of release 1.2. The
+state field of ``rsp0_data`` and ``rsp1_data`` (bits 1:0) is the only output whose function
+changed. The change was made by a functional ECO on the routed top of each revision, so the
+top's database, GDS, netlist, parasitics and timing models of every revision are new, while
+the banks' views are those of release 1.2. A chip that moves to release 1.3 must take all the
+top's views again.
 
 Software
 ========
