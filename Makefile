@@ -4,6 +4,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/change.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: signoff-bank-1g signoff-top-1g index-checks bench-cases ci model synth-bank synth-top bench mutants early early-bank early-top equiv-bank check-floorplan layout-bank signoff signoff-bank signoff-top FORCE
