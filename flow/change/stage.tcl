@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set patch_file $::env(CHANGE_PATCH)
 
-# Start cells, fill apart, and the scan chains
+# Start cells, fill apart
 proc start_cells {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -198,7 +198,7 @@ foreach inst [$block getInsts] {
 }
 refuse_start_changes $start "routing and fill"
 
-# Chains as the flow cuts them: every clock's flops in chains of equal length
+# Chains of equal length, as the flow cuts them
 set lengths [chain_lengths clk]
 set total [tcl::mathop::+ {*}$lengths]
 set expected {}
