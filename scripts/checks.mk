@@ -8,7 +8,7 @@ CHECK_TOP_DIR ?= build/change/mmc
 MEMORY_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_32x46.sv
 RELEASED_RECORD := released/release-1.2.sha256
 RELEASED_LEVELS := mmc_bank mmc_bank_1g mmc_bank_1050 mmc mmc_1g mmc_1050
-OWN_CHECKS := released-layouts released-layouts-case scan-shift-bank scan-shift-top scan-shift-case xcheck xcheck-case targets-bank targets-top targets-case \
+OWN_CHECKS := released-layouts released-layouts-case change-start-case scan-shift-bank scan-shift-top scan-shift-case xcheck xcheck-case targets-bank targets-top targets-case \
   flat-timing flat-timing-1g flat-timing-1050 flat-timing-case
 
 .PHONY: own-checks $(OWN_CHECKS)
