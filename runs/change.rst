@@ -32,3 +32,129 @@ register moved by one site) was refused::
 
     released: build/checks/released/register_moved/mmc_1g/final.def differs from the release
     RELEASED FAIL: 1 of 18 files differ or are missing
+
+The patch
+---------
+
+The patch (``flow/change/two_state.tcl``) is written from the RTL difference at bce3aad, as a
+list of added cells and pin reconnections. Nets are named by the released pins that drive
+them (``@INSTANCE/PIN``), mostly register and port buffer pins, and the six internal gates
+that it names are the same cells on the same nets in all three released tops. A patch found
+by comparing the released netlist with a fresh synthesis was not tried, since that synthesis
+differs everywhere (28,224 cells against 27,873).
+
+================================================  ======================================  ==============================
+RTL                                               cells                                   pins reconnected
+================================================  ======================================  ==============================
+``pending_two_state`` on a CONTROL write          the register beside ``pending_enable``,  ``write_word[31]/SI`` (scan)
+                                                  two inverters, two AOI22
+``two_state`` of each slot, reset 0               four registers on the committed gates'  the scan input of each
+                                                  clock leaves, one NOR2                  register's chain successor
+slot bit of the command's slot                    two inverters, two AO22, one AOI22
+CONTROL read-back bit 3                           an inverter, NOR3 and AO21 after        ``_36216_/Y``, so that both
+                                                  ``read_value[3]``                       ``command_read_data[3]`` and
+                                                                                          ``write_word[3]`` get it
+state bit 1 of each response port                 per port two inverters, four NAND2,     ``rebuffer7812/A``,
+                                                  two OA22 and an AND3 ahead of the       ``rebuffer7828/A``
+                                                  port's own buffer
+================================================  ======================================  ==============================
+
+The stage adds 12 repeaters (BUFx4f) on the four committed bits' nets, which run about
+350 um from the slot registers at the spine's centre to the response merges at the west
+edge: one beside each register and then one about every 120 um. Every new cell is LVT.
+
+The stage
+---------
+
+``make change-top``, ``change-top-1g`` and ``change-top-1050`` run ``flow/change/stage.tcl``
+once on each released top's ``final.odb``. It checks every name the patch uses before any
+edit, places each new cell in free sites next to the cells it joins, takes out only the fill
+under it and fills the gaps again, locks every other instance while it legalises, and stops
+if any start cell moved or was removed. It stitches the five registers into the three
+``clk`` chains between neighbours on their own clock leaf, so that the chains hold exactly
+the flow's cut of the new count, and routes again only the nets it changed. The parasitics
+come from OpenROAD's extraction of the DEF (as for the 1,050 MHz rounds) and timing from
+OpenROAD, one mode and corner a session, at each revision's period. Setup must be met at SS
+and hold at FF in both modes, and the count since the base must stay within 4%.
+
+The first draft missed at the base by 53.8 ps on ``rsp1_data[1]``: the committed register
+(SDFHx1) drove its long net at a slew of 431 ps. A repeater beside each register and the two
+gate levels put after the long wire mended it. At 1,050 MHz ``pending_index_size`` then went
+to -25.9 ps from the extra load on the control write's net, and the pending bit now takes the
+control write from a repeater of it (``rebuffer13391``). With the patch in that form no path
+missed, and the stage made no sizing or buffering fix of its own.
+
+Results
+-------
+
+Each changed top: 48 cells added, 8 pins reconnected, 79 nets routed again by the stage, 58
+fill cells taken out (49 decaps and 9 fillers) and 94 put back, no router or antenna
+violation. Figures from the stage's readings in the working checkout at f3f330e:
+
+=====================================  ===============  ===============  ===============
+figure                                 mmc              mmc_1g           mmc_1050
+=====================================  ===============  ===============  ===============
+period                                 1041.665 ps      1000 ps          952.381 ps
+func setup WNS at SS, hold WNS at FF   +61.0, +10.3 ps  +21.4, +10.3 ps  +10.5, +10.3 ps
+shift setup WNS at SS, hold at FF      +4138.4, +10.3   +4138.4, +10.3   +4138.4, +10.3
+two-state register to rsp0/rsp1 (SS)   +62.8, +61.0 ps  +40.4, +38.6 ps  +38.3, +35.7 ps
+two-state register to port, hold (FF)  +232.7 ps        +232.7 ps        +225.3 ps
+CONTROL read path, setup and hold      +162.9, +58.4    +122.5, +58.4    +76.4, +58.4
+changes since the base (limit 1,946)   48 (0.10%)       53 (0.11%)       323 (0.66%)
+SLVT cells                             0                0                64 (0.1%)
+=====================================  ===============  ===============  ===============
+
+The worst paths of each top are those of its release. The 1,050 MHz count holds its released
+rounds' 206 removed hold cells and 69 swaps.
+
+Scan chains
+-----------
+
+The top's ``clk`` chains (16 to 18) held 3331 flops each and now hold 3332, 3333 and 3333,
+the flow's cut of 9,998 flops into three. ``make scan-shift-top`` on the changed base top::
+
+    mmc: 8872 bank flops, 9998 clk flops, 82 axi_clk flops, chains of 4436, ..., 3332, 3333, 3333, 82 flops
+    chain 16: 3332 flops, 256 of 256 bits out after exactly 3332 edges
+    chain 17: 3333 flops, 256 of 256 bits out after exactly 3333 edges, inverted
+    chain 18: 3333 flops, 256 of 256 bits out after exactly 3333 edges, inverted
+    SCAN PASS: 20 chains
+
+The bad-input case ``change-start-case`` gives the stage a patch that moves
+``pending_enable`` by one site and removes the port buffer ``rebuffer7812``. The stage
+refuses it before any edit and writes no database::
+
+    change: refused: u_slots.pending_enable$_DFFE_PP_ moved or changed: SDFHx1_ASAP7_75t_R 367038 154440 R180 became SDFHx1_ASAP7_75t_R 367092 154440 R180
+    change: refused: rebuffer7812 (BUFx2_ASAP7_75t_R) removed
+
+Frozen, equivalence and RTL checks
+----------------------------------
+
+The first sign-off run on the stage's first base top (``--only frozen,equiv,rtl``, without
+exceptions) printed the change as the check names it::
+
+    FAIL  frozen       5 of 7 items passed, 215 s
+        fail logic: 14 changes: rsp0_data[1] (its logic differs from u_slots.g_slot[0].two_state$_SDFF_PP0_.QN, ...), ... and 9 more
+        fail clock_tree: 5 changes: u_slots.g_slot[0].two_state$_SDFF_PP0_ (added), ...
+
+Placement, ports, pins, pin order and outline passed there with no change, so the fill
+taken out is not counted. The 14 logic changes are the five new registers, the two response
+state bits, ``command_read_data[3]`` and ``write_word[3]``, and the five scan successors; the
+five clock-tree changes are the new registers. They stand under ``except`` in each top's
+``[frozen]`` table with the reason. With them, on the final changed tops (runs
+``change-mmc-frozen``, ``change-mmc_1g-frozen`` and ``change-mmc_1050-frozen``)::
+
+    PASS  frozen       8 of 8 items passed
+        note: logic: frozen.except allows 14 changes
+        note: clock_tree: frozen.except allows 5 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+
+``equiv`` compares each changed top with the synthesis of the changed RTL, and ``rtl`` with
+the changed RTL. The frozen figures of the base: 48 cells added, none removed, resized or
+moved, 148 nets routed again (139 at 1,050 MHz). The figure counts the neighbouring nets that
+the router touched as well as the 79 the stage changed.
+
+The maps ``runs/mmc_two_state.png``, ``runs/mmc_1g_two_state.png`` and
+``runs/mmc_1050_two_state.png`` (``make change-maps``) draw the 48 added cells of each top:
+the registers and the read-back gates in the slot registers at the spine's centre, the
+repeaters along the spine, and the port gates at the west edge.
