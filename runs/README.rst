@@ -50,6 +50,9 @@ The records below explain the runs that decided something.
   delay cell fixes of release 1.1, and the counts before and after.
 * ``eco-correlation.rst``: why the ECO stage read the 1.0 GHz top 12 ps kinder than
   sign-off, and the OpenROAD extraction and timing that the 1,050 MHz rounds read instead.
+* ``change.rst``: release 1.3's two-state option, added to the three released tops by a
+  functional ECO on their routed databases, with the released layouts rebuilt from the
+  committed release 1.2 netlist first.
 
 The pictures are drawn from release 1.1's layouts (the clean build at 5cda9d2, which the
 build at d09588e repeated) by the layout flow's picture targets. They show each level after
@@ -65,3 +68,8 @@ rounds changed since the base in the 1,050 MHz revision's levels (red: taken out
 place in the base; blue: Vt swaps), over the die with the banks or SRAMs outlined and every
 logic cell as a grey dot. ``make eco-1050-maps`` draws them (``flow/eco/change_map.py``) from
 the working checkout at d0848fd, whose final DEFs the clean build at 7977b82 repeated.
+
+``mmc_two_state.png``, ``mmc_1g_two_state.png`` and ``mmc_1050_two_state.png`` map the 48
+cells that the release 1.3 change adds to each top (magenta), against the top as released.
+``make change-maps`` draws them with ``--added`` from the changed tops of the working checkout
+at f3f330e.
