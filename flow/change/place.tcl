@@ -142,9 +142,9 @@ proc centre_of {inst} {
 }
 
 # Repeaters on a net of the change whose loads lie farther than the given length from its
-# driver, at least one every that length, as the base's repair set them; the far loads move
-# to the last one. The first stands beside the driver, since a register's QN or a small gate
-# can't drive the first length of wire in time. Returns the repeaters and their fill.
+# driver, at most that length apart; the far loads move to the last one, which stands beside
+# them. The first stands beside the driver, since a register's QN or a small gate can't drive
+# the first length of wire in time. Returns the repeaters and their fill.
 proc repeat_long_net {net length master_name} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -181,7 +181,7 @@ proc repeat_long_net {net length master_name} {
   set master [[ord::get_db] findMaster $master_name]
   set added {}
   set input $net
-  for {set step 1} {$step <= $count} {incr step} {
+  for {set step 1} {$step <= $count + 1} {incr step} {
     set name [$net getName]_repeater$step
     set repeater [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block [$net getName]_repeated$step]

@@ -119,11 +119,13 @@ foreach entry $patch_cells {
 }
 
 # Repeaters
-# Change nets over 150 um get a repeater at least every 150 um, as the base's repair set
-# them, from the buffers that it used.
+# Change nets over 100 um get BUFx12f repeaters at most 100 um apart, the last beside the
+# far loads. The committed bits reach the response ports through the port delay's reference,
+# which flat timing takes at the banks' earlier registers, so BUFx4f every 150 um left them
+# 22 ps short at 1.0 GHz there while the top alone read +40 ps.
 set repeaters {}
 foreach net_name [lsort [dict keys $patch_nets]] {
-  foreach entry [repeat_long_net [dict get $patch_nets $net_name] 150 BUFx4f_ASAP7_75t_L] {
+  foreach entry [repeat_long_net [dict get $patch_nets $net_name] 100 BUFx12f_ASAP7_75t_L] {
     lassign $entry name master_name fill
     lappend repeaters [list $name $master_name]
     lappend fill_removed {*}$fill

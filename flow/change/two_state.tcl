@@ -45,6 +45,7 @@ cell two_state_pending AOI22x1_ASAP7_75t_L {
 } {_46962_}
 
 # Committed bit of each slot
+# SDFHx2, since each drives a net of about 350 um to the west edge through its repeaters.
 # Each sits on its slot's committed clock and loads the pending bit, or 0 under the
 # synchronous core reset (the reset input of enable's gate _46346_). Each is stitched
 # between two scan neighbours on the same clock leaf: slots 0 and 3 join the second
@@ -55,7 +56,7 @@ cell two_state_reset NOR2x1_ASAP7_75t_L {
   Y two_state_next
 } {_46346_}
 
-cell {u_slots.g_slot[0].two_state$_SDFF_PP0_} SDFHx1_ASAP7_75t_L {
+cell {u_slots.g_slot[0].two_state$_SDFF_PP0_} SDFHx2_ASAP7_75t_L {
   CLK @u_slots.g_slot[0].committed_triangle_offset[6]$_SDFF_PP0_/CLK
   SE  @u_slots.g_slot[0].committed_triangle_offset[6]$_SDFF_PP0_/SE
   SI  @u_slots.g_slot[0].committed_triangle_offset[31]$_SDFF_PP0_/SI
@@ -64,7 +65,7 @@ cell {u_slots.g_slot[0].two_state$_SDFF_PP0_} SDFHx1_ASAP7_75t_L {
 } {u_slots.g_slot[0].committed_triangle_offset[6]$_SDFF_PP0_ u_slots.g_slot[0].committed_triangle_offset[31]$_SDFF_PP0_}
 reconnect {u_slots.g_slot[0].committed_triangle_offset[31]$_SDFF_PP0_/SI} slot0_two_state_n
 
-cell {u_slots.g_slot[1].two_state$_SDFF_PP0_} SDFHx1_ASAP7_75t_L {
+cell {u_slots.g_slot[1].two_state$_SDFF_PP0_} SDFHx2_ASAP7_75t_L {
   CLK @u_slots.g_slot[1].committed_index_base[4]$_SDFF_PP0_/CLK
   SE  @u_slots.g_slot[1].committed_index_base[4]$_SDFF_PP0_/SE
   SI  @u_slots.g_slot[1].committed_triangle_offset[16]$_SDFF_PP0_/SI
@@ -73,7 +74,7 @@ cell {u_slots.g_slot[1].two_state$_SDFF_PP0_} SDFHx1_ASAP7_75t_L {
 } {u_slots.g_slot[1].committed_index_base[4]$_SDFF_PP0_ u_slots.g_slot[1].committed_triangle_offset[16]$_SDFF_PP0_}
 reconnect {u_slots.g_slot[1].committed_triangle_offset[16]$_SDFF_PP0_/SI} slot1_two_state_n
 
-cell {u_slots.g_slot[2].two_state$_SDFF_PP0_} SDFHx1_ASAP7_75t_L {
+cell {u_slots.g_slot[2].two_state$_SDFF_PP0_} SDFHx2_ASAP7_75t_L {
   CLK @u_slots.g_slot[2].committed_index_base[4]$_SDFF_PP0_/CLK
   SE  @u_slots.g_slot[2].committed_index_base[4]$_SDFF_PP0_/SE
   SI  @u_slots.g_slot[2].committed_triangle_offset[16]$_SDFF_PP0_/SI
@@ -82,7 +83,7 @@ cell {u_slots.g_slot[2].two_state$_SDFF_PP0_} SDFHx1_ASAP7_75t_L {
 } {u_slots.g_slot[2].committed_index_base[4]$_SDFF_PP0_ u_slots.g_slot[2].committed_triangle_offset[16]$_SDFF_PP0_}
 reconnect {u_slots.g_slot[2].committed_triangle_offset[16]$_SDFF_PP0_/SI} slot2_two_state_n
 
-cell {u_slots.g_slot[3].two_state$_SDFF_PP0_} SDFHx1_ASAP7_75t_L {
+cell {u_slots.g_slot[3].two_state$_SDFF_PP0_} SDFHx2_ASAP7_75t_L {
   CLK @u_slots.g_slot[3].committed_index_base[27]$_SDFF_PP0_/CLK
   SE  @u_slots.g_slot[3].committed_index_base[27]$_SDFF_PP0_/SE
   SI  @u_slots.g_slot[3].committed_triangle_offset[14]$_SDFF_PP0_/SI
