@@ -69,7 +69,7 @@ place in the base; blue: Vt swaps), over the die with the banks or SRAMs outline
 logic cell as a grey dot. ``make eco-1050-maps`` draws them (``flow/eco/change_map.py``) from
 the working checkout at d0848fd, whose final DEFs the clean build at 7977b82 repeated.
 
-``mmc_two_state.png``, ``mmc_1g_two_state.png`` and ``mmc_1050_two_state.png`` map the 48
+``mmc_two_state.png``, ``mmc_1g_two_state.png`` and ``mmc_1050_two_state.png`` map the 56
 cells that the release 1.3 change adds to each top (magenta), against the top as released.
 ``make change-maps`` draws them with ``--added`` from the changed tops of the working checkout
-at f3f330e.
+at 9653743.

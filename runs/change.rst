@@ -48,8 +48,8 @@ RTL                                               cells                         
 ================================================  ======================================  ==============================
 ``pending_two_state`` on a CONTROL write          the register beside ``pending_enable``,  ``write_word[31]/SI`` (scan)
                                                   two inverters, two AOI22
-``two_state`` of each slot, reset 0               four registers on the committed gates'  the scan input of each
-                                                  clock leaves, one NOR2                  register's chain successor
+``two_state`` of each slot, reset 0               four SDFHx2 registers on the committed  the scan input of each
+                                                  gates' clock leaves, one NOR2           register's chain successor
 slot bit of the command's slot                    two inverters, two AO22, one AOI22
 CONTROL read-back bit 3                           an inverter, NOR3 and AO21 after        ``_36216_/Y``, so that both
                                                   ``read_value[3]``                       ``command_read_data[3]`` and
@@ -59,9 +59,10 @@ state bit 1 of each response port                 per port two inverters, four N
                                                   port's own buffer
 ================================================  ======================================  ==============================
 
-The stage adds 12 repeaters (BUFx4f) on the four committed bits' nets, which run about
+The stage adds 20 repeaters (BUFx12f) on the four committed bits' nets, which run about
 350 um from the slot registers at the spine's centre to the response merges at the west
-edge: one beside each register and then one about every 120 um. Every new cell is LVT.
+edge: one beside each register, one beside the port gates and three between them. Every new
+cell is LVT.
 
 The stage
 ---------
@@ -81,31 +82,49 @@ The first draft missed at the base by 53.8 ps on ``rsp1_data[1]``: the committed
 (SDFHx1) drove its long net at a slew of 431 ps. A repeater beside each register and the two
 gate levels put after the long wire mended it. At 1,050 MHz ``pending_index_size`` then went
 to -25.9 ps from the extra load on the control write's net, and the pending bit now takes the
-control write from a repeater of it (``rebuffer13391``). With the patch in that form no path
-missed, and the stage made no sizing or buffering fix of its own.
+control write from a repeater of it (``rebuffer13391``).
+
+That version (f3f330e, BUFx4f repeaters every 150 um after SDFHx1 registers) met every
+top's own reading, with the change path at +61.0, +38.6 and +35.7 ps, and passed 19 sign-off
+checks on the base and 1.0 GHz tops, timing among them. Flat timing through the banks then
+failed it::
+
+    FLAT PASS mmc: worst setup +1.1 ps at func SS (1041.665 ps), worst hold +10.2 ps at func FF (1041.665 ps)
+    FLAT FAIL mmc_1g: setup -22.1 ps at func SS (1000 ps), 1 of 8 figures negative
+    FLAT FAIL mmc_1050: setup -27.3 ps at func SS (952.381 ps), 1 of 8 figures negative
+
+The response ports' output delay counts from the mean arrival of the clock at the registers.
+With the banks as views that is the top's own registers, at 477.6 ps at SS; with the banks
+flat it is a bank register behind the bank trunk, at 417.9 ps. Every response port loses
+about 60 ps in flat timing, which the released response paths could spare, but the change
+path could not: its second BUFx4f alone took 135.6 ps to drive its length of wire. The
+stage now uses SDFHx2 for the committed registers and BUFx12f repeaters at most 100 um
+apart, the last beside the port gates (9653743). At 1,050 MHz the change path went from
++35.7 to +82.4 ps in the top's reading and flat timing from -27.3 to +6.9 ps. No path
+missed in any top, and the stage made no sizing or buffering fix beyond the patch.
 
 Results
 -------
 
-Each changed top: 48 cells added, 8 pins reconnected, 79 nets routed again by the stage, 58
-fill cells taken out (49 decaps and 9 fillers) and 94 put back, no router or antenna
-violation. Figures from the stage's readings in the working checkout at f3f330e:
+Each changed top: 56 cells added, 8 pins reconnected, 87 nets routed again by the stage, 75
+fill cells taken out and 119 put back, no router or antenna violation. Figures from the
+stage's readings in the working checkout at 9653743:
 
 =====================================  ===============  ===============  ===============
 figure                                 mmc              mmc_1g           mmc_1050
 =====================================  ===============  ===============  ===============
 period                                 1041.665 ps      1000 ps          952.381 ps
-func setup WNS at SS, hold WNS at FF   +61.0, +10.3 ps  +21.4, +10.3 ps  +10.5, +10.3 ps
+func setup WNS at SS, hold WNS at FF   +61.9, +10.3 ps  +21.5, +10.3 ps  +10.5, +10.3 ps
 shift setup WNS at SS, hold at FF      +4138.4, +10.3   +4138.4, +10.3   +4138.4, +10.3
-two-state register to rsp0/rsp1 (SS)   +62.8, +61.0 ps  +40.4, +38.6 ps  +38.3, +35.7 ps
-two-state register to port, hold (FF)  +232.7 ps        +232.7 ps        +225.3 ps
-CONTROL read path, setup and hold      +162.9, +58.4    +122.5, +58.4    +76.4, +58.4
-changes since the base (limit 1,946)   48 (0.10%)       53 (0.11%)       323 (0.66%)
+two-state register to rsp0/rsp1 (SS)   +128.8, +126.2   +105.1, +102.4   +85.0, +82.4 ps
+two-state register to port, hold (FF)  +218.7 ps        +218.7 ps        +216.5 ps
+CONTROL read path, setup and hold      +163.0, +58.4    +122.6, +58.4    +76.4, +58.4
+changes since the base (limit 1,946)   56 (0.12%)       61 (0.13%)       331 (0.68%)
 SLVT cells                             0                0                64 (0.1%)
 =====================================  ===============  ===============  ===============
 
-The worst paths of each top are those of its release. The 1,050 MHz count holds its released
-rounds' 206 removed hold cells and 69 swaps.
+The worst paths of each top are those of its release. The 1.0 GHz count holds its released
+rounds' 5 swaps and the 1,050 MHz count their 206 removed hold cells and 69 swaps.
 
 Scan chains
 -----------
@@ -155,6 +174,6 @@ moved, 148 nets routed again (139 at 1,050 MHz). The figure counts the neighbour
 the router touched as well as the 79 the stage changed.
 
 The maps ``runs/mmc_two_state.png``, ``runs/mmc_1g_two_state.png`` and
-``runs/mmc_1050_two_state.png`` (``make change-maps``) draw the 48 added cells of each top:
+``runs/mmc_1050_two_state.png`` (``make change-maps``) draw the 56 added cells of each top:
 the registers and the read-back gates in the slot registers at the spine's centre, the
 repeaters along the spine, and the port gates at the west edge.
