@@ -131,7 +131,9 @@ The block has 20 chains on ``scan_in[19:0]`` and ``scan_out[19:0]``, with ``scan
 shift enable, all on the south edge. Chains 0 to 18 are clocked by ``clk`` and chain 19 by
 ``axi_clk``. Chain j below 16 runs through two banks that face each other across the spine,
 and chains 16 to 19 hold the top's own flops. Every flop is a scan flop, and the clock gates
-pass the clock while ``scan_en`` is high.
+pass the clock while ``scan_en`` is high. Each bank chain holds 4,436 flops, chains 16 to 18
+hold 3,332, 3,333 and 3,333 and chain 19 holds 82. Release 1.3 added its five registers to
+chains 16 to 18, which held 3,331 flops each before.
 
 Placement and pins
 ==================
@@ -219,6 +221,9 @@ file                         content
 ``eco/round*``               for the 1g and 1050 revisions, the level's own ECO scripts and
                              change lists, as run (the 1050 revision's rounds follow the 1g
                              revision's, which its hand-off does not repeat)
+``change/``                  in the top's folder of every revision, the release 1.3 patch as
+                             applied (``two_state.tcl``) and the list of cells that it added,
+                             pins that it reconnected and nets that it routed again
 ``manifest.txt``             the sha256 of every file and the files that it comes from
 ===========================  ===============================================================
 

@@ -159,8 +159,9 @@ Placement, ports, pins, pin order and outline passed there with no change, so th
 taken out is not counted. The 14 logic changes are the five new registers, the two response
 state bits, ``command_read_data[3]`` and ``write_word[3]``, and the five scan successors; the
 five clock-tree changes are the new registers. They stand under ``except`` in each top's
-``[frozen]`` table with the reason. With them, on the final changed tops (runs
-``change-mmc-frozen``, ``change-mmc_1g-frozen`` and ``change-mmc_1050-frozen``)::
+``[frozen]`` table with the reason. With them, on the three tops of the stage's first version
+(runs ``change-mmc-frozen``, ``change-mmc_1g-frozen`` and ``change-mmc_1050-frozen``) and
+again on the second version's (below)::
 
     PASS  frozen       8 of 8 items passed
         note: logic: frozen.except allows 14 changes
@@ -169,11 +170,56 @@ five clock-tree changes are the new registers. They stand under ``except`` in ea
     PASS  rtl          6 of 6 items passed
 
 ``equiv`` compares each changed top with the synthesis of the changed RTL, and ``rtl`` with
-the changed RTL. The frozen figures of the base: 48 cells added, none removed, resized or
-moved, 148 nets routed again (139 at 1,050 MHz). The figure counts the neighbouring nets that
-the router touched as well as the 79 the stage changed.
+the changed RTL. The frozen figures of the second version's base and 1.0 GHz tops: 56 cells
+added, none removed, resized or moved, 136 nets routed again. The figure counts the
+neighbouring nets that the router touched as well as the 87 that the stage changed.
 
 The maps ``runs/mmc_two_state.png``, ``runs/mmc_1g_two_state.png`` and
 ``runs/mmc_1050_two_state.png`` (``make change-maps``) draw the 56 added cells of each top:
 the registers and the read-back gates in the slot registers at the spine's centre, the
 repeaters along the spine, and the port gates at the west edge.
+
+Sign-off checks on the changed tops
+-----------------------------------
+
+Each changed top of the second version ran every sign-off check but the bench's (lock, design,
+bench, coverage and mutants, which read the RTL and ran on it in the bench's own runs), drc,
+antenna, levels, goals, faults, rebuilt and record, in runs ``r13-mmc``, ``r13-mmc_1g`` and
+``r13-mmc_1050`` at 9653743 with the banks' release 1.2 sign-off reports beside them::
+
+    SIGNOFF PARTIAL mmc (not signed off): 22 passed; not run: lock, design, bench, coverage, mutants, antenna, drc, rebuilt, levels, goals, faults, record
+    SIGNOFF PARTIAL mmc_1g (not signed off): 22 passed; not run: lock, design, bench, coverage, mutants, antenna, drc, rebuilt, levels, goals, faults, record
+RUN_1050_LINE
+
+Among the 22 are ``frozen``, ``equiv`` and ``rtl``, ``gatesim`` (the bench's runs, the new
+``two_state`` among them, on the final netlist), ``lvs``, ``routing`` and the timing checks.
+
+==========================================  =================  =================  =================
+figure                                      mmc                mmc_1g             mmc_1050
+==========================================  =================  =================  =================
+setup at SS, func (shift)                   +61.9 (+4138.4)    +21.5 (+4138.4)    RUN_1050_SETUP
+hold at FF, func and shift                  +10.3 ps           +10.3 ps           RUN_1050_HOLD
+the top's own power at the workload, TT     19.99 mW           20.83 mW           RUN_1050_POWER
+static drop, VDD and VSS                    0.63%, 0.71%       0.65%, 0.74%       RUN_1050_IR
+==========================================  =================  =================  =================
+
+Without the ``levels`` check the banks draw no power in these runs, so the power and drop are
+the top's own and are not comparable with a whole run's (515.6 mW and 1.58% at release 1.2's
+base). The whole runs, drc among them, are left for release 1.3's clean-checkout ``make
+signoff``.
+
+Flat timing of the three changed tops through the banks: the sessions of
+``flow/mmc/flat.tcl`` run with the settings that ``make change-flat``, ``change-flat-1g`` and
+``change-flat-1050`` give them (outside make, while sign-off runs read the bank layouts), and
+judged by ``scripts/check_flat.py`` as the own checks do::
+
+    FLAT PASS mmc: worst setup +53.8 ps at func SS (1041.665 ps), worst hold +10.2 ps at func FF (1041.665 ps)
+    FLAT PASS mmc_1g: worst setup +21.1 ps at func SS (1000 ps), worst hold +10.2 ps at func FF (1000 ps)
+    FLAT PASS mmc_1050: worst setup +6.9 ps at func SS (952.381 ps), worst hold +10.3 ps at func FF (952.381 ps)
+
+These read the changed tops' SPEF, which OpenROAD extracts with the kit's via resistances as
+sign-off does, where release 1.2's flat figures of the base and the 1.0 GHz top read the
+layout flow's own extraction. That, not the change, moves their released paths: the base's
+crossbar forward path reads +59.3 ps against +66.1 ps. At 1,050 MHz the worst flat path is
+now the control write into ``pending_index_size`` (+6.9 ps, release 1.2's worst was +8.8 ps
+elsewhere), since the pending two-state bit loads the same net.
