@@ -297,6 +297,7 @@ by a functional ECO on their routed databases.
        which ``files.synth`` and the ``rtl`` check read.
      - ``make released-netlist-check``; the own check ``released-layouts``, which compares
        the six released levels' final DEF, SPEF and netlist with release 1.2's digests
+       (18 of 18 equal, ``runs/change.rst``)
    * - F2
      - The released rounds cannot both stay as released and be proved against the changed
        base. Left on the old base they lack the new flip-flops, and replayed on the new base
@@ -306,14 +307,16 @@ by a functional ECO on their routed databases.
        stage runs last, once, on each revision's final database, each changed top's
        ``[frozen]`` start is its own release 1.2 final DEF, and the stage's timing fixes
        count on top of the released rounds' changes.
-     - ``make change``; ``frozen`` in each top's sign-off
+     - ``make change``; ``frozen`` in sign-off runs ``r13-mmc``, ``r13-mmc_1g`` and
+       ``r13-mmc_1050`` (``runs/change.rst``)
    * - F3
      - Five flip-flops added to one chain would break the scan-shift check, which expects the
        top's ``clk`` flip-flops cut into equal chains within one flip-flop.
      - medium
      - The new flip-flops are spread over the top's three ``clk`` chains, which stay balanced
        within one, and the scan test shifts through them at their new lengths.
-     - own check ``scan-shift-top`` on the changed base top
+     - own check ``scan-shift-top`` on the changed base top (chains of 3332, 3333 and 3333,
+       ``runs/change.rst``)
    * - F4
      - A patch found by comparing the released netlist (48,660 instances with repeaters,
        hold cells, clock tree and scan) with a fresh synthesis would cover thousands of
@@ -322,11 +325,12 @@ by a functional ECO on their routed databases.
      - The patch is a scripted list of added cells and pin reconnections, written from the
        RTL difference and named in the released netlist. ``equiv`` against the synthesis of
        the changed RTL proves it.
-     - ``equiv`` and ``rtl`` in each top's sign-off
+     - ``equiv`` and ``rtl`` in sign-off runs ``r13-mmc``, ``r13-mmc_1g`` and
+       ``r13-mmc_1050``
    * - F5
      - Leaving ``logic`` and ``clock_tree`` out of ``[frozen]`` and comparing the clock tree
        in an own script would repeat a sign-off check.
      - medium
      - Both stay kept, with ``placement``, and the change's cells and pins are listed under
        ``except`` with the reason. No own script compares what ``frozen`` judges.
-     - ``frozen`` in each top's sign-off
+     - ``frozen`` in the same runs, with the exceptions named as a first run printed them

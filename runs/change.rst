@@ -43,21 +43,21 @@ that it names are the same cells on the same nets in all three released tops. A 
 by comparing the released netlist with a fresh synthesis was not tried, since that synthesis
 differs everywhere (28,224 cells against 27,873).
 
-================================================  ======================================  ==============================
-RTL                                               cells                                   pins reconnected
-================================================  ======================================  ==============================
-``pending_two_state`` on a CONTROL write          the register beside ``pending_enable``,  ``write_word[31]/SI`` (scan)
-                                                  two inverters, two AOI22
-``two_state`` of each slot, reset 0               four SDFHx2 registers on the committed  the scan input of each
-                                                  gates' clock leaves, one NOR2           register's chain successor
-slot bit of the command's slot                    two inverters, two AO22, one AOI22
-CONTROL read-back bit 3                           an inverter, NOR3 and AO21 after        ``_36216_/Y``, so that both
-                                                  ``read_value[3]``                       ``command_read_data[3]`` and
-                                                                                          ``write_word[3]`` get it
-state bit 1 of each response port                 per port two inverters, four NAND2,     ``rebuffer7812/A``,
-                                                  two OA22 and an AND3 ahead of the       ``rebuffer7828/A``
-                                                  port's own buffer
-================================================  ======================================  ==============================
+========================================  ==========================================  ================================
+RTL                                       cells                                       pins reconnected
+========================================  ==========================================  ================================
+``pending_two_state`` on a CONTROL write  the register beside ``pending_enable``,     ``write_word[31]/SI`` (scan)
+                                          two inverters, two AOI22
+``two_state`` of each slot, reset 0       four SDFHx2 registers on the committed      the scan input of each
+                                          gates' clock leaves, one NOR2               register's chain successor
+slot bit of the command's slot            two inverters, two AO22, one AOI22
+CONTROL read-back bit 3                   an inverter, NOR3 and AO21 after            ``_36216_/Y``, so that both
+                                          ``read_value[3]``                           ``command_read_data[3]`` and
+                                                                                      ``write_word[3]`` get it
+state bit 1 of each response port         per port two inverters, four NAND2, two     ``rebuffer7812/A``,
+                                          OA22 and an AND3 ahead of the port's own    ``rebuffer7828/A``
+                                          buffer
+========================================  ==========================================  ================================
 
 The stage adds 20 repeaters (BUFx12f) on the four committed bits' nets, which run about
 350 um from the slot registers at the spine's centre to the response merges at the west
@@ -170,8 +170,8 @@ again on the second version's (below)::
     PASS  rtl          6 of 6 items passed
 
 ``equiv`` compares each changed top with the synthesis of the changed RTL, and ``rtl`` with
-the changed RTL. The frozen figures of the second version's base and 1.0 GHz tops: 56 cells
-added, none removed, resized or moved, 136 nets routed again. The figure counts the
+the changed RTL. The frozen figures of the second version's tops: 56 cells added, none removed,
+resized or moved, 136 nets routed again (132 at 1,050 MHz). The figure counts the
 neighbouring nets that the router touched as well as the 87 that the stage changed.
 
 The maps ``runs/mmc_two_state.png``, ``runs/mmc_1g_two_state.png`` and
@@ -189,7 +189,7 @@ antenna, levels, goals, faults, rebuilt and record, in runs ``r13-mmc``, ``r13-m
 
     SIGNOFF PARTIAL mmc (not signed off): 22 passed; not run: lock, design, bench, coverage, mutants, antenna, drc, rebuilt, levels, goals, faults, record
     SIGNOFF PARTIAL mmc_1g (not signed off): 22 passed; not run: lock, design, bench, coverage, mutants, antenna, drc, rebuilt, levels, goals, faults, record
-RUN_1050_LINE
+    SIGNOFF PARTIAL mmc_1050 (not signed off): 22 passed; not run: lock, design, bench, coverage, mutants, antenna, drc, rebuilt, levels, goals, faults, record
 
 Among the 22 are ``frozen``, ``equiv`` and ``rtl``, ``gatesim`` (the bench's runs, the new
 ``two_state`` among them, on the final netlist), ``lvs``, ``routing`` and the timing checks.
@@ -197,10 +197,10 @@ Among the 22 are ``frozen``, ``equiv`` and ``rtl``, ``gatesim`` (the bench's run
 ==========================================  =================  =================  =================
 figure                                      mmc                mmc_1g             mmc_1050
 ==========================================  =================  =================  =================
-setup at SS, func (shift)                   +61.9 (+4138.4)    +21.5 (+4138.4)    RUN_1050_SETUP
-hold at FF, func and shift                  +10.3 ps           +10.3 ps           RUN_1050_HOLD
-the top's own power at the workload, TT     19.99 mW           20.83 mW           RUN_1050_POWER
-static drop, VDD and VSS                    0.63%, 0.71%       0.65%, 0.74%       RUN_1050_IR
+setup at SS, func (shift)                   +61.9 (+4138.4)    +21.5 (+4138.4)    +10.5 (+4138.4)
+hold at FF, func and shift                  +10.3 ps           +10.3 ps           +10.3 ps
+the top's own power at the workload, TT     19.99 mW           20.83 mW           21.85 mW
+static drop, VDD and VSS                    0.63%, 0.71%       0.65%, 0.74%       0.69%, 0.78%
 ==========================================  =================  =================  =================
 
 Without the ``levels`` check the banks draw no power in these runs, so the power and drop are
