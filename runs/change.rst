@@ -223,3 +223,14 @@ layout flow's own extraction. That, not the change, moves their released paths: 
 crossbar forward path reads +59.3 ps against +66.1 ps. At 1,050 MHz the worst flat path is
 now the control write into ``pending_index_size`` (+6.9 ps, release 1.2's worst was +8.8 ps
 elsewhere), since the pending two-state bit loads the same net.
+
+``make own-checks`` in the same working checkout then passed all 15, among them the new
+``released-layouts``, ``released-layouts-case`` and ``change-start-case``, scan shift of the
+changed base top, and flat timing of the three changed tops, whose sessions above it read
+again::
+
+    own-checks: released-layouts passed in 12 s
+    own-checks: change-start-case passed in 3 s
+    own-checks: scan-shift-top passed in 350 s
+    own-checks: flat-timing-1050 passed in 1 s
+    own-checks: all 15 passed
