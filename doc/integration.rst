@@ -42,7 +42,8 @@ in the 1050 revision. ``axi_clk``
 must come from the same source at half the rate, with its rising edges aligned with every
 other rising edge of ``clk``. The block times the two clocks together and has no
 synchronizer between them, so the chip must deliver them with aligned edges at the block's
-pins. Both pins are on the south edge at
+pins. The skew between the two pins, with the clocks' jitter, must stay within the hold
+uncertainty of the block's constraints, 8 ps. Both pins are on the south edge at
 the middle channel, and inside the block both trees are built from that one entry point. In
 scan shift both clocks run at 10 ns. No clock of the block is asynchronous to another.
 

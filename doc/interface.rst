@@ -77,7 +77,8 @@ micro       [23:0]          micro-triangle index, unsigned
 ==========  ==============  ============================================
 
 A request is taken when ``reqN_valid`` and ``reqN_ready`` are both high, and
-``reqN_data`` must then be stable. The response goes out on the port that took the request,
+``reqN_data`` must then be stable. A requester may lower ``reqN_valid`` or change
+``reqN_data`` until the request is taken. The response goes out on the port that took the request,
 as ``rspN_data`` = {tag[13:0], state[1:0]} with ``rspN_valid`` high for one cycle. Responses
 have no ready. Each port gives at most one response per cycle, and responses leave in any
 order, so the requester matches them by tag. Two lookups in flight with one tag are answered
@@ -155,6 +156,10 @@ The block asks for at most MISS_ENTRIES (24) sectors per bank at a time, with en
 MISS_ENTRIES - 1, and never has two requests in flight for one sector. It never writes
 memory. A fill whose id names an entry that is not live is accepted and dropped.
 
+A bank keeps at most LEVEL1_DEPTH (8) lookups waiting at level 0 and LEVEL2_DEPTH (8) at
+level 1, and while that many wait, later accesses of that level to the bank, hits included,
+wait for a fill.
+
 The fabric port is in the core reset domain. While the core reset is in effect,
 ``mem_req_valid`` and ``mem_fill_ready`` are 0. The fabric must then drop the requests that it
 holds, withdraw any fill that it is offering, and return no fill for a request made before the
@@ -216,7 +221,7 @@ sent. Every lookup uses either the old or the new values of its slot as a whole.
 taken after the B response uses the new values, and one taken before it may use either.
 ``two_state`` is one of these values, so a response has its state bit 1 cleared exactly when
 the values that its lookup used have ``two_state`` set. In particular a lookup taken before
-the CONTROL write was issued is answered under the old ``two_state``, even when its response
+the CONTROL write was taken (its AW and W handshake) is answered under the old ``two_state``, even when its response
 is the slot's last one before the commit.
 
 A commit can wait as long as the fabric withholds ``mem_req_ready``, because a lookup in
@@ -349,7 +354,7 @@ The latency of a lookup is the number of ``clk`` edges from the edge that takes 
 to the edge that sets ``rspN_valid`` for its response. For example, a request taken at edge
 100 whose response is registered at edge 117, so that the requester first samples
 ``rspN_valid`` high at edge 118, has a latency of 17. A lookup that hits at all three levels
-without contention has a latency of at most 20 (17 by design). The testbench measures it on
+without contention has a latency of at most 20 (19 by design). The testbench measures it on
 single lookups with nothing else in flight.
 
 Throughput is the number of responses on both ports over a window of ``clk`` cycles, divided

@@ -182,7 +182,9 @@ hit                valid tag and sector, the word goes to extract
 sector miss        the line is present or claimed, a new entry requests the sector into that way
 merge              the sector is in flight, the access joins its entry in the pool
 line miss          a victim way is claimed at once with its four valid bits cleared, its tag is
-                   written in the next cycle, and a new entry requests the sector
+                   written in the next cycle, and a new entry requests the sector. The victim
+                   is the first empty unclaimed way of the set, counted from the way after
+                   the bank's last claim, or the first unclaimed way if none is empty
 victim wait        every way of the set is claimed, the access waits in the pool
 =================  =============================================================================
 
@@ -595,9 +597,9 @@ The AXI reset clears only the AXI slave. It takes effect as ``axi_rst_n`` falls,
 ready and valid output falls. The core side reads
 the slave's reset one ``clk`` edge later and cancels a waiting commit, whose held requests
 then go on with the old slot values and get no B response (finding S4). The minimum length
-is 8 ``axi_clk`` cycles. The release chain inside the block is three ``axi_clk`` edges (two
-synchronizer flops and the first transfer), and as for the core reset we allow the AXI master
-a chain as long again and round up.
+is 8 ``axi_clk`` cycles. Counted from the first ``axi_clk`` edge that samples ``axi_rst_n`` high, the slave raises its
+readies at edge 3 at the earliest, so a transfer presented at once is taken at edge 4. As for
+the core reset we allow the AXI master a chain as long again and round up.
 
 Resets together
 ---------------
