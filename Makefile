@@ -4,7 +4,6 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
 -include flow/eco.mk
--include flow/change.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: signoff-bank-1g signoff-top-1g index-checks bench-cases ci model synth-bank synth-top bench mutants early early-bank early-top equiv-bank check-floorplan layout-bank signoff signoff-bank signoff-top FORCE
@@ -44,33 +43,6 @@ build/synth/mmc/inputs.sha256: STAMPED = $(TOP_SOURCES) $(BANK_VIEW_SLOW) constr
 build/synth/mmc/inputs.sha256: $(BANK_VIEW_SLOW)
 build/synth/mmc/mmc.v: build/synth/mmc/inputs.sha256
 	$(call synthesize,mmc,$(@D),constraints/mmc.func.sdc,mmc_bank,$(BANK_VIEW_SLOW),$(TOP_SOURCES))
-
-# The released top's netlist
-# rtl/ holds the changes made since release 1.2, so the released top, its 1.0 GHz rounds and
-# its 1,050 MHz rounds are built from the synthesis of release 1.2's RTL, committed as a
-# generated file (released/mmc_1_2.v). make released-netlist writes it again from the RTL of
-# the release's commit, which the checkout's history must hold, with the SDC of that commit,
-# and released-netlist-check compares the committed file with such a synthesis.
-RELEASED_COMMIT := 7977b82
-RELEASED_NETLIST := released/mmc_1_2.v
-RELEASED_DIR := build/released
-RELEASED_SOURCES = $(shell cd $(RELEASED_DIR)/source && python3 -c 'import glob, json; print(" ".join("$(RELEASED_DIR)/source/" + f for p in json.load(open("designs/mmc.json"))["files"] for f in (sorted(glob.glob(p)) or [p])))')
-
-.PHONY: released-netlist released-netlist-check released-synthesis
-$(RELEASED_DIR)/source: FORCE
-	rm -rf $(RELEASED_DIR)
-	mkdir -p $@
-	git archive $(RELEASED_COMMIT) rtl designs constraints | tar -x -C $@
-
-# The sources are listed once the release's files are out, as make expands a recipe first
-released-synthesis: $(RELEASED_DIR)/source $(BANK_VIEW_SLOW)
-	$(call synthesize,mmc,$(RELEASED_DIR)/synth,$(RELEASED_DIR)/source/constraints/mmc.func.sdc,mmc_bank,$(BANK_VIEW_SLOW),$(RELEASED_SOURCES))
-
-released-netlist: released-synthesis
-	python3 scripts/released_netlist.py $(RELEASED_DIR)/synth/mmc.v $(RELEASED_NETLIST) --release 1.2 --commit $(RELEASED_COMMIT)
-
-released-netlist-check: released-synthesis
-	python3 scripts/released_netlist.py $(RELEASED_DIR)/synth/mmc.v $(RELEASED_NETLIST) --release 1.2 --commit $(RELEASED_COMMIT) --check
 
 # The early constraint check of the top needs no routed bank: a black box without timing.
 build/synth/mmc-early/inputs.sha256: STAMPED = $(TOP_SOURCES) constraints/mmc.func.sdc tools/synth.tcl
@@ -122,9 +94,7 @@ signoff: signoff-bank signoff-top signoff-bank-1g signoff-top-1g signoff-bank-10
 signoff-bank: build/synth/mmc_bank/mmc_bank.v $(BANK_DIR)/final.def $(BANK_DIR)/final.gds
 	signoff run signoff/mmc_bank.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
-# Each top is its released layout with the release 1.3 change, judged against the synthesis of
-# the changed RTL.
-signoff-top: signoff-bank build/synth/mmc/mmc.v change-top signoff/mmc.bumps.toml
+signoff-top: signoff-bank build/synth/mmc/mmc.v $(TOP_DIR)/final.def $(TOP_DIR)/final.gds signoff/mmc.bumps.toml
 	signoff run signoff/mmc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
 # Index checks bound into the bank, which the sign-off command's bench may not hold, on both benches
@@ -140,7 +110,7 @@ bench-cases:
 signoff-bank-1g: signoff-bank eco-bank
 	signoff run signoff/mmc_bank_1g.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
-signoff-top-1g: signoff-bank-1g build/synth/mmc/mmc.v change-top-1g signoff/mmc.bumps.toml
+signoff-top-1g: signoff-bank-1g eco-top signoff/mmc.bumps.toml
 	signoff run signoff/mmc_1g.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
 # The 1,050 MHz revision, from further ECO rounds on the 1.0 GHz revision. make signoff-1050
@@ -152,7 +122,7 @@ signoff-1050: signoff-bank-1050 signoff-top-1050 flat-timing-1050
 signoff-bank-1050: eco-bank-1050
 	signoff run signoff/mmc_bank_1050.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
-signoff-top-1050: signoff-bank-1050 build/synth/mmc/mmc.v change-top-1050 signoff/mmc.bumps.toml | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-top)
+signoff-top-1050: signoff-bank-1050 eco-top-1050 signoff/mmc.bumps.toml | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-top)
 	signoff run signoff/mmc_1050.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
 # Protocol models

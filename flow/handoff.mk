@@ -5,23 +5,20 @@ HANDOFF_CORNERS := SS TT FF
 comma := ,
 
 # Revisions
-# Each revision's top is its released layout with the release 1.3 change (flow/change.mk).
 # The base is the layout signed off at 960 MHz. The 1.0 GHz revision comes from the timing
 # ECO rounds on the base's routed databases, with each level's round scripts and change lists.
 HANDOFF_BASE_BANK ?= build/layout/mmc_bank
-HANDOFF_BASE_TOP ?= build/change/mmc
+HANDOFF_BASE_TOP ?= build/layout/mmc
 HANDOFF_BASE_PERIOD := 1041.665
 HANDOFF_1G_BANK ?= build/layout/mmc_bank_1g
-HANDOFF_1G_TOP ?= build/change/mmc_1g
-HANDOFF_1G_TOP_ROUNDS ?= build/layout/mmc_1g
+HANDOFF_1G_TOP ?= build/layout/mmc_1g
 HANDOFF_1G_BANK_ECO ?= eco/mmc_bank
 HANDOFF_1G_TOP_ECO ?= eco/mmc
 HANDOFF_1G_PERIOD := 1000
 # The 1,050 MHz revision comes from further rounds on the 1.0 GHz revision; its rounds are its
 # own, and the 1.0 GHz rounds before them are in the 1.0 GHz revision's hand-off.
 HANDOFF_1050_BANK ?= build/layout/mmc_bank_1050
-HANDOFF_1050_TOP ?= build/change/mmc_1050
-HANDOFF_1050_TOP_ROUNDS ?= build/layout/mmc_1050
+HANDOFF_1050_TOP ?= build/layout/mmc_1050
 HANDOFF_1050_BANK_ECO ?= eco/mmc_bank_1050
 HANDOFF_1050_TOP_ECO ?= eco/mmc_1050
 HANDOFF_1050_PERIOD := 952.381
@@ -112,34 +109,14 @@ $(HANDOFF_DIR)/$(1)/$(2)/eco/%.changes.txt: $(abspath $(3))/%.changes.txt
 	cp $$< $$@
 endef
 
-# The release 1.3 change of a revision's top, as applied: $(call handoff_change,REVISION,LAYOUT)
-HANDOFF_CHANGE_PATCH ?= flow/change/two_state.tcl
-
-define handoff_change
-HANDOFF_INPUTS_$(1) += $(2)/changes.txt
-HANDOFF_ECO_COPIES_$(1)_mmc += $(HANDOFF_DIR)/$(1)/mmc/change/two_state.tcl $(HANDOFF_DIR)/$(1)/mmc/change/changes.txt
-HANDOFF_ECO_SOURCES_$(1)_mmc += change/two_state.tcl=$(HANDOFF_CHANGE_PATCH) change/changes.txt=$(2)/changes.txt
-
-$(HANDOFF_DIR)/$(1)/mmc/change/two_state.tcl: $(HANDOFF_CHANGE_PATCH)
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF_DIR)/$(1)/mmc/change/changes.txt: $(abspath $(2))/changes.txt
-	@mkdir -p $$(@D)
-	cp $$< $$@
-endef
-
 $(eval $(call handoff_eco,1g,mmc_bank,$(HANDOFF_1G_BANK),$(HANDOFF_1G_BANK_ECO)))
-$(eval $(call handoff_eco,1g,mmc,$(HANDOFF_1G_TOP_ROUNDS),$(HANDOFF_1G_TOP_ECO)))
-$(eval $(call handoff_change,base,$(HANDOFF_BASE_TOP)))
-$(eval $(call handoff_change,1g,$(HANDOFF_1G_TOP)))
+$(eval $(call handoff_eco,1g,mmc,$(HANDOFF_1G_TOP),$(HANDOFF_1G_TOP_ECO)))
 $(eval $(call handoff_level,base,mmc_bank,$(HANDOFF_BASE_BANK),$(HANDOFF_BASE_PERIOD),))
 $(eval $(call handoff_level,base,mmc,$(HANDOFF_BASE_TOP),$(HANDOFF_BASE_PERIOD),$(HANDOFF_DIR)/base/mmc_bank/mmc_bank_%.lib))
 $(eval $(call handoff_level,1g,mmc_bank,$(HANDOFF_1G_BANK),$(HANDOFF_1G_PERIOD),))
 $(eval $(call handoff_level,1g,mmc,$(HANDOFF_1G_TOP),$(HANDOFF_1G_PERIOD),$(HANDOFF_DIR)/1g/mmc_bank/mmc_bank_%.lib))
 $(eval $(call handoff_eco,1050,mmc_bank,$(HANDOFF_1050_BANK),$(HANDOFF_1050_BANK_ECO)))
-$(eval $(call handoff_eco,1050,mmc,$(HANDOFF_1050_TOP_ROUNDS),$(HANDOFF_1050_TOP_ECO)))
-$(eval $(call handoff_change,1050,$(HANDOFF_1050_TOP)))
+$(eval $(call handoff_eco,1050,mmc,$(HANDOFF_1050_TOP),$(HANDOFF_1050_TOP_ECO)))
 $(eval $(call handoff_level,1050,mmc_bank,$(HANDOFF_1050_BANK),$(HANDOFF_1050_PERIOD),))
 $(eval $(call handoff_level,1050,mmc,$(HANDOFF_1050_TOP),$(HANDOFF_1050_PERIOD),$(HANDOFF_DIR)/1050/mmc_bank/mmc_bank_%.lib))
 

@@ -6,8 +6,7 @@ TOP_DIR := $(LAYOUT_DIR)/mmc
 
 BANK_NETLIST ?= build/synth/mmc_bank/mmc_bank.v
 BANK_SDC ?= constraints/mmc_bank.func.sdc
-# The released top is built from release 1.2's synthesis (Makefile, released netlist)
-TOP_NETLIST ?= released/mmc_1_2.v
+TOP_NETLIST ?= build/synth/mmc/mmc.v
 TOP_SDC ?= constraints/mmc.func.sdc
 
 LAYOUT_LIBRARY := $(wildcard flow/lib/*.tcl)
@@ -164,32 +163,6 @@ top-flat-1050: $(foreach run,$(FLAT_RUNS),$(REVISION_1050_TOP_DIR)/flat/$(run).t
 
 $(REVISION_1050_TOP_DIR)/flat/%.txt: $(REVISION_1050_TOP_DIR)/final.v $(REVISION_1050_TOP_DIR)/final.spef $(REVISION_1050_BANK_DIR)/final.v $(REVISION_1050_BANK_DIR)/final.spef flow/mmc/flat.tcl
 	$(call flat_session,$(REVISION_1050_TOP_DIR),$(REVISION_1050_BANK_DIR),$(REVISION_1050_BANK_DIR)/final.v,$(FLAT_1050_PERIOD),$*,$@)
-
-# The three tops with the release 1.3 change, each timed with its revision's bank
-CHANGE_DIR := build/change
-CHANGED_TOPS := mmc mmc_1g mmc_1050
-
-.PHONY: change-flat change-flat-1g change-flat-1050
-change-flat: $(foreach run,$(FLAT_RUNS),$(CHANGE_DIR)/mmc/flat/$(run).txt)
-change-flat-1g: $(foreach run,$(FLAT_RUNS),$(CHANGE_DIR)/mmc_1g/flat/$(run).txt)
-change-flat-1050: $(foreach run,$(FLAT_RUNS),$(CHANGE_DIR)/mmc_1050/flat/$(run).txt)
-
-$(CHANGE_DIR)/mmc/flat/%.txt: $(CHANGE_DIR)/mmc/final.v $(CHANGE_DIR)/mmc/final.spef $(BANK_DIR)/final.v $(BANK_DIR)/final.spef flow/mmc/flat.tcl
-	$(call flat_session,$(CHANGE_DIR)/mmc,$(BANK_DIR),$(BANK_DIR)/final.v,$(FLAT_BASE_PERIOD),$*,$@)
-
-$(CHANGE_DIR)/mmc_1g/flat/%.txt: $(CHANGE_DIR)/mmc_1g/final.v $(CHANGE_DIR)/mmc_1g/final.spef $(REVISION_BANK_DIR)/final.v $(REVISION_BANK_DIR)/final.spef flow/mmc/flat.tcl
-	$(call flat_session,$(CHANGE_DIR)/mmc_1g,$(REVISION_BANK_DIR),$(REVISION_BANK_DIR)/final.v,$(FLAT_REVISION_PERIOD),$*,$@)
-
-$(CHANGE_DIR)/mmc_1050/flat/%.txt: $(CHANGE_DIR)/mmc_1050/final.v $(CHANGE_DIR)/mmc_1050/final.spef $(REVISION_1050_BANK_DIR)/final.v $(REVISION_1050_BANK_DIR)/final.spef flow/mmc/flat.tcl
-	$(call flat_session,$(CHANGE_DIR)/mmc_1050,$(REVISION_1050_BANK_DIR),$(REVISION_1050_BANK_DIR)/final.v,$(FLAT_1050_PERIOD),$*,$@)
-
-# Maps of the change's cells in each top, against the top as released
-.PHONY: change-maps
-change-maps: $(foreach top,$(CHANGED_TOPS),runs/$(top)_two_state.png)
-
-runs/%_two_state.png: $(LAYOUT_DIR)/%/final.def $(CHANGE_DIR)/%/final.def flow/eco/change_map.py
-	python3 flow/eco/change_map.py $(LAYOUT_DIR)/$*/final.def $(CHANGE_DIR)/$*/final.def --added \
-	  --lef $(BANK_DIR)/views/mmc_bank.lef --title "$* two-state change" --out $@
 
 # Pictures are drawn by OpenROAD itself from the DEF of each level's last stage
 PICTURE_WIDTH ?= 1200

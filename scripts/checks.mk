@@ -3,27 +3,23 @@ include tools/simulation.mk
 
 CHECKS_DIR := build/checks
 CHECK_BANK_DIR ?= build/layout/mmc_bank
-# The top's checks read the base top with the release 1.3 change
-CHECK_TOP_DIR ?= build/change/mmc
+CHECK_TOP_DIR ?= build/layout/mmc
 MEMORY_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_32x46.sv
-RELEASED_RECORD := released/release-1.2.sha256
-RELEASED_LEVELS := mmc_bank mmc_bank_1g mmc_bank_1050 mmc mmc_1g mmc_1050
-OWN_CHECKS := released-layouts released-layouts-case change-start-case scan-shift-bank scan-shift-top scan-shift-case xcheck xcheck-case targets-bank targets-top targets-case \
+OWN_CHECKS := scan-shift-bank scan-shift-top scan-shift-case xcheck xcheck-case targets-bank targets-top targets-case \
   flat-timing flat-timing-1g flat-timing-1050 flat-timing-case
 
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Every check runs, whatever failed before it, and the last line counts them.
 # The checks read both levels' final layouts, and flat timing those of the revisions too,
-# which a parallel make builds first, and the released levels' files are compared with the
-# release's.
+# which a parallel make builds first.
 own-checks: $(CHECK_BANK_DIR)/final.v $(CHECK_BANK_DIR)/final.def $(CHECK_BANK_DIR)/views/mmc_bank.lef \
             $(CHECK_TOP_DIR)/final.v $(CHECK_TOP_DIR)/final.def \
-            $(BANK_DIR)/final.spef $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
+            $(BANK_DIR)/final.spef $(TOP_DIR)/final.spef \
             $(REVISION_BANK_DIR)/final.v $(REVISION_BANK_DIR)/final.spef \
+            $(REVISION_TOP_DIR)/final.v $(REVISION_TOP_DIR)/final.spef \
             $(REVISION_1050_BANK_DIR)/final.v $(REVISION_1050_BANK_DIR)/final.spef \
-            $(foreach top,$(CHANGED_TOPS),$(CHANGE_DIR)/$(top)/final.v $(CHANGE_DIR)/$(top)/final.spef) \
-            $(foreach level,$(RELEASED_LEVELS),$(LAYOUT_DIR)/$(level)/final.def $(LAYOUT_DIR)/$(level)/final.spef $(LAYOUT_DIR)/$(level)/final.v)
+            $(REVISION_1050_TOP_DIR)/final.v $(REVISION_1050_TOP_DIR)/final.spef
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  start=$$(date +%s); \
@@ -32,26 +28,6 @@ own-checks: $(CHECK_BANK_DIR)/final.v $(CHECK_BANK_DIR)/final.def $(CHECK_BANK_D
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all $(words $(OWN_CHECKS)) passed"
-
-# The released levels as release 1.2 left them, before the release 1.3 change
-released-layouts:
-	python3 scripts/released_layouts.py $(RELEASED_RECORD) --layouts $(LAYOUT_DIR)
-
-# The check must refuse a 1.0 GHz top whose pending enable register moved one site
-RELEASED_CASE_DIR := $(CHECKS_DIR)/released/register_moved
-
-released-layouts-case:
-	rm -rf $(RELEASED_CASE_DIR)
-	for level in $(RELEASED_LEVELS); do \
-	  mkdir -p $(RELEASED_CASE_DIR)/$$level; \
-	  for file in final.def final.spef final.v; do ln -s $(abspath $(LAYOUT_DIR))/$$level/$$file $(RELEASED_CASE_DIR)/$$level/$$file; done; \
-	done
-	rm $(RELEASED_CASE_DIR)/mmc_1g/final.def
-	sed -f tests/cases/released_register_moved.sed $(LAYOUT_DIR)/mmc_1g/final.def > $(RELEASED_CASE_DIR)/mmc_1g/final.def
-	! cmp -s $(LAYOUT_DIR)/mmc_1g/final.def $(RELEASED_CASE_DIR)/mmc_1g/final.def
-	! python3 scripts/released_layouts.py $(RELEASED_RECORD) --layouts $(RELEASED_CASE_DIR) > $(RELEASED_CASE_DIR).txt
-	grep 'mmc_1g/final.def differs from the release' $(RELEASED_CASE_DIR).txt
-	grep '^RELEASED FAIL: 1 of 18' $(RELEASED_CASE_DIR).txt
 
 # Scan shift through every chain, on the final netlists
 scan-shift-bank:
@@ -108,23 +84,23 @@ targets-case:
 	  --lef $(CHECK_BANK_DIR)/views/mmc_bank.lef > $(CHECKS_DIR)/targets/bank_moved_east.txt
 	grep 'channel between u_bank2 and u_bank3' $(CHECKS_DIR)/targets/bank_moved_east.txt
 
-# Flat timing through the banks, each revision at its sign-off period, with the release 1.3 change
+# Flat timing through the banks, each revision at its sign-off period
 # The sessions run with -k and the check then reads what they left, so that a session that
 # failed shows in the verdict as a missing result. Both levels' final layouts are built
 # first, so that two of these checks under make -j never build one layout side by side.
-flat-timing: $(CHANGE_DIR)/mmc/final.v $(CHANGE_DIR)/mmc/final.spef $(BANK_DIR)/final.v $(BANK_DIR)/final.spef
-	@$(MAKE) --no-print-directory -k change-flat || echo "flat: a session of mmc failed"
-	python3 scripts/check_flat.py mmc $(CHANGE_DIR)/mmc/flat --period $(FLAT_BASE_PERIOD)
+flat-timing: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(BANK_DIR)/final.v $(BANK_DIR)/final.spef
+	@$(MAKE) --no-print-directory -k top-flat || echo "flat: a session of mmc failed"
+	python3 scripts/check_flat.py mmc $(TOP_DIR)/flat --period $(FLAT_BASE_PERIOD)
 
-flat-timing-1g: $(CHANGE_DIR)/mmc_1g/final.v $(CHANGE_DIR)/mmc_1g/final.spef $(REVISION_BANK_DIR)/final.v $(REVISION_BANK_DIR)/final.spef
-	@$(MAKE) --no-print-directory -k change-flat-1g || echo "flat: a session of mmc_1g failed"
-	python3 scripts/check_flat.py mmc_1g $(CHANGE_DIR)/mmc_1g/flat --period $(FLAT_REVISION_PERIOD)
+flat-timing-1g: $(REVISION_TOP_DIR)/final.v $(REVISION_TOP_DIR)/final.spef $(REVISION_BANK_DIR)/final.v $(REVISION_BANK_DIR)/final.spef
+	@$(MAKE) --no-print-directory -k top-flat-1g || echo "flat: a session of mmc_1g failed"
+	python3 scripts/check_flat.py mmc_1g $(REVISION_TOP_DIR)/flat --period $(FLAT_REVISION_PERIOD)
 
 # The 1,050 MHz revision at 952.381 ps
 .PHONY: flat-timing-1050
-flat-timing-1050: $(CHANGE_DIR)/mmc_1050/final.v $(CHANGE_DIR)/mmc_1050/final.spef $(REVISION_1050_BANK_DIR)/final.v $(REVISION_1050_BANK_DIR)/final.spef
-	@$(MAKE) --no-print-directory -k change-flat-1050 || echo "flat: a session of mmc_1050 failed"
-	python3 scripts/check_flat.py mmc_1050 $(CHANGE_DIR)/mmc_1050/flat --period $(FLAT_1050_PERIOD)
+flat-timing-1050: $(REVISION_1050_TOP_DIR)/final.v $(REVISION_1050_TOP_DIR)/final.spef $(REVISION_1050_BANK_DIR)/final.v $(REVISION_1050_BANK_DIR)/final.spef
+	@$(MAKE) --no-print-directory -k top-flat-1050 || echo "flat: a session of mmc_1050 failed"
+	python3 scripts/check_flat.py mmc_1050 $(REVISION_1050_TOP_DIR)/flat --period $(FLAT_1050_PERIOD)
 
 # The check must refuse a bank whose fill data registers take their ports straight to D, past
 # the port buffers and hold buffers, as a bank input budget too kind at FF would leave them

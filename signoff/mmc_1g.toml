@@ -1,11 +1,11 @@
-# Top level, 1.0 GHz revision: the routed base top after the timing ECO rounds and the release 1.3 change, with the revision's bank
+# Top level, 1.0 GHz revision: the routed base top after the timing ECO rounds, with the revision's bank
 include = ["signoff/mmc_1g.limits.toml", "signoff/mmc.bumps.toml"]
 design = "designs/mmc.json"
 patience = 3
 
 [vars]
-layout = "build/change/mmc_1g"
-released = "build/layout/mmc_1g"
+layout = "build/layout/mmc_1g"
+base = "build/layout/mmc"
 stage = "final"
 bank = "build/layout/mmc_bank_1g"
 
@@ -79,21 +79,9 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the top's own chains after global placement"
 
-# Release 1.3: the two-state option, added by functional ECO on the released layout
-# The released layout is the start, so every cell it holds keeps its place and its logic; the
-# change's own cells and the pins it reconnects are the only exceptions.
+# Frozen since the base
+# As in the bank: the rounds may change sizes, Vt, data buffers and places, and nothing else.
+# The banks are macros here, which the count of changed instances allows no change to.
 [frozen]
-start = "$released/final.def"
-keep = ["placement", "ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
-except = [
-  "u_slots.pending_two_state", "u_slots.g_slot[0].two_state", "u_slots.g_slot[1].two_state",
-  "u_slots.g_slot[2].two_state", "u_slots.g_slot[3].two_state",
-  "u_slots.pending_two_state$_DFFE_PP_", "u_slots.g_slot[0].two_state$_SDFF_PP0_",
-  "u_slots.g_slot[1].two_state$_SDFF_PP0_", "u_slots.g_slot[2].two_state$_SDFF_PP0_",
-  "u_slots.g_slot[3].two_state$_SDFF_PP0_",
-  "rsp0_data[1]", "rsp1_data[1]", "u_slots.command_read_data[3]", "u_slots.write_word[3]",
-  "u_slots.write_word[31]", "u_slots.g_slot[0].committed_triangle_offset[31]",
-  "u_slots.g_slot[1].committed_triangle_offset[16]", "u_slots.g_slot[2].committed_triangle_offset[16]",
-  "u_slots.g_slot[3].committed_triangle_offset[14]",
-]
-reason = "the release 1.3 change: its five registers (on the committed registers' gated clocks and beside pending_enable), the outputs and registers whose logic it changes (the response state bit 1 of both ports, the CONTROL read-back and the merged write word bit 3), and the five scan neighbours whose scan input now comes from a new register"
+start = "$base/final.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
