@@ -163,7 +163,7 @@ endif
 
 # Continuous integration
 # Every step runs, whatever failed before it, and the last line counts them.
-CI_STEPS := bench index-checks layout-bank equiv-bank early check-floorplan
+CI_STEPS := bench index-checks reset-crossings reset-crossings-case layout-bank equiv-bank early check-floorplan
 
 ci:
 	@passed=0; failed=0; begin=$$(date +%s); \

@@ -8,7 +8,7 @@ CHECK_TOP_DIR ?= build/change/mmc
 MEMORY_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_32x46.sv
 RELEASED_RECORD := released/release-1.2.sha256
 RELEASED_LEVELS := mmc_bank mmc_bank_1g mmc_bank_1050 mmc mmc_1g mmc_1050
-OWN_CHECKS := released-layouts released-layouts-case change-start-case scan-shift-bank scan-shift-top scan-shift-case xcheck xcheck-case targets-bank targets-top targets-case \
+OWN_CHECKS := reset-crossings reset-crossings-case released-layouts released-layouts-case change-start-case scan-shift-bank scan-shift-top scan-shift-case xcheck xcheck-case targets-bank targets-top targets-case \
   flat-timing flat-timing-1g flat-timing-1050 flat-timing-case
 
 .PHONY: own-checks $(OWN_CHECKS)
@@ -52,6 +52,25 @@ released-layouts-case:
 	! python3 scripts/released_layouts.py $(RELEASED_RECORD) --layouts $(RELEASED_CASE_DIR) > $(RELEASED_CASE_DIR).txt
 	grep 'mmc_1g/final.def differs from the release' $(RELEASED_CASE_DIR).txt
 	grep '^RELEASED FAIL: 1 of 18' $(RELEASED_CASE_DIR).txt
+
+# Registers of one clock domain that sample the other domain's reset, on the RTL
+reset-crossings:
+	@mkdir -p $(CHECKS_DIR)/reset_crossings
+	python3 scripts/check_reset_crossings.py --out $(CHECKS_DIR)/reset_crossings
+
+# The check must refuse a register that samples the AXI reset synchronizer's output on a gated
+# clk, and one that samples the core reset on axi_clk, and pass the synchronized path beside them
+RESET_CROSSING_CASE := $(CHECKS_DIR)/reset_crossings/case
+
+reset-crossings-case:
+	@mkdir -p $(RESET_CROSSING_CASE)
+	! python3 scripts/check_reset_crossings.py --top reset_crossing_case --resets rst_n axi_rst_n \
+	  --files rtl/lib/mmc_reset_sync.sv rtl/lib/mmc_clock_gate.sv tests/cases/reset_crossing_sync.sv \
+	  tests/cases/reset_crossing_unsynchronized.sv --out $(RESET_CROSSING_CASE) > $(RESET_CROSSING_CASE).txt
+	grep '^offence: direct_flop in clk samples u_axi_sync.stage\[1\] of axi_clk' $(RESET_CROSSING_CASE).txt
+	grep '^offence: axi_flop in axi_clk samples u_core_sync.stage\[2\] of clk' $(RESET_CROSSING_CASE).txt
+	grep '^synchronized: u_alive_sync.stage\[0\] takes u_axi_sync.stage\[1\]' $(RESET_CROSSING_CASE).txt
+	grep '^RESET CROSSING FAIL: 2 registers' $(RESET_CROSSING_CASE).txt
 
 # Scan shift through every chain, on the final netlists
 scan-shift-bank:
