@@ -42,7 +42,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=reset_min",
-      "+test=two_state"
+      "+test=two_state",
+      "+test=scan_shift"
     ]
   },
   "spec": "doc/specification.rst",

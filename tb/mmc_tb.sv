@@ -12,6 +12,7 @@ module mmc_tb;
   logic axi_clk;
   logic rst_n;
   logic axi_rst_n;
+  logic [19:0] scan_in;
   logic [19:0] scan_out;
 
   logic req0_valid;
@@ -56,41 +57,41 @@ module mmc_tb;
     .axi_clk(axi_clk),
     .rst_n(rst_n),
     .axi_rst_n(axi_rst_n),
-    .scan_en(1'b0),
-    .scan_in(20'd0),
+    .scan_en(scan_mode),
+    .scan_in(scan_in),
     .scan_out(scan_out),
-    .req0_valid(req0_valid),
+    .req0_valid(scan_mode ? 1'b0 : req0_valid),
     .req0_ready(req0_ready),
-    .req0_data(req0_data),
-    .req1_valid(req1_valid),
+    .req0_data(scan_mode ? '0 : req0_data),
+    .req1_valid(scan_mode ? 1'b0 : req1_valid),
     .req1_ready(req1_ready),
-    .req1_data(req1_data),
+    .req1_data(scan_mode ? '0 : req1_data),
     .rsp0_valid(rsp0_valid),
     .rsp0_data(rsp0_data),
     .rsp1_valid(rsp1_valid),
     .rsp1_data(rsp1_data),
     .mem_req_valid(mem_req_valid),
-    .mem_req_ready(mem_req_ready),
+    .mem_req_ready(scan_mode ? 1'b0 : mem_req_ready),
     .mem_req_data(mem_req_data),
-    .mem_fill_valid(mem_fill_valid),
+    .mem_fill_valid(scan_mode ? 1'b0 : mem_fill_valid),
     .mem_fill_ready(mem_fill_ready),
-    .mem_fill_id(mem_fill_id),
-    .mem_fill_data(mem_fill_data),
-    .axil_awvalid(axil_awvalid),
+    .mem_fill_id(scan_mode ? '0 : mem_fill_id),
+    .mem_fill_data(scan_mode ? '0 : mem_fill_data),
+    .axil_awvalid(scan_mode ? 1'b0 : axil_awvalid),
     .axil_awready(axil_awready),
-    .axil_awaddr(axil_awaddr),
-    .axil_wvalid(axil_wvalid),
+    .axil_awaddr(scan_mode ? '0 : axil_awaddr),
+    .axil_wvalid(scan_mode ? 1'b0 : axil_wvalid),
     .axil_wready(axil_wready),
-    .axil_wdata(axil_wdata),
-    .axil_wstrb(axil_wstrb),
+    .axil_wdata(scan_mode ? '0 : axil_wdata),
+    .axil_wstrb(scan_mode ? '0 : axil_wstrb),
     .axil_bvalid(axil_bvalid),
-    .axil_bready(axil_bready),
+    .axil_bready(scan_mode ? 1'b0 : axil_bready),
     .axil_bresp(axil_bresp),
-    .axil_arvalid(axil_arvalid),
+    .axil_arvalid(scan_mode ? 1'b0 : axil_arvalid),
     .axil_arready(axil_arready),
-    .axil_araddr(axil_araddr),
+    .axil_araddr(scan_mode ? '0 : axil_araddr),
     .axil_rvalid(axil_rvalid),
-    .axil_rready(axil_rready),
+    .axil_rready(scan_mode ? 1'b0 : axil_rready),
     .axil_rdata(axil_rdata),
     .axil_rresp(axil_rresp)
   );
@@ -157,6 +158,7 @@ module mmc_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
     axi_clk = 1'b0;
+    scan_in = '0;
 
     // Power-on reset
     // Both pins fall a quarter period after time 0, so that the synchronizers see a falling pin in every
@@ -167,12 +169,13 @@ module mmc_tb;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
 
+    // In scan shift both clocks rise together every 10 ns
     forever begin
-      #(period_ns / 2.0);
+      #(scan_mode ? 5.0 : period_ns / 2.0);
       cycle++;
       core_low_history = {core_low_history[6:0], !rst_n};
       core_low_edges = rst_n ? 0 : core_low_edges + 1;
-      axi_edge = !axi_clk;
+      axi_edge = scan_mode || !axi_clk;
       if (axi_edge) begin
         axi_low_history = {axi_low_history[6:0], !axi_rst_n};
         axi_low_edges = axi_rst_n ? 0 : axi_low_edges + 1;
@@ -185,12 +188,16 @@ module mmc_tb;
         core_reset_count++;
       end
       clk = 1'b1;
-      axi_clk = !axi_clk;
+      axi_clk = scan_mode || !axi_clk;
       -> clock_rise;
 
       // Reset pins change at the falling edge, away from both clocks' rising edges
-      #(period_ns / 2.0);
+      #(scan_mode ? 5.0 : period_ns / 2.0);
       clk = 1'b0;
+      if (scan_mode) begin
+        axi_clk = 1'b0;
+        scan_in = $urandom();
+      end
       rst_n = !core_reset_request;
       axi_rst_n = !axi_reset_request;
     end
@@ -217,7 +224,7 @@ module mmc_tb;
     if (core_low_history[4] && axi_low_history[2])
       checks_on = 1'b1;
 
-    if (checks_on) begin
+    if (checks_on && !scan_mode) begin
       check_known(req0_ready, "req0_ready");
       check_known(req1_ready, "req1_ready");
       check_known(rsp0_valid, "rsp0_valid");

@@ -185,7 +185,7 @@ module mmc_tb_axi
       core_seen_at = cycle;
 
     // Handshakes seen at the edge that first samples the AXI reset still count
-    if (!axi_low_history[1]) begin
+    if (!axi_low_history[1] && !scan_mode) begin
       bit address_taken;
       bit data_taken;
       bit read_taken;

@@ -115,21 +115,21 @@ module mmc_tb_fabric
 
   always @(posedge clk) begin
     // Request channel
-    if (checks_on && !core_quiet() && previous_stalled)
+    if (checks_on && !scan_mode && !core_quiet() && previous_stalled)
       if (mem_req_valid !== 1'b1 || mem_req_data !== previous_data)
         fail("mem_req_valid or mem_req_data changed before mem_req_ready");
-    if (mem_req_valid === 1'b1 && mem_req_ready && !core_quiet()) begin
+    if (mem_req_valid === 1'b1 && mem_req_ready && !scan_mode && !core_quiet()) begin
       check_request(mem_req_data);
       sector_requested_at[64'(mem_req_data[47:0])] = cycle;
       outstanding.push_back('{mem_req_data[55:48], mem_req_data[47:0],
                               cycle + 64'($urandom_range(fill_delay_max, fill_delay_min))});
       fabric_requests++;
     end
-    previous_stalled = (mem_req_valid === 1'b1) && !mem_req_ready && !core_quiet();
+    previous_stalled = (mem_req_valid === 1'b1) && !mem_req_ready && !scan_mode && !core_quiet();
     previous_data = mem_req_data;
 
     // Fill channel
-    if (offering && mem_fill_ready === 1'b1) begin
+    if (offering && !scan_mode && mem_fill_ready === 1'b1) begin
       if (core_quiet())
         fail("fill accepted during the core reset");
       if (offering_genuine) begin

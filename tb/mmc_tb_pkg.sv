@@ -18,6 +18,10 @@ package mmc_tb_pkg;
   bit checks_on = 1'b0;
   int core_reset_count = 0;
   int watchdog_cycles = 200000;
+
+  // Scan shift: scan_en high, both clocks at 10 ns and every functional input low. The shift loads
+  // every gated register, so no port is watched from its start until the resets that follow it.
+  bit scan_mode = 1'b0;
   int lookup_age_limit = 20000;
 
   // The simulator finishes at the end of the time step, so later failures in the same step stay quiet
@@ -2082,6 +2086,57 @@ package mmc_tb_pkg;
         read_register(slot_address(s, 3), data);
     endtask
 
+    // Scan shift in mid-traffic, 30 times, then lookups to show that the block still answers
+    static task automatic run_scan_shift();
+      slot_t slot;
+      int outstanding_at_shift = 0;
+
+      // Slot 0, 16-bit indices, 128 triangles with valid descriptors
+      slot = make_slot(1'b1, 1'b0, random_address(), $urandom_range(1 << 20), random_address(), random_address());
+      for (int t = 0; t < 128; t++)
+        write_index(slot, 32'(t) + slot.triangle_offset, $urandom_range(63));
+      for (int d = 0; d < 64; d++)
+        write_descriptor(slot, d, $urandom_range(8191), 16'($urandom_range(12)),
+                         ($urandom_range(1) == 1) ? FORMAT_4_STATE : FORMAT_2_STATE);
+      fill_delay_min = 5;
+      fill_delay_max = 40;
+
+      for (int repetition = 0; repetition < 30; repetition++) begin
+        configure_slot(0, slot, 1'b0);
+        for (int n = 0; n < 60; n++)
+          for (int port = 0; port < PORTS; port++)
+            request(port, 0, $urandom_range(127), MICRO_BITS'($urandom()));
+        tick($urandom_range(120, 20));
+        if (fabric_outstanding > 0)
+          outstanding_at_shift++;
+        request_queue_0.delete();
+        request_queue_1.delete();
+
+        // Shift, then both resets, which start under scan_en so that no port is unwatched after it
+        scan_mode = 1'b1;
+        tick(58);
+        core_reset_request = 1'b1;
+        axi_reset_request = 1'b1;
+        tick(2);
+        scan_mode = 1'b0;
+        tick(16);
+        core_reset_request = 1'b0;
+        axi_reset_request = 1'b0;
+        forget_cut_transactions();
+        tick(12);
+      end
+      if (outstanding_at_shift < 20)
+        fail($sformatf("misses were outstanding at only %0d of 30 shifts", outstanding_at_shift));
+
+      // The block still answers after the last shift
+      configure_slot(0, slot, 1'b0);
+      for (int n = 0; n < 16; n++)
+        for (int port = 0; port < PORTS; port++)
+          request(port, 0, $urandom_range(127), MICRO_BITS'($urandom()));
+      wait_lookups("lookups after the last shift", 4000);
+      $display("scan shifts %0d, misses outstanding at %0d of them", 30, outstanding_at_shift);
+    endtask
+
     // Run selection
     static task automatic run(string name);
       check_model();
@@ -2100,6 +2155,7 @@ package mmc_tb_pkg;
         "axi_reset": begin watchdog_cycles = 80000; run_axi_reset(); end
         "reset_min": begin watchdog_cycles = 250000; run_reset_min(); end
         "two_state": begin watchdog_cycles = 80000; run_two_state(); end
+        "scan_shift": begin watchdog_cycles = 60000; run_scan_shift(); end
         default: fail($sformatf("unknown run %s", name));
       endcase
 

@@ -34,11 +34,11 @@ module mmc_tb_requester
 
   always @(posedge clk) begin
     // Response
-    if (checks_on && !core_quiet() && rsp_valid === 1'b1)
+    if (checks_on && !scan_mode && !core_quiet() && rsp_valid === 1'b1)
       record_response(int'(port), rsp_data);
 
     // Acceptance
-    if (holding && req_ready === 1'b1) begin
+    if (holding && !scan_mode && req_ready === 1'b1) begin
       if (core_quiet())
         fail($sformatf("port %0d accepted a request during the core reset", port));
       record_acceptance(int'(port), req_data[REQUEST_BITS-1 -: REQUEST_TAG_BITS], current);
