@@ -356,8 +356,12 @@ Throughput is the number of responses on both ports over a window of ``clk`` cyc
 by the cycles in the window. It is at least 1.8 lookups per cycle on an all-hit stream spread
 across banks, measured after a warm-up in which every line of the stream has been filled,
 with ``req0_valid`` and ``req1_valid`` high in every cycle. Spread across banks means that at
-every level each port's consecutive lookups take the banks in turn. The figure for hashed
-random addresses is measured the same way and is not a target.
+every level each port's consecutive lookups take the banks in turn, from any start bank per
+level and port. The testbench reports the worst figure over a sweep of start banks that
+includes every pair of level streams meeting at one bank, which they do when their start banks
+differ by 5 for each level between them (modulo 8), because a lookup's levels reach the
+crossbar 5 cycles apart. The figure for hashed random addresses is measured the same way and
+is not a target.
 
 Scan
 ====

@@ -474,11 +474,13 @@ package mmc_tb_pkg;
     endtask
 
     // Streams spread across banks
-    // Lookup k of port p reads its index, descriptor and state in banks k+3p, k+3p+1 and k+3p+2, so that at
-    // every level each port's consecutive lookups take the banks in turn and the two ports stay apart.
+    // Lookup k of port p reads its level l in bank k + start[p][l], so that at every level each port's
+    // consecutive lookups take the banks in turn. The start banks are free, and the workload sweeps them.
+    // Other runs keep k+3p, k+3p+1 and k+3p+2, where the two ports stay apart.
     localparam int STREAM = 64;
     static request_t stream [PORTS][STREAM];
     static slot_t stream_slot [PORTS];
+    static int stream_start [PORTS][3] = '{'{0, 1, 2}, '{3, 4, 5}};
 
     static function automatic logic [LINE_BITS-1:0] stream_region(logic [37:0] base, int region);
       return {base + 38'(region), 2'(region % 4), 6'd0};
@@ -505,12 +507,12 @@ package mmc_tb_pkg;
                        {data_region, 7'd0} - 53'(1 << 23));
       per_line = slot.index_size ? 32 : 64;
       for (int k = 0; k < STREAM; k++) begin
-        line = region_line(index_region, k / 8, (k + 3 * port) % 8);
+        line = region_line(index_region, k / 8, (k + stream_start[port][0]) % 8);
         index = 32'(line - index_region) * 32'(per_line) + 32'(k % per_line);
-        line = region_line(desc_region, k / 8, (k + 3 * port + 1) % 8);
+        line = region_line(desc_region, k / 8, (k + stream_start[port][1]) % 8);
         value = 32'(line - desc_region) * 32'd16 + 32'(k % 16);
         write_index(slot, index, value);
-        line = region_line(data_region, k / 8, (k + 3 * port + 2) % 8);
+        line = region_line(data_region, k / 8, (k + stream_start[port][2]) % 8);
         level = 16'($urandom_range(12));
         format = ($urandom_range(1) == 1) ? FORMAT_4_STATE : FORMAT_2_STATE;
         micro = MICRO_BITS'($urandom());
@@ -518,24 +520,28 @@ package mmc_tb_pkg;
         stream[port][k] = '{2'(port), index - slot.triangle_offset, micro};
         result = lookup(slot, index - slot.triangle_offset, micro);
         if (result.accesses != 2'd3
-            || bank_of({result.sector[0], 5'd0}) != 3'((k + 3 * port) % 8)
-            || bank_of({result.sector[1], 5'd0}) != 3'((k + 3 * port + 1) % 8)
-            || bank_of({result.sector[2], 5'd0}) != 3'((k + 3 * port + 2) % 8))
+            || bank_of({result.sector[0], 5'd0}) != 3'((k + stream_start[port][0]) % 8)
+            || bank_of({result.sector[1], 5'd0}) != 3'((k + stream_start[port][1]) % 8)
+            || bank_of({result.sector[2], 5'd0}) != 3'((k + stream_start[port][2]) % 8))
           fail($sformatf("stream lookup %0d of port %0d does not take its planned banks", k, port));
       end
       stream_slot[port] = slot;
     endfunction
 
-    static task automatic warm_streams();
+    // A sweep flushes the previous arrangement's lines, whose sets the new ones share, and its second pass
+    // fills any line that a fill of the first pass chose as victim.
+    static task automatic warm_streams(bit flush = 1'b0);
       build_stream(0, 38'($urandom()) << 4);
       build_stream(1, (38'($urandom()) << 4) + 38'h200);
-      configure_slot(0, stream_slot[0], 1'b0);
+      configure_slot(0, stream_slot[0], flush);
       configure_slot(1, stream_slot[1], 1'b0);
-      for (int k = 0; k < STREAM; k++) begin
-        request(0, 0, stream[0][k].triangle, stream[0][k].micro);
-        request(1, 1, stream[1][k].triangle, stream[1][k].micro);
+      for (int pass = 0; pass < (flush ? 2 : 1); pass++) begin
+        for (int k = 0; k < STREAM; k++) begin
+          request(0, 0, stream[0][k].triangle, stream[0][k].micro);
+          request(1, 1, stream[1][k].triangle, stream[1][k].micro);
+        end
+        wait_lookups("stream warm-up", 20000);
       end
-      wait_lookups("stream warm-up", 20000);
     endtask
 
     // Model checks
@@ -687,19 +693,83 @@ package mmc_tb_pkg;
     endtask
 
     // Runs
-    static task automatic run_workload();
+    // Throughput over a sweep of start banks
+    // The levels of a lookup reach the crossbar 5 cycles apart, so two level streams meet at one bank in
+    // every cycle when their start banks differ by 5 for each level between them (modulo 8), that is when
+    // their phases, start bank less 5 per level, are equal. The sweep takes the other runs' arrangement,
+    // {3,7,5}/{4,1,3}, {5,1,0}/{2,4,0} and {6,0,1}/{0,3,7}, each pair of the six level streams meeting
+    // alone, and a meeting within each port at once, in phases one apart and four apart. The figure is
+    // the worst of the 37.
+    localparam real TARGET_LOOKUPS_PER_CYCLE = 1.8;
+    localparam int WINDOW_ROUNDS = 16;
+    static logic [5:0][2:0] arrangements [$];
+
+    static function automatic void add_arrangement(int phase [6]);
+      logic [5:0][2:0] starts;
+      for (int stream_index = 0; stream_index < 6; stream_index++)
+        starts[stream_index] = 3'(phase[stream_index] + 5 * (stream_index % 3));
+      foreach (arrangements[k])
+        if (arrangements[k] == starts)
+          return;
+      arrangements.push_back(starts);
+    endfunction
+
+    static function automatic void add_starts(int p0l0, int p0l1, int p0l2, int p1l0, int p1l1, int p1l2);
+      add_arrangement('{p0l0, p0l1 - 5, p0l2 - 10, p1l0, p1l1 - 5, p1l2 - 10});
+    endfunction
+
+    static function automatic void sweep_arrangements();
+      int phase [6];
+      int spread [4] = '{2, 4, 6, 1};
+      int rest;
+      arrangements.delete();
+      add_starts(0, 1, 2, 3, 4, 5);
+      add_starts(3, 7, 5, 4, 1, 3);
+      add_starts(5, 1, 0, 2, 4, 0);
+      add_starts(6, 0, 1, 0, 3, 7);
+      for (int first = 0; first < 6; first++)
+        for (int second = first + 1; second < 6; second++) begin
+          rest = 0;
+          for (int stream_index = 0; stream_index < 6; stream_index++)
+            if (stream_index == first || stream_index == second) begin
+              phase[stream_index] = 0;
+            end else begin
+              phase[stream_index] = spread[rest];
+              rest++;
+            end
+          add_arrangement(phase);
+        end
+      for (int distance = 1; distance <= 4; distance += 3)
+        for (int pair0 = 0; pair0 < 3; pair0++)
+          for (int pair1 = 0; pair1 < 3; pair1++) begin
+            // pair n of a port leaves out level n
+            for (int level = 0; level < 3; level++) begin
+              phase[level] = (level == pair0) ? 3 : 0;
+              phase[3 + level] = (level == pair1) ? 6 : distance;
+            end
+            add_arrangement(phase);
+          end
+    endfunction
+
+    static function automatic string arrangement_name(logic [5:0][2:0] starts);
+      return $sformatf("{%0d,%0d,%0d}/{%0d,%0d,%0d}", starts[0], starts[1], starts[2], starts[3], starts[4],
+                       starts[5]);
+    endfunction
+
+    static task automatic measure_stream(output real figure);
       longint unsigned window_start;
       int requests_before;
-      real figure;
+      int accepted_before;
 
-      warm_streams();
+      warm_streams(1'b1);
       requests_before = fabric_requests;
-      for (int round = 0; round < 48; round++)
+      accepted_before = accepted_count[0];
+      for (int round = 0; round < WINDOW_ROUNDS; round++)
         for (int k = 0; k < STREAM; k++) begin
           request(0, 0, stream[0][k].triangle, stream[0][k].micro);
           request(1, 1, stream[1][k].triangle, stream[1][k].micro);
         end
-      while (accepted_count[0] < 256 + STREAM)
+      while (accepted_count[0] < accepted_before + 4 * STREAM)
         @(clock_rise);
       window_responses = 0;
       window_open = 1'b1;
@@ -711,7 +781,30 @@ package mmc_tb_pkg;
       wait_lookups("workload", 20000);
       if (fabric_requests != requests_before)
         fail($sformatf("warm stream requested %0d sectors", fabric_requests - requests_before));
-      $display("FIGURE lookups_per_cycle %0.3f", figure);
+    endtask
+
+    static task automatic run_workload();
+      real figure;
+      real worst;
+      string worst_name;
+
+      sweep_arrangements();
+      worst = 2.0;
+      foreach (arrangements[n]) begin
+        for (int stream_index = 0; stream_index < 6; stream_index++)
+          stream_start[stream_index / 3][stream_index % 3] = int'(arrangements[n][stream_index]);
+        measure_stream(figure);
+        $display("arrangement %s: %0.3f lookups per cycle", arrangement_name(arrangements[n]), figure);
+        if (figure < worst || n == 0) begin
+          worst = figure;
+          worst_name = arrangement_name(arrangements[n]);
+        end
+      end
+      stream_start = '{'{0, 1, 2}, '{3, 4, 5}};
+      $display("worst of %0d arrangements: %s", arrangements.size(), worst_name);
+      $display("FIGURE lookups_per_cycle %0.3f", worst);
+      if (worst < TARGET_LOOKUPS_PER_CYCLE)
+        fail($sformatf("%0.3f lookups per cycle on %s, under %0.1f", worst, worst_name, TARGET_LOOKUPS_PER_CYCLE));
     endtask
 
     static task automatic run_latency();
@@ -2144,7 +2237,7 @@ package mmc_tb_pkg;
       start_resets();
 
       case (name)
-        "workload": begin watchdog_cycles = 60000; run_workload(); end
+        "workload": begin watchdog_cycles = 100000; run_workload(); end
         "latency": begin watchdog_cycles = 30000; run_latency(); end
         "random": begin watchdog_cycles = 150000; run_random(); end
         "misses": begin watchdog_cycles = 120000; run_misses(); end
