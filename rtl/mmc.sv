@@ -66,6 +66,7 @@ module mmc
   logic core_alive;
   logic core_reset;
   logic axi_alive;
+  logic axi_core_reset;
 
   mmc_reset_control u_reset (
     .clk(clk),
@@ -75,8 +76,10 @@ module mmc
     .bank_reset_n(bank_reset_n),
     .core_alive(core_alive),
     .core_reset(core_reset),
-    .axi_alive(axi_alive)
+    .axi_alive(axi_alive),
+    .axi_core_reset(axi_core_reset)
   );
+
 
   // Bank pins
   logic [BANKS-1:0] bank_acc_in_valid;
@@ -109,6 +112,7 @@ module mmc
   logic cfg_flush;
 
   // Slot registers and their AXI4-Lite slave
+  logic axi_command_valid;
   logic command_valid;
   logic command_write;
   logic [7:2] command_address;
@@ -132,7 +136,7 @@ module mmc
   mmc_axi_slave u_axi (
     .axi_clk(axi_clk),
     .axi_alive(axi_alive),
-    .core_reset(core_reset),
+    .core_reset(axi_core_reset),
     .axil_awvalid(axil_awvalid),
     .axil_awready(axil_awready),
     .axil_awaddr(axil_awaddr),
@@ -150,13 +154,23 @@ module mmc
     .axil_rready(axil_rready),
     .axil_rdata(axil_rdata),
     .axil_rresp(axil_rresp),
-    .command_valid(command_valid),
+    .command_valid(axi_command_valid),
     .command_write(command_write),
     .command_address(command_address),
     .command_data(command_data),
     .command_strobe(command_strobe),
     .command_done(command_done),
     .command_read_data(command_read_data)
+  );
+
+  // The AXI reset can drop the command at any time, so the core domain reads it through a synchronizer. The
+  // other command fields are stable from before the command rises until after the core has seen it fall.
+  mmc_sync #(
+    .STAGES(2)
+  ) u_command_sync (
+    .clk(clk),
+    .d(axi_command_valid),
+    .q(command_valid)
   );
 
   mmc_slot_registers u_slots (
@@ -188,8 +202,8 @@ module mmc
   );
 
   // No AXI command across a core release
-  // The slave ends a command with SLVERR once it sees the core reset, so none is left for the slot registers when
-  // they leave reset.
+  // The slave ends a command with SLVERR once it sees the core reset, and the minimum reset length lets the
+  // command's fall pass both synchronizers before the slot registers leave reset.
   assert property (@(posedge clk) $fell(core_reset) |-> !command_valid);
 
   // Request ports and translation

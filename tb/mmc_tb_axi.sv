@@ -181,7 +181,7 @@ module mmc_tb_axi
   endfunction
 
   always @(posedge axi_clk) begin
-    if (core_low_history[0] && !core_low_history[2])
+    if (core_low_history[4] && !core_low_history[6])
       core_seen_at = cycle;
 
     // Handshakes seen at the edge that first samples the AXI reset still count

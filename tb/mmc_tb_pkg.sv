@@ -43,9 +43,10 @@ package mmc_tb_pkg;
     return core_low_history[0] || core_low_history[1] || core_low_history[2];
   endfunction
 
-  // The AXI slave sees the core reset at the first axi_clk edge after rst_n falls
+  // The slave's synchronizer takes the core reset at the first axi_clk edge after rst_n falls, and
+  // the slave reads it two axi_clk edges later
   function automatic bit core_quiet_at_axi();
-    return core_low_history[2];
+    return core_low_history[6];
   endfunction
 
   function automatic bit axi_quiet();

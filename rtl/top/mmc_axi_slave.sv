@@ -1,9 +1,9 @@
 // AXI4-Lite slave of the slot registers, in the axi_clk domain.
 // It takes one transaction at a time, a write when both address and data are valid, else a read, and hands it to
-// the core domain as a command level, answering when the core's done level rises. Every signal between the domains
-// is a level held until the other side has answered, so no phase of the clocks is needed. The slave samples the core
-// reset at its own edges, and from the first edge that sees it the slave takes nothing until the core is out of reset
-// and ends a transaction that it has taken with SLVERR.
+// the core domain as a command level, answering when the core's done level rises. The command and the done level
+// are held until the other side has answered, so the handshake needs no phase of the clocks. The core reset
+// arrives through a synchronizer on axi_clk. From the first edge that reads it the slave takes nothing until the
+// core is out of reset, and ends a transaction that it has taken with SLVERR.
 module mmc_axi_slave (
   input  logic axi_clk,
   input  logic axi_alive,
@@ -60,8 +60,8 @@ module mmc_axi_slave (
   assign reset = !axi_alive;
 
   // Handshakes
-  // Every output comes from axi_clk registers, and the core reset, a clk register, is only sampled at axi_clk edges.
-  // A transfer taken at the edge that first sees the core reset ends with SLVERR at the next edge.
+  // Every register here reads the core reset from its synchronizer alone, so all of them see it at one edge.
+  // A transfer taken at that edge ends with SLVERR at the next edge.
   assign axil_awready = write_ready_flop && axi_alive;
   assign axil_wready = write_ready_flop && axi_alive;
   assign axil_arready = read_ready_flop && axi_alive;
@@ -123,7 +123,8 @@ module mmc_axi_slave (
   assign axil_bresp = {slave_error, 1'b0};
   assign axil_rresp = {slave_error, 1'b0};
 
-  // The command drops with the synchronized AXI reset, and the core side then cancels a waiting commit.
+  // The command drops with the AXI reset. The core side reads it through its own synchronizer and then
+  // cancels a waiting commit.
   assign command_valid = command_flop && axi_alive;
 
 endmodule

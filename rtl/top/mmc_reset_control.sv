@@ -2,7 +2,8 @@
 // Both resets assert with their pins and release through the synchronizer stages. The core synchronizer's last
 // stage is the banks' reset, which each bank passes through a reset synchronizer of its own, and it quiets the
 // top's ports at once. On release the top's logic stays in reset four edges longer than the banks' reset, two
-// cycles after the banks leave reset, so that no access or fill reaches a bank still in reset.
+// cycles after the banks leave reset, so that no access or fill reaches a bank still in reset. The AXI slave
+// reads the core reset only through a data synchronizer on axi_clk, because the pin sets it at any time.
 module mmc_reset_control (
   input  logic clk,
   input  logic axi_clk,
@@ -11,7 +12,8 @@ module mmc_reset_control (
   output logic bank_reset_n,
   output logic core_alive,
   output logic core_reset,
-  output logic axi_alive
+  output logic axi_alive,
+  output logic axi_core_reset
 );
 
   logic core_sync_n;
@@ -44,6 +46,15 @@ module mmc_reset_control (
     .clk(axi_clk),
     .reset_n(axi_rst_n),
     .reset_n_sync(axi_alive)
+  );
+
+  // Core reset as the AXI slave sees it
+  mmc_sync #(
+    .STAGES(2)
+  ) u_core_reset_axi (
+    .clk(axi_clk),
+    .d(core_reset),
+    .q(axi_core_reset)
   );
 
 endmodule

@@ -1,10 +1,10 @@
 // Slot registers in the core clock domain, with the commit of a slot and the lookup counts that it waits for.
-// The AXI slave hands over one transaction at a time as a held command, which is copied here before use, and waits
-// for the done level. A base or offset write goes to the staging registers at once. A control write becomes a
-// waiting commit, which holds the slot's new admissions (every slot's for a flush) until its lookups have drained,
-// then loads the committed registers, broadcasts the slot to the banks and raises done, unless the command is
-// withdrawn first. The two-state option is committed with the rest of CONTROL but stays in this domain, since
-// the response merges apply it and the banks' shadow copies do not hold it.
+// The AXI slave hands over one transaction at a time as a held command, which arrives here through a synchronizer
+// and is copied before use, and waits for the done level. A base or offset write goes to the staging registers at
+// once. A control write becomes a waiting commit, which holds the slot's new admissions (every slot's for a flush)
+// until its lookups have drained, then loads the committed registers, broadcasts the slot to the banks and raises
+// done, unless the command is withdrawn first. The two-state option is committed with the rest of CONTROL but
+// stays in this domain, since the response merges apply it and the banks' shadow copies do not hold it.
 module mmc_slot_registers
   import mmc_pkg::*;
 (
@@ -47,7 +47,6 @@ module mmc_slot_registers
   localparam int HIGH_BITS = ADDRESS_BITS - 32;
   localparam logic [7:0] IN_FLIGHT_LIMIT = 8'd250;
 
-  logic command_held;
   logic held_write;
   logic [7:2] held_address;
   logic [31:0] held_data;
@@ -78,17 +77,11 @@ module mmc_slot_registers
   slot_config_t broadcast;
 
   // Command register
-  // The AXI side holds the command until done, so one copy made as it rises is enough.
+  // The copy follows the AXI side's fields while no command is seen and stays as it is while one is. The AXI
+  // side sets the fields with the command and keeps them until the core has seen the command fall, so the
+  // copy is settled at least one edge before the synchronized command rises.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      command_held <= 1'b0;
-    end else begin
-      command_held <= command_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (command_valid && !command_held) begin
+    if (!command_valid) begin
       held_write <= command_write;
       held_address <= command_address;
       held_data <= command_data;
@@ -97,7 +90,7 @@ module mmc_slot_registers
   end
 
   // Command decode
-  assign start = command_valid && command_held && !pending && !command_done && !write_step;
+  assign start = command_valid && !pending && !command_done && !write_step;
   assign mapped = !held_address[7];
   assign command_slot = held_address[6:5];
   assign command_word = held_address[4:2];

@@ -1,0 +1,19 @@
+// Synchronizer of a level that can change at any time, with no clear
+module mmc_sync #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic [STAGES-1:0] stage;
+
+  // The first stage may go metastable, so only the last stage is read.
+  always_ff @(posedge clk) begin
+    stage <= {stage[STAGES-2:0], d};
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
