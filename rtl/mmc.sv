@@ -80,6 +80,22 @@ module mmc
     .axi_core_reset(axi_core_reset)
   );
 
+  // Assertion window
+  // A shift loads every register whatever its enable, so the assertions stay off from the rise of scan_en until
+  // the core reset that follows. Only assertions read shifted and checks_off, so synthesis removes them. The core
+  // synchronizer is off the chains, so core_alive shows the pin's reset and not shifted data.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      shifted <= 1'b1;
+    end else if (!core_alive) begin
+      shifted <= 1'b0;
+    end
+  end
+
+  assign checks_off = (scan_en !== 1'b0) || (shifted !== 1'b0);
 
   // Bank pins
   logic [BANKS-1:0] bank_acc_in_valid;
@@ -204,7 +220,7 @@ module mmc
   // No AXI command across a core release
   // The slave ends a command with SLVERR once it sees the core reset, and the minimum reset length lets the
   // command's fall pass both synchronizers before the slot registers leave reset.
-  assert property (@(posedge clk) $fell(core_reset) |-> !command_valid);
+  assert property (@(posedge clk) disable iff (checks_off) $fell(core_reset) |-> !command_valid);
 
   // Request ports and translation
   logic [PORTS-1:0] head_valid;

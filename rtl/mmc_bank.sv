@@ -59,6 +59,7 @@ module mmc_bank
   logic reset_pin;
   logic reset;
   logic checks_off;
+  logic shifted;
   logic access_valid;
   access_t access;
   logic credit_level1;
@@ -168,7 +169,17 @@ module mmc_bank
 
   // Assertions stay off while the pin or the synchronizer holds the bank in reset. At time 0 the pin can
   // already be low with no falling edge, and the synchronizer's flops are then cleared only at the first edge.
-  assign checks_off = reset || !rst_n;
+  // They are also off from the rise of scan_en until the reset that follows the shift, because a shift loads
+  // every register whatever its enable. Only assertions read shifted, so synthesis removes it.
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      shifted <= 1'b1;
+    end else if (reset) begin
+      shifted <= 1'b0;
+    end
+  end
+
+  assign checks_off = (reset !== 1'b0) || (rst_n !== 1'b1) || (scan_en !== 1'b0) || (shifted !== 1'b0);
 
   // Input pin registers
   always_ff @(posedge clk) begin

@@ -86,8 +86,8 @@ module mmc_fifo #(
   assign full = entry_valid[tail];
 
   // Queue checks
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && full && !pop));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !write));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && !head_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) !(push && full && !pop));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) !(push && !write));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) !(pop && !head_valid));
 
 endmodule

@@ -152,7 +152,7 @@ module mmc_fill_distributor
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) credit_next[b] <= 2'(FILL_DEPTH));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) credit_next[b] <= 2'(FILL_DEPTH));
   end
 
   // Ready for the next cycle

@@ -222,8 +222,8 @@ module mmc_hold_queue
   end
 
   // Queue checks
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(arriving[0] && entry_valid[0][tail[0]]));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(arriving[1] && entry_valid[1][tail[1]]));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(offer_grant && (offer_descriptor == '0) && (offer_state == '0)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) !(arriving[0] && entry_valid[0][tail[0]]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) !(arriving[1] && entry_valid[1][tail[1]]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) !(offer_grant && (offer_descriptor == '0) && (offer_state == '0)));
 
 endmodule

@@ -47,6 +47,6 @@ module mmc_merge_queue
   end
 
   // Queue check
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(rsp_valid && full));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) !(rsp_valid && full));
 
 endmodule

@@ -64,7 +64,7 @@ module mmc_miss_arbiter
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(miss_valid[b] && head_full[b]));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) !(miss_valid[b] && head_full[b]));
   end
 
   // Pick while there is room
@@ -129,6 +129,6 @@ module mmc_miss_arbiter
 
   assign mem_req_valid = output_valid && core_alive;
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(spare_load && spare_valid && !head_free));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) !(spare_load && spare_valid && !head_free));
 
 endmodule

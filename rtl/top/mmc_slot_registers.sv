@@ -217,7 +217,7 @@ module mmc_slot_registers
     assign slot_held[s] = pending && (pending_flush || (pending_slot == 2'(s)));
     assign slot_room[s] = (in_flight[s] < IN_FLIGHT_LIMIT);
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !next_count[8]);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) !next_count[8]);
   end
 
   // Commit after the drain

@@ -134,11 +134,11 @@ module mmc_xbar_port
   end
 
   // Counter bounds
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) input_sum <= CREDIT_BITS'(INPUT_DEPTH));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) level1_sum <= CREDIT_BITS'(LEVEL1_DEPTH));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) level2_sum <= CREDIT_BITS'(LEVEL2_DEPTH));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) response_sum <= CREDIT_BITS'(RESPONSE_DEPTH));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) pool_sum <= CREDIT_BITS'(POOL_DEPTH));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) entry_sum <= CREDIT_BITS'(MISS_ENTRIES));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) input_sum <= CREDIT_BITS'(INPUT_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) level1_sum <= CREDIT_BITS'(LEVEL1_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) level2_sum <= CREDIT_BITS'(LEVEL2_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) response_sum <= CREDIT_BITS'(RESPONSE_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) pool_sum <= CREDIT_BITS'(POOL_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || mmc.checks_off) entry_sum <= CREDIT_BITS'(MISS_ENTRIES));
 
 endmodule
