@@ -69,6 +69,7 @@ set_output_delay {*}$outside -min 0 $axi_outputs
 # Asynchronous resets
 # Each reset clears its synchronizer as the pin falls, so it has no clock at the pin. Every path from it,
 # into the clears and on through the synchronizers' outputs, is held to one core period, and its hold checks go.
+# In the other domain such a path ends at the first stage of a data synchronizer, which may go metastable.
 set reset_inputs [get_ports {rst_n axi_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -290,13 +290,15 @@ the core reset through two more stages of its own, and the top's own logic leave
 edges after the banks, so that no access reaches a bank still in reset. A transfer taken at an
 edge before the pin fell was taken before the reset.
 
-The AXI ports are the exception under the core reset, because every AXI output comes from an
-``axi_clk`` register and the slave samples the core reset only at its own edges. The slave sees
-the core reset at the first ``axi_clk`` edge after ``rst_n`` falls. A transfer taken at that edge or before ends with SLVERR, and from just after
-that edge ``axil_awready``, ``axil_wready`` and ``axil_arready`` are 0 until the core is out of
-reset. The AXI slave itself is not cleared by the core reset. A transfer that it takes at that
-edge finds the slot registers already in reset, so it changes none of them, and the slave ends
-it at its next edge, long before the core leaves reset.
+The AXI ports are the exception under the core reset, because the slave reads the core reset
+through a two-flop synchronizer on ``axi_clk``. Counted from the first ``axi_clk`` edge after
+``rst_n`` falls, the slave sees the core reset at edge 3, or at edge 4 if the fall meets the
+setup window of edge 1. A transfer taken at that edge or before ends with SLVERR, and from just
+after that edge ``axil_awready``, ``axil_wready`` and ``axil_arready`` are 0 until the slave sees
+the core out of reset, two or three ``axi_clk`` edges after the core's own release. The AXI
+slave itself is not cleared by the core reset. A transfer that it takes before it sees the reset
+finds the slot registers already in reset, so it changes none of them, and the slave ends it
+with SLVERR, long before the core leaves reset.
 
 .. list-table::
    :header-rows: 1
@@ -320,14 +322,16 @@ it at its next edge, long before the core leaves reset.
      - lost, no response
      - go on untouched
    * - AXI transaction taken before
-     - ends with SLVERR (B, or R with data 0), unless its response is already presented,
-       which then stays as it is
+     - exactly one response, SLVERR (B, or R with data 0), unless its response is presented
+       before the slave sees the reset, which then stays as it is
      - ended without a response, and a write taken before may or may not have reached its
        register
    * - commit waiting
      - cleared with the slot registers, SLVERR
-     - cancelled, the slot keeps its old values, its held requests go on with them, no B
-       response
+     - cancelled from the third ``clk`` edge after the fall (the fourth if the fall meets an
+       edge's setup window), the slot keeps its old values, its held requests go on with
+       them, no B response. A commit taken before then stands as a whole, in the top and in
+       every bank
    * - fill offered
      - not taken, the fabric withdraws it
      - not affected
@@ -336,8 +340,8 @@ it at its next edge, long before the core leaves reset.
        disabled with ``two_state`` 0, so lookups answer state 3 without memory reads
      - an AXI transaction is served normally, staging registers read as they were
 
-A commit that took effect at or before the edge at which the AXI reset takes effect stands,
-without a B response. With both resets asserted, the core reset's effects hold and the AXI
+A commit that took effect before the slot registers see the AXI reset stands, without a B
+response. A staging write taken before the AXI reset stores its own data or nothing. With both resets asserted, the core reset's effects hold and the AXI
 reset's rule wins at the AXI ports, so no response follows. The slave takes no transaction
 until both resets are over, and either may be released first. A fill offered in the first
 cycle after the core reset can only be for no live entry, and is dropped if it is taken.
@@ -362,7 +366,9 @@ random addresses is measured the same way and is not a target.
 Scan
 ====
 
-In scan shift ``scan_en`` is high and both clocks run at 10 ns. Chains 0 to 18 are clocked by
+In scan shift ``scan_en`` is high and both clocks run at 10 ns. A shift leaves every register
+undefined from the rise of ``scan_en`` until both resets have been applied, so both resets must
+follow a shift before any functional use. Chains 0 to 18 are clocked by
 ``clk`` and chain 19 by ``axi_clk``. Chain j below 16 runs through bank j/4, chain j%4, and
 then bank j/4 + 4, chain j%4. Chains 16 to 18 hold the top's own ``clk`` flops. In the RTL
 ``scan_out[19:16]`` and the banks' ``scan_out`` are 0 until the flow stitches the chains.

@@ -533,8 +533,12 @@ AXI4-Lite   ``axi_clk``  twice the core period, rising edges aligned      10 ns
                          with every other ``clk`` rising edge
 ==========  ===========  ==============================================  ===========
 
-The two clocks are synchronous and timed together, with no synchronizer between them. Both
-trees are built from one entry point so that the crossing needs no hold repair. The modes
+The two clocks are synchronous and timed together, and data crosses between them with no
+synchronizer. Both trees are built from one entry point so that the crossing needs no hold
+repair. The exceptions are the two levels that a reset pin can change at any time, the core
+reset seen by the AXI slave and the AXI command seen by the slot registers. Each passes a
+two-flop data synchronizer (``mmc_sync``, no clear) in the domain that reads it, and no other
+register of that domain reads the level. The modes
 are ``func`` and ``shift``.
 
 Each domain has its own reset, ``rst_n`` for the core and ``axi_rst_n`` for the AXI slave.
@@ -542,7 +546,7 @@ Both are active low, assert asynchronously and release synchronously. Each passe
 synchronizer (``mmc_reset_sync``) whose flops the pin clears at once, so the logic behind it is
 held from the moment the pin falls, at power-up too, and not only from the second clock edge.
 The logic itself then resets synchronously, because no ASAP7 scan flop has an asynchronous
-reset. The synchronizer flops, the bank's own among them, are the only flops with an
+reset. The reset synchronizers' flops, the bank's own among them, are the only flops with an
 asynchronous clear, and they are left out of the scan chains.
 
 Core reset
@@ -552,23 +556,38 @@ The core synchronizer has three stages. Its last stage quiets the core ports, re
 logic from the next edge and drives the banks' ``rst_n`` pins. Each bank passes its pin through a
 two-stage synchronizer of its own, which the pin clears at once. When ``rst_n`` falls:
 
-=============  ==========================================================================
-when           event
-=============  ==========================================================================
-at once        synchronizer cleared, every core port quiet, the banks' synchronizers cleared
-next edge      the top's logic and the banks' logic and output pin registers reset
-next           the AXI slave sees the core reset at its first ``axi_clk`` edge after
-``axi_clk``    ``rst_n`` falls, its readies low just after this edge
+=================  ======================================================================
+when               event
+=================  ======================================================================
+at once            synchronizer cleared, every core port quiet, the banks' synchronizers
+                   cleared
+next ``clk``       the top's logic and the banks' logic and output pin registers reset
 edge
-=============  ==========================================================================
+first ``axi_clk``  the slave's synchronizer takes the core reset
+edge
+third ``axi_clk``  the AXI slave reads the synchronized reset, its readies low just after
+edge               this edge
+=================  ======================================================================
 
 Every core port is quiet from the fall (``req*_ready``, ``rsp*_valid``, ``mem_req_valid`` and
 ``mem_fill_ready`` low), because these outputs are gated by the synchronizer output. In
-particular the block takes no fill during a core reset. The AXI readies fall at the next
-``axi_clk`` edge instead, because every AXI output comes from an ``axi_clk`` register, which keeps
-the ``clk`` edge between two ``axi_clk`` edges away from the AXI pins. The slave ends a transfer
-that it takes at that edge with SLVERR at its next edge, while the slot registers, already in
-reset, ignore it. The fabric withdraws a fill that it offers and drops the requests that it
+particular the block takes no fill during a core reset.
+
+The AXI slave keeps its state through a core reset, so it must see the reset at one edge in
+every register. The pin can clear the core synchronizer just before an ``axi_clk`` edge, and a
+slave that read it directly could end a command at one register and miss the response at
+another, leaving a transaction with no response. The slave therefore reads the core reset only
+through an ``mmc_sync`` on ``axi_clk``. Counted from the first ``axi_clk`` edge after ``rst_n``
+falls, the synchronizer's first stage takes the reset at edge 1 (edge 2 if the fall meets edge
+1's setup window), and the slave reads it from edge 3 (edge 4). A transaction taken at that
+edge or before, whose response is not yet presented, ends with SLVERR at the next edge, and R
+carries data 0. The slot registers, already in reset, ignore its command.
+
+Take a CONTROL write that waits for its commit when ``rst_n`` falls between ``axi_clk`` edges
+0 and 1. The slot registers reset at the next ``clk`` edge and drop ``command_done``. At edge 3
+the slave ends the command, raises ``bvalid`` with SLVERR and drops the command, whose fall
+reaches the slot registers through their own synchronizer two ``clk`` edges later, about 8
+``clk`` cycles after the pin fell and long before they leave reset. The fabric withdraws a fill that it offers and drops the requests that it
 holds, and a fill taken before the fall is dropped with its entry (see the design review,
 findings R6 and S5).
 
@@ -579,8 +598,9 @@ edge 5 so that the banks run from edge 6, the grant logic runs from edge 8, and 
 rises at edge 8 at the latest, within 8 cycles of ``rst_n`` rising.
 
 The minimum length is 16 ``clk`` cycles. The block alone needs only a cycle or two, because
-assertion is immediate. Two ``clk`` cycles put the core reset under an ``axi_clk`` edge, so that
-the AXI slave ends an accepted transaction with SLVERR. The block is not alone, though. The
+assertion is immediate and the release chain then holds the top's logic in reset for seven
+more edges, which is long enough for the slave to see the reset and for the command's fall to
+reach the slot registers. The block is not alone, though. The
 memory fabric shares ``rst_n`` and must drop the requests that it holds and withdraw a fill that
 it offers before the block raises ``mem_fill_ready`` again, which it does eight edges after the
 release. We allow the fabric a reset chain as long as the release chain inside the block, and
@@ -592,9 +612,20 @@ AXI reset
 ---------
 
 The AXI reset clears only the AXI slave. It takes effect as ``axi_rst_n`` falls, when every AXI
-ready and valid output falls. The core side reads
-the slave's reset one ``clk`` edge later and cancels a waiting commit, whose held requests
-then go on with the old slot values and get no B response (finding S4). The minimum length
+ready and valid output falls and the command to the slot registers drops. The slot registers
+keep their state through an AXI reset, so they read the command only through an ``mmc_sync`` on
+``clk``, and commit, start, the held fields and ``command_done`` all read that one register. The
+synchronizer takes the fall at the first ``clk`` edge after ``axi_rst_n`` falls (the second if
+the fall meets that edge's setup window), and its output falls one edge later. A commit taken
+up to that edge takes effect as a whole in the top and in every bank, and from the next edge a
+waiting commit is cancelled, whose held requests then go on with the old slot values and get
+no B response (finding S4). A staging write stores its own data or nothing.
+
+The same synchronizer carries every command. It starts three ``clk`` edges after the
+``axi_clk`` edge that raised it, and ``command_done`` falls three ``clk`` edges after the
+command falls. The slave's command fields are set with the command and held until the slave
+has seen ``command_done`` fall, so the slot registers' copy of them, which follows the fields
+only while the synchronized command is low, never changes while a command is seen. The minimum length
 is 8 ``axi_clk`` cycles. The release chain inside the block is three ``axi_clk`` edges (two
 synchronizer flops and the first transfer), and as for the core reset we allow the AXI master
 a chain as long again and round up.
@@ -612,7 +643,11 @@ Scan
 ====
 
 Every flop is a scan flop, and the clock gates are ICG cells whose test enable is
-``scan_en``. A chain never mixes clock domains and never ends on a synchronizer's first
+``scan_en``. A shift opens every clock gate and loads every register, so the registers hold no
+functional state from the rise of ``scan_en`` until the core reset that follows. The RTL's
+assertions are off over that span. A register set by ``scan_en`` and cleared by the pin's
+reset (``shifted``, in the top and in each bank) tells them so, and synthesis removes it
+because only assertions read it. A chain never mixes clock domains and never ends on a synchronizer's first
 flop. ``scan_en`` is not registered at the partition's pins.
 
 ================  ========  =========================================================

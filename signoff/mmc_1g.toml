@@ -53,13 +53,13 @@ model = ["tb/models/fakeram_32x46.sv"]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset, cleared with the pin and released through three synchronizer flops before any logic reads it"
+reason = "core reset, cleared with the pin and released through three synchronizer flops; the clk logic reads the last stage and resets again at every edge of the reset, and the AXI slave reads it only through a two-flop synchronizer on axi_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
 modes = ["func"]
-reason = "AXI4-Lite reset, cleared with the pin and released through two synchronizer flops before any logic reads it"
+reason = "AXI4-Lite reset, cleared with the pin and released through two synchronizer flops; the AXI slave reads the last stage and resets again at every edge of the reset, and the slot registers read the command that it drops only through a two-flop synchronizer on clk"
 
 # Unread inputs
 [[allow]]
