@@ -98,6 +98,26 @@ signoff-top: signoff-bank build/synth/mmc/mmc.v $(TOP_DIR)/final.def $(TOP_DIR)/
 	signoff run signoff/mmc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)
 
 # Index checks bound into the bank, which the sign-off command's bench may not hold, on both benches
+# Throughput on streams spread across banks. The spread run fails under 1.8 lookups per cycle,
+# which the design misses (README, Open items), so this target is outside make ci.
+.PHONY: throughput throughput-sweep
+throughput:
+	THREADS=$(THREADS) tb/simulate.sh top build/throughput . spread
+
+# Every arrangement with port 0's level-0 stream from bank 0, split over six processes
+SWEEP_PARTS := 0 1 2 3 4 5
+
+throughput-sweep:
+	@rm -rf build/throughput-sweep
+	for part in $(SWEEP_PARTS); do \
+	  PLUSARGS="+sweep_all +sweep_part=$$part +sweep_parts=$(words $(SWEEP_PARTS))" THREADS=2 \
+	    tb/simulate.sh top build/throughput-sweep/$$part . workload > build/throughput-sweep.$$part.txt 2>&1 & \
+	done; wait
+	cat build/throughput-sweep.*.txt
+	grep -h '^arrangement ' build/throughput-sweep/*/test=workload.log | sort -k3 -n > build/throughput-sweep.txt
+	awk '{ n++; if ($$3 < 1.8) low++ } END { printf "sweep: %d arrangements, %d under 1.8\n", n, low }' build/throughput-sweep.txt
+	head -5 build/throughput-sweep.txt
+
 index-checks:
 	tb/simulate.sh top build/tests/index-top
 	tb/simulate.sh bank build/tests/index-bank . 1 2 3

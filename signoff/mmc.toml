@@ -27,6 +27,11 @@ sdc = ["constraints/mmc.shift.sdc"]
 # feed points on the M9 straps are generated into the included file. Each bank draws the
 # power of its own run.
 
+# Power over the window of the workload's full-rate stream
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # Hardened bank, placed eight times
 [[macro]]
 name = "mmc_bank"

@@ -31,6 +31,8 @@ sdc = ["constraints/mmc.shift.sdc"]
 # the bench's default is the base's.
 [power]
 workload = "test=workload +period_ns=1.0"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # Hardened bank, placed eight times
 [[macro]]

@@ -101,6 +101,11 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# Power over the window of the workload's full-rate stream
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # Reset
 [[crossing]]
 scheme = "reset"

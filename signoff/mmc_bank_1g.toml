@@ -26,6 +26,8 @@ sdc = ["constraints/mmc_bank.shift.sdc"]
 # The workload runs at the revision's period, since the bench's default is the base's.
 [power]
 workload = "test=workload +period_ns=1.0"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 # Port budgets
 # Every bank port is registered at its pin, and the top spends most of the crossbar cycle on wire, arbiter and mux,

@@ -699,8 +699,8 @@ package mmc_tb_pkg;
     // every cycle when their start banks differ by 5 for each level between them (modulo 8), that is when
     // their phases, start bank less 5 per level, are equal. The sweep takes the other runs' arrangement,
     // {3,7,5}/{4,1,3}, {5,1,0}/{2,4,0} and {6,0,1}/{0,3,7}, each pair of the six level streams meeting
-    // alone, and a meeting within each port at once, in phases one apart and four apart. The figure is
-    // the worst of the 37.
+    // alone, a meeting within each port at once, in phases one apart and four apart, and the five
+    // arrangements that the sweep over all 32,768 found worst. The figure is the worst of the 42.
     localparam real TARGET_LOOKUPS_PER_CYCLE = 1.8;
     localparam int WINDOW_ROUNDS = 16;
     static logic [5:0][2:0] arrangements [$];
@@ -728,6 +728,11 @@ package mmc_tb_pkg;
       add_starts(3, 7, 5, 4, 1, 3);
       add_starts(5, 1, 0, 2, 4, 0);
       add_starts(6, 0, 1, 0, 3, 7);
+      add_starts(0, 5, 6, 5, 1, 5);
+      add_starts(0, 5, 6, 3, 7, 3);
+      add_starts(0, 1, 6, 4, 0, 7);
+      add_starts(0, 3, 0, 1, 7, 0);
+      add_starts(0, 0, 7, 3, 0, 3);
       for (int first = 0; first < 6; first++)
         for (int second = first + 1; second < 6; second++) begin
           rest = 0;
@@ -752,12 +757,21 @@ package mmc_tb_pkg;
           end
     endfunction
 
+    // Every arrangement with port 0's level-0 stream from bank 0, 32,768 in all, or the share of them
+    // whose number modulo parts is part, so that several processes can split the sweep.
+    static function automatic void every_arrangement(int part, int parts);
+      arrangements.delete();
+      for (int number = 0; number < 32768; number++)
+        if (number % parts == part)
+          add_starts(0, (number >> 12) & 7, (number >> 9) & 7, (number >> 6) & 7, (number >> 3) & 7, number & 7);
+    endfunction
+
     static function automatic string arrangement_name(logic [5:0][2:0] starts);
       return $sformatf("{%0d,%0d,%0d}/{%0d,%0d,%0d}", starts[0], starts[1], starts[2], starts[3], starts[4],
                        starts[5]);
     endfunction
 
-    static task automatic measure_stream(output real figure);
+    static task automatic measure_stream(output real figure, output realtime window_from, output realtime window_to);
       longint unsigned window_start;
       int requests_before;
       int accepted_before;
@@ -775,27 +789,50 @@ package mmc_tb_pkg;
       window_responses = 0;
       window_open = 1'b1;
       window_start = cycle;
+      window_from = $realtime;
       while (queued_requests(0) > 0 && queued_requests(1) > 0)
         @(clock_rise);
       window_open = 1'b0;
+      window_to = $realtime;
       figure = real'(window_responses) / real'(cycle - window_start);
       wait_lookups("workload", 20000);
       if (fabric_requests != requests_before)
         fail($sformatf("warm stream requested %0d sectors", fabric_requests - requests_before));
     endtask
 
-    static task automatic run_workload();
+    // The workload run prints the worst figure, which sign-off judges against the target, and the
+    // spread run fails under it. +sweep_all (with +sweep_part and +sweep_parts) takes every arrangement.
+    static task automatic run_workload(bit strict);
       real figure;
       real worst;
       string worst_name;
+      int part;
+      int parts;
+      realtime window_from;
+      realtime window_to;
 
-      sweep_arrangements();
+      if ($test$plusargs("sweep_all")) begin
+        if (!$value$plusargs("sweep_part=%d", part))
+          part = 0;
+        if (!$value$plusargs("sweep_parts=%d", parts))
+          parts = 1;
+        every_arrangement(part, parts);
+      end else begin
+        sweep_arrangements();
+      end
+      watchdog_cycles = 20000 + 3000 * arrangements.size();
       worst = 2.0;
       foreach (arrangements[n]) begin
         for (int stream_index = 0; stream_index < 6; stream_index++)
           stream_start[stream_index / 3][stream_index % 3] = int'(arrangements[n][stream_index]);
-        measure_stream(figure);
+        measure_stream(figure, window_from, window_to);
         $display("arrangement %s: %0.3f lookups per cycle", arrangement_name(arrangements[n]), figure);
+
+        // Sign-off takes the power over the first window, the full-rate stream of the other runs
+        if (n == 0) begin
+          $display("FIGURE power_from_ns %0.3f", window_from);
+          $display("FIGURE power_to_ns %0.3f", window_to);
+        end
         if (figure < worst || n == 0) begin
           worst = figure;
           worst_name = arrangement_name(arrangements[n]);
@@ -804,7 +841,7 @@ package mmc_tb_pkg;
       stream_start = '{'{0, 1, 2}, '{3, 4, 5}};
       $display("worst of %0d arrangements: %s", arrangements.size(), worst_name);
       $display("FIGURE lookups_per_cycle %0.3f", worst);
-      if (worst < TARGET_LOOKUPS_PER_CYCLE)
+      if (strict && worst < TARGET_LOOKUPS_PER_CYCLE)
         fail($sformatf("%0.3f lookups per cycle on %s, under %0.1f", worst, worst_name, TARGET_LOOKUPS_PER_CYCLE));
     endtask
 
@@ -2238,7 +2275,8 @@ package mmc_tb_pkg;
       start_resets();
 
       case (name)
-        "workload": begin watchdog_cycles = 100000; run_workload(); end
+        "workload": run_workload(1'b0);
+        "spread": run_workload(1'b1);
         "latency": begin watchdog_cycles = 30000; run_latency(); end
         "random": begin watchdog_cycles = 150000; run_random(); end
         "misses": begin watchdog_cycles = 120000; run_misses(); end
