@@ -3,8 +3,8 @@
 puts [worst_paths 10]
 
 # SLVT is the next step for paths whose gates are LVT already, well within the
-# specification's 25% of cells. On the base no path is left under 15 ps, so the round
-# changes nothing; on the base of release 1.0 it took 32 gates of the request ports' paths.
+# specification's 25% of cells. On the base of release 1.3 round 1 leaves -1.2 ps, and this
+# round takes 302 gates to +23.1 ps.
 set gates [gates_on_late_paths L 15 100]
 puts "eco: SLVT for [llength $gates] gates: [lsort $gates]"
 foreach name $gates {

@@ -2,13 +2,12 @@
 
 puts [worst_paths 10]
 
-# Read in OpenROAD, the 1.0 GHz top misses 952.381 ps at SS on 71 ends, from -24.7 ps: 70 of
-# them are the sources' offer_data registers behind the crossbar grant loop (destination room
-# flags and source offer state, through arbitration, into the offer data multiplexers), the
-# other the translator's offer_index[2]. On most of these paths one or two HB1xp67 hold cells
-# stand right ahead of the data pin, about 30 to 37 ps each at SS, placed there by hold repair
-# for the bank's acc_out_data and the hold queue's own entries, while those ends keep 55 to
-# 77 ps of hold at FF. Where an end keeps at least 25 ps of hold at FF without them, in both
+# Read in OpenROAD, the 1.0 GHz top misses 952.381 ps at SS from -28.7 ps, on the sources'
+# offer_data registers behind the crossbar grant loop (destination room flags and source offer
+# state, through arbitration, into the offer data multiplexers). On most of these paths one or
+# two HB1xp67 hold cells stand right ahead of the data pin, about 30 to 37 ps each at SS,
+# placed there by hold repair for the bank's acc_out_data and the hold queue's own entries,
+# while those ends keep 55 to 77 ps of hold at FF. Where an end keeps at least 25 ps of hold at FF without them, in both
 # modes (the session leaves the scan enable free), the chain is taken out.
 set chains [hold_cells_on_late_paths 10 200 25]
 set count 0

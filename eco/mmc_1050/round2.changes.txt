@@ -1,76 +1,86 @@
-# mmc round2: 75 instances changed, 154 nets routed again
-swapped  _30967_                                      INVx2_ASAP7_75t_L -> INVx2_ASAP7_75t_SL
-swapped  _32604_                                      INVx6_ASAP7_75t_L -> INVx6_ASAP7_75t_SL
-swapped  _32634_                                      AO32x1_ASAP7_75t_L -> AO32x1_ASAP7_75t_SL
-swapped  _32635_                                      INVx4_ASAP7_75t_L -> INVx4_ASAP7_75t_SL
-swapped  _32848_                                      OA332x1_ASAP7_75t_L -> OA332x1_ASAP7_75t_SL
-swapped  _32948_                                      OA332x1_ASAP7_75t_L -> OA332x1_ASAP7_75t_SL
-swapped  _33069_                                      OA332x1_ASAP7_75t_L -> OA332x1_ASAP7_75t_SL
-swapped  _33071_                                      NAND2x1_ASAP7_75t_L -> NAND2x1_ASAP7_75t_SL
-swapped  _37965_                                      AO21x1_ASAP7_75t_L -> AO21x1_ASAP7_75t_SL
-swapped  _37966_                                      OA21x2_ASAP7_75t_L -> OA21x2_ASAP7_75t_SL
-swapped  _37970_                                      OA21x2_ASAP7_75t_L -> OA21x2_ASAP7_75t_SL
-swapped  _37974_                                      OR2x2_ASAP7_75t_L -> OR2x2_ASAP7_75t_SL
-swapped  _37975_                                      INVx4_ASAP7_75t_L -> INVx4_ASAP7_75t_SL
-swapped  _38097_                                      AO32x1_ASAP7_75t_L -> AO32x1_ASAP7_75t_SL
-swapped  _38106_                                      AO331x1_ASAP7_75t_L -> AO331x1_ASAP7_75t_SL
-swapped  _38122_                                      AO21x2_ASAP7_75t_L -> AO21x2_ASAP7_75t_SL
-swapped  _38157_                                      AO31x2_ASAP7_75t_L -> AO31x2_ASAP7_75t_SL
-swapped  _38390_                                      AO32x1_ASAP7_75t_L -> AO32x1_ASAP7_75t_SL
-swapped  _38391_                                      FAx1_ASAP7_75t_L -> FAx1_ASAP7_75t_SL
-swapped  _38403_                                      XNOR2x2_ASAP7_75t_L -> XNOR2x2_ASAP7_75t_SL
-swapped  _38515_                                      INVx1_ASAP7_75t_L -> INVx1_ASAP7_75t_SL
-swapped  _38516_                                      AND3x1_ASAP7_75t_L -> AND3x1_ASAP7_75t_SL
-swapped  _38527_                                      AO21x1_ASAP7_75t_L -> AO21x1_ASAP7_75t_SL
-swapped  _38528_                                      AND3x1_ASAP7_75t_L -> AND3x1_ASAP7_75t_SL
-swapped  _38531_                                      AO21x1_ASAP7_75t_L -> AO21x1_ASAP7_75t_SL
-swapped  _38533_                                      AND3x1_ASAP7_75t_L -> AND3x1_ASAP7_75t_SL
-swapped  _38536_                                      AO21x1_ASAP7_75t_L -> AO21x1_ASAP7_75t_SL
-swapped  _38537_                                      AND3x1_ASAP7_75t_L -> AND3x1_ASAP7_75t_SL
-swapped  _38540_                                      AO21x1_ASAP7_75t_L -> AO21x1_ASAP7_75t_SL
-removed  hold41356                                    HB2xp67_ASAP7_75t_R
-removed  hold41359                                    HB2xp67_ASAP7_75t_R
-removed  hold41655                                    HB2xp67_ASAP7_75t_R
-removed  hold41720                                    HB1xp67_ASAP7_75t_R
-removed  hold41783                                    HB1xp67_ASAP7_75t_R
-removed  hold41802                                    HB1xp67_ASAP7_75t_R
-removed  hold41873                                    BUFx2_ASAP7_75t_R
-removed  hold41878                                    BUFx2_ASAP7_75t_R
-removed  hold41937                                    HB1xp67_ASAP7_75t_R
-removed  hold41942                                    HB1xp67_ASAP7_75t_R
-removed  hold42330                                    BUFx2_ASAP7_75t_R
-swapped  max_length26795                              BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL
-swapped  max_length27995                              BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL
-swapped  rebuffer13213                                BUFx8_ASAP7_75t_L -> BUFx8_ASAP7_75t_SL
-swapped  rebuffer13385                                BUFx16f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_SL
-swapped  rebuffer13702                                BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL
-swapped  rebuffer15264                                BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL
-swapped  rebuffer15372                                BUFx16f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_SL
-swapped  rebuffer16685                                BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL
-swapped  rebuffer21521                                BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL
-swapped  rebuffer22506                                BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL
-swapped  rebuffer23567                                BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL
-swapped  rebuffer25823                                BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_SL
-swapped  rebuffer26099                                BUFx16f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_SL
-swapped  rebuffer26102                                BUFx5_ASAP7_75t_L -> BUFx5_ASAP7_75t_SL
-swapped  rebuffer26402                                BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL
-swapped  rebuffer26720                                BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_SL
-swapped  rebuffer275                                  BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL
-swapped  rebuffer28645                                BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL
-swapped  rebuffer29757                                BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL
-swapped  remap29803                                   OA21x2_ASAP7_75t_L -> OA21x2_ASAP7_75t_SL
-swapped  remap29834                                   AO22x2_ASAP7_75t_L -> AO22x2_ASAP7_75t_SL
-swapped  remap30077                                   INVx11_ASAP7_75t_L -> INVx11_ASAP7_75t_SL
-swapped  remap30871                                   OAI22x1_ASAP7_75t_L -> OAI22x1_ASAP7_75t_SL
-swapped  remap31648                                   AOI211x1_ASAP7_75t_L -> AOI211x1_ASAP7_75t_SL
-swapped  remap31710                                   AND2x2_ASAP7_75t_L -> AND2x2_ASAP7_75t_SL
-swapped  remap31711                                   AO21x1_ASAP7_75t_L -> AO21x1_ASAP7_75t_SL
-swapped  remap31996                                   XNOR2x2_ASAP7_75t_L -> XNOR2x2_ASAP7_75t_SL
-swapped  remap36826                                   NOR2x1_ASAP7_75t_L -> NOR2x1_ASAP7_75t_SL
-swapped  remap36828                                   OAI21x1_ASAP7_75t_L -> OAI21x1_ASAP7_75t_SL
-swapped  remap36940                                   AND3x4_ASAP7_75t_L -> AND3x4_ASAP7_75t_SL
-swapped  remap37416                                   AND3x1_ASAP7_75t_L -> AND3x1_ASAP7_75t_SL
-swapped  remap37571                                   OAI21x1_ASAP7_75t_L -> OAI21x1_ASAP7_75t_SL
-swapped  remap37572                                   OR2x6_ASAP7_75t_L -> OR2x6_ASAP7_75t_SL
-swapped  remap37598                                   AND2x2_ASAP7_75t_L -> AND2x2_ASAP7_75t_SL
-swapped  remap37599                                   AND2x4_ASAP7_75t_L -> AND2x4_ASAP7_75t_SL
+# mmc round2: 85 instances changed, 94 nets routed again
+swapped  _29772_                                      INVx3_ASAP7_75t_L -> INVx3_ASAP7_75t_SL
+swapped  _33280_                                      OR2x4_ASAP7_75t_L -> OR2x4_ASAP7_75t_SL
+swapped  _33379_                                      OA331x1_ASAP7_75t_L -> OA331x1_ASAP7_75t_SL
+swapped  _33385_                                      AO221x1_ASAP7_75t_L -> AO221x1_ASAP7_75t_SL
+swapped  _33391_                                      OA211x2_ASAP7_75t_L -> OA211x2_ASAP7_75t_SL
+swapped  _33408_                                      AO221x2_ASAP7_75t_L -> AO221x2_ASAP7_75t_SL
+swapped  _33417_                                      OAI21x1_ASAP7_75t_L -> OAI21x1_ASAP7_75t_SL
+swapped  _33504_                                      AND2x2_ASAP7_75t_L -> AND2x2_ASAP7_75t_SL
+swapped  _33522_                                      AOI21x1_ASAP7_75t_L -> AOI21x1_ASAP7_75t_SL
+swapped  _42741_                                      OR4x1_ASAP7_75t_L -> OR4x1_ASAP7_75t_SL
+swapped  _42763_                                      NOR2x1_ASAP7_75t_L -> NOR2x1_ASAP7_75t_SL
+swapped  _42770_                                      XNOR2x2_ASAP7_75t_L -> XNOR2x2_ASAP7_75t_SL
+swapped  _42772_                                      AO332x1_ASAP7_75t_L -> AO332x1_ASAP7_75t_SL
+removed  hold33295                                    HB3xp67_ASAP7_75t_R
+removed  hold33333                                    BUFx4f_ASAP7_75t_L
+removed  hold33373                                    HB2xp67_ASAP7_75t_R
+removed  hold33385                                    BUFx4f_ASAP7_75t_L
+removed  hold33392                                    HB2xp67_ASAP7_75t_R
+removed  hold33398                                    HB2xp67_ASAP7_75t_R
+removed  hold33411                                    HB2xp67_ASAP7_75t_R
+removed  hold33412                                    HB2xp67_ASAP7_75t_R
+removed  hold33420                                    BUFx4f_ASAP7_75t_L
+removed  hold33424                                    HB2xp67_ASAP7_75t_R
+removed  hold33425                                    HB2xp67_ASAP7_75t_R
+removed  hold33435                                    HB2xp67_ASAP7_75t_R
+removed  hold33453                                    HB1xp67_ASAP7_75t_R
+removed  hold33480                                    HB2xp67_ASAP7_75t_R
+removed  hold33513                                    HB3xp67_ASAP7_75t_R
+removed  hold33525                                    HB1xp67_ASAP7_75t_R
+removed  hold33553                                    HB1xp67_ASAP7_75t_R
+removed  hold33569                                    HB2xp67_ASAP7_75t_R
+removed  hold33582                                    HB2xp67_ASAP7_75t_R
+removed  hold33587                                    HB1xp67_ASAP7_75t_R
+removed  hold33592                                    BUFx4f_ASAP7_75t_L
+removed  hold33596                                    HB2xp67_ASAP7_75t_R
+removed  hold33597                                    HB1xp67_ASAP7_75t_R
+removed  hold33600                                    HB1xp67_ASAP7_75t_R
+removed  hold33611                                    HB1xp67_ASAP7_75t_R
+removed  hold33634                                    HB2xp67_ASAP7_75t_R
+removed  hold33637                                    HB1xp67_ASAP7_75t_R
+removed  hold33795                                    HB1xp67_ASAP7_75t_R
+removed  hold34434                                    HB2xp67_ASAP7_75t_R
+removed  hold42826                                    BUFx5_ASAP7_75t_R
+removed  hold42828                                    BUFx4f_ASAP7_75t_R
+removed  hold42844                                    BUFx5_ASAP7_75t_R
+removed  hold42854                                    BUFx5_ASAP7_75t_R
+removed  hold42856                                    BUFx5_ASAP7_75t_R
+removed  hold42864                                    BUFx5_ASAP7_75t_R
+removed  hold43021                                    BUFx8_ASAP7_75t_R
+removed  hold43933                                    BUFx4f_ASAP7_75t_R
+removed  hold44072                                    HB1xp67_ASAP7_75t_R
+removed  hold44122                                    HB1xp67_ASAP7_75t_R
+removed  hold46240                                    HB1xp67_ASAP7_75t_R
+removed  hold46354                                    HB1xp67_ASAP7_75t_R
+removed  hold46391                                    HB1xp67_ASAP7_75t_R
+removed  hold46402                                    HB1xp67_ASAP7_75t_R
+removed  hold46505                                    HB1xp67_ASAP7_75t_R
+removed  hold46526                                    HB1xp67_ASAP7_75t_R
+removed  hold46542                                    HB1xp67_ASAP7_75t_R
+removed  hold46669                                    HB2xp67_ASAP7_75t_R
+removed  hold46703                                    HB2xp67_ASAP7_75t_R
+removed  hold46728                                    HB2xp67_ASAP7_75t_R
+removed  hold46760                                    HB1xp67_ASAP7_75t_R
+removed  hold46765                                    HB1xp67_ASAP7_75t_R
+removed  hold46771                                    HB1xp67_ASAP7_75t_R
+removed  hold46775                                    HB1xp67_ASAP7_75t_R
+removed  hold46805                                    HB1xp67_ASAP7_75t_R
+removed  hold46814                                    HB1xp67_ASAP7_75t_R
+removed  hold46869                                    HB1xp67_ASAP7_75t_R
+removed  hold46895                                    HB2xp67_ASAP7_75t_R
+removed  hold46910                                    HB1xp67_ASAP7_75t_R
+removed  hold46977                                    HB1xp67_ASAP7_75t_R
+removed  hold47194                                    HB1xp67_ASAP7_75t_R
+removed  hold47259                                    HB1xp67_ASAP7_75t_R
+removed  hold47273                                    HB1xp67_ASAP7_75t_R
+removed  hold47282                                    HB1xp67_ASAP7_75t_R
+removed  hold47328                                    HB1xp67_ASAP7_75t_R
+removed  hold47394                                    HB1xp67_ASAP7_75t_R
+removed  hold47530                                    HB1xp67_ASAP7_75t_R
+swapped  rebuffer11163                                BUFx4f_ASAP7_75t_L -> BUFx4f_ASAP7_75t_SL
+swapped  rebuffer12662                                BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL
+swapped  remap28921                                   AO21x2_ASAP7_75t_L -> AO21x2_ASAP7_75t_SL
+swapped  remap28987                                   OAI21x1_ASAP7_75t_L -> OAI21x1_ASAP7_75t_SL
+swapped  remap28988                                   INVx4_ASAP7_75t_L -> INVx4_ASAP7_75t_SL
+swapped  remap31884                                   OR3x2_ASAP7_75t_L -> OR3x2_ASAP7_75t_SL

@@ -2,10 +2,9 @@
 
 puts [worst_paths 10]
 
-# Round 1 left four ends under 0 ps at SS: g_source[4].u_hold.offer_data[90], [89] and [86]
-# (-15.8 to -10.5 ps), whose hold cells stand ahead of the last gate before the register
-# rather than at its data pin, and u_translate1.offer_index[2] (-3.6 ps), a path through the
-# translator's adder with no hold cell on it. Hold at FF was +10.3 ps, on scan hops.
+# Round 1 left 15 ends under 0 ps at SS, from -18.0 ps: 14 offer_data registers of the bank
+# sources 0, 1, 4 and 5, whose hold cells stand ahead of the last gate before the register
+# rather than at its data pin, and one of u_translate0.offer_fields. Hold at FF was +9.2 ps.
 #
 # First the hold cells anywhere on the setup paths under 10 ps, where the worst hold at FF
 # through each keeps 25 ps without it.
