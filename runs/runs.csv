@@ -45,3 +45,8 @@ eco-top-15-2,mmc_1g,"same; ECO round 2 found no path under 15 ps and changed not
 eco-bank-1050-1,mmc_bank_1050,"eco-bank-11-1 netlist (the 1.0 GHz bank); ECO round 1 at 952.381 ps, timed in OpenROAD, changed nothing; working checkout at d0848fd",final,13.7,0.0,10.3,not measured,0,not read,not read,not read,eco.rst
 eco-top-1050-1,mmc_1050,"eco-top-15-1 netlist (the 1.0 GHz top), eco-bank-1050-1 views; ECO round 1 at 952.381 ps, 195 hold cells taken off late crossbar ends; working checkout at d0848fd",final,-15.8,-42.9,10.3,not measured,0,not read,not read,not read,eco.rst
 eco-top-1050-2,mmc_1050,"same; ECO round 2, 11 more hold cells out and 64 gates to SLVT; working checkout at d0848fd",final,10.4,0.0,10.3,not measured,0,not read,not read,not read,eco.rst
+top-15,mmc,"synthesis, 27,809 cells, 10,088 flops; release 1.3 RTL with the reset synchronizers; bank-11 views (release 1.2's bank); working checkout at 7e040d5",final,-2.2,-4.5,9.2,"220 tracks, 0 edges short",0,9005.7,70.5,6,release-1.3.rst
+eco-top-16-1,mmc_1g,"top-15 netlist, eco-bank-11-1 views; ECO round 1 at a 40 ps limit, 37 gates to LVT",final,-1.2,-1.2,9.2,not measured,0,not read,not read,not read,release-1.3.rst
+eco-top-16-2,mmc_1g,"same; ECO round 2, 302 LVT gates on paths under 15 ps to SLVT",final,23.1,0.0,9.2,not measured,0,not read,not read,not read,release-1.3.rst
+eco-top-1050-3,mmc_1050,"eco-top-16-2 netlist (the 1.0 GHz top), eco-bank-1050-1 views; ECO round 1 at 952.381 ps, 57 hold cells taken off 26 late crossbar ends",final,-18.0,-104.2,9.2,not measured,0,not read,not read,not read,release-1.3.rst
+eco-top-1050-4,mmc_1050,"same; ECO round 2, 66 more hold cells out and 19 gates to SLVT",final,10.7,0.0,9.2,not measured,0,not read,not read,not read,release-1.3.rst
