@@ -92,18 +92,24 @@ output is driven from a register.
 Changes in release 1.3
 ======================
 
-Release 1.3 adds the two-state option of each array slot to all three revisions. Setting
-CONTROL bit 3 of a slot makes every response of that slot return its state with bit 1
-cleared, so the units see only transparent (0) and opaque (1). The bit is written and read
-back with ``enable`` and ``index_size``, is 0 after a core reset, and takes effect at the
-slot's commit like them. A driver that never sets it sees the block of release 1.2.
+Release 1.3 adds the two-state option of each array slot. Setting CONTROL bit 3 of a slot
+makes every response of that slot return its state with bit 1 cleared, so the units see only
+transparent (0) and opaque (1). The bit is written and read back with ``enable`` and
+``index_size``, is 0 after a core reset, and takes effect at the slot's commit like them. A
+driver that never sets it sees the block of release 1.2.
+
+The AXI slave now reads the core reset through a synchronizer, and the slot registers read
+the slave's command through another, so a reset on either side ends every AXI transaction
+with exactly one response and never splits a commit between the top and the banks. The
+slave sees a core reset at the third ``axi_clk`` edge after ``rst_n`` falls. A command reaches
+the slot registers one ``clk`` edge later than in release 1.2, reads and staging writes are
+still answered at the same ``axi_clk`` edge, and the slave is ready for the next transaction
+one ``axi_clk`` cycle later (interface specification, section Resets).
 
 No port was added, removed or moved, and the abstract's pins are those of release 1.2. The
-state field of ``rsp0_data`` and ``rsp1_data`` (bits 1:0) is the only output whose function
-changed. The change was made by a functional ECO on the routed top of each revision, so the
-top's database, GDS, netlist, parasitics and timing models of every revision are new, while
-the banks' views are those of release 1.2. A chip that moves to release 1.3 must take all the
-top's views again.
+top of every revision was laid out again, so its database, GDS, netlist, parasitics and
+timing models are new, while the banks' views are those of release 1.2. A chip that moves to
+release 1.3 must take all the top's views again.
 
 Software
 ========
@@ -133,8 +139,7 @@ shift enable, all on the south edge. Chains 0 to 18 are clocked by ``clk`` and c
 ``axi_clk``. Chain j below 16 runs through two banks that face each other across the spine,
 and chains 16 to 19 hold the top's own flops. Every flop is a scan flop, and the clock gates
 pass the clock while ``scan_en`` is high. Each bank chain holds 4,436 flops, chains 16 to 18
-hold 3,332, 3,333 and 3,333 and chain 19 holds 82. Release 1.3 added its five registers to
-chains 16 to 18, which held 3,331 flops each before.
+hold 3,333 each and chain 19 holds 84.
 
 Placement and pins
 ==================
@@ -222,9 +227,6 @@ file                         content
 ``eco/round*``               for the 1g and 1050 revisions, the level's own ECO scripts and
                              change lists, as run (the 1050 revision's rounds follow the 1g
                              revision's, which its hand-off does not repeat)
-``change/``                  in the top's folder of every revision, the release 1.3 patch as
-                             applied (``two_state.tcl``) and the list of cells that it added,
-                             pins that it reconnected and nets that it routed again
 ``manifest.txt``             the sha256 of every file and the files that it comes from
 ===========================  ===============================================================
 
