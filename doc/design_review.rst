@@ -275,7 +275,9 @@ Release 1.3 plan review
 -----------------------
 
 The release 1.3 plan adds the two-state option of each array slot to the three signed-off tops
-by a functional ECO on their routed databases.
+by a functional ECO on their routed databases. Release 1.3 was then laid out again from its
+RTL, after the reset mends changed the top (``runs/release-1.3.rst``), so the rows below
+describe the functional ECO as it runs at commit 0925192, where its checks and runs stand.
 
 .. list-table::
    :header-rows: 1
