@@ -121,6 +121,7 @@ module mmc_tb_fabric
     if (mem_req_valid === 1'b1 && mem_req_ready && !scan_mode && !core_quiet()) begin
       check_request(mem_req_data);
       sector_requested_at[64'(mem_req_data[47:0])] = cycle;
+      sector_request_id[64'(mem_req_data[47:0])] = mem_req_data[55:48];
       outstanding.push_back('{mem_req_data[55:48], mem_req_data[47:0],
                               cycle + 64'($urandom_range(fill_delay_max, fill_delay_min))});
       fabric_requests++;

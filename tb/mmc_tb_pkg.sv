@@ -93,6 +93,7 @@ package mmc_tb_pkg;
   longint unsigned last_response_at [PORTS] = '{default: 0};
   longint unsigned slot_response_at [PORTS][SLOTS] = '{default: '{default: 0}};
   longint unsigned sector_requested_at [longint unsigned];
+  logic [7:0] sector_request_id [longint unsigned];
   longint unsigned fill_taken_at [longint unsigned];
   int wake_cases = 0;
   int wake_same_cycle_banks = 0;
@@ -1039,6 +1040,115 @@ package mmc_tb_pkg;
       wait_lookups("random special lines", 20000);
 
       deep_response_queues(base + 46'h100_0000);
+      merge_every_entry(base + 46'h400_0000);
+    endtask
+
+    // A merge into every tracker entry
+    // Four banks at a time each miss on 24 sectors of state bytes while the fills are held, so that all their entries
+    // are live, and each request tells the bench its sector's entry. The fills of half the entries are let through,
+    // and then a second lookup of each sector still held must merge into its entry and request nothing. The other
+    // half of the entries follows with new sectors. The index and descriptor lines sit in the other four banks, whose
+    // pools never fill, and are cached beforehand, so that the held banks see only their own state reads.
+    static task automatic merge_every_entry(logic [LINE_BITS-1:0] region);
+      logic [31:0] held [2][BANKS][MISS_ENTRIES];
+      logic [SECTOR_ADDRESS_BITS-1:0] sector [2][BANKS][MISS_ENTRIES];
+      logic [LINE_BITS-1:0] line;
+      logic [LINE_BITS-1:0] group_region;
+      logic [LINE_BITS-1:0] index_line;
+      logic [LINE_BITS-1:0] desc_line;
+      logic [ADDRESS_BITS-1:0] target;
+      logic [7:0] id;
+      bit [MISS_ENTRIES-1:0] seen;
+      int n;
+      int first;
+      int requests_before;
+      longint unsigned start;
+
+      for (int group = 0; group < 2; group++) begin
+        first = 4 * group;
+        group_region = region + (LINE_BITS'(group) << 20);
+        index_line = group_region + 46'h100;
+        desc_line = group_region + 46'h200;
+        aim_slots(index_line, desc_line, group_region + 46'h1000, 46'h800);
+
+        // Lookup n reads its index and descriptor outside the group, and its state byte in one of six lines of its
+        // bank, each line in a set of its own
+        n = 0;
+        for (int half = 0; half < 2; half++)
+          for (int b = first; b < first + 4; b++)
+            for (int k = 0; k < MISS_ENTRIES; k++) begin
+              while (line_bank(index_line + LINE_BITS'(n / 32)) / 4 == 3'(group)
+                     || line_bank(desc_line + LINE_BITS'(n / 16)) / 4 == 3'(group))
+                n++;
+              line = region_line(aimed_slot.data_base[ADDRESS_BITS-1:7], 16 + 6 * half + k / 4, b);
+              if (line_bank(line) != 3'(b))
+                fail("merge line outside its bank");
+              target = {line, 7'd0} + 53'(32 * (k % 4)) + 53'($urandom_range(31));
+              sector[half][b][k] = target[ADDRESS_BITS-1:5];
+              held[half][b][k] = aim_lookup(n, target);
+              n++;
+            end
+
+        // Warm-up, a quarter of the lookups at a time
+        for (int half = 0; half < 2; half++)
+          for (int quarter = 0; quarter < 2; quarter++) begin
+            for (int k = 12 * quarter; k < 12 * quarter + 12; k++)
+              for (int b = first; b < first + 4; b++)
+                request((k + b) % 2, WARM_SLOT, held[half][b][k], 0);
+            wait_lookups("merge warm-up", 4000);
+          end
+
+        for (int half = 0; half < 2; half++) begin
+          // Every entry live
+          fill_hold = 1'b1;
+          for (int k = 0; k < MISS_ENTRIES; k++)
+            for (int b = first; b < first + 4; b++)
+              request((k + b) % 2, AIMED_SLOT, held[half][b][k], 0);
+          wait_accepted("every tracker entry live", 4000);
+          start = cycle;
+          while (fabric_outstanding < 4 * MISS_ENTRIES) begin
+            @(clock_rise);
+            if (cycle - start > 400)
+              fail($sformatf("%0d of the %0d missed sectors requested", fabric_outstanding, 4 * MISS_ENTRIES));
+          end
+          for (int b = first; b < first + 4; b++) begin
+            seen = '0;
+            for (int k = 0; k < MISS_ENTRIES; k++) begin
+              id = sector_request_id[64'(sector[half][b][k])];
+              if (int'(id[7:5]) != b)
+                fail($sformatf("sector of bank %0d requested with id %02h", b, id));
+              seen[id[4:0]] = 1'b1;
+            end
+            if (seen != '1)
+              fail($sformatf("bank %0d requested its %0d sectors with entries %06h", b, MISS_ENTRIES, seen));
+          end
+
+          // Half of the fills through, then a second lookup into each entry still live
+          for (int b = first; b < first + 4; b++)
+            for (int k = 0; k < MISS_ENTRIES; k++)
+              if (sector_request_id[64'(sector[half][b][k])][4:0] / 12 == 5'(half))
+                fill_pass.push_back(sector[half][b][k]);
+          start = cycle;
+          while (lookups_open() > 4 * 12) begin
+            @(clock_rise);
+            if (cycle - start > 2000)
+              fail($sformatf("merge into every entry: %0d lookups open after the fills of half the entries",
+                             lookups_open()));
+          end
+          requests_before = fabric_requests;
+          for (int k = 0; k < MISS_ENTRIES; k++)
+            for (int b = first; b < first + 4; b++)
+              if (sector_request_id[64'(sector[half][b][k])][4:0] / 12 != 5'(half))
+                request((k + b + 1) % 2, AIMED_SLOT, held[half][b][k], 0);
+          wait_accepted("merges into every entry", 4000);
+          tick(60);
+          if (fabric_requests != requests_before)
+            fail($sformatf("%0d sectors requested by lookups that should have merged into their entries",
+                           fabric_requests - requests_before));
+          fill_hold = 1'b0;
+          wait_lookups("merges into every entry", 4000);
+        end
+      end
     endtask
 
     // Wake-up timing of a victim waiter
@@ -1380,7 +1490,10 @@ package mmc_tb_pkg;
         fail($sformatf("%0d sectors requested again on a reread of lines just filled", fabric_requests - requests_before));
     endtask
 
+    typedef logic [BANKS-1:0][LINE_BITS-1:0] lines_t;
+
     static task automatic run_special();
+      lines_t size_lines;
       slot_t wide;
       slot_t narrow;
       slot_t off;
@@ -1401,6 +1514,7 @@ package mmc_tb_pkg;
       configure_slot(2, off, 1'b0);
       configure_slot(3, make_slot(1'b1, 1'b1, 53'h1f_ffff_ffff_fff0, 32'hffff_fffc, 53'h1f_ffff_ffff_ff00,
                                   53'h1f_ffff_ff00_0000), 1'b0);
+      size_lines = index_size_lines(base + 46'h6000);
 
       // Index values of every kind at triangles 0 to 15
       for (int k = 0; k < 16; k++) begin
@@ -1476,6 +1590,49 @@ package mmc_tb_pkg;
         request(1, $urandom_range(1), $urandom_range(4095), MICRO_BITS'($urandom()));
       end
       wait_lookups("one bank with misses", 20000);
+
+      index_sizes(size_lines);
+    endtask
+
+    // One line per bank whose 32-bit words hold two special 16-bit indices (-1 and -2, or -3 and -4) and read as a
+    // 32-bit index that is negative but not special. A 16-bit slot answers 0 to 3 at the four halves of two words,
+    // where a 32-bit read would answer 3 at each, and a 32-bit slot answers 3, where a 16-bit read would give 0 or 2.
+    static function automatic lines_t index_size_lines(logic [LINE_BITS-1:0] region);
+      lines_t lines;
+      for (int b = 0; b < BANKS; b++) begin
+        lines[b] = region + LINE_BITS'(16 * b);
+        while (line_bank(lines[b]) != 3'(b))
+          lines[b]++;
+        for (int w = 0; w < 32; w++)
+          write_bytes({lines[b], 7'd0} + 53'(4 * w), (w % 2 == 0) ? 64'hfffe_ffff : 64'hfffc_fffd, 4);
+      end
+      return lines;
+    endfunction
+
+    // Index size of every slot in every bank's shadow copy
+    // Each slot reads the lines in both sizes, so that every copy is seen at 0 and at 1.
+    static task automatic index_sizes(lines_t lines);
+      slot_t sized [SLOTS];
+      int port;
+
+      for (int size = 0; size < 2; size++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          sized[s] = make_slot(1'b1, 1'(size), {lines[0] & ~LINE_BITS'(32'hffff), 7'd0} | 53'(s), $urandom(),
+                               random_address(), random_address());
+          post_slot(s, sized[s], 1'b0);
+        end
+        wait_registers($sformatf("slots with index size %0d", size), 20000);
+        port = 0;
+        for (int b = 0; b < BANKS; b++)
+          for (int s = 0; s < SLOTS; s++)
+            for (int w = 0; w < 4; w++)
+              for (int half = 0; half < 2 - size; half++) begin
+                request(port, s, triangle_at(sized[s], {lines[b], 7'd0} + 53'(4 * (w + 8 * s) + 2 * half)),
+                        MICRO_BITS'($urandom()));
+                port = 1 - port;
+              end
+        wait_lookups($sformatf("index size %0d in every bank", size), 8000);
+      end
     endtask
 
     static task automatic run_commit();
