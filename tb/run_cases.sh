@@ -21,6 +21,8 @@ two_state_clear_removed              rtl/top/mmc_response_merge.sv  top:two_stat
 two_state_other_slot                 rtl/top/mmc_response_merge.sv  top:two_state   expected one of
 two_state_strobe_ignored             rtl/top/mmc_slot_registers.sv  top:two_state   expected 0x0000000b
 two_state_reset_lost                 rtl/top/mmc_slot_registers.sv  top:two_state   expected 0x00000000
+shadow_index_size_inverted           rtl/bank/mmc_bank_shadow.sv    top:special     expected one of
+tracker_entry_22_merge_lost          rtl/bank/mmc_bank_tracker.sv   top:misses      requested again while the first request is outstanding
 "
 
 failed=0
