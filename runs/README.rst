@@ -50,13 +50,15 @@ The records below explain the runs that decided something.
   delay cell fixes of release 1.1, and the counts before and after.
 * ``eco-correlation.rst``: why the ECO stage read the 1.0 GHz top 12 ps kinder than
   sign-off, and the OpenROAD extraction and timing that the 1,050 MHz rounds read instead.
-* ``change.rst``: release 1.3's two-state option, added to the three released tops by a
-  functional ECO on their routed databases, with the released layouts rebuilt from the
-  committed release 1.2 netlist first.
+* ``change.rst``: the two-state option, added to release 1.2's three tops by a functional
+  ECO on their routed databases, as it runs at commit 0925192.
+* ``release-1.3.rst``: release 1.3's reset crossings, scan-shift assertions and throughput
+  on every arrangement of spread streams, and its new layouts.
 
-The pictures are drawn from release 1.1's layouts (the clean build at 5cda9d2, which the
-build at d09588e repeated) by the layout flow's picture targets. They show each level after
-its last placement stage: the bank
+The pictures are drawn by the layout flow's picture targets, the bank's from release 1.1's
+layouts (the clean build at 5cda9d2, which the build at d09588e repeated and whose bank
+release 1.3 keeps) and the top's from release 1.3's (the build at 7e040d5). They show each
+level after its last placement stage: the bank
 (``mmc_bank_placed.png``, SRAMs in green, the hatched strips kept at low density for
 hold buffers) and the top (``mmc_placed.png``, the spine's cells between the eight
 banks). ``mmc_bank_routed.png`` shows the routed bank on M3, M4 and M6, and
