@@ -168,3 +168,52 @@ gates to LVT, +42.0 ps). The 1,050 MHz top started at -28.7 ps in OpenROAD's rea
 second 66 more hold cells and 19 gates to SLVT, to +10.7 ps at SS with hold +9.2 ps at FF,
 478 changes since the base (0.89%) and 321 SLVT cells (0.6%). The bank needed none (+13.3 ps).
 Every round's netlist is equivalent to the base's.
+
+Mutant survivors
+----------------
+
+The sign-off runs' mutant draws on the RTL and bench at b5a04b4 left two survivors besides
+the two known ones (top 25 and bank 12, README section Open items): in the top's draw,
+mutant 6 inverts bank 6's shadow copy of slot 3's index size, and in the bank's draw, mutant
+24 holds tracker entry 22's live bit at 0 in the same-sector compare. The bench caught
+neither, since slot 3 was enabled only for its wrap-around case, whose index lines lie in
+banks 7 and 0, and no run kept more than 22 sectors in flight in one bank while a second
+lookup of one of them arrived.
+
+At c700489 the ``special`` run reads lines of 16-bit special indices, which read as
+negative 32-bit indices, through every slot in every bank with both index sizes, and the
+``misses`` run fills all 24 tracker entries of four banks at a time with the fills held, then
+merges a second lookup into each entry. Each new check refuses its mutation as a bench case
+(``shadow_index_size_inverted``, ``tracker_entry_22_merge_lost``), and the draws
+(``--only mutants``) caught 29 of 30 and 20 of 20 control in each level, with only the two
+known survivors left. The twelve runs take about 9.3 s together in Verilator.
+
+Flat timing through the banks
+-----------------------------
+
+The own checks ``flat-timing`` (base) and the flat sessions of both revisions, read on the
+build at 7e040d5 with the banks' netlists and parasitics (the revisions' sessions run by
+hand with the make file's settings, ``flow/mmc/flat.tcl``, while the 1,050 MHz top's sign-off
+read its folder):
+
+========  ==========  ==========================  ================  =================
+revision  period      setup at SS, judged         hold at FF        verdict
+========  ==========  ==========================  ================  =================
+base      1041.665    -21.4 ps (-41.0 at 1000)    +9.2 ps           FLAT FAIL
+1.0 GHz   1000        -42.3 ps                    +9.2 ps           FLAT FAIL
+1,050     952.381     +0.0 ps (+22.4 at 1000)     +9.2 ps           FLAT PASS
+========  ==========  ==========================  ================  =================
+
+The failing paths run from a source's offer request registers through the destination's
+arbiter, the grant's fan-out and the access multiplexer into a bank's input register, for
+example ``g_source[4].u_hold.offer_descriptor[1]`` to ``u_bank1/access[95]`` at 1.0 GHz, with
+about 140 ps of repeated wire ahead of the arbiter, 120 ps of grant fan-out buffers and 90 ps
+of wire to the bank. The crossbar forward path from the offer data (+61.3 ps at 1.0 GHz) and
+the grant loop (+33.4 ps) pass. Sign-off, which times the top against the bank's Liberty
+views, reads these paths 50 to 60 ps kinder than flat timing does (+28.9 ps at the base,
++17.7 ps at 1.0 GHz). The 1,050 MHz rounds, which read their timing in OpenROAD and take the
+hold cells off the crossbar's late paths, recovered 65 ps on them, so only that revision
+passes (+22.4 ps at 1000 ps, against -42.3 ps for the 1.0 GHz top). Release 1.2's base and
+1.0 GHz tops passed flat timing at +37.8 and +18.8 ps. Why the new top spends more on these
+paths was not traced.
+

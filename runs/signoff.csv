@@ -32,21 +32,23 @@ mmc_1050,synth_cells,27865
 mmc_1050,timed_endpoints,48518
 mmc_1050,wire_length_um,1.36145e+06
 mmc_1g,bench_hit_latency_cycles,19
-mmc_1g,bench_lookups_per_cycle,2
-mmc_1g,bench_lookups_per_cycle_random,1.526
-mmc_1g,cell_area_um2,8564.26
+mmc_1g,bench_lookups_per_cycle,1.064
+mmc_1g,bench_lookups_per_cycle_random,1.49
+mmc_1g,bench_power_from_ns,1177.2
+mmc_1g,bench_power_to_ns,1976.41
+mmc_1g,cell_area_um2,9005.67
 mmc_1g,core_area_um2,65840.1
 mmc_1g,die_area_um2,229932
 mmc_1g,excepted_endpoints,20
 mmc_1g,exceptions,6
-mmc_1g,hold_slack_ns,0.010255
+mmc_1g,hold_slack_ns,0.009163
 mmc_1g,max_delays_ns,11
 mmc_1g,period_ns,1
-mmc_1g,power_mw,526.128
-mmc_1g,setup_slack_ns,0.021448
-mmc_1g,synth_cells,27865
-mmc_1g,timed_endpoints,48518
-mmc_1g,wire_length_um,1.36175e+06
+mmc_1g,power_mw,534.981
+mmc_1g,setup_slack_ns,0.017737
+mmc_1g,synth_cells,27801
+mmc_1g,timed_endpoints,48550
+mmc_1g,wire_length_um,1.3616e+06
 mmc_bank,bench_hit_latency_cycles,19
 mmc_bank,bench_lookups_per_cycle,1.064
 mmc_bank,bench_lookups_per_cycle_random,1.49
