@@ -214,6 +214,13 @@ views, reads these paths 50 to 60 ps kinder than flat timing does (+28.9 ps at t
 +17.7 ps at 1.0 GHz). The 1,050 MHz rounds, which read their timing in OpenROAD and take the
 hold cells off the crossbar's late paths, recovered 65 ps on them, so only that revision
 passes (+22.4 ps at 1000 ps, against -42.3 ps for the 1.0 GHz top). Release 1.2's base and
-1.0 GHz tops passed flat timing at +37.8 and +18.8 ps. Why the new top spends more on these
-paths was not traced.
+1.0 GHz tops passed flat timing at +37.8 and +18.8 ps.
+
+Release 1.2's top, built again from 7977b82 in a scratch checkout beside this one (``make
+top-final``), repeated its run ``top-14`` (+30.9 ps at 1000 ps). The two tops differ first at
+the clock tree. Placement ends alike (53,004 and 53,112 instances, +86.5 and +81.5 ps before
+the tree), but after the tree the repair that follows it found 88 endpoints short of setup
+and 2,960 short of hold on the new top, against 4 and 658 on release 1.2's, and the tree
+itself has 553 clock buffers against 602. Why the new netlist gets that tree was not traced
+further.
 

@@ -16,21 +16,23 @@ mmc,synth_cells,27865
 mmc,timed_endpoints,48518
 mmc,wire_length_um,1.36175e+06
 mmc_1050,bench_hit_latency_cycles,19
-mmc_1050,bench_lookups_per_cycle,2
-mmc_1050,bench_lookups_per_cycle_random,1.526
-mmc_1050,cell_area_um2,8551.69
+mmc_1050,bench_lookups_per_cycle,1.064
+mmc_1050,bench_lookups_per_cycle_random,1.49
+mmc_1050,bench_power_from_ns,1177.2
+mmc_1050,bench_power_to_ns,1976.41
+mmc_1050,cell_area_um2,8996.97
 mmc_1050,core_area_um2,65840.1
 mmc_1050,die_area_um2,229932
 mmc_1050,excepted_endpoints,20
 mmc_1050,exceptions,6
-mmc_1050,hold_slack_ns,0.010255
+mmc_1050,hold_slack_ns,0.009163
 mmc_1050,max_delays_ns,10.9524
 mmc_1050,period_ns,0.952381
-mmc_1050,power_mw,539.302
-mmc_1050,setup_slack_ns,0.010442
-mmc_1050,synth_cells,27865
-mmc_1050,timed_endpoints,48518
-mmc_1050,wire_length_um,1.36145e+06
+mmc_1050,power_mw,548.594
+mmc_1050,setup_slack_ns,0.010742
+mmc_1050,synth_cells,27801
+mmc_1050,timed_endpoints,48550
+mmc_1050,wire_length_um,1.36132e+06
 mmc_1g,bench_hit_latency_cycles,19
 mmc_1g,bench_lookups_per_cycle,1.064
 mmc_1g,bench_lookups_per_cycle_random,1.49

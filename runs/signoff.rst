@@ -405,3 +405,57 @@ clean build repeated), drew 463 windows each and found no judged marker (``drc 3
 passed``, in 3,697 and 2,336 s). With the clean build's run, the three draws covered 917 of
 the 2,312 windows and 45 of the 46 that hold the top's changes since the base (274 of the 275
 instances); window (16, 14), holding one removed hold cell, was in none of them.
+
+Release 1.3
+-----------
+
+Release 1.3's runs are level by level on the working build at 7e040d5, whose layouts they
+read, with the bench and configurations of the commit named, and not one ``make signoff``
+from a clean checkout. Each run of the figure checks with ``--record`` wrote its rows, and
+each bank then ran again with ``--release``, the 1.0 GHz and 1,050 MHz banks with their own
+``--out`` so that the tops' ``levels`` kept reading the ``--record`` runs' reports. The bench
+gained two checks at c700489, during the tops' runs (section Mutant survivors of
+``runs/release-1.3.rst``). The three banks' ``--record`` runs, at 5048525::
+
+    SIGNOFF PASS mmc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup 0.062578 ns, hold 0.010277 ns, 62.71 mW, drop 0.72329 %
+    SIGNOFF PASS mmc_bank_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    setup 0.052873 ns, hold 0.010277 ns, 63.95 mW, drop 0.74 %
+    SIGNOFF PASS mmc_bank_1050: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    setup 0.013748 ns, hold 0.010277 ns, 65.51 mW, drop 0.76086 %
+
+The banks' ``--release`` runs, ``mmc_bank`` at b5a04b4 and the others at 56da0db, each with
+its ``record`` check comparing its figures with the rows above::
+
+    SIGNOFF PASS mmc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mmc_bank_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mmc_bank_1050: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The tops' ``--record`` runs, ``mmc`` and ``mmc_1g`` at b5a04b4 and ``mmc_1050`` at 56da0db.
+A ``--release`` run of a top can't pass while its throughput goal is open, so none was
+made::
+
+    SIGNOFF FAIL mmc (not signed off): 27 passed; failed: levels; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+    setup 0.028902 ns, hold 0.009163 ns, drc 5,237 s, 0 judged markers on 463 of 2,312 windows
+    levels          fail mmc_bank: no run of its own has judged this GDS
+    goals           fail bench_lookups_per_cycle: 1.064 (at least 1.8) [open]
+
+    SIGNOFF OPEN mmc_1g (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+    setup 0.017737 ns, hold 0.009163 ns, 534.98 mW, drop 1.6263 %, drc 4,353 s, 0 judged
+    markers on 463 of 2,312 windows
+
+    SIGNOFF OPEN mmc_1050 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+    setup 0.010742 ns, hold 0.009163 ns, 548.59 mW, drop 1.666 %, drc 6,498 s, 0 judged
+    markers on 463 of 2,312 windows, mutants 30 of 30 and 20 of 20 on the bench of c700489
+
+The bank's report lists the digests of its inputs, and two of them, ``tb/mmc_tb_pkg.sv`` and
+``tb/mmc_tb_fabric.sv``, no longer matched the checkout when the base top's ``levels`` ran,
+since the bench changed at c700489 during the run. The check failed, and the top's power
+(22.39 mW, the top alone) and drop left the banks out. Its rows were not taken into
+``runs/signoff.csv``, which holds release 1.2's rows for ``mmc``. Earlier runs of the tops did
+not finish or were not judged: a first ``mmc`` run was stopped when ``drc`` and ``lvs`` found
+no top GDS (``make eco-top`` does not write the base top's, and the commands of ``make
+top-final`` wrote it then), a second failed ``levels`` after a bank run had emptied the bank's folder, and two
+runs of ``mmc_1g`` and one of ``mmc_1050`` were stopped by the machine running out of memory
+with four or five sign-off runs side by side.
+
