@@ -72,6 +72,6 @@ logic cell as a grey dot. ``make eco-1050-maps`` draws them (``flow/eco/change_m
 the working checkout at d0848fd, whose final DEFs the clean build at 7977b82 repeated.
 
 ``mmc_two_state.png``, ``mmc_1g_two_state.png`` and ``mmc_1050_two_state.png`` map the 56
-cells that the release 1.3 change adds to each top (magenta), against the top as released.
-``make change-maps`` draws them with ``--added`` from the changed tops of the working checkout
-at 9653743.
+cells that the two-state functional ECO adds to each of release 1.2's tops (magenta), against
+the top as released. ``make change-maps`` draws them at commit 0925192, from the changed tops
+of the working checkout at 9653743. The ``*_1050_changes.png`` maps are release 1.2's rounds.
