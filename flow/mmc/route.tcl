@@ -85,6 +85,23 @@ puts "route: $removed AXI delay stages taken out"
 # alone). The constraints are read again once hold is repaired.
 set_output_delay {*}[at_mean_arrival clk] -min -30 \
   [get_ports {req0_ready req1_ready rsp0_valid rsp0_data rsp1_valid rsp1_data mem_req_valid mem_req_data mem_fill_ready scan_out}]
+
+# While hold is repaired, outputs on clk are also required as early as flat timing requires
+# them. Flat timing takes the reference of an output's setup at the early latency of a bank
+# register near the block's mean arrival, with no pessimism removal, where the top's own
+# timing takes one of its own registers and removes the pessimism of the shared tree:
+# mem_req_valid read +29.2 ps alone and -41.0 ps flat at 1000 ps (release 1.3's first base),
+# after this repair had put two delay cells on the part of its path that the late reset
+# path shares. The repair keeps 7 ps of setup slack in this reading, so it pads such an
+# output only where setup can pay for it. The scan outputs take 20 ps: scan_out[19] is
+# launched on axi_clk, whose registers share less of the tree with the top's own reference,
+# and flat timing read it 14 ps harsher than the top alone.
+set period [get_property [get_clocks clk] period]
+set_output_delay {*}[at_mean_arrival clk] -max [expr {0.4 * $period + 70}] \
+  [get_ports {req0_ready req1_ready rsp0_valid rsp0_data rsp1_valid rsp1_data}]
+set_output_delay {*}[at_mean_arrival clk] -max [expr {0.5 * $period + 70}] \
+  [get_ports {mem_req_valid mem_req_data mem_fill_ready}]
+set_output_delay {*}[at_mean_arrival clk] -max [expr {0.5 * $period + 20}] [get_ports scan_out]
 repair_hold route 8
 read_sdc_checked $sdc
 set_propagated_clock [all_clocks]
