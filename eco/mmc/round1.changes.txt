@@ -1,4 +1,4 @@
-# mmc round1: 37 instances changed, 142 nets routed again
+# mmc round1: 35 instances changed, 138 nets routed again
 swapped  _38612_                                      OR3x1_ASAP7_75t_R -> OR3x1_ASAP7_75t_L
 swapped  _38613_                                      OA222x2_ASAP7_75t_R -> OA222x2_ASAP7_75t_L
 swapped  _39703_                                      OA222x2_ASAP7_75t_R -> OA222x2_ASAP7_75t_L
@@ -33,6 +33,4 @@ swapped  _41492_                                      AO221x1_ASAP7_75t_R -> AO2
 swapped  _41523_                                      AO221x1_ASAP7_75t_R -> AO221x1_ASAP7_75t_L
 swapped  _41702_                                      OAI21x1_ASAP7_75t_R -> OAI21x1_ASAP7_75t_L
 swapped  _41703_                                      AO21x1_ASAP7_75t_R -> AO21x1_ASAP7_75t_L
-swapped  rebuffer21672                                BUFx3_ASAP7_75t_R -> BUFx3_ASAP7_75t_L
-swapped  rebuffer22519                                BUFx16f_ASAP7_75t_R -> BUFx16f_ASAP7_75t_L
 swapped  remap41490                                   OAI21x1_ASAP7_75t_R -> OAI21x1_ASAP7_75t_L

@@ -1,4 +1,4 @@
-# mmc round1: 57 instances changed, 26 nets routed again
+# mmc round1: 52 instances changed, 24 nets routed again
 removed  hold33391                                    HB2xp67_ASAP7_75t_R
 removed  hold33560                                    HB1xp67_ASAP7_75t_R
 removed  hold33604                                    HB1xp67_ASAP7_75t_R
@@ -6,7 +6,6 @@ removed  hold33623                                    HB1xp67_ASAP7_75t_R
 removed  hold33624                                    HB1xp67_ASAP7_75t_R
 removed  hold33657                                    HB3xp67_ASAP7_75t_R
 removed  hold33660                                    HB1xp67_ASAP7_75t_R
-removed  hold33709                                    HB1xp67_ASAP7_75t_R
 removed  hold33711                                    HB1xp67_ASAP7_75t_R
 removed  hold33718                                    HB3xp67_ASAP7_75t_R
 removed  hold43947                                    BUFx4f_ASAP7_75t_R
@@ -26,15 +25,12 @@ removed  hold46398                                    HB1xp67_ASAP7_75t_R
 removed  hold46444                                    HB1xp67_ASAP7_75t_R
 removed  hold46464                                    HB1xp67_ASAP7_75t_R
 removed  hold46483                                    HB1xp67_ASAP7_75t_R
-removed  hold46533                                    HB1xp67_ASAP7_75t_R
-removed  hold46721                                    HB2xp67_ASAP7_75t_R
 removed  hold46755                                    HB1xp67_ASAP7_75t_R
 removed  hold46781                                    HB1xp67_ASAP7_75t_R
 removed  hold46798                                    HB1xp67_ASAP7_75t_R
 removed  hold46818                                    HB1xp67_ASAP7_75t_R
 removed  hold46821                                    HB1xp67_ASAP7_75t_R
 removed  hold46831                                    HB1xp67_ASAP7_75t_R
-removed  hold46849                                    HB1xp67_ASAP7_75t_R
 removed  hold46866                                    HB1xp67_ASAP7_75t_R
 removed  hold46868                                    HB1xp67_ASAP7_75t_R
 removed  hold46877                                    HB1xp67_ASAP7_75t_R
@@ -44,15 +40,14 @@ removed  hold46905                                    HB2xp67_ASAP7_75t_R
 removed  hold47169                                    HB2xp67_ASAP7_75t_R
 removed  hold47173                                    HB2xp67_ASAP7_75t_R
 removed  hold47189                                    HB2xp67_ASAP7_75t_R
-removed  hold47225                                    HB1xp67_ASAP7_75t_R
-removed  hold47240                                    HB1xp67_ASAP7_75t_R
-removed  hold47285                                    HB1xp67_ASAP7_75t_R
-removed  hold47306                                    HB1xp67_ASAP7_75t_R
-removed  hold47313                                    HB1xp67_ASAP7_75t_R
-removed  hold47324                                    HB1xp67_ASAP7_75t_R
+removed  hold47224                                    HB1xp67_ASAP7_75t_R
+removed  hold47239                                    HB1xp67_ASAP7_75t_R
+removed  hold47305                                    HB1xp67_ASAP7_75t_R
+removed  hold47312                                    HB1xp67_ASAP7_75t_R
+removed  hold47323                                    HB1xp67_ASAP7_75t_R
+removed  hold47348                                    HB1xp67_ASAP7_75t_R
 removed  hold47349                                    HB1xp67_ASAP7_75t_R
-removed  hold47350                                    HB1xp67_ASAP7_75t_R
-removed  hold47361                                    HB1xp67_ASAP7_75t_R
-removed  hold47366                                    HB1xp67_ASAP7_75t_R
-removed  hold47389                                    HB1xp67_ASAP7_75t_R
-removed  hold47415                                    HB4xp67_ASAP7_75t_R
+removed  hold47360                                    HB1xp67_ASAP7_75t_R
+removed  hold47365                                    HB1xp67_ASAP7_75t_R
+removed  hold47388                                    HB1xp67_ASAP7_75t_R
+removed  hold47414                                    HB4xp67_ASAP7_75t_R

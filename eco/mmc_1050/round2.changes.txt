@@ -1,4 +1,4 @@
-# mmc round2: 85 instances changed, 94 nets routed again
+# mmc round2: 82 instances changed, 94 nets routed again
 swapped  _29772_                                      INVx3_ASAP7_75t_L -> INVx3_ASAP7_75t_SL
 swapped  _33280_                                      OR2x4_ASAP7_75t_L -> OR2x4_ASAP7_75t_SL
 swapped  _33379_                                      OA331x1_ASAP7_75t_L -> OA331x1_ASAP7_75t_SL
@@ -12,7 +12,6 @@ swapped  _42741_                                      OR4x1_ASAP7_75t_L -> OR4x1
 swapped  _42763_                                      NOR2x1_ASAP7_75t_L -> NOR2x1_ASAP7_75t_SL
 swapped  _42770_                                      XNOR2x2_ASAP7_75t_L -> XNOR2x2_ASAP7_75t_SL
 swapped  _42772_                                      AO332x1_ASAP7_75t_L -> AO332x1_ASAP7_75t_SL
-removed  hold33295                                    HB3xp67_ASAP7_75t_R
 removed  hold33333                                    BUFx4f_ASAP7_75t_L
 removed  hold33373                                    HB2xp67_ASAP7_75t_R
 removed  hold33385                                    BUFx4f_ASAP7_75t_L
@@ -39,6 +38,7 @@ removed  hold33600                                    HB1xp67_ASAP7_75t_R
 removed  hold33611                                    HB1xp67_ASAP7_75t_R
 removed  hold33634                                    HB2xp67_ASAP7_75t_R
 removed  hold33637                                    HB1xp67_ASAP7_75t_R
+removed  hold33709                                    HB1xp67_ASAP7_75t_R
 removed  hold33795                                    HB1xp67_ASAP7_75t_R
 removed  hold34434                                    HB2xp67_ASAP7_75t_R
 removed  hold42826                                    BUFx5_ASAP7_75t_R
@@ -49,10 +49,9 @@ removed  hold42856                                    BUFx5_ASAP7_75t_R
 removed  hold42864                                    BUFx5_ASAP7_75t_R
 removed  hold43021                                    BUFx8_ASAP7_75t_R
 removed  hold43933                                    BUFx4f_ASAP7_75t_R
+removed  hold43951                                    BUFx4f_ASAP7_75t_R
 removed  hold44072                                    HB1xp67_ASAP7_75t_R
 removed  hold44122                                    HB1xp67_ASAP7_75t_R
-removed  hold46240                                    HB1xp67_ASAP7_75t_R
-removed  hold46354                                    HB1xp67_ASAP7_75t_R
 removed  hold46391                                    HB1xp67_ASAP7_75t_R
 removed  hold46402                                    HB1xp67_ASAP7_75t_R
 removed  hold46505                                    HB1xp67_ASAP7_75t_R
@@ -60,6 +59,7 @@ removed  hold46526                                    HB1xp67_ASAP7_75t_R
 removed  hold46542                                    HB1xp67_ASAP7_75t_R
 removed  hold46669                                    HB2xp67_ASAP7_75t_R
 removed  hold46703                                    HB2xp67_ASAP7_75t_R
+removed  hold46721                                    HB2xp67_ASAP7_75t_R
 removed  hold46728                                    HB2xp67_ASAP7_75t_R
 removed  hold46760                                    HB1xp67_ASAP7_75t_R
 removed  hold46765                                    HB1xp67_ASAP7_75t_R
@@ -70,14 +70,11 @@ removed  hold46814                                    HB1xp67_ASAP7_75t_R
 removed  hold46869                                    HB1xp67_ASAP7_75t_R
 removed  hold46895                                    HB2xp67_ASAP7_75t_R
 removed  hold46910                                    HB1xp67_ASAP7_75t_R
-removed  hold46977                                    HB1xp67_ASAP7_75t_R
-removed  hold47194                                    HB1xp67_ASAP7_75t_R
-removed  hold47259                                    HB1xp67_ASAP7_75t_R
-removed  hold47273                                    HB1xp67_ASAP7_75t_R
-removed  hold47282                                    HB1xp67_ASAP7_75t_R
-removed  hold47328                                    HB1xp67_ASAP7_75t_R
-removed  hold47394                                    HB1xp67_ASAP7_75t_R
-removed  hold47530                                    HB1xp67_ASAP7_75t_R
+removed  hold47258                                    HB1xp67_ASAP7_75t_R
+removed  hold47272                                    HB1xp67_ASAP7_75t_R
+removed  hold47281                                    HB1xp67_ASAP7_75t_R
+removed  hold47327                                    HB1xp67_ASAP7_75t_R
+removed  hold47393                                    HB1xp67_ASAP7_75t_R
 swapped  rebuffer11163                                BUFx4f_ASAP7_75t_L -> BUFx4f_ASAP7_75t_SL
 swapped  rebuffer12662                                BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL
 swapped  remap28921                                   AO21x2_ASAP7_75t_L -> AO21x2_ASAP7_75t_SL

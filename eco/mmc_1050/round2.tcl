@@ -2,7 +2,7 @@
 
 puts [worst_paths 10]
 
-# Round 1 left 15 ends under 0 ps at SS, from -18.0 ps: 14 offer_data registers of the bank
+# Round 1 left 14 ends under 0 ps at SS, from -18.4 ps: 13 offer_data registers of the bank
 # sources 0, 1, 4 and 5, whose hold cells stand ahead of the last gate before the register
 # rather than at its data pin, and one of u_translate0.offer_fields. Hold at FF was +9.2 ps.
 #
