@@ -57,7 +57,7 @@ The records below explain the runs that decided something.
 
 The pictures are drawn by the layout flow's picture targets, the bank's from release 1.1's
 layouts (the clean build at 5cda9d2, which the build at d09588e repeated and whose bank
-release 1.3 keeps) and the top's from release 1.3's (the build at 7e040d5). They show each
+release 1.3 keeps) and the top's from release 1.3's (the build at c7df657). They show each
 level after its last placement stage: the bank
 (``mmc_bank_placed.png``, SRAMs in green, the hatched strips kept at low density for
 hold buffers) and the top (``mmc_placed.png``, the spine's cells between the eight
@@ -68,10 +68,12 @@ crossing the bottom row.
 ``mmc_1050_changes.png`` and ``mmc_bank_1050_changes.png`` map the instances that the ECO
 rounds changed since the base in the 1,050 MHz revision's levels (red: taken out, at their
 place in the base; blue: Vt swaps), over the die with the banks or SRAMs outlined and every
-logic cell as a grey dot. ``make eco-1050-maps`` draws them (``flow/eco/change_map.py``) from
-the working checkout at d0848fd, whose final DEFs the clean build at 7977b82 repeated.
+logic cell as a grey dot. ``make eco-1050-maps`` draws them (``flow/eco/change_map.py``):
+``mmc_1050_changes.png`` from release 1.3's rounds on the build at c7df657, and
+``mmc_bank_1050_changes.png`` from the working checkout at d0848fd, whose bank layouts
+release 1.3 keeps.
 
 ``mmc_two_state.png``, ``mmc_1g_two_state.png`` and ``mmc_1050_two_state.png`` map the 56
 cells that the two-state functional ECO adds to each of release 1.2's tops (magenta), against
 the top as released. ``make change-maps`` draws them at commit 0925192, from the changed tops
-of the working checkout at 9653743. The ``*_1050_changes.png`` maps are release 1.2's rounds.
+of the working checkout at 9653743.

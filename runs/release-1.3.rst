@@ -169,6 +169,16 @@ second 66 more hold cells and 19 gates to SLVT, to +10.7 ps at SS with hold +9.2
 478 changes since the base (0.89%) and 321 SLVT cells (0.6%). The bank needed none (+13.3 ps).
 Every round's netlist is equivalent to the base's.
 
+These rounds ran on the first base top (run ``top-15``). After the route stage's mend for
+flat timing (section Flat timing through the banks) they ran again on the new base (run
+``top-16``) with the same scripts:
+
+* 1.0 GHz top: 35 gates to LVT, then the same 302 to SLVT (+23.1 ps), 334 changes (0.62%).
+* 1,050 MHz top: 52 hold cells off 24 late ends (-18.4 ps), then 63 more and 19 gates to
+  SLVT (+10.6 ps).
+* A third 1,050 MHz round, 29 gates to SLVT and 8 to LVT, for the outputs as flat timing
+  reads them. In all, 505 changes since the base (0.94%) and 350 SLVT cells (0.7%).
+
 Mutant survivors
 ----------------
 
@@ -191,7 +201,10 @@ known survivors left. The twelve runs take about 9.3 s together in Verilator.
 Flat timing through the banks
 -----------------------------
 
-The own checks ``flat-timing`` (base) and the flat sessions of both revisions, read on the
+First reading
+~~~~~~~~~~~~~
+
+The own check ``flat-timing`` (base) and the flat sessions of both revisions, read on the
 build at 7e040d5 with the banks' netlists and parasitics (the revisions' sessions run by
 hand with the make file's settings, ``flow/mmc/flat.tcl``, while the 1,050 MHz top's sign-off
 read its folder):
@@ -204,23 +217,80 @@ base      1041.665    -21.4 ps (-41.0 at 1000)    +9.2 ps           FLAT FAIL
 1,050     952.381     +0.0 ps (+22.4 at 1000)     +9.2 ps           FLAT PASS
 ========  ==========  ==========================  ================  =================
 
-The failing paths run from a source's offer request registers through the destination's
-arbiter, the grant's fan-out and the access multiplexer into a bank's input register, for
-example ``g_source[4].u_hold.offer_descriptor[1]`` to ``u_bank1/access[95]`` at 1.0 GHz, with
-about 140 ps of repeated wire ahead of the arbiter, 120 ps of grant fan-out buffers and 90 ps
-of wire to the bank. The crossbar forward path from the offer data (+61.3 ps at 1.0 GHz) and
-the grant loop (+33.4 ps) pass. Sign-off, which times the top against the bank's Liberty
-views, reads these paths 50 to 60 ps kinder than flat timing does (+28.9 ps at the base,
-+17.7 ps at 1.0 GHz). The 1,050 MHz rounds, which read their timing in OpenROAD and take the
-hold cells off the crossbar's late paths, recovered 65 ps on them, so only that revision
-passes (+22.4 ps at 1000 ps, against -42.3 ps for the 1.0 GHz top). Release 1.2's base and
-1.0 GHz tops passed flat timing at +37.8 and +18.8 ps.
+Each failing session had one negative endpoint (TNS equal to WNS). This record first named
+the crossbar paths into the banks' input registers as the failing ones; a session that
+listed the worst endpoints of the base at 1000 ps showed otherwise. The worst was the output
+``mem_req_valid`` at -41.0 ps, then three ``offer_data`` registers of the grant loop at -1.4
+to -0.6 ps and ``scan_out[19]`` at -0.7 ps. At 960 MHz only ``mem_req_valid`` was left. The
+1.0 GHz revision's endpoint was not listed; its rounds leave ``mem_req_valid``'s path as it
+was.
 
-Release 1.2's top, built again from 7977b82 in a scratch checkout beside this one (``make
-top-final``), repeated its run ``top-14`` (+30.9 ps at 1000 ps). The two tops differ first at
-the clock tree. Placement ends alike (53,004 and 53,112 instances, +86.5 and +81.5 ps before
-the tree), but after the tree the repair that follows it found 88 endpoints short of setup
-and 2,960 short of hold on the new top, against 4 and 658 on release 1.2's, and the tree
-itself has 553 clock buffers against 602. Why the new netlist gets that tree was not traced
-further.
+Cause
+~~~~~
 
+``mem_req_valid`` is cleared by the core reset. Its late path runs from the core reset
+synchronizer's last stage through 160 ps of repeaters across the top, a NOR gate and two
+HB1xp67 delay cells into the output buffer. The top's own reading (the flow's timer with the
+banks' views) gave it +29.2 ps at 1000 ps. Flat timing gave it -41.0 ps, 70 ps harsher, on
+the same arrivals. The difference lies in the required time, which counts from the register
+that ``at_mean_arrival`` picks as the reference of the output delay:
+
+* Flat, that register is a bank register near the mean of the block's 81,058 registers
+  (433.3 ps at SS, against 449.3 ps for the top's own 10,002). The flow's timer takes its
+  early latency, and since the reference shares only the clock port with the launch, no
+  pessimism is removed.
+* Alone, the reference is one of the top's registers, which shares most of the launch's
+  tree, and some 30 ps of pessimism is removed.
+
+OpenROAD's timer, which the 1,050 MHz rounds read, takes the reference's late latency and
+read the base's ``mem_req_valid`` at +41.2 ps.
+
+The two delay cells came from the route stage's hold repair. That repair holds the outputs
+on clk 30 ps late for flat hold at FF (section Bank port budgets of the specification), and
+the padding went on the part of the path that the late reset path shares with the short one
+from ``u_miss.output_valid``. Hold at FF on ``mem_req_valid`` was +78.4 ps in the top's own
+reading, so the padding bought nothing that flat hold needed. The route stage's padding of
+``scan_out[19]`` (four cells, launched on ``axi_clk``) was of the same kind.
+
+Mend and result
+~~~~~~~~~~~~~~~
+
+At cda8a4a the route stage's hold repair also holds the outputs' setup to flat timing's
+reading: while it runs, the outputs on clk are required 70 ps earlier and the scan outputs
+20 ps, and the repair keeps its 7 ps of setup slack in that reading. The rebuilt base top
+(run ``top-16``) is otherwise the same: -2.2 ps at 1000 ps, hold +9.2 ps, 900 cells of
+route-stage hold repair against 901. ``mem_req_valid`` now reads +90.0 ps alone, with hold
++78.7 ps at FF, and ``scan_out[19]`` +48.1 ps with hold +80.2 ps.
+
+The rounds ran again from the new base (section ECO rounds of the README). The 1,050 MHz
+top then read -1.6 ps flat on ``mem_fill_ready`` and -0.5 ps on ``mem_req_valid`` at
+952.381 ps. Both lie on the same reset path, which OpenROAD's reading of the top alone kept
+over 60 ps. Its third round (c7df657) requires the outputs on clk 70 ps earlier while it
+picks gates, and takes 29 gates to SLVT and 8 to LVT.
+
+``make flat-timing flat-timing-1g flat-timing-1050`` on the build at c7df657 gave:
+
+========  ==========  ==========================  ================  =================
+revision  period      setup at SS, judged         hold at FF        verdict
+========  ==========  ==========================  ================  =================
+base      1041.665    +36.0 ps (-1.4 at 1000)     +9.2 ps           FLAT PASS
+1.0 GHz   1000        +13.6 ps                    +9.2 ps           FLAT PASS
+1,050     952.381     +10.3 ps (+20.8 at 1000)    +9.2 ps           FLAT PASS
+========  ==========  ==========================  ================  =================
+
+Both modes passed in all three. The base's figure at 1000 ps is the grant loop, which the
+1.0 GHz rounds mend. At 1.0 GHz the crossbar forward path reads +61.3 ps flat and the grant
+loop +33.4 ps.
+
+Still open: the new top is 33 ps slower than release 1.2's at the flow's own reading
+(-2.2 ps against +30.9 ps at 1000 ps). Release 1.2's top, built again from 7977b82 in a
+scratch checkout (``make top-final``), repeated its run ``top-14``. The two tops differ first
+at the clock tree:
+
+* Placement ends alike: 53,004 and 53,112 instances, +86.5 and +81.5 ps before the tree.
+* After the tree, the repair that follows it finds 88 endpoints short of setup and 2,960
+  short of hold on the new top, against 4 and 658 on release 1.2's.
+* The tree has 553 clock buffers against 602.
+
+Why the new netlist gets that tree was not traced further. The rounds close it at 1.0 GHz
+and 1,050 MHz.

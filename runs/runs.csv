@@ -50,3 +50,9 @@ eco-top-16-1,mmc_1g,"top-15 netlist, eco-bank-11-1 views; ECO round 1 at a 40 ps
 eco-top-16-2,mmc_1g,"same; ECO round 2, 302 LVT gates on paths under 15 ps to SLVT",final,23.1,0.0,9.2,not measured,0,not read,not read,not read,release-1.3.rst
 eco-top-1050-3,mmc_1050,"eco-top-16-2 netlist (the 1.0 GHz top), eco-bank-1050-1 views; ECO round 1 at 952.381 ps, 57 hold cells taken off 26 late crossbar ends",final,-18.0,-104.2,9.2,not measured,0,not read,not read,not read,release-1.3.rst
 eco-top-1050-4,mmc_1050,"same; ECO round 2, 66 more hold cells out and 19 gates to SLVT",final,10.7,0.0,9.2,not measured,0,not read,not read,not read,release-1.3.rst
+top-16,mmc,"top-15 netlist and placement; route stage's hold repair holds the outputs on clk to flat timing's reading of their setup; working checkout at cda8a4a",final,-2.2,-4.6,9.2,"220 tracks, 0 edges short",0,9005.6,70.5,5,release-1.3.rst
+eco-top-17-1,mmc_1g,"top-16 netlist, eco-bank-11-1 views; ECO round 1 at a 40 ps limit, 35 gates to LVT",final,-1.2,-1.3,9.2,not measured,0,not read,not read,not read,release-1.3.rst
+eco-top-17-2,mmc_1g,"same; ECO round 2, 302 LVT gates on paths under 15 ps to SLVT",final,23.1,0.0,9.2,not measured,0,not read,not read,not read,release-1.3.rst
+eco-top-1050-5,mmc_1050,"eco-top-17-2 netlist (the 1.0 GHz top), eco-bank-1050-1 views; ECO round 1 at 952.381 ps, 52 hold cells taken off 24 late crossbar ends",final,-18.4,-105.9,9.2,not measured,0,not read,not read,not read,release-1.3.rst
+eco-top-1050-6,mmc_1050,"same; ECO round 2, 63 more hold cells out and 19 gates to SLVT",final,10.6,0.0,9.2,not measured,0,not read,not read,not read,release-1.3.rst
+eco-top-1050-7,mmc_1050,"same; ECO round 3, outputs on clk held to flat timing's reading, 29 gates to SLVT and 8 to LVT; working checkout at c7df657",final,10.6,0.0,9.2,not measured,0,not read,not read,not read,release-1.3.rst
