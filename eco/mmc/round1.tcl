@@ -7,7 +7,7 @@ puts [worst_paths 10]
 # into the sources' offer data), so the limit stands 40 ps, which takes the paths that
 # sign-off reads under about 28 ps. At 20 ps the round met no path on this base, and a
 # revision whose top is the base's layout unchanged leaves its frozen check nothing to compare.
-# On the base of release 1.3, which starts at -2.2 ps in the round's reading, it takes 37
+# On the base of release 1.3, which starts at -2.2 ps in the round's reading, it takes 35
 # gates.
 set gates [gates_on_late_paths R 40 100]
 puts "eco: LVT for [llength $gates] gates: [lsort $gates]"
