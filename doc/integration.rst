@@ -293,8 +293,12 @@ after the kit's cell libraries and the SRAMs' timing views have been read, this 
 
 Inside a chip each path gains the block's instance name (``u_bank0`` becomes, say,
 ``u_mmc/u_bank0``). The SRAM derate is the bank's own and must be added by hand, because the
-top's constraints never meet the SRAMs. Our own flat run of the base (run top-12 flat, commit
-8ab4092) read setup +30.4 ps at 960 MHz (SS) and hold +8.9 ps (FF) in both modes.
+top's constraints never meet the SRAMs. Our own flat run of release 1.3's base (own check
+``flat-timing``, commit c7df657) read setup +36.0 ps at 960 MHz (SS) and hold +9.2 ps (FF) in
+both modes. That check reads an output's setup about 70 ps harsher than the block's own
+timing does: the reference register that ``at_mean_arrival`` picks is then a bank register,
+which the check's timer takes at its early latency, with no clock pessimism removed against
+the launch. OpenSTA takes the reference's late latency and reads such paths kinder.
 
 The constraints source the sign-off command's SDC library for ``at_mean_arrival``, which
 counts the port budgets from the mean clock arrival at the block's registers once

@@ -119,3 +119,12 @@ the top and ``reports/round1.*.txt`` of the bank, a working checkout at d0848fd)
 sign-off runs of ``mmc_1050`` and ``mmc_bank_1050`` with ``--record`` on those layouts: 80
 endpoints at each level (setup at SS and hold at FF, both modes), widest gap 0.01 ps at each,
 no fault. Sign-off reads the top's setup at +10.442 ps at SS, where the round read +10.44 ps.
+
+On release 1.3's 1.0 GHz layouts
+--------------------------------
+
+``make eco-correlation`` on the build at c7df657 compared OpenROAD's reading of release 1.3's
+1.0 GHz bank and top with their sign-off runs (``mmc_bank_1g`` with ``--release`` at 56da0db on
+the same bank layout, ``mmc_1g`` with ``--record`` at c7df657): 80 endpoints at each level,
+widest gap 0.01 ps at each, no fault. OpenROAD read the top's setup at +17.7 ps at SS, as
+sign-off did, where the 1.0 GHz rounds' own stage read +23.1 ps.

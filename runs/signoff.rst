@@ -459,3 +459,42 @@ top-final`` wrote it then), a second failed ``levels`` after a bank run had empt
 runs of ``mmc_1g`` and one of ``mmc_1050`` were stopped by the machine running out of memory
 with four or five sign-off runs side by side.
 
+Release 1.3 after the flat-timing mend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The route stage of the base top changed at cda8a4a, and the 1,050 MHz top took a third
+round at c7df657 (``runs/release-1.3.rst``, section Flat timing through the banks). The banks
+did not change, and their final files equal the ones that the runs above judged. The base
+bank ran again with ``--release`` at 4d74db0, because its earlier report listed the bench
+digests from before c700489. The 1.0 GHz and 1,050 MHz banks' ``--release`` reports of
+56da0db still matched every input, and were copied into their default folders for the tops'
+``levels``::
+
+    SIGNOFF PASS mmc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    setup 0.062578 ns, hold 0.010277 ns, 62.71 mW, drop 0.72329 %, record within its rows
+
+The three tops ran with ``--record`` on the build at c7df657 (``mmc`` from cda8a4a's layout,
+the same file). ``mmc`` and ``mmc_1050`` ran side by side. The first ``mmc_1g`` run was stopped
+by the machine running out of memory with three tops and a scan simulation side by side, and
+ran again beside the other two's last checks::
+
+    SIGNOFF OPEN mmc (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+    setup 0.028795 ns (mem_fill_valid into u_fill.ready_flop), hold 0.009163 ns, 524.04 mW,
+    drop 1.5946 % VDD and 1.359 % VSS, drc 3,780 s with 0 judged markers on 463 of 2,312
+    windows, mutants 30 of 30 and 20 of 20
+
+    SIGNOFF OPEN mmc_1050 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+    setup 0.010553 ns (g_source[0].u_hold.offer_state[2] into g_source[5].u_hold.offer_data[19]),
+    hold 0.009163 ns, 548.60 mW, drop 1.666 % VDD and 1.4199 % VSS, drc 3,702 s with 0 judged
+    markers on 463 of 2,312 windows, mutants 29 of 30 (survivor 25) and 20 of 20, frozen 0
+    changes of logic, ports, pins, outline and clock tree
+
+    SIGNOFF OPEN mmc_1g (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+    setup 0.017735 ns (g_destination[4].u_port.state_room into g_source[3].u_hold.offer_data[43]),
+    hold 0.009163 ns, 534.98 mW, drop 1.6263 % VDD and 1.386 % VSS, drc 4,462 s with 0 judged
+    markers on 463 of 2,312 windows, mutants 30 of 30 and 20 of 20, frozen 0 changes of logic,
+    ports, pins, outline and clock tree
+
+In each, ``goals`` is open on ``bench_lookups_per_cycle`` alone (1.064, at least 1.8), which
+``signoff/pending`` lists, and every other check passed. A top can't take the release bars
+while that goal is open, so no ``--release`` run of a top was made.
