@@ -246,9 +246,8 @@ OpenROAD's timer, which the 1,050 MHz rounds read, takes the reference's late la
 read the base's ``mem_req_valid`` at +41.2 ps.
 
 The two delay cells came from the route stage's hold repair. That repair holds the outputs
-on clk 30 ps late for flat hold at FF (section Bank port budgets of the specification), and
-the padding went on the part of the path that the late reset path shares with the short one
-from ``u_miss.output_valid``. Hold at FF on ``mem_req_valid`` was +78.4 ps in the top's own
+on clk 30 ps late for flat hold at FF, and the padding went on the part of the path that the
+late reset path shares with the short one from ``u_miss.output_valid``. Hold at FF on ``mem_req_valid`` was +78.4 ps in the top's own
 reading, so the padding bought nothing that flat hold needed. The route stage's padding of
 ``scan_out[19]`` (four cells, launched on ``axi_clk``) was of the same kind.
 

@@ -495,6 +495,12 @@ ran again beside the other two's last checks::
     markers on 463 of 2,312 windows, mutants 30 of 30 and 20 of 20, frozen 0 changes of logic,
     ports, pins, outline and clock tree
 
+Two further drc runs of the 1,050 MHz top, ``--only drc --seed 1`` and ``--seed 2`` at 7
+threads side by side, each with its own ``--out``, drew 463 windows each and found no judged
+marker (``drc 3 of 3 items passed``, in 2,044 and 2,039 s). With the sign-off run, the three
+draws covered 918 of the 2,312 windows, and 85 of the 98 windows that hold the top's 505
+changes since the base (492 of the instances, ``scripts/drc_windows.py --changed``).
+
 In each, ``goals`` is open on ``bench_lookups_per_cycle`` alone (1.064, at least 1.8), which
 ``signoff/pending`` lists, and every other check passed. A top can't take the release bars
 while that goal is open, so no ``--release`` run of a top was made.
